@@ -1,0 +1,238 @@
+module rse_completion (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        record_valid,
+  input  logic        record_idle,
+  input  logic [5:0]  record_ring,
+  input  logic [15:0] record_tag,
+  input  logic [2:0]  record_status,
+  input  logic        record_end,
+  input  logic [16:0] record_bytes,
+  output logic        record_room,
+
+  input  logic        item_valid,
+  input  logic [5:0]  item_ring,
+  input  logic        item_last,
+  input  logic        item_virtual,
+  output logic        item_room,
+
+  input  logic        resp_valid,
+  output logic        resp_ready,
+  input  logic        resp_error,
+
+  input  logic        credit_valid,
+  input  logic [5:0]  credit_ring,
+
+  input  logic        ring_enable_valid,
+  input  logic [5:0]  ring_enable_ring,
+
+  output logic        cl_valid,
+  input  logic        cl_ready,
+  output logic [63:0] cl_data,
+
+  output logic [63:0] ring_idle,
+  output logic        event_buffer,
+  output logic        event_frame,
+  output logic        event_host_error
+);
+
+  localparam int ITEMS   = 64;
+  localparam int RECORDS = 8;
+
+  // write tracking, one item per AXI write plus one per record without a final write
+  logic [5:0]  tracked_ring [ITEMS];
+  logic        tracked_last [ITEMS];
+  logic        tracked_virtual [ITEMS];
+  logic [5:0]  item_write;
+  logic [5:0]  item_read;
+  logic [6:0]  item_count;
+  logic [63:0] error_pending;
+
+  logic [5:0]  head_ring;
+  logic        head_last;
+  logic        head_virtual;
+  logic        retire;
+  logic        retire_error;
+
+  assign head_ring    = tracked_ring[item_read];
+  assign head_last    = tracked_last[item_read];
+  assign head_virtual = tracked_virtual[item_read];
+  assign resp_ready   = (item_count != 7'd0) && !head_virtual;
+  assign retire       = (item_count != 7'd0) && (head_virtual || resp_valid);
+  assign retire_error = error_pending[head_ring] || (!head_virtual && resp_error);
+  assign item_room    = item_count <= 7'(ITEMS - 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      item_write       <= 6'd0;
+      item_read        <= 6'd0;
+      item_count       <= 7'd0;
+      error_pending    <= '0;
+      event_host_error <= 1'b0;
+    end else begin
+      if (item_valid) begin
+        item_write <= item_write + 6'd1;
+      end
+      if (retire) begin
+        item_read <= item_read + 6'd1;
+        if (head_last) begin
+          error_pending[head_ring] <= 1'b0;
+        end else begin
+          error_pending[head_ring] <= retire_error;
+        end
+      end
+      item_count       <= item_count + 7'(item_valid) - 7'(retire);
+      event_host_error <= retire && !head_virtual && resp_error;
+    end
+    if (item_valid) begin
+      tracked_ring[item_write]    <= item_ring;
+      tracked_last[item_write]    <= item_last;
+      tracked_virtual[item_write] <= item_virtual;
+    end
+  end
+
+  // finished buffers in drain order
+  logic        held_idle [RECORDS];
+  logic [5:0]  held_ring [RECORDS];
+  logic [15:0] held_tag [RECORDS];
+  logic [2:0]  held_status [RECORDS];
+  logic        held_end [RECORDS];
+  logic [16:0] held_bytes [RECORDS];
+  logic        held_error [RECORDS];
+  logic [3:0]  record_write;
+  logic [3:0]  record_retire;
+  logic [3:0]  record_send;
+
+  logic [2:0]  send_index;
+  logic        send_ready;
+  logic        output_free;
+  logic        send_completion;
+  logic        send_idle;
+  logic [2:0]  send_status;
+
+  assign record_room     = 4'(record_write - record_send) <= 4'(RECORDS - 2);
+  assign send_index      = record_send[2:0];
+  assign send_ready      = record_send != record_retire;
+  assign output_free     = !cl_valid || cl_ready;
+  assign send_idle       = send_ready && held_idle[send_index];
+  assign send_completion = send_ready && !held_idle[send_index] && output_free;
+  assign send_status     = held_error[send_index] ? 3'd4 : held_status[send_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write  <= 4'd0;
+      record_retire <= 4'd0;
+      record_send   <= 4'd0;
+    end else begin
+      if (record_valid) begin
+        record_write <= record_write + 4'd1;
+      end
+      if (retire && head_last) begin
+        record_retire <= record_retire + 4'd1;
+      end
+      if (send_idle || send_completion) begin
+        record_send <= record_send + 4'd1;
+      end
+    end
+    if (record_valid) begin
+      held_idle[record_write[2:0]]   <= record_idle;
+      held_ring[record_write[2:0]]   <= record_ring;
+      held_tag[record_write[2:0]]    <= record_tag;
+      held_status[record_write[2:0]] <= record_status;
+      held_end[record_write[2:0]]    <= record_end;
+      held_bytes[record_write[2:0]]  <= record_bytes;
+    end
+    if (retire && head_last) begin
+      held_error[record_retire[2:0]] <= retire_error;
+    end
+  end
+
+  // credits waiting for the link
+  logic [1:0]  credits [64];
+  logic [63:0] credit_waiting;
+  logic [5:0]  credit_pick;
+  logic        send_credit;
+
+  always_comb begin
+    credit_pick = 6'd0;
+    for (int ring = 63; ring >= 0; ring--) begin
+      if (credit_waiting[ring]) credit_pick = 6'(ring);
+    end
+  end
+
+  assign send_credit = output_free && !send_completion && (|credit_waiting);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int ring = 0; ring < 64; ring++) begin
+        credits[ring] <= 2'd0;
+      end
+    end else begin
+      for (int ring = 0; ring < 64; ring++) begin
+        logic added;
+        logic sent;
+        added = credit_valid && (credit_ring == 6'(ring));
+        sent  = send_credit && (credit_pick == 6'(ring));
+        if (ring_enable_valid && (ring_enable_ring == 6'(ring))) begin
+          credits[ring] <= 2'd0;
+        end else begin
+          credits[ring] <= credits[ring] + 2'(added) - 2'(sent);
+        end
+      end
+    end
+  end
+
+  for (genvar ring = 0; ring < 64; ring++) begin : g_ring
+    assign credit_waiting[ring] = credits[ring] != 2'd0;
+  end
+
+  // completion link register
+  logic cl_completion;
+  logic cl_frame;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cl_valid      <= 1'b0;
+      cl_completion <= 1'b0;
+      cl_frame      <= 1'b0;
+      event_buffer  <= 1'b0;
+      event_frame   <= 1'b0;
+    end else begin
+      event_buffer <= cl_valid && cl_ready && cl_completion;
+      event_frame  <= cl_valid && cl_ready && cl_frame;
+      if (send_completion) begin
+        cl_valid      <= 1'b1;
+        cl_completion <= 1'b1;
+        cl_frame      <= held_end[send_index] && (send_status == 3'd0);
+      end else if (send_credit) begin
+        cl_valid      <= 1'b1;
+        cl_completion <= 1'b0;
+        cl_frame      <= 1'b0;
+      end else if (cl_ready) begin
+        cl_valid      <= 1'b0;
+      end
+    end
+    if (send_completion) begin
+      cl_data <= {2'b01, held_ring[send_index], held_tag[send_index], 1'b0, send_status,
+                  held_end[send_index], 18'd0, held_bytes[send_index]};
+    end else if (send_credit) begin
+      cl_data <= {2'b10, credit_pick, 56'd0};
+    end
+  end
+
+  // ring idle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_idle <= '1;
+    end else begin
+      if (send_idle) begin
+        ring_idle[held_ring[send_index]] <= 1'b1;
+      end
+      if (ring_enable_valid) begin
+        ring_idle[ring_enable_ring] <= 1'b0;
+      end
+    end
+  end
+
+endmodule

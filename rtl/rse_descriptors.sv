@@ -1,0 +1,103 @@
+module rse_descriptors (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         init_done,
+
+  input  logic         dl_valid,
+  output logic         dl_ready,
+  input  logic [127:0] dl_data,
+
+  input  logic [63:0]  ring_enabled,
+  input  logic         ring_enable_valid,
+  input  logic [5:0]   ring_enable_ring,
+
+  input  logic         take_valid,
+  input  logic [5:0]   take_ring,
+  input  logic         take_wait,
+  output logic         fill_busy,
+  output logic [127:0] descriptor_data,
+
+  output logic [127:0] ring_cached,
+  output logic         event_descriptor_discard
+);
+
+  logic [1:0]   cached [64];
+  logic [63:0]  oldest;
+
+  logic         fill_valid;
+  logic [127:0] fill_data;
+  logic [5:0]   fill_ring;
+  logic         fill_accept;
+  logic         fill_slot;
+  logic         transfer;
+
+  assign transfer    = dl_valid && dl_ready;
+  assign fill_ring   = fill_data[101:96];
+  assign fill_accept = fill_valid && ring_enabled[fill_ring] && (cached[fill_ring] != 2'd2);
+  assign fill_slot   = oldest[fill_ring] ^ (cached[fill_ring] == 2'd1);
+  assign fill_busy   = fill_valid;
+
+  // fill register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid               <= 1'b0;
+      dl_ready                 <= 1'b0;
+      event_descriptor_discard <= 1'b0;
+    end else begin
+      fill_valid               <= transfer;
+      event_descriptor_discard <= fill_valid && !fill_accept;
+      // a drain read that lost to a fill gets the next free cycle
+      dl_ready                 <= init_done && !take_wait;
+    end
+    if (transfer) begin
+      fill_data <= dl_data;
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest <= '0;
+      for (int ring = 0; ring < 64; ring++) begin
+        cached[ring] <= 2'd0;
+      end
+    end else begin
+      for (int ring = 0; ring < 64; ring++) begin
+        logic filled;
+        logic taken;
+        filled = fill_accept && (fill_ring == 6'(ring));
+        taken  = take_valid && (take_ring == 6'(ring));
+        if (ring_enable_valid && (ring_enable_ring == 6'(ring))) begin
+          cached[ring] <= 2'd0;
+          oldest[ring] <= 1'b0;
+        end else begin
+          cached[ring] <= cached[ring] + 2'(filled) - 2'(taken);
+          if (taken) begin
+            oldest[ring] <= !oldest[ring];
+          end
+        end
+      end
+    end
+  end
+
+  // cache macros, address ring*2+slot
+  logic [6:0] address;
+
+  assign address = fill_valid ? {fill_ring, fill_slot} : {take_ring, oldest[take_ring]};
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    rse_ram_descriptor u_ram (
+      .clk          (clk),
+      .enable       (fill_accept || take_valid),
+      .write_enable (fill_accept),
+      .address      (address),
+      .write_data   (fill_data[64*half +: 64]),
+      .read_data    (descriptor_data[64*half +: 64])
+    );
+  end
+
+  for (genvar ring = 0; ring < 64; ring++) begin : g_ring
+    assign ring_cached[2*ring +: 2] = cached[ring];
+  end
+
+endmodule
