@@ -1,0 +1,89 @@
+Design review
+=============
+
+Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from the review of the revised design).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - An AXI write with two beats has its address and first beat accepted and ``axi_wready`` is low when ``core_rst_n`` asserts. Flushing the FIFO cuts the write in half, and B responses owed for old writes later complete new buffers early.
+     - critical
+     - The writer finishes every write whose address it issued, with zero strobes for beats it no longer holds, issues no new address and absorbs the owed responses before it acknowledges. The core leaves reset only after the acknowledgement.
+     - resets, reset_lengths
+   * - R2
+     - With ten lines queued and ``axi_wready`` low, ``clk_rst_n`` alone restarts the core pointers at 0 while the host read pointer stays at 40, so the host issues 88 stale writes.
+     - critical
+     - Either core reset, as a level, requests the flush of R1, and the core stays in reset until the host acknowledges.
+     - resets, reset_lengths
+   * - R3
+     - A packet of Length 0 (256 bytes) ends on beat 10. Its offset has already moved by 256 and two lines are stored, so bytes never received are counted.
+     - serious
+     - No discard. The frame is closed with status 2 at the last beat with the bytes actually received, later beats are dropped and the ring waits for an SOF.
+     - errors
+   * - R4
+     - The EOF packet of a ring is lost to a bad HEC and a whole frame follows. The new frame overwrites the old buffer, or the old open line is never drained and the ring stalls.
+     - serious
+     - An SOF inside a frame first closes it as truncated, releases its open line with an error end flag and completes its buffer with status 1.
+     - errors
+   * - R5
+     - A freed descriptor slot is reported only by the completion, after the B response, so a ring of back-to-back 256-byte frames falls to about 70 cycles per packet. Holding ``dl_ready`` for a full ring instead can deadlock the link.
+     - serious
+     - Two credits per ring, one returned when the drain takes a descriptor into use. A descriptor without a credit is accepted, discarded and counted.
+     - credits, workload
+   * - R6
+     - A ring without buffers fills the frame buffer to the reserve after about 120 packets and ``tl_ready`` falls for every ring. If software posts its buffer in reply to another ring's frame, the link deadlocks.
+     - serious
+     - A per-ring line limit in a register. A packet of a ring at its limit is discarded and counted, and its frame is closed with status 3.
+     - limit
+   * - R7
+     - One-beat packets of rings 7, 9 and 7. With a registered write-back the third packet reads the context before the first one's update and reuses its offset, overwriting 12 bytes.
+     - medium
+     - A3 compares against every operation whose write-back its read can miss, which with this macro is the three at A4, A5 and A6.
+     - forward
+   * - R8
+     - M6 and M8 are both horizontal, so an M6 to M8 grid joined only through M7 vias is nearly open. A line macro fed by sparse M5 straps alone drops about the whole 3% budget.
+     - high
+     - Vertical M7 straps at the mesh pitch, M6 at 10 um or less over the macro row, an M5 pair in every macro channel, and layer resistances for M8 and M9.
+     - power-grid check after the grid stage, IR check
+   * - R9
+     - AXI outputs keep 195 ps after a 367 ps clock arrival, and link outputs from mid-die miss Gen4 by about 25 ps.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so the insertion delay does not consume them. Every link and AXI output comes from a flop at its edge.
+     - report_checks at the clock-tree stage, not yet run
+   * - S1
+     - Ring 3 has a buffer in use and two cached descriptors, its limit is 64, and the fabric holds ``axi_awready`` and ``axi_wready`` low for 0.4 us. After about 272 cycles of 256-byte packets the ring holds 64 lines, and its next packet is discarded with about 380 lines free.
+     - serious
+     - The limit discards only when the ring has neither a buffer in use nor a cached descriptor. Otherwise the free-line reserve stalls the link until the fabric moves.
+     - limit, review_cases
+   * - S2
+     - Both FIFO pointers are at 40 when ``core_rst_n`` falls, and the next clk_core edge clears the write pointers. The host can see pointer 0 before the flush request and issue a stale write. A host reset that clears a B pointer can likewise look like responses received.
+     - critical
+     - The crossing pointers of the side in reset are frozen until the other side acknowledges that it ignores them, then cleared with the clock running. The flush request is held until then.
+     - resets, reset_lengths, review_cases
+   * - S3
+     - 64 rings each receive a 56-byte SOF packet and most partial lines are evicted. Then 64 one-beat 12-byte EOF packets each queue two lines, 128 lines in 64 cycles against one line write per cycle, and nothing stops the link.
+     - critical
+     - A1 to A6 stall together whenever the line queue lacks room for the three lines one beat can release.
+     - review_cases, interleave
+   * - S4
+     - A ring is disabled with an open frame, queued lines and cached descriptors, and what becomes of them is not defined.
+     - serious
+     - The open frame closes with status 5, the ring's lines are dropped unwritten, the buffer in use and each cached descriptor complete with status 5, and idle rises after the last B response.
+     - registers, review_cases
+   * - S5
+     - Port timing ignores the partner's clock insertion delay. A Gen4 transport input is allowed 1000 + 380 - 30 - 350 = 1000 ps inside the block against a real 620 ps.
+     - serious
+     - A project timing check of every port path, setup and hold, with the partner's clock at the same insertion delay as the block's (380 ps for clk_core, 350 ps for the others).
+     - project port-timing check at the layout stage, not yet run
+   * - S6
+     - With 256-byte buffers, a 256-byte SOF packet without EOF fills and completes its buffer, then another SOF closes the frame with an error. There is no open line and no buffer to report it.
+     - serious
+     - A zero-byte end marker goes into the line list. The drain completes the next descriptor with zero bytes, the error status and the frame end bit.
+     - review_cases, errors
