@@ -381,6 +381,8 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - 0x1
      - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] lines held in the frame buffer
 
+The line limit protects other rings only while the limits of all rings that can be without buffers add up to less than 428 lines (512 less 64 tails and a reserve of 20). A ring can pass its limit by the lines of packets already past the check, up to 20.
+
 Enabling and disabling a ring
 -----------------------------
 

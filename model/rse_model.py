@@ -1,0 +1,390 @@
+"""Timing-free reference model of the Murrelet-RSE receive engine.
+
+Configuration, packets and descriptors are applied in the order the engine sees
+them. The model gives the expected host bytes, each ring's completions in order
+and the counters.
+"""
+
+from collections import deque
+
+MASK32 = 0xFFFFFFFF
+
+COUNTERS = [
+    ("PACKETS", 0x040),
+    ("DISCARD_HEC", 0x044),
+    ("DISCARD_HOPID", 0x048),
+    ("DISCARD_DISABLED", 0x04C),
+    ("DISCARD_OUTSIDE", 0x050),
+    ("DISCARD_LIMIT", 0x054),
+    ("LENGTH_ERRORS", 0x058),
+    ("TRUNCATED", 0x05C),
+    ("DESCRIPTOR_DISCARDS", 0x060),
+    ("HOST_ERRORS", 0x064),
+    ("BUFFERS", 0x068),
+    ("FRAMES", 0x06C),
+]
+COUNTER_ADDRESS = dict(COUNTERS)
+
+REG_ID = 0x000
+REG_STATUS = 0x004
+ID_VALUE = 0x4D525345
+RING_BASE = 0x400
+RING_CONTROL = 0x0
+RING_MASKS = 0x4
+RING_LIMIT = 0x8
+RING_STATUS = 0xC
+DEFAULT_LIMIT = 128
+
+STATUS_GOOD = 0
+STATUS_TRUNCATED = 1
+STATUS_LENGTH = 2
+STATUS_LIMIT = 3
+STATUS_HOST = 4
+STATUS_DISABLED = 5
+
+# completion flags understood by the testbench
+FLAG_BYTES_AT_MOST = 1
+FLAG_HOST_ERROR_ALLOWED = 2
+
+
+def ring_register(ring, offset):
+    return RING_BASE + 16 * ring + offset
+
+
+def hec(header):
+    """CRC-8, x^8 + x^2 + x + 1, over header bits [31:8], bit 31 first."""
+    crc = 0
+    for bit in range(31, 7, -1):
+        feedback = ((header >> bit) & 1) ^ ((crc >> 7) & 1)
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x07
+    return crc
+
+
+def make_header(pdf, hop, length, reserved=0, bad_hec=False):
+    word = ((pdf & 0xF) << 28) | ((reserved & 1) << 27) | ((hop & 0x7FF) << 16) | ((length & 0xFF) << 8)
+    check = hec(word)
+    if bad_hec:
+        check ^= 0x5A
+    return word | check
+
+
+def payload_length(header):
+    length = (header >> 8) & 0xFF
+    return 256 if length == 0 else length
+
+
+def beat_count(length):
+    if length <= 12:
+        return 1
+    return 1 + (length - 12 + 15) // 16
+
+
+def received_bytes(length, beats):
+    return min(length, 12 + 16 * (beats - 1))
+
+
+def payload_byte(seq, index):
+    """Payload byte of packet number seq; the testbench computes the same."""
+    x = ((seq * 0x9E3779B1) ^ ((index + 1) * 0x85EBCA77)) & MASK32
+    x ^= x >> 13
+    x = (x * 0xC2B2AE35) & MASK32
+    x ^= x >> 16
+    return x & 0xFF
+
+
+class Descriptor:
+    def __init__(self, ring, address, size_lines, tag, junk=0):
+        self.ring = ring
+        self.address = address & ~0x3F & ((1 << 64) - 1)
+        self.size_lines = size_lines
+        self.tag = tag
+        self.junk = junk
+        self.host_error = False
+
+    @property
+    def capacity(self):
+        return 64 * self.size_lines
+
+    def word(self):
+        """128-bit descriptor with the ignored and reserved bits filled from junk."""
+        junk = self.junk
+        value = self.address | (junk & 0x3F)
+        value |= (self.size_lines - 1) << 64
+        value |= ((junk >> 6) & 0x3F) << 74
+        value |= self.tag << 80
+        value |= self.ring << 96
+        value |= ((junk >> 12) & 0x3FFFFFF) << 102
+        return value
+
+
+class Completion:
+    def __init__(self, descriptor, status, frame_end, byte_count, flags=0):
+        self.ring = descriptor.ring
+        self.tag = descriptor.tag
+        self.descriptor = descriptor
+        self.status = status
+        self.frame_end = frame_end
+        self.byte_count = byte_count
+        self.flags = flags
+
+
+class Segment:
+    """length bytes of packet seq from payload index start, at address."""
+
+    def __init__(self, address, seq, start, length):
+        self.address = address
+        self.seq = seq
+        self.start = start
+        self.length = length
+
+
+class Ambiguous(Exception):
+    """The specification does not fix the outcome of this sequence."""
+
+
+class _Data:
+    def __init__(self, seq, start, length):
+        self.seq = seq
+        self.start = start
+        self.length = length
+
+
+class _End:
+    def __init__(self, status, attached):
+        self.status = status
+        self.attached = attached
+
+
+class Ring:
+    def __init__(self, number):
+        self.number = number
+        self.reset()
+
+    def reset(self):
+        self.enabled = False
+        self.sof_mask = 0
+        self.eof_mask = 0
+        self.limit = DEFAULT_LIMIT
+        self.clear_state()
+
+    def clear_state(self):
+        self.in_frame = False
+        self.cached = deque()
+        self.current = None
+        self.current_bytes = 0
+        self.stream = deque()
+
+    def held_lines(self):
+        """Lines waiting for a buffer, as (partial lines excluded, included)."""
+        full = 0
+        partial = 0
+        frame_bytes = 0
+        for item in self.stream:
+            if isinstance(item, _Data):
+                frame_bytes += item.length
+            else:
+                full += frame_bytes // 64
+                partial += 1 if frame_bytes % 64 else 0
+                frame_bytes = 0
+        full += frame_bytes // 64
+        partial += 1 if frame_bytes % 64 else 0
+        return full, full + partial
+
+    def has_buffer(self):
+        return self.current is not None or len(self.cached) > 0
+
+
+class Engine:
+    def __init__(self):
+        self.rings = [Ring(r) for r in range(64)]
+        self.counters = {name: 0 for name, _ in COUNTERS}
+        self.completions = []
+        self.segments = []
+
+    # results since the last call
+    def take_results(self):
+        completions, segments = self.completions, self.segments
+        self.completions, self.segments = [], []
+        return completions, segments
+
+    def count(self, name):
+        self.counters[name] = (self.counters[name] + 1) & MASK32
+
+    def clear_counter(self, name):
+        self.counters[name] = 0
+
+    # resets
+    def reset_core(self):
+        for ring in self.rings:
+            ring.reset()
+        for name in self.counters:
+            self.counters[name] = 0
+
+    # registers
+    def enable(self, number):
+        """Returns True when the write ends with an error."""
+        ring = self.rings[number]
+        if ring.enabled:
+            return True
+        ring.enabled = True
+        ring.clear_state()
+        return False
+
+    def disable(self, number):
+        ring = self.rings[number]
+        if not ring.enabled:
+            return
+        if ring.in_frame:
+            ring.stream.append(_End(STATUS_DISABLED, False))
+            ring.in_frame = False
+        ring.enabled = False
+        self._drain(ring, flags_on_current=FLAG_BYTES_AT_MOST)
+        if ring.current is not None:
+            self._complete(ring, STATUS_DISABLED, 1, ring.current_bytes, FLAG_BYTES_AT_MOST)
+        while ring.cached:
+            ring.current = ring.cached.popleft()
+            ring.current_bytes = 0
+            self._complete(ring, STATUS_DISABLED, 1, 0)
+        ring.stream.clear()
+
+    def set_masks(self, number, sof_mask, eof_mask):
+        ring = self.rings[number]
+        ring.sof_mask = sof_mask & 0xFFFF
+        ring.eof_mask = eof_mask & 0xFFFF
+
+    def set_limit(self, number, limit):
+        self.rings[number].limit = limit & 0x3FF
+
+    def ring_status(self, number):
+        """RING_STATUS bits [4:0] as far as they are fixed without timing."""
+        ring = self.rings[number]
+        idle = 0 if ring.enabled else 1
+        value = idle | (int(ring.in_frame) << 1) | (len(ring.cached) << 2)
+        value |= int(ring.current is not None) << 4
+        return value
+
+    # descriptor link
+    def descriptor(self, descriptor):
+        """Returns True when the descriptor is accepted into the cache."""
+        ring = self.rings[descriptor.ring]
+        if not ring.enabled or len(ring.cached) >= 2:
+            self.count("DESCRIPTOR_DISCARDS")
+            return False
+        ring.cached.append(descriptor)
+        self._drain(ring)
+        return True
+
+    # transport link
+    def packet(self, header, beats, seq):
+        """Returns the name of the counter that the packet moved."""
+        if hec(header) != header & 0xFF:
+            self.count("DISCARD_HEC")
+            return "DISCARD_HEC"
+        hop = (header >> 16) & 0x7FF
+        if hop >= 64:
+            self.count("DISCARD_HOPID")
+            return "DISCARD_HOPID"
+        ring = self.rings[hop & 63]
+        if not ring.enabled:
+            self.count("DISCARD_DISABLED")
+            return "DISCARD_DISABLED"
+        pdf = header >> 28
+        sof = (ring.sof_mask >> pdf) & 1
+        eof = (ring.eof_mask >> pdf) & 1
+        if not sof and not ring.in_frame:
+            self.count("DISCARD_OUTSIDE")
+            return "DISCARD_OUTSIDE"
+        if not ring.has_buffer():
+            low, high = ring.held_lines()
+            at_limit_low = low >= ring.limit
+            at_limit_high = high >= ring.limit
+            if at_limit_low != at_limit_high:
+                raise Ambiguous("line limit reached inside a partial line on ring %d" % ring.number)
+            if at_limit_low:
+                self.count("DISCARD_LIMIT")
+                if ring.in_frame:
+                    ring.stream.append(_End(STATUS_LIMIT, False))
+                    ring.in_frame = False
+                    self._drain(ring)
+                return "DISCARD_LIMIT"
+
+        self.count("PACKETS")
+        if sof:
+            if ring.in_frame:
+                self.count("TRUNCATED")
+                ring.stream.append(_End(STATUS_TRUNCATED, False))
+            ring.in_frame = True
+        length = payload_length(header)
+        expected_beats = beat_count(length)
+        if beats != expected_beats:
+            self.count("LENGTH_ERRORS")
+            count = received_bytes(length, beats)
+            if beats > expected_beats and self._ends_buffer(ring, count):
+                raise Ambiguous("extra beats after a byte that fills a buffer on ring %d" % ring.number)
+            ring.stream.append(_Data(seq, 0, count))
+            ring.stream.append(_End(STATUS_LENGTH, True))
+            ring.in_frame = False
+        else:
+            ring.stream.append(_Data(seq, 0, length))
+            if eof:
+                ring.stream.append(_End(STATUS_GOOD, True))
+                ring.in_frame = False
+        self._drain(ring)
+        return "PACKETS"
+
+    def _ends_buffer(self, ring, count):
+        """True when count more bytes of the open frame end exactly at a buffer end."""
+        if ring.stream:
+            return False
+        if ring.current is not None:
+            return ring.current_bytes + count == ring.current.capacity
+        if ring.cached:
+            return count == ring.cached[0].capacity
+        return False
+
+    # drain side
+    def _drain(self, ring, flags_on_current=0):
+        while ring.stream:
+            item = ring.stream[0]
+            if ring.current is None:
+                if not ring.cached:
+                    return
+                ring.current = ring.cached.popleft()
+                ring.current_bytes = 0
+            if isinstance(item, _Data):
+                room = ring.current.capacity - ring.current_bytes
+                count = min(item.length, room)
+                self.segments.append(Segment(ring.current.address + ring.current_bytes, item.seq, item.start, count))
+                ring.current_bytes += count
+                item.start += count
+                item.length -= count
+                if item.length == 0:
+                    ring.stream.popleft()
+                if ring.current_bytes == ring.current.capacity:
+                    following = ring.stream[0] if item.length == 0 and ring.stream else None
+                    if isinstance(following, _End) and following.attached:
+                        ring.stream.popleft()
+                        self._complete(ring, following.status, 1, ring.current_bytes, flags_on_current)
+                    else:
+                        self._complete(ring, STATUS_GOOD, 0, ring.current_bytes, flags_on_current)
+            else:
+                ring.stream.popleft()
+                self._complete(ring, item.status, 1, ring.current_bytes, flags_on_current)
+
+    def _complete(self, ring, status, frame_end, byte_count, flags=0):
+        descriptor = ring.current
+        if descriptor.host_error and status == STATUS_GOOD:
+            status = STATUS_HOST
+            flags |= FLAG_BYTES_AT_MOST | FLAG_HOST_ERROR_ALLOWED
+            self.count("HOST_ERRORS")
+        self.completions.append(Completion(descriptor, status, frame_end, byte_count, flags))
+        self.count("BUFFERS")
+        if frame_end and status == STATUS_GOOD:
+            self.count("FRAMES")
+        ring.current = None
+        ring.current_bytes = 0
+
+    def idle_without_held_data(self):
+        return all(not ring.stream for ring in self.rings)

@@ -1,0 +1,235 @@
+module rse_tb_protocol (
+  input logic         clk_g4,
+  input logic         clk_g3,
+  input logic         clk_host,
+  input logic         pclk,
+  input logic         gen3,
+  input logic         started,
+  input logic         clk_rst_n,
+  input logic         core_rst_n,
+  input logic         host_rst_n,
+  input logic         presetn,
+  input logic         tl_valid,
+  input logic         tl_ready,
+  input logic [127:0] tl_data,
+  input logic         tl_last,
+  input logic         dl_valid,
+  input logic         dl_ready,
+  input logic [127:0] dl_data,
+  input logic         cl_valid,
+  input logic         cl_ready,
+  input logic [63:0]  cl_data,
+  input logic [3:0]   axi_awid,
+  input logic [63:0]  axi_awaddr,
+  input logic [7:0]   axi_awlen,
+  input logic [2:0]   axi_awsize,
+  input logic [1:0]   axi_awburst,
+  input logic [3:0]   axi_awcache,
+  input logic [2:0]   axi_awprot,
+  input logic         axi_awvalid,
+  input logic         axi_awready,
+  input logic [255:0] axi_wdata,
+  input logic [31:0]  axi_wstrb,
+  input logic         axi_wlast,
+  input logic         axi_wvalid,
+  input logic         axi_wready,
+  input logic [3:0]   axi_bid,
+  input logic [1:0]   axi_bresp,
+  input logic         axi_bvalid,
+  input logic         axi_bready,
+  input logic         apb_psel,
+  input logic         apb_penable,
+  input logic [11:0]  apb_paddr,
+  input logic         apb_pready
+);
+  import rse_tb_pkg::*;
+
+  logic core_in_reset;
+  assign core_in_reset = !clk_rst_n || !core_rst_n;
+
+  // held transfers, from the previous sample
+  bit           tl_held = 1'b0;
+  logic [128:0] tl_held_value;
+  bit           dl_held = 1'b0;
+  logic [127:0] dl_held_value;
+  bit           cl_held = 1'b0;
+  logic [63:0]  cl_held_value;
+  bit           aw_held = 1'b0;
+  logic [87:0]  aw_held_value;
+  bit           w_held = 1'b0;
+  logic [255:0] w_held_data;
+  logic [32:0]  w_held_control;
+  bit           b_held = 1'b0;
+  logic [5:0]   b_held_value;
+  bit           core_reset_seen = 1'b0;
+  bit           host_reset_seen = 1'b0;
+
+  // write shapes: awlen per address, strobes per data burst
+  int           aw_lengths[$];
+  logic [31:0]  burst_strobes[$][$];
+  logic [31:0]  current_burst[$];
+
+  always @(negedge clk_rst_n or negedge core_rst_n) begin
+    core_reset_seen = 1'b1;
+    #0.001;
+    if (tl_ready || dl_ready || cl_valid)
+      fail("tl_ready, dl_ready or cl_valid high after a core reset asserted");
+  end
+
+  always @(negedge host_rst_n) begin
+    host_reset_seen = 1'b1;
+    #0.001;
+    if (axi_awvalid || axi_wvalid || axi_bready)
+      fail("AXI valid or bready high after host_rst_n asserted");
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (apb_pready)
+      fail("apb_pready high after presetn asserted");
+  end
+
+  // link side
+  always begin
+    if (gen3)
+      @(negedge clk_g3);
+    else
+      @(negedge clk_g4);
+    #0.01;
+    if (started)
+      check_links();
+  end
+
+  task automatic check_links();
+    if (core_in_reset && (tl_ready || dl_ready || cl_valid))
+      fail("tl_ready, dl_ready or cl_valid high during a core reset");
+
+    if (tl_held && !core_reset_seen && (!tl_valid || {tl_last, tl_data} !== tl_held_value))
+      fail("transport beat changed before tl_ready took it");
+    if (dl_held && !core_reset_seen && (!dl_valid || dl_data !== dl_held_value))
+      fail("descriptor changed before dl_ready took it");
+    if (cl_held && !core_reset_seen && (!cl_valid || cl_data !== cl_held_value))
+      fail($sformatf("cl_valid or cl_data changed before cl_ready took it (held %h)", cl_held_value));
+    core_reset_seen = 1'b0;
+
+    tl_held = tl_valid && !tl_ready;
+    tl_held_value = {tl_last, tl_data};
+    dl_held = dl_valid && !dl_ready;
+    dl_held_value = dl_data;
+    cl_held = cl_valid && !cl_ready;
+    cl_held_value = cl_data;
+  endtask
+
+  function automatic bit contiguous(input logic [63:0] strobes);
+    int first;
+    int last;
+    int count;
+    first = -1;
+    last = -1;
+    count = 0;
+    for (int i = 0; i < 64; i++)
+      if (strobes[i]) begin
+        if (first < 0)
+          first = i;
+        last = i;
+        count++;
+      end
+    return count > 0 && count == last - first + 1;
+  endfunction
+
+  task automatic check_shapes();
+    while (aw_lengths.size() > 0 && burst_strobes.size() > 0) begin
+      int length;
+      logic [31:0] strobes[$];
+      logic [63:0] piece;
+      bit flushed;
+      length = aw_lengths.pop_front();
+      strobes = burst_strobes.pop_front();
+      if (strobes.size() != length + 1) begin
+        fail($sformatf("AXI burst of %0d beats for awlen %0d", strobes.size(), length));
+        continue;
+      end
+      flushed = 1'b0;
+      foreach (strobes[k])
+        if (strobes[k] == '0)
+          flushed = 1'b1;
+      if (flushed)
+        continue;
+      piece = length == 1 ? {strobes[1], strobes[0]} : {32'b0, strobes[0]};
+      if (!contiguous(piece))
+        fail($sformatf("AXI strobes %h are not one run of bytes", piece));
+      if (length == 1 && (!strobes[0][31] || !strobes[1][0]))
+        fail($sformatf("two-beat piece %h does not cross the middle of its line", piece));
+    end
+  endtask
+
+  // AXI side
+  always begin
+    @(negedge clk_host);
+    #0.01;
+    if (!started) begin
+    end else if (!host_rst_n) begin
+      if (axi_awvalid || axi_wvalid || axi_bready)
+        fail("AXI valid or bready high during host_rst_n");
+      aw_lengths.delete();
+      burst_strobes.delete();
+      current_burst.delete();
+      aw_held = 1'b0;
+      w_held = 1'b0;
+      b_held = 1'b0;
+      host_reset_seen = 1'b0;
+    end else begin
+      if (aw_held && !host_reset_seen &&
+          (!axi_awvalid || {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot} !==
+           aw_held_value))
+        fail("AXI address changed before awready took it");
+      if (w_held && !host_reset_seen) begin
+        logic [255:0] mask;
+        for (int i = 0; i < 32; i++)
+          mask[8 * i +: 8] = {8{w_held_control[i]}};
+        if (!axi_wvalid || {axi_wlast, axi_wstrb} !== w_held_control || (axi_wdata & mask) !== (w_held_data & mask))
+          fail("AXI write beat changed before wready took it");
+      end
+      if (b_held && (!axi_bvalid || {axi_bid, axi_bresp} !== b_held_value))
+        fail("bench B response changed before bready took it");
+      host_reset_seen = 1'b0;
+
+      if (axi_awvalid && axi_awready) begin
+        if (axi_awid != 0 || axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awcache != 4'b0011 ||
+            axi_awprot != 3'b000)
+          fail($sformatf("AXI address fields id %0d size %0d burst %0d cache %h prot %h", axi_awid, axi_awsize,
+                         axi_awburst, axi_awcache, axi_awprot));
+        if (axi_awlen > 1)
+          fail($sformatf("awlen %0d on a line piece", axi_awlen));
+        if (axi_awaddr[4:0] != 0 || (axi_awlen == 1 && axi_awaddr[5]))
+          fail($sformatf("awaddr %h not aligned for awlen %0d", axi_awaddr, axi_awlen));
+        aw_lengths.push_back(int'(axi_awlen));
+      end
+      if (axi_wvalid && axi_wready) begin
+        current_burst.push_back(axi_wstrb);
+        if (axi_wlast) begin
+          burst_strobes.push_back(current_burst);
+          current_burst.delete();
+        end
+      end
+      check_shapes();
+
+      aw_held = axi_awvalid && !axi_awready;
+      aw_held_value = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot};
+      w_held = axi_wvalid && !axi_wready;
+      w_held_data = axi_wdata;
+      w_held_control = {axi_wlast, axi_wstrb};
+      b_held = axi_bvalid && !axi_bready;
+      b_held_value = {axi_bid, axi_bresp};
+    end
+  end
+
+  // APB side
+  always begin
+    @(negedge pclk);
+    #0.01;
+    if (started && !presetn && apb_pready)
+      fail("apb_pready high during presetn");
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+module rse_tb_ring_manager (
+  input  logic         clk_g4,
+  input  logic         clk_g3,
+  input  logic         gen3,
+  input  logic         hold,
+  input  logic         link_reset,
+  output logic         dl_valid,
+  output logic [127:0] dl_data,
+  input  logic         dl_ready,
+  input  logic         cl_valid,
+  input  logic [63:0]  cl_data,
+  output logic         cl_ready
+);
+  import rse_tb_pkg::*;
+
+  // a forced entry goes out without a credit
+  typedef logic [128:0] entry_t;
+  entry_t pending[64][$];
+
+  int  credits[64];
+  bit  enabled[64];
+  int  descriptors_sent[64];
+  int  credits_received[64];
+  int  ready_percent = 100;
+  int  next_ring = 0;
+  bit  dl_fire = 1'b0;
+  bit  cl_fire = 1'b0;
+  int  sending_ring = 0;
+  logic [63:0] cl_message;
+
+  initial begin
+    dl_valid = 1'b0;
+    dl_data = '0;
+    cl_ready = 1'b0;
+    for (int r = 0; r < 64; r++) begin
+      credits[r] = 0;
+      enabled[r] = 1'b0;
+      descriptors_sent[r] = 0;
+      credits_received[r] = 0;
+    end
+  end
+
+  task automatic push_descriptor(input logic [127:0] word, input bit forced);
+    int ring;
+    ring = int'(word[101:96]);
+    pending[ring].push_back({forced, word});
+  endtask
+
+  // the ring manager's view of RING_CONTROL
+  task automatic ring_enabled(input int ring, input bit value);
+    enabled[ring] = value;
+    credits[ring] = value ? 2 : 0;
+  endtask
+
+  task automatic clear();
+    for (int r = 0; r < 64; r++) begin
+      pending[r].delete();
+      credits[r] = 0;
+      enabled[r] = 1'b0;
+    end
+  endtask
+
+  function automatic bit idle();
+    if (dl_valid)
+      return 1'b0;
+    for (int r = 0; r < 64; r++)
+      if (pending[r].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report();
+    for (int r = 0; r < 64; r++)
+      if (descriptors_sent[r] > 0 || pending[r].size() > 0)
+        note($sformatf("ring %0d: %0d descriptors sent, %0d credits back, %0d credits held, %0d waiting", r,
+                       descriptors_sent[r], credits_received[r], credits[r], pending[r].size()));
+  endtask
+
+  function automatic int waiting();
+    int count;
+    count = 0;
+    for (int r = 0; r < 64; r++)
+      count += pending[r].size();
+    return count;
+  endfunction
+
+  task automatic receive(input logic [63:0] message);
+    int ring;
+    ring = int'(message[61:56]);
+    case (message[63:62])
+      2'b10: begin
+        if (message[55:0] != '0)
+          fail($sformatf("credit message with nonzero fields: %h", message));
+        credits_received[ring]++;
+        if (enabled[ring]) begin
+          credits[ring]++;
+          if (credits[ring] > 2)
+            fail($sformatf("ring %0d returned a credit for a descriptor it never took", ring));
+        end
+      end
+      2'b01: begin
+        if (message[34:17] != '0)
+          fail($sformatf("completion with nonzero bits [34:17]: %h", message));
+        murrelet_rse_tb.u_scoreboard.completion(message);
+      end
+      default:
+        fail($sformatf("completion link message of unknown kind: %h", message));
+    endcase
+  endtask
+
+  function automatic int choose();
+    for (int k = 0; k < 64; k++) begin
+      int r;
+      r = (next_ring + k) % 64;
+      if (pending[r].size() > 0 && (pending[r][0][128] || credits[r] > 0))
+        return r;
+    end
+    return -1;
+  endfunction
+
+  always begin
+    if (gen3)
+      @(negedge clk_g3);
+    else
+      @(negedge clk_g4);
+
+    if (dl_fire) begin
+      dl_valid = 1'b0;
+      descriptors_sent[sending_ring]++;
+      dl_fire = 1'b0;
+    end
+    if (cl_fire) begin
+      receive(cl_message);
+      cl_fire = 1'b0;
+    end
+
+    if (link_reset) begin
+      clear();
+      dl_valid = 1'b0;
+    end else if (!dl_valid && !hold) begin
+      int r;
+      r = choose();
+      if (r >= 0) begin
+        entry_t entry;
+        entry = pending[r].pop_front();
+        if (!entry[128])
+          credits[r]--;
+        sending_ring = r;
+        next_ring = (r + 1) % 64;
+        dl_data = entry[127:0];
+        dl_valid = 1'b1;
+      end
+    end
+
+    cl_ready = !hold && !link_reset && chance(ready_percent);
+
+    dl_fire = dl_valid && dl_ready;
+    cl_fire = cl_valid && cl_ready;
+    cl_message = cl_data;
+  end
+
+endmodule
