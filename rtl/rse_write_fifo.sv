@@ -45,7 +45,8 @@ module rse_write_fifo #(
   localparam int COMMAND_BITS = $clog2(COMMANDS) + 1;
   localparam int RESPONSE_BITS = $clog2(RESPONSES) + 1;
 
-  // pointers are at most eight bits, zero-extended
+  // pointers are at most eight bits, zero-extended; each increment is cast to its own width
+  // first, because the cast to eight bits would otherwise carry out of the top bit
   function automatic logic [7:0] to_gray(input logic [7:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -237,10 +238,10 @@ module rse_write_fifo #(
       command_wptr_gray <= '0;
     end else if (push_write) begin
       beat_wptr <= beat_wptr + 1'b1;
-      beat_wptr_gray <= BEAT_BITS'(to_gray(8'(beat_wptr + 1'b1)));
+      beat_wptr_gray <= BEAT_BITS'(to_gray(8'(BEAT_BITS'(beat_wptr + 1'b1))));
       if (beat_start) begin
         command_wptr <= command_wptr + 1'b1;
-        command_wptr_gray <= COMMAND_BITS'(to_gray(8'(command_wptr + 1'b1)));
+        command_wptr_gray <= COMMAND_BITS'(to_gray(8'(COMMAND_BITS'(command_wptr + 1'b1))));
       end
     end
   end
@@ -301,7 +302,7 @@ module rse_write_fifo #(
       response_rptr_gray <= '0;
     end else if (response_take) begin
       response_rptr <= response_rptr + 1'b1;
-      response_rptr_gray <= RESPONSE_BITS'(to_gray(8'(response_rptr + 1'b1)));
+      response_rptr_gray <= RESPONSE_BITS'(to_gray(8'(RESPONSE_BITS'(response_rptr + 1'b1))));
     end
   end
 
@@ -389,11 +390,11 @@ module rse_write_fifo #(
     end else begin
       if (read_request) begin
         beat_rptr <= beat_rptr + 1'b1;
-        beat_rptr_gray <= BEAT_BITS'(to_gray(8'(beat_rptr + 1'b1)));
+        beat_rptr_gray <= BEAT_BITS'(to_gray(8'(BEAT_BITS'(beat_rptr + 1'b1))));
       end
       if (command_pop) begin
         command_rptr <= command_rptr + 1'b1;
-        command_rptr_gray <= COMMAND_BITS'(to_gray(8'(command_rptr + 1'b1)));
+        command_rptr_gray <= COMMAND_BITS'(to_gray(8'(COMMAND_BITS'(command_rptr + 1'b1))));
       end
     end
   end
@@ -423,7 +424,7 @@ module rse_write_fifo #(
       response_wptr_gray <= '0;
     end else if (response_push) begin
       response_wptr <= response_wptr + 1'b1;
-      response_wptr_gray <= RESPONSE_BITS'(to_gray(8'(response_wptr + 1'b1)));
+      response_wptr_gray <= RESPONSE_BITS'(to_gray(8'(RESPONSE_BITS'(response_wptr + 1'b1))));
     end
   end
 
