@@ -180,7 +180,7 @@ module rse_drain (
   assign request_returning  = returning[request_ring];
   assign request_cached     = has_cached[request_ring];
   assign request_new_buffer = !request_returning && !in_use[request_ring] && !ring_dropping[request_ring];
-  assign request_operation  = !request_returning ? OP_LINE : (request_cached ? OP_RETURN : OP_IDLE);
+  assign request_operation  = operation_t'(!request_returning ? OP_LINE : (request_cached ? OP_RETURN : OP_IDLE));
   assign request_uses_descriptor = request_new_buffer || (request_operation == OP_RETURN);
 
   // the arbiter can run on state that a commit changes a cycle later, so the request is checked again

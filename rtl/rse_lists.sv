@@ -313,7 +313,7 @@ module rse_lists (
 
       for (int bank = 0; bank < 2; bank++) begin
         if (head_pending[bank]) begin
-          head[head_ring[bank]] <= entry_data[bank][8:0];
+          head[head_ring[bank]] <= 9'(entry_data[bank]);
         end
       end
     end
