@@ -158,7 +158,9 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 2. its HopID is 64 or above (DISCARD_HOPID),
 3. its ring is disabled (DISCARD_DISABLED),
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
-5. its ring holds at least its line limit of lines in the frame buffer and has neither a buffer in use nor a cached descriptor (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
+5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
+
+The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) less the host lines still free in its buffer in use and in its cached descriptors, and never less than zero. A ring whose buffers can take all it holds is never discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
 
 Frames
 ------
@@ -247,7 +249,7 @@ The completion link carries two kinds of message.
 
 A buffer is completed when its last line is written or its frame ends, and only after every AXI write to it has its B response. Completions of one ring come in the order of its descriptors. Completions of different rings come in the order in which their last B responses return. A status of 4 can combine with a frame that is still open: the frame then continues in the next buffer. For the other codes, the frame end bit is 1.
 
-A frame closed with an error when its last byte has already gone into a buffer that then filled and completed has no buffer in use. The engine then takes the ring's next descriptor and completes it with zero bytes, the error status and the frame end bit, without writing to it. A ring without a cached descriptor holds this completion until one arrives.
+A frame closed with an error when its last byte has already gone into a buffer that then filled and completed has no buffer in use. The engine then takes the ring's next descriptor into use, which returns its credit, and completes it with zero bytes, the error status and the frame end bit, without writing to it. The credit message goes out before that completion. A ring without a cached descriptor holds this completion until one arrives.
 
 Host writes
 -----------
@@ -381,14 +383,16 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - 0x1
      - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] lines held in the frame buffer
 
-The line limit protects other rings only while the limits of all rings that can be without buffers add up to less than 428 lines (512 less 64 tails and a reserve of 20). A ring can pass its limit by the lines of packets already past the check, up to 20.
+The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 428 (512 less 64 tails and a reserve of 20). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 22 below its share. The reset value of 128 suits up to three rings that may run out of buffers at once.
 
 Enabling and disabling a ring
 -----------------------------
 
 A ring is enabled by writing 1 to RING_CONTROL.enable while RING_STATUS.idle is 1. The ring then starts outside a frame with two free descriptor slots, and idle falls. A write of 1 while idle is 0 is ignored and ends with ``apb_pslverr``. The masks and line limit may be written at any time.
 
-Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. RING_STATUS.idle rises once all of this is done and every write to the ring has its B response. From then on no write to the ring's buffers is issued.
+Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued.
+
+The ring manager writes the disable only after its last descriptor for the ring has been transferred, and sends the ring no descriptor until it enables it again, because a descriptor for a disabled ring is discarded without a completion. A frame whose last buffer completed before the disable gets no further completion, so the ring manager takes a disable as the end of every open frame of the ring.
 
 Clocks, rate and modes
 ----------------------

@@ -1,0 +1,151 @@
+Protocol models
+===============
+
+Two Murphi models check the ring protocol of Murrelet-RSE ahead of its RTL. ``model/murphi/messages.m`` holds the messages between the transport link, the engine, the ring manager and host memory. ``model/murphi/pipeline.m`` holds the arrival context pipeline cycle by cycle. ``make model`` translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them one after the other on four threads, each with a limit of 300 s. The target fails when a model reports an error, crashes or runs out of time. Outputs go to ``build/model``.
+
+Message model
+-------------
+
+The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF packet, a whole frame, an SOF inside an open frame (the case of a lost EOF), a continuation outside a frame, and packets with too few or too many beats. Its descriptors name buffers of one or two lines, and it can be disabled, re-enabled, or run out of buffers for good. Ring 1 carries whole one-line frames into one-line buffers and loads the shared resources. Each packet carries one line of payload, and frames are at most two lines long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+   * - frame buffer
+     - 5 entries, reserve 2
+   * - line limit
+     - 1 entry
+   * - credits and cached descriptors
+     - 2 per ring
+   * - host buffers
+     - 3 for ring 0, 2 for ring 1
+   * - AXI writes and completions in flight
+     - 2, in one in-order queue
+   * - completion link
+     - 1 message
+   * - descriptor link
+     - 1 descriptor
+
+A completion waits in the AXI queue behind every write issued before it, which stands for the rule that a buffer completes only after its B responses. Any message that its receiver does not expect stops the run: a descriptor beyond the credits, a descriptor for a disabled ring, a completion out of order, a credit above two, or a write to a buffer that the engine does not own.
+
+The model checks the following:
+
+* ownership: a host buffer is written only between its descriptor and its completion, and never after a disable has returned it,
+* data: a frame starts at the first line of a fresh buffer, and each line lands next in its frame's own buffer or at the start of the ring's next buffer,
+* order: completions of a ring arrive in descriptor order, with the byte count written and the frame end bit set for every error status,
+* credits: the ring manager never holds more than two for a ring,
+* deadlock (a liveness property): from every reachable state, a state can be reached in which the link accepts packets and every ring that still has buffers has drained.
+
+Partial lines, evictions from the open-line store, packets longer than one line, host write errors and resets are not modelled.
+
+Pipeline model
+--------------
+
+One rule firing is one clk_core cycle. Stages A1 to A6 hold one-beat packets of two rings (7 and 9 in the cases below), in any order with idle cycles between them. The context table holds each ring's offset modulo 4. The macro is read from A1 with its data out at A2, and a read and a write of one address in one cycle return the old word. The A3 result is registered and written from A4. A3 adds the packet's bytes to the newest result of the same ring among the packets at A4, A5 and A6, or else to the data read from the macro. The line queue has 3 entries, one beat can release up to 2 lines, and A1 to A6 stall together while the queue has fewer than 2 free entries. There are no other stalls or bypasses.
+
+The model checks that every packet sees at A3 the offset left by all earlier packets of its ring, that packets leave A6 in order without loss or repetition, and that the line queue never overflows. The constant ``FORWARD_DEPTH`` sets how many packets ahead A3 compares against.
+
+Rules taken from the models
+---------------------------
+
+Each of these rules was needed to write a model that passes, and the specification states it:
+
+1. A zero-byte end marker takes one frame-buffer entry until the drain reaches it. A header beat can release the truncation marker of the frame that it closes as well as its own lines, and the last beat of a packet with too many beats releases a length marker, so the reserve counts both markers.
+2. The line limit applies to every packet of a ring, whether or not the ring has a buffer in use or a cached descriptor. A ring can still add one packet's entries after the check, so a ring without buffers holds at most its limit less one plus the lines of one packet plus two markers. A ring without buffers blocks no other ring as long as these figures, summed over the enabled rings, leave at least the reserve free.
+3. On a disable, every entry of the ring that is still in the frame buffer is dropped, end markers included. A zero-byte completion that was waiting for a descriptor is dropped with them, and status 5 takes its place.
+4. RING_STATUS.idle rises only after the ring's last completion has been transferred on the completion link.
+5. The ring manager writes the disable only after its last descriptor to that ring has been transferred on the descriptor link, and sends none to the ring until it enables it again, because a descriptor for a disabled ring is discarded without a completion.
+6. A frame whose last buffer filled and completed before a disable, on a ring with no cached descriptor, gets no completion with the end bit. The ring manager treats a disable as the end of every open frame.
+7. The zero-byte completion takes the next cached descriptor into use, so its credit goes out before the completion.
+8. With the write-back registered and the old word read on a same-cycle collision, a read issued at A1 misses the updates of the three packets ahead of it. A3 therefore compares against the results at A4, A5 and A6, newest first.
+9. In a stalled cycle no context read is issued, so the macro keeps the data for the packet at A2. The A3 result and the A4 to A6 registers load only when the pipeline moves. The write from A4 repeats during a stall, with the same value.
+
+Counterexamples and testbench cases
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model setting
+     - Counterexample
+     - Testbench case and expected result
+   * - ``FORWARD_DEPTH`` 1 (the A3 loop alone)
+     - a one-beat packet of ring 7, an idle cycle, a second one-beat packet of ring 7; the second packet reads the old offset
+     - one-beat packets of ring 7, ring 9, ring 7 back to back, each ring inside its own frame, then ring 7, idle, ring 7; host bytes of every frame land at consecutive offsets
+   * - ``FORWARD_DEPTH`` 2 (A4 and A5)
+     - ring 7, two idle cycles, ring 7; the second packet misses the first
+     - ring 7, ring 9, ring 9, ring 7 back to back, and ring 7, two idle cycles, ring 7; host bytes as above
+   * - ``LIMIT_WITH_BUFFER`` true (the limit only for rings without buffers), 3 entries
+     - ring 0 holds its limit but still has one cached descriptor, so its next packet is accepted; an earlier error end then takes that descriptor for a zero-byte completion; ring 0 gets no more buffers and its two entries leave less than the reserve free, so the link stays stalled for ring 1
+     - ring 5 with one cached descriptor and no more to come receives one frame until the frame buffer reaches the reserve, then ring 0 sends whole frames; ring 5's packets past its limit are discarded and counted, ring 0's frames complete, and a watchdog fails if ``tl_ready`` stays low for 10,000 cycles
+   * - limit for every packet, 4 entries
+     - ring 0 has no buffer and holds nothing; an SOF packet with too many beats arrives inside its open frame and adds a truncation marker, a line and a length marker, which leave one entry free
+     - ring 5 without descriptors, inside a frame and one line under its limit, receives an SOF packet with too many beats; then ring 0 sends whole frames; ring 0's frames complete and ring 5 holds no more than the rule 2 figure
+
+   * - ``DROP_MARKERS_ON_DISABLE`` false (the disable drops lines but keeps end markers)
+     - ring 0 has an error end waiting for a descriptor when it is disabled; descriptors for the ring are no longer sent, so the marker and the disable behind it never complete and the ring never becomes idle
+     - ring 5 without descriptors, whose open frame filled its last buffer, receives an SOF packet and is then disabled before a descriptor arrives; expect no status 1 completion, RING_STATUS.idle within 10,000 cycles, and a clean start after the ring is enabled again
+   * - ``IDLE_AFTER_LINK`` false (idle after the B responses alone)
+     - ring 0 has one cached descriptor and is disabled; its zero-byte status 5 completion waits on the completion link while idle rises, and the ring is enabled again with that buffer still outstanding
+     - ring 5 with one cached descriptor is disabled while ``cl_ready`` is held low; RING_STATUS.idle must stay 0 until the status 5 completion has been transferred
+
+Runs
+----
+
+Times are for four threads. ``make model`` takes about 125 s in all, translation and compilation included. The settings other than the committed one are run by editing the constant in a copy of the model. The run of ``LIMIT_WITH_BUFFER`` at the committed size ended undecided, so its counterexample comes from the 3-entry run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Setting
+     - States
+     - Time
+     - Result
+   * - messages
+     - as committed
+     - 3,363,108
+     - 98 s
+     - no error
+   * - messages
+     - ``LIMIT_WITH_BUFFER`` true, 3 entries
+     - 5,117,072
+     - 146 s
+     - liveness violated
+   * - messages
+     - limit for every packet, 4 entries
+     - 3,271,164
+     - 89 s
+     - liveness violated
+   * - messages
+     - ``LIMIT_WITH_BUFFER`` true, 5 entries
+     - over 26,000,000
+     - 300 s
+     - did not finish
+   * - messages
+     - ``DROP_MARKERS_ON_DISABLE`` false
+     - 4,014,440
+     - 139 s
+     - liveness violated
+   * - messages
+     - ``IDLE_AFTER_LINK`` false
+     - 3,944
+     - below 1 s
+     - idle with a buffer outstanding
+   * - pipeline
+     - as committed
+     - 906,816
+     - 9 s
+     - no error
+   * - pipeline
+     - ``FORWARD_DEPTH`` 2
+     - 810
+     - below 1 s
+     - offset missed
+   * - pipeline
+     - ``FORWARD_DEPTH`` 1
+     - 270
+     - below 1 s
+     - offset missed
