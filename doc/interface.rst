@@ -446,7 +446,7 @@ Ordering where requests meet
    * - the arrival and drain sides on one ring's list
      - the arrival side writes only the tail and the drain side reads only the head; a line becomes visible to the drain only after its list entry is written
    * - a credit and a completion ready in one cycle
-     - the completion is sent first, then the credit
+     - the completion is sent first, then the credit, except that a zero-byte completion follows the credit of the descriptor that it takes
    * - an APB counter clear and a counted event in one cycle
      - the counter reads 1 afterwards
    * - an APB read of a counter while it counts

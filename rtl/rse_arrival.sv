@@ -24,7 +24,7 @@ module rse_arrival #(
 
   input  logic [9:0]   free_lines,
   input  logic [639:0] ring_lines,
-  input  logic [63:0]  ring_has_buffer,
+  input  logic [767:0] ring_capacity,
   input  logic [63:0]  ring_idle,
 
   output logic         event_packet,
@@ -144,7 +144,7 @@ module rse_arrival #(
     .a2_length_error    (a2_length_error),
     .a2_data            (a2_data),
     .ring_lines         (ring_lines),
-    .ring_has_buffer    (ring_has_buffer),
+    .ring_capacity      (ring_capacity),
     .ring_idle          (ring_idle),
     .a4_valid           (a4_valid),
     .a4_ring            (a4_ring),

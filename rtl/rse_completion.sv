@@ -9,6 +9,7 @@ module rse_completion (
   input  logic [2:0]  record_status,
   input  logic        record_end,
   input  logic [16:0] record_bytes,
+  input  logic        record_credit,
   output logic        record_room,
 
   input  logic        item_valid,
@@ -100,6 +101,7 @@ module rse_completion (
   logic        held_end [RECORDS];
   logic [16:0] held_bytes [RECORDS];
   logic        held_error [RECORDS];
+  logic        held_credit [RECORDS];
   logic [3:0]  record_write;
   logic [3:0]  record_retire;
   logic [3:0]  record_send;
@@ -110,13 +112,21 @@ module rse_completion (
   logic        send_completion;
   logic        send_idle;
   logic [2:0]  send_status;
+  logic [5:0]  send_ring;
+  logic        credit_owed;
+  logic [63:0] credit_waiting;
 
   assign record_room     = 4'(record_write - record_send) <= 4'(RECORDS - 2);
   assign send_index      = record_send[2:0];
   assign send_ready      = record_send != record_retire;
   assign output_free     = !cl_valid || cl_ready;
-  assign send_idle       = send_ready && held_idle[send_index];
-  assign send_completion = send_ready && !held_idle[send_index] && output_free;
+  assign send_ring       = held_ring[send_index];
+  assign credit_owed     = credit_waiting[send_ring];
+
+  // idle also waits out the ring's credits, so a ring enabled again gets no message of its old use
+  assign send_idle       = send_ready && held_idle[send_index] && output_free && !credit_owed;
+  assign send_completion = send_ready && !held_idle[send_index] && output_free
+                        && !(held_credit[send_index] && credit_owed);
   assign send_status     = held_error[send_index] ? 3'd4 : held_status[send_index];
 
   always_ff @(posedge clk) begin
@@ -142,6 +152,7 @@ module rse_completion (
       held_status[record_write[2:0]] <= record_status;
       held_end[record_write[2:0]]    <= record_end;
       held_bytes[record_write[2:0]]  <= record_bytes;
+      held_credit[record_write[2:0]] <= record_credit;
     end
     if (retire && head_last) begin
       held_error[record_retire[2:0]] <= retire_error;
@@ -150,7 +161,6 @@ module rse_completion (
 
   // credits waiting for the link
   logic [1:0]  credits [64];
-  logic [63:0] credit_waiting;
   logic [5:0]  credit_pick;
   logic        send_credit;
 
@@ -227,7 +237,7 @@ module rse_completion (
       ring_idle <= '1;
     end else begin
       if (send_idle) begin
-        ring_idle[held_ring[send_index]] <= 1'b1;
+        ring_idle[send_ring] <= 1'b1;
       end
       if (ring_enable_valid) begin
         ring_idle[ring_enable_ring] <= 1'b0;

@@ -21,7 +21,7 @@ module rse_context (
   input  logic [127:0] a2_data,
 
   input  logic [639:0] ring_lines,
-  input  logic [63:0]  ring_has_buffer,
+  input  logic [767:0] ring_capacity,
   input  logic [63:0]  ring_idle,
 
   output logic         a4_valid,
@@ -125,10 +125,25 @@ module rse_context (
     .write_mask    ({64{1'b1}})
   );
 
+  // A1: ring occupancy taken beside the context read
+  logic [9:0]  a2_lines;
+  logic [11:0] a2_capacity;
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      a2_lines <= ring_lines[10*read_ring +: 10];
+      a2_capacity <= ring_capacity[12*read_ring +: 12];
+    end
+  end
+
+  // A2: lines that no buffer of the ring will take
+  logic [9:0] uncovered;
+
+  assign uncovered = (a2_capacity >= 12'(a2_lines)) ? 10'd0 : a2_lines - a2_capacity[9:0];
+
   // A2: merge the two write-backs the read could not see
   logic [WORD-1:0] ram_word;
   logic [WORD-1:0] base_word;
-  logic [9:0]      lines_selected;
 
   assign ram_word = {mask_read[WORD-SOF-1:0], state_read[SOF-1:0]};
 
@@ -141,8 +156,6 @@ module rse_context (
       base_word = ram_word;
     end
   end
-
-  assign lines_selected = ring_lines[10*a2_ring +: 10];
 
   logic [15:0] base_sof_mask;
   logic [15:0] base_eof_mask;
@@ -166,9 +179,7 @@ module rse_context (
   logic [WORD-1:0] a3_base;
   logic            a3_base_sof;
   logic            a3_base_eof;
-  logic            a3_base_at_limit;
-  logic [9:0]      a3_lines;
-  logic            a3_has_buffer;
+  logic [9:0]      a3_uncovered;
   logic            a3_idle;
 
   always_ff @(posedge clk) begin
@@ -197,9 +208,7 @@ module rse_context (
       a3_base <= base_word;
       a3_base_sof <= base_sof_mask[a2_pdf];
       a3_base_eof <= base_eof_mask[a2_pdf];
-      a3_base_at_limit <= lines_selected >= base_word[LIMIT +: 10];
-      a3_lines <= lines_selected;
-      a3_has_buffer <= ring_has_buffer[a2_ring];
+      a3_uncovered <= uncovered;
       a3_idle <= ring_idle[a2_ring];
     end
   end
@@ -228,11 +237,10 @@ module rse_context (
   assign loop_eof_mask = r4_word[EOF +: 16];
   assign sof = loop_hit ? loop_sof_mask[a3_pdf] : a3_base_sof;
   assign eof = loop_hit ? loop_eof_mask[a3_pdf] : a3_base_eof;
-  assign at_limit = loop_hit ? a3_lines >= r4_word[LIMIT +: 10] : a3_base_at_limit;
+  assign at_limit = loop_hit ? a3_uncovered >= r4_word[LIMIT +: 10] : a3_uncovered >= a3_base[LIMIT +: 10];
 
   // header decisions in discard order
   logic checked;
-  logic limit_hit;
   logic accept;
   logic discard_disabled;
   logic discard_outside;
@@ -244,11 +252,10 @@ module rse_context (
   logic [WORD-1:0] header_word;
 
   assign checked = a3_header && a3_hec_ok && a3_hopid_ok;
-  assign limit_hit = at_limit && !a3_has_buffer;
   assign discard_disabled = checked && !enabled;
   assign discard_outside = checked && enabled && !sof && !in_frame;
-  assign discard_limit = checked && enabled && (sof || in_frame) && limit_hit;
-  assign accept = checked && enabled && (sof || in_frame) && !limit_hit;
+  assign discard_limit = checked && enabled && (sof || in_frame) && at_limit;
+  assign accept = checked && enabled && (sof || in_frame) && !at_limit;
   assign truncate = accept && sof && in_frame;
   assign limit_close = discard_limit && in_frame;
   assign header_end = accept && a3_last && (eof || a3_length_error);

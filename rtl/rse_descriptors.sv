@@ -18,6 +18,9 @@ module rse_descriptors (
   output logic [127:0] descriptor_data,
 
   output logic [127:0] ring_cached,
+  output logic         added_valid,
+  output logic [5:0]   added_ring,
+  output logic [10:0]  added_lines,
   output logic         event_descriptor_discard
 );
 
@@ -99,5 +102,9 @@ module rse_descriptors (
   for (genvar ring = 0; ring < 64; ring++) begin : g_ring
     assign ring_cached[2*ring +: 2] = cached[ring];
   end
+
+  assign added_valid = fill_accept;
+  assign added_ring  = fill_ring;
+  assign added_lines = 11'(fill_data[73:64]) + 11'd1;
 
 endmodule

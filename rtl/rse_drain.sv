@@ -33,12 +33,17 @@ module rse_drain (
   output logic [2:0]       record_status,
   output logic             record_end,
   output logic [16:0]      record_bytes,
+  output logic             record_credit,
   output logic             item_valid,
   output logic [5:0]       item_ring,
   output logic             item_last,
   output logic             item_virtual,
   output logic             credit_valid,
   output logic [5:0]       credit_ring,
+
+  output logic             used_valid,
+  output logic [5:0]       used_ring,
+  output logic [10:0]      used_lines,
 
   input  logic             ring_enable_valid,
   input  logic [5:0]       ring_enable_ring,
@@ -89,6 +94,7 @@ module rse_drain (
   operation_t  d2_operation;
   logic [5:0]  d2_ring;
   logic        d2_drop;
+  logic        d2_new_buffer;
   logic        d2_in_use;
   logic [5:0]  d2_first;
   logic [5:0]  d2_last;
@@ -271,6 +277,7 @@ module rse_drain (
       d2_operation <= d1_operation;
       d2_ring      <= d1_ring;
       d2_drop      <= d1_drop;
+      d2_new_buffer <= d1_new_buffer;
       d2_in_use    <= in_use[d1_ring];
       d2_first     <= entry[14:9];
       d2_last      <= entry[20:15];
@@ -359,6 +366,17 @@ module rse_drain (
   assign record_ring = d2_ring;
   assign record_tag  = d2_tag;
   assign item_ring   = d2_ring;
+
+  // a zero-byte completion that took its own descriptor waits for that credit
+  assign record_credit = d2_new_buffer && d2_empty;
+
+  // host lines used up, for the free buffer line count
+  logic [10:0] buffer_left;
+
+  assign buffer_left = 11'(d2_size) - 11'(d2_index) + 11'd1;
+  assign used_valid  = d2_fresh && (line_complete || finish);
+  assign used_ring   = d2_ring;
+  assign used_lines  = finish ? buffer_left : 11'd1;
 
   // ring state
   always_ff @(posedge clk) begin

@@ -20,7 +20,7 @@ module rse_store (
   output logic         init_done,
   output logic [9:0]   free_lines,
   output logic [639:0] ring_lines,
-  output logic [63:0]  ring_has_buffer,
+  output logic [767:0] ring_capacity,
   output logic [63:0]  ring_idle,
   output logic [63:0]  ring_in_use,
   output logic [127:0] ring_cached,
@@ -87,12 +87,20 @@ module rse_store (
   logic [2:0]       record_status;
   logic             record_end;
   logic [16:0]      record_bytes;
+  logic             record_credit;
   logic             item_valid;
   logic [5:0]       item_ring;
   logic             item_last;
   logic             item_virtual;
   logic             credit_valid;
   logic [5:0]       credit_ring;
+
+  logic             added_valid;
+  logic [5:0]       added_ring;
+  logic [10:0]      added_lines;
+  logic             used_valid;
+  logic [5:0]       used_ring;
+  logic [10:0]      used_lines;
 
   rse_lists u_lists (
     .clk                (clk),
@@ -158,6 +166,9 @@ module rse_store (
     .fill_busy                (fill_busy),
     .descriptor_data          (descriptor_data),
     .ring_cached              (ring_cached),
+    .added_valid              (added_valid),
+    .added_ring               (added_ring),
+    .added_lines              (added_lines),
     .event_descriptor_discard (event_descriptor_discard)
   );
 
@@ -192,12 +203,16 @@ module rse_store (
     .record_status     (record_status),
     .record_end        (record_end),
     .record_bytes      (record_bytes),
+    .record_credit     (record_credit),
     .item_valid        (item_valid),
     .item_ring         (item_ring),
     .item_last         (item_last),
     .item_virtual      (item_virtual),
     .credit_valid      (credit_valid),
     .credit_ring       (credit_ring),
+    .used_valid        (used_valid),
+    .used_ring         (used_ring),
+    .used_lines        (used_lines),
     .ring_enable_valid (ring_enable_valid),
     .ring_enable_ring  (ring_enable_ring),
     .ring_in_use       (ring_in_use),
@@ -221,6 +236,7 @@ module rse_store (
     .record_status     (record_status),
     .record_end        (record_end),
     .record_bytes      (record_bytes),
+    .record_credit     (record_credit),
     .record_room       (record_room),
     .item_valid        (item_valid),
     .item_ring         (item_ring),
@@ -243,15 +259,70 @@ module rse_store (
     .event_host_error  (event_host_error)
   );
 
-  // line limit applies only to rings without a buffer
+  // free buffer lines per ring
+  logic [11:0] capacity [64];
+  logic        add_valid;
+  logic [5:0]  add_ring;
+  logic [10:0] add_lines;
+  logic        use_valid;
+  logic [5:0]  use_ring;
+  logic [10:0] use_lines;
+  logic        merged;
+  logic [11:0] use_step;
+  logic [11:0] add_total;
+  logic [11:0] use_total;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_has_buffer <= '0;
+      add_valid <= 1'b0;
+      use_valid <= 1'b0;
+    end else begin
+      add_valid <= added_valid;
+      use_valid <= used_valid;
+    end
+    add_ring  <= added_ring;
+    add_lines <= added_lines;
+    use_ring  <= used_ring;
+    use_lines <= used_lines;
+  end
+
+  // a fill and a drain step on one ring in one cycle both go through the drain adder
+  assign merged    = add_valid && use_valid && (add_ring == use_ring);
+  assign use_step  = merged ? 12'(add_lines) - 12'(use_lines) : 12'd0 - 12'(use_lines);
+  assign add_total = capacity[add_ring] + 12'(add_lines);
+  assign use_total = capacity[use_ring] + use_step;
+
+  // steps of a disabled ring are ignored until it is enabled again
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int ring = 0; ring < 64; ring++) begin
+        capacity[ring] <= 12'd0;
+      end
     end else begin
       for (int ring = 0; ring < 64; ring++) begin
-        ring_has_buffer[ring] <= ring_in_use[ring] || (ring_cached[2*ring +: 2] != 2'd0);
+        logic cleared;
+        cleared = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
+               || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
+        if (cleared) begin
+          capacity[ring] <= 12'd0;
+        end else if (use_valid && (use_ring == 6'(ring)) && !ring_dropping[ring]) begin
+          capacity[ring] <= use_total;
+        end else if (add_valid && (add_ring == 6'(ring)) && !ring_dropping[ring]) begin
+          capacity[ring] <= add_total;
+        end
       end
     end
   end
+
+  for (genvar ring = 0; ring < 64; ring++) begin : g_capacity
+    assign ring_capacity[12*ring +: 12] = capacity[ring];
+  end
+
+  // count never below zero
+  logic [12:0] use_room;
+
+  assign use_room = 13'(capacity[use_ring]) + 13'(merged ? add_lines : 11'd0);
+
+  assert property (@(posedge clk) disable iff (rst) !(use_valid && !ring_dropping[use_ring] && (use_room < 13'(use_lines))));
 
 endmodule
