@@ -133,6 +133,17 @@ class Case:
     def ring_status(self, ring, value, mask=0x1F):
         self.apb_read(ring_register(ring, RING_STATUS), value, mask)
 
+    def ring_status_all(self, mask=0x1F):
+        for ring in range(64):
+            self.ring_status(ring, self.engine.ring_status(ring), mask)
+
+    def held_lines(self, ring, low, high):
+        """RING_STATUS lines held, which depends on how the RTL counts markers, within a range."""
+        self.emit("apbfield %03x 16 10 %d %d" % (ring_register(ring, RING_STATUS), low, high))
+
+    def check_credits(self, ring):
+        self.emit("credits %d %d" % (ring, self.engine.rings[ring].taken))
+
     def check_counters(self, skip=()):
         if not self.engine.idle_without_held_data():
             skip = tuple(skip) + ("FRAMES",)
@@ -444,12 +455,17 @@ def case_limit(folder):
     case.enable(0, buffer_lines=4)
     case.enable(5, buffer_lines=4)
     case.wait()
+
+    # whole frames of ring 0 between the packets of a ring under test let its line count settle
+    def ring_zero(frames):
+        for _ in range(frames):
+            case.post(0)
+            case.packet(0, 256, PDF_WHOLE)
+
     case.comment("ring 5 has no buffers; two ring 0 frames separate its packets")
     for _ in range(40):
         case.packet(5, 256, PDF_WHOLE)
-        for _ in range(2):
-            case.post(0)
-            case.packet(0, 256, PDF_WHOLE)
+        ring_zero(2)
     case.wait()
     case.ring_status(5, 0)
     case.check_counters(skip=("FRAMES",))
@@ -465,9 +481,7 @@ def case_limit(folder):
     for index in range(8):
         pdf = PDF_START if index in (0, 7) else PDF_MIDDLE
         case.packet(6, 256, pdf)
-        for _ in range(2):
-            case.post(0)
-            case.packet(0, 256, PDF_WHOLE)
+        ring_zero(2)
     case.wait()
     case.ring_status(6, 0)
     case.check_counters(skip=("FRAMES",))
@@ -477,12 +491,83 @@ def case_limit(folder):
     case.wait()
     case.check_counters()
 
-    case.comment("a ring with buffers is never discarded at its limit")
-    case.enable(2, limit=16, buffer_lines=16)
+    case.comment("zero-byte markers count towards the limit")
+    case.enable(10, limit=9, buffer_lines=8)
     case.wait()
-    case.emit("stall 400")
-    for _ in range(10):
-        case.frame(2, 1024, sizes=[256] * 4)
+    for _ in range(3):
+        case.packet(10, 256, PDF_START)
+        ring_zero(2)
+    case.wait()
+    case.ring_status(10, 0)
+    case.held_lines(10, 8, 10)
+    case.check_counters(skip=("FRAMES",))
+    case.post(10)
+    case.post(10)
+    case.wait()
+    case.check_counters()
+
+    case.comment("two large buffers take the whole frame while the host stalls")
+    case.enable(3, limit=64)
+    for stall, packets in ((400, 32), (1200, 64)):
+        case.buffer_lines[3] = packets * 4 // 2
+        case.post(3)
+        case.post(3)
+        case.wait()
+        case.emit("stall %d" % stall)
+        for index in range(packets):
+            pdf = PDF_START if index == 0 else PDF_END if index == packets - 1 else PDF_MIDDLE
+            case.packet(3, 256, pdf)
+        # the long stall must leave more lines held than the limit, or the case shows nothing
+        if stall > 1000:
+            case.emit("idle 700")
+            case.held_lines(3, 65, 512)
+        case.wait()
+        case.ring_status(3, 0)
+        case.check_counters()
+
+    case.comment("one cached 64-byte buffer and no more to come, with the drain held up by the host")
+    case.enable(11, limit=41, buffer_lines=1)
+    case.post(11)
+    case.wait()
+    case.ring_status(11, 0x4)
+    case.emit("stall 2500")
+    ring_zero(12)
+    for index in range(15):
+        case.packet(11, 256, PDF_START if index == 0 else PDF_MIDDLE)
+        ring_zero(1)
+    case.packet(11, 256, PDF_START)
+    ring_zero(2)
+    case.wait()
+    case.ring_status(11, 0)
+    case.held_lines(11, 43, 44)
+    case.comment("ring 0 keeps the link while ring 11 holds its lines")
+    ring_zero(40)
+    case.wait()
+    case.check_counters()
+    for _ in range(3):
+        case.post(11, 16)
+    case.wait()
+    case.check_counters()
+
+    case.comment("an SOF packet with too many beats, one line under the limit, inside a frame")
+    case.enable(8, limit=13, buffer_lines=4)
+    case.wait()
+    for index in range(3):
+        case.packet(8, 256, PDF_START if index == 0 else PDF_MIDDLE)
+        ring_zero(1)
+    case.packet(8, 192, PDF_START, beats=16)
+    ring_zero(1)
+    case.wait()
+    case.ring_status(8, 0)
+    case.held_lines(8, 15, 13 - 1 + 4 + 2)
+    ring_zero(30)
+    case.packet(8, 100, PDF_START)
+    case.packet(8, 100, PDF_MIDDLE)
+    ring_zero(2)
+    case.wait()
+    case.check_counters()
+    for _ in range(5):
+        case.post(8)
     case.wait()
     case.check_counters()
     return case.finish(folder)
@@ -495,24 +580,32 @@ def case_forward(folder):
         case.enable(ring, buffer_lines=8)
     case.wait()
 
-    def one_beat_frames(order, length):
-        sizes = {ring: [12] + [case.random.randint(1, 12) for _ in range(length - 1)] for ring in set(order)}
+    # order holds ring numbers and ("gap", cycles) entries
+    def one_beat_frames(order):
+        counts = {}
+        for item in order:
+            if not isinstance(item, tuple):
+                counts[item] = counts.get(item, 0) + 1
+        sizes = {ring: [12] + [case.random.randint(1, 12) for _ in range(counts[ring] - 1)] for ring in counts}
         packets = {ring: case.frame_packets(ring, sum(sizes[ring]), sizes=sizes[ring]) for ring in sizes}
         for ring in sizes:
             for _ in range(case.buffers_for(ring, sum(sizes[ring]))):
                 case.post(ring)
         position = {ring: 0 for ring in sizes}
-        for ring in order:
-            size, pdf = packets[ring][position[ring]]
-            position[ring] += 1
-            case.packet(ring, size, pdf)
+        for item in order:
+            if isinstance(item, tuple):
+                case.gap(item[1])
+                continue
+            size, pdf = packets[item][position[item]]
+            position[item] += 1
+            case.packet(item, size, pdf)
 
     case.comment("two rings alternating one-beat packets")
-    one_beat_frames([7, 9] * 120, 120)
+    one_beat_frames([7, 9] * 120)
     case.wait()
     case.check_counters()
     case.comment("three rings in turn")
-    one_beat_frames([7, 9, 11] * 80, 80)
+    one_beat_frames([7, 9, 11] * 80)
     case.wait()
     case.comment("runs of one ring between others")
     order = []
@@ -525,7 +618,24 @@ def case_forward(folder):
                 counts[ring] += 1
     for ring in counts:
         order += [ring] * (90 - counts[ring])
-    one_beat_frames(order, 90)
+    one_beat_frames(order)
+    case.wait()
+    case.check_counters()
+
+    case.comment("packets two and three ahead, and one or two idle cycles between packets of one ring")
+    one_beat_frames([7, 9, 7] * 40)
+    case.wait()
+    one_beat_frames([7, 9, 9, 7] * 40)
+    case.wait()
+    for cycles in (1, 2, 3):
+        one_beat_frames([7, ("gap", cycles)] * 60 + [7])
+        case.wait()
+    motifs = [[7, 9, 7], [7, 9, 9, 7], [7, ("gap", 1), 7], [7, ("gap", 2), 7], [9, ("gap", 1), 9],
+              [9, ("gap", 2), 9], [7, 9, ("gap", 1), 7], [7, ("gap", 1), 9, 7]]
+    order = []
+    for _ in range(60):
+        order += case.random.choice(motifs)
+    one_beat_frames(order)
     case.wait()
     case.check_counters()
     return case.finish(folder)
@@ -582,6 +692,23 @@ def case_resets(folder):
     traffic(case, [1, 2], 6)
     case.wait()
     case.clear_counters(["HOST_ERRORS", "FRAMES"])
+    traffic(case, [1, 2], 6)
+    case.wait()
+    case.check_counters()
+
+    case.comment("host_rst_n swept over the pushes of two-beat writes, with the link busy")
+    case.axi(100, 100, 20)
+    for step in range(16):
+        for _ in range(4):
+            case.frame(1, 512, sizes=[256, 256])
+            case.frame(2, 256, sizes=[256])
+        case.emit("idle %.3f" % (150 + 0.37 * step))
+        case.reset(RESET_HOST)
+        for _ in range(3):
+            case.frame(1, 512, sizes=[256, 256])
+            case.frame(2, 256, sizes=[256])
+        case.wait()
+        case.clear_counters(["HOST_ERRORS", "FRAMES"])
     traffic(case, [1, 2], 6)
     case.wait()
     case.check_counters()
@@ -669,6 +796,26 @@ def case_registers(folder):
         case.apb_read(ring_register(ring, RING_LIMIT), DEFAULT_LIMIT, 0x3FF)
         case.apb_read(ring_register(ring, RING_STATUS), 0x1)
 
+    case.comment("every ring disabled and idle")
+    for ring in range(64):
+        case.apb_read(ring_register(ring, RING_CONTROL), 0)
+        case.apb_read(ring_register(ring, RING_STATUS), 0x1)
+
+    case.comment("packets and descriptors for rings never enabled")
+    high_rings = range(56, 64)
+    for ring in high_rings:
+        case.apb_write(ring_register(ring, RING_MASKS), SOF_MASK | (EOF_MASK << 16))
+        case.engine.set_masks(ring, SOF_MASK, EOF_MASK)
+    for ring in range(64):
+        case.packet(ring, 20, PDF_WHOLE)
+    for ring in (61, 63, 60, 45, 13, 0):
+        case.post_extra(ring)
+    case.wait()
+    case.check_counters()
+    for ring in high_rings:
+        case.apb_write(ring_register(ring, RING_MASKS), 0)
+        case.engine.set_masks(ring, 0, 0)
+
     case.comment("read-write fields")
     case.apb_write(ring_register(17, RING_MASKS), 0xA5A55A5A)
     case.apb_read(ring_register(17, RING_MASKS), 0xA5A55A5A)
@@ -722,6 +869,101 @@ def case_registers(folder):
     case.apb_read(ring_register(17, RING_LIMIT), DEFAULT_LIMIT, 0x3FF)
     case.apb_read(ring_register(3, RING_CONTROL), 0, 0x1)
     case.apb_read(ring_register(3, RING_STATUS), 0x1)
+
+    case.comment("descriptor counts of every ring after fills to all rings but ring 44")
+    target = 44
+    others = [ring for ring in range(64) if ring != target]
+    for ring in others:
+        case.enable(ring, buffer_lines=4)
+    # one or two by parity, so that rings whose numbers differ in one bit hold different counts
+    for ring in others:
+        for _ in range(1 + bin(ring).count("1") % 2):
+            case.post(ring)
+    case.wait()
+    case.ring_status_all()
+
+    case.comment("enable of ring 44 while every other ring holds descriptors and owes a credit")
+    case.emit("clready 0")
+    for ring in others:
+        case.packet(ring, 64, PDF_START)
+    case.emit("idle 300")
+    case.enable(target, buffer_lines=4)
+    case.ring_status_all()
+    case.emit("clready 100")
+    case.wait()
+    for ring in others:
+        case.check_credits(ring)
+
+    case.comment("enable of ring 45 again while ring 44 holds descriptors and owes a credit")
+    case.disable(45)
+    case.emit("poll %03x 1 1 10000" % ring_register(45, RING_STATUS))
+    case.post(target)
+    case.post(target)
+    case.wait()
+    case.emit("clready 0")
+    case.packet(target, 64, PDF_START)
+    case.emit("idle 300")
+    case.enable(45, buffer_lines=4)
+    case.ring_status_all()
+    case.emit("clready 100")
+    case.wait()
+    case.check_credits(target)
+    for ring in range(64):
+        if ring != 45:
+            case.packet(ring, 100, PDF_END)
+    case.frame(45, 200)
+    case.wait()
+    case.ring_status_all()
+    case.comment("the descriptors cached before those enables carry the next frames")
+    for ring in range(64):
+        case.frame(ring, 150)
+    case.wait()
+    case.ring_status_all()
+    case.check_counters()
+
+    case.comment("disable with a credit owed, then enable again")
+    ring = 6
+    case.post(ring)
+    case.wait()
+    case.emit("clready 0")
+    case.packet(ring, 64, PDF_START)
+    case.emit("idle 300")
+    case.disable(ring)
+    case.ring_status(ring, 0, 0x1)
+    case.emit("clready 100")
+    case.emit("poll %03x 1 1 10000" % ring_register(ring, RING_STATUS))
+    case.emit("drained %d" % ring)
+    case.wait()
+    case.enable(ring, buffer_lines=4)
+    case.check_credits(ring)
+    case.post(ring)
+    case.post(ring)
+    case.post_extra(ring)
+    case.wait()
+    case.ring_status(ring, 0x8)
+    case.check_counters()
+    case.frame(ring, 200)
+    case.frame(ring, 150)
+    case.wait()
+    case.check_credits(ring)
+    case.ring_status_all()
+    case.check_counters()
+
+    case.comment("a third descriptor is still refused on every ring after another ring is enabled")
+    for ring in range(64):
+        while len(case.engine.rings[ring].cached) < 2:
+            case.post(ring)
+    case.wait()
+    case.disable(45)
+    case.emit("poll %03x 1 1 10000" % ring_register(45, RING_STATUS))
+    case.wait()
+    case.enable(45, buffer_lines=4)
+    for ring in range(64):
+        if ring != 45:
+            case.post_extra(ring)
+    case.wait()
+    case.ring_status_all()
+    case.check_counters()
     return case.finish(folder)
 
 
@@ -782,6 +1024,105 @@ def case_review(folder):
     case.post(12)
     case.packet(12, 256, PDF_START)
     case.packet(12, 100, PDF_WHOLE)
+    case.wait()
+    case.check_counters()
+
+    case.comment("a zero-byte completion that waits for a descriptor sends the credit first")
+    case.buffer_lines[13] = 4
+    case.post(13)
+    case.packet(13, 256, PDF_START)
+    case.packet(13, 100, PDF_START)
+    case.wait()
+    case.ring_status(13, 0x2)
+    case.post(13)
+    case.post(13)
+    case.packet(13, 50, PDF_END)
+    case.wait()
+    case.check_credits(13)
+    case.check_counters()
+
+    case.comment("disable of a ring without descriptors whose frame filled its last buffer, after an SOF")
+    case.post(5)
+    case.packet(5, 128, PDF_START)
+    case.wait()
+    case.packet(5, 200, PDF_START)
+    case.emit("idle 200")
+    case.ring_status(5, 0x2)
+    case.disable(5)
+    case.emit("poll %03x 1 1 10000" % ring_register(5, RING_STATUS))
+    case.wait()
+    case.check_counters()
+    case.enable(5, buffer_lines=2)
+    case.frame(5, 300)
+    case.frame(5, 100, sizes=[100])
+    case.wait()
+    case.check_counters()
+    case.emit("freecheck")
+
+    case.comment("idle rises only after the last completion has crossed the completion link")
+    case.post(6)
+    case.wait()
+    case.ring_status(6, 0x4)
+    case.emit("clready 0")
+    case.disable(6)
+    for _ in range(3):
+        case.emit("idle 1500")
+        case.ring_status(6, 0, 0x1)
+    case.emit("clready 100")
+    case.emit("poll %03x 1 1 10000" % ring_register(6, RING_STATUS))
+    case.emit("drained 6")
+    case.wait()
+    case.enable(6, buffer_lines=2)
+    case.frame(6, 200)
+    case.wait()
+    case.check_counters()
+
+    case.comment("disable of a ring holding split lines and an error marker while other rings run")
+    others = list(range(15, 24))
+    for ring in others:
+        case.post(ring)
+        case.post(ring)
+    case.wait()
+    case.packet(14, 128, PDF_START)
+    case.packet(14, 100, PDF_START)
+    for ring in others:
+        case.packet(ring, 20, PDF_START)
+    case.packet(14, 10, PDF_MIDDLE)
+    for ring in others:
+        case.packet(ring, 20, PDF_MIDDLE)
+    case.emit("idle 200")
+    for _ in range(6):
+        for ring in others:
+            case.packet(ring, 20, PDF_MIDDLE)
+    case.disable(14)
+    for ring in others:
+        case.packet(ring, 20, PDF_END)
+    case.emit("poll %03x 1 1 10000" % ring_register(14, RING_STATUS))
+    case.wait()
+    case.check_counters()
+    case.enable(14, buffer_lines=2)
+    case.frame(14, 300)
+    case.wait()
+    case.check_counters()
+    case.emit("freecheck")
+
+    case.comment("mask and limit accesses for ring 3 while long packets of ring 7 stream")
+    for _ in range(100):
+        case.frame(7, 256, sizes=[256])
+    alternate = Codes(start=9, end=12, whole=5, middle=7)
+    for codes in (Codes(start=4, end=6, whole=8, middle=0), alternate):
+        masks = codes.sof_mask | (codes.eof_mask << 16)
+        case.apb_write(ring_register(3, RING_MASKS), masks)
+        case.engine.set_masks(3, codes.sof_mask, codes.eof_mask)
+        case.codes[3] = codes
+        case.apb_read(ring_register(3, RING_MASKS), masks)
+        case.apb_read(ring_register(7, RING_MASKS), SOF_MASK | (EOF_MASK << 16))
+    case.set_limit(3, 200)
+    case.apb_read(ring_register(3, RING_LIMIT), 200, 0x3FF)
+    case.packet(3, 40, PDF_START)
+    case.packet(3, 40, PDF_WHOLE)
+    case.frame(3, 300)
+    case.frame(3, 40, sizes=[40])
     case.wait()
     case.check_counters()
     return case.finish(folder)

@@ -152,9 +152,11 @@ class _Data:
 
 
 class _End:
-    def __init__(self, status, attached):
+    def __init__(self, status, attached, extra_beats=False, eof=False):
         self.status = status
         self.attached = attached
+        self.extra_beats = extra_beats
+        self.eof = eof
 
 
 class Ring:
@@ -171,29 +173,57 @@ class Ring:
 
     def clear_state(self):
         self.in_frame = False
+        self.taken = 0
         self.cached = deque()
         self.current = None
         self.current_bytes = 0
         self.stream = deque()
 
-    def held_lines(self):
-        """Lines waiting for a buffer, as (partial lines excluded, included)."""
-        full = 0
-        partial = 0
+    def held_entries(self):
+        """Frame-buffer entries waiting for a buffer, as (low, high).
+
+        Every full line is one entry, and a close adds one more: the partial line that it
+        flushes, or a zero-byte marker. The partial line of an open frame may still be in the
+        open-line store. A packet with too many beats is closed at its last beat, after its data
+        has been placed as for a normal packet, so its close may take a marker besides the
+        flushed line. Those entries count in high alone.
+        """
+        low = 0
+        high = 0
         frame_bytes = 0
         for item in self.stream:
             if isinstance(item, _Data):
                 frame_bytes += item.length
+                continue
+            full = frame_bytes // 64
+            partial = frame_bytes % 64 != 0
+            low += full
+            high += full
+            if item.attached and item.status == STATUS_GOOD:
+                low += int(partial)
+                high += int(partial)
+            elif item.extra_beats and (partial or item.eof):
+                low += int(partial)
+                high += int(partial) + 1
             else:
-                full += frame_bytes // 64
-                partial += 1 if frame_bytes % 64 else 0
-                frame_bytes = 0
-        full += frame_bytes // 64
-        partial += 1 if frame_bytes % 64 else 0
-        return full, full + partial
+                low += 1
+                high += 1
+            frame_bytes = 0
+        low += frame_bytes // 64
+        high += (frame_bytes + 63) // 64
+        return low, high
 
-    def has_buffer(self):
-        return self.current is not None or len(self.cached) > 0
+    def free_host_lines(self):
+        lines = sum(descriptor.size_lines for descriptor in self.cached)
+        if self.current is not None:
+            lines += self.current.size_lines - self.current_bytes // 64
+        return lines
+
+    def uncovered_lines(self):
+        """Entries held less the host lines still free in the ring's buffers, as (low, high)."""
+        low, high = self.held_entries()
+        free = self.free_host_lines()
+        return max(0, low - free), max(0, high - free)
 
 
 class Engine:
@@ -296,19 +326,16 @@ class Engine:
         if not sof and not ring.in_frame:
             self.count("DISCARD_OUTSIDE")
             return "DISCARD_OUTSIDE"
-        if not ring.has_buffer():
-            low, high = ring.held_lines()
-            at_limit_low = low >= ring.limit
-            at_limit_high = high >= ring.limit
-            if at_limit_low != at_limit_high:
-                raise Ambiguous("line limit reached inside a partial line on ring %d" % ring.number)
-            if at_limit_low:
-                self.count("DISCARD_LIMIT")
-                if ring.in_frame:
-                    ring.stream.append(_End(STATUS_LIMIT, False))
-                    ring.in_frame = False
-                    self._drain(ring)
-                return "DISCARD_LIMIT"
+        low, high = ring.uncovered_lines()
+        if (low >= ring.limit) != (high >= ring.limit):
+            raise Ambiguous("line limit falls on an entry of unfixed count on ring %d" % ring.number)
+        if low >= ring.limit:
+            self.count("DISCARD_LIMIT")
+            if ring.in_frame:
+                ring.stream.append(_End(STATUS_LIMIT, False))
+                ring.in_frame = False
+                self._drain(ring)
+            return "DISCARD_LIMIT"
 
         self.count("PACKETS")
         if sof:
@@ -324,7 +351,7 @@ class Engine:
             if beats > expected_beats and self._ends_buffer(ring, count):
                 raise Ambiguous("extra beats after a byte that fills a buffer on ring %d" % ring.number)
             ring.stream.append(_Data(seq, 0, count))
-            ring.stream.append(_End(STATUS_LENGTH, True))
+            ring.stream.append(_End(STATUS_LENGTH, True, beats > expected_beats, bool(eof)))
             ring.in_frame = False
         else:
             ring.stream.append(_Data(seq, 0, length))
@@ -353,6 +380,7 @@ class Engine:
                     return
                 ring.current = ring.cached.popleft()
                 ring.current_bytes = 0
+                ring.taken += 1
             if isinstance(item, _Data):
                 room = ring.current.capacity - ring.current_bytes
                 count = min(item.length, room)

@@ -543,6 +543,35 @@ module murrelet_rse_tb;
           void'($sscanf(line, "%s %h %h %h %d", command, address, data, mask, want_error));
           apb_read(address, data, mask, want_error);
         end
+        "apbfield": begin
+          logic [11:0] address;
+          int lsb;
+          int width;
+          int low;
+          int high;
+          logic [31:0] data;
+          int value;
+          bit error;
+          void'($sscanf(line, "%s %h %d %d %d %d", command, address, lsb, width, low, high));
+          u_apb.read(address, data, error);
+          value = int'((data >> lsb) & ((32'd1 << width) - 1));
+          if (error || value < low || value > high)
+            fail($sformatf("APB read of %h: field [%0d +: %0d] is %0d (pslverr %0d), expected %0d to %0d", address,
+                           lsb, width, value, error, low, high));
+        end
+        "credits": begin
+          int ring;
+          int count;
+          void'($sscanf(line, "%s %d %d", command, ring, count));
+          u_ring_manager.check_credits(ring, count);
+        end
+        "drained": begin
+          int ring;
+          void'($sscanf(line, "%s %d", command, ring));
+          if (u_scoreboard.expected[ring].size() > 0)
+            fail($sformatf("ring %0d reads idle with %0d completions not yet transferred", ring,
+                           u_scoreboard.expected[ring].size()));
+        end
         "apbq": begin
           logic [11:0] address;
           void'($sscanf(line, "%s %h", command, address));

@@ -21,12 +21,18 @@ module rse_tb_ring_manager (
   bit  enabled[64];
   int  descriptors_sent[64];
   int  credits_received[64];
+  int  credits_since_enable[64];
   int  ready_percent = 100;
   int  next_ring = 0;
   bit  dl_fire = 1'b0;
   bit  cl_fire = 1'b0;
   int  sending_ring = 0;
+  bit  sending_forced = 1'b0;
   logic [63:0] cl_message;
+
+  // tags taken by the engine, in order, until their credit comes back
+  int  uncredited[64][$];
+  bit  credited[int];
 
   initial begin
     dl_valid = 1'b0;
@@ -37,6 +43,7 @@ module rse_tb_ring_manager (
       enabled[r] = 1'b0;
       descriptors_sent[r] = 0;
       credits_received[r] = 0;
+      credits_since_enable[r] = 0;
     end
   end
 
@@ -50,12 +57,18 @@ module rse_tb_ring_manager (
   task automatic ring_enabled(input int ring, input bit value);
     enabled[ring] = value;
     credits[ring] = value ? 2 : 0;
+    if (value) begin
+      uncredited[ring].delete();
+      credits_since_enable[ring] = 0;
+    end
   endtask
 
   task automatic clear();
     for (int r = 0; r < 64; r++) begin
       pending[r].delete();
+      uncredited[r].delete();
       credits[r] = 0;
+      credits_since_enable[r] = 0;
       enabled[r] = 1'b0;
     end
   endtask
@@ -68,6 +81,12 @@ module rse_tb_ring_manager (
         return 1'b0;
     return 1'b1;
   endfunction
+
+  task automatic check_credits(input int ring, input int count);
+    if (credits_since_enable[ring] != count)
+      fail($sformatf("ring %0d returned %0d credits since it was enabled, expected %0d", ring,
+                     credits_since_enable[ring], count));
+  endtask
 
   task automatic report();
     for (int r = 0; r < 64; r++)
@@ -92,7 +111,12 @@ module rse_tb_ring_manager (
         if (message[55:0] != '0)
           fail($sformatf("credit message with nonzero fields: %h", message));
         credits_received[ring]++;
+        if (uncredited[ring].size() > 0)
+          credited[uncredited[ring].pop_front()] = 1'b1;
+        else
+          fail($sformatf("ring %0d returned a credit for no descriptor sent since it was enabled", ring));
         if (enabled[ring]) begin
+          credits_since_enable[ring]++;
           credits[ring]++;
           if (credits[ring] > 2)
             fail($sformatf("ring %0d returned a credit for a descriptor it never took", ring));
@@ -101,6 +125,10 @@ module rse_tb_ring_manager (
       2'b01: begin
         if (message[34:17] != '0)
           fail($sformatf("completion with nonzero bits [34:17]: %h", message));
+        // a disable returns cached descriptors that the drain never took, without credits
+        if (message[39:36] != 4'd5 && !credited.exists(int'(message[55:40])))
+          fail($sformatf("ring %0d completed tag %0d before the credit for that descriptor", ring,
+                         int'(message[55:40])));
         murrelet_rse_tb.u_scoreboard.completion(message);
       end
       default:
@@ -127,10 +155,14 @@ module rse_tb_ring_manager (
     if (dl_fire) begin
       dl_valid = 1'b0;
       descriptors_sent[sending_ring]++;
+      if (!sending_forced && !link_reset)
+        uncredited[sending_ring].push_back(int'(dl_data[95:80]));
       dl_fire = 1'b0;
     end
+    // a core reset that asserts before the rising edge cancels the transfer seen at the last falling edge
     if (cl_fire) begin
-      receive(cl_message);
+      if (!link_reset)
+        receive(cl_message);
       cl_fire = 1'b0;
     end
 
@@ -146,6 +178,7 @@ module rse_tb_ring_manager (
         if (!entry[128])
           credits[r]--;
         sending_ring = r;
+        sending_forced = entry[128];
         next_ring = (r + 1) % 64;
         dl_data = entry[127:0];
         dl_valid = 1'b1;
