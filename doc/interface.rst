@@ -160,7 +160,7 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
 5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
 
-The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) less the host lines still free in its buffer in use and in its cached descriptors, and never less than zero. A ring whose buffers can take all it holds is never discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring until the ring holds no uncovered entry. A descriptor that arrives meanwhile is left to the uncovered entries ahead of it. A ring whose buffers can take all it holds is therefore never discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
 
 Frames
 ------

@@ -95,7 +95,7 @@ module murrelet_rse #(
   logic         cfg_error;
   logic [9:0]   free_lines;
   logic [639:0] ring_lines;
-  logic [767:0] ring_capacity;
+  logic [639:0] ring_uncovered;
   logic [63:0]  ring_idle;
   logic [63:0]  ring_in_use;
   logic [127:0] ring_cached;
@@ -226,8 +226,7 @@ module murrelet_rse #(
     .cfg_rdata          (cfg_rdata),
     .cfg_error          (cfg_error),
     .free_lines         (free_lines),
-    .ring_lines         (ring_lines),
-    .ring_capacity      (ring_capacity),
+    .ring_uncovered     (ring_uncovered),
     .ring_idle          (ring_idle),
     .event_packet       (event_packet),
     .event_hec          (event_hec),
@@ -272,7 +271,7 @@ module murrelet_rse #(
     .init_done                (store_init_done),
     .free_lines               (free_lines),
     .ring_lines               (ring_lines),
-    .ring_capacity            (ring_capacity),
+    .ring_uncovered           (ring_uncovered),
     .ring_idle                (ring_idle),
     .ring_in_use              (ring_in_use),
     .ring_cached              (ring_cached),

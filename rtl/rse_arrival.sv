@@ -23,8 +23,7 @@ module rse_arrival #(
   output logic         cfg_error,
 
   input  logic [9:0]   free_lines,
-  input  logic [639:0] ring_lines,
-  input  logic [767:0] ring_capacity,
+  input  logic [639:0] ring_uncovered,
   input  logic [63:0]  ring_idle,
 
   output logic         event_packet,
@@ -143,8 +142,7 @@ module rse_arrival #(
     .a2_last            (a2_last),
     .a2_length_error    (a2_length_error),
     .a2_data            (a2_data),
-    .ring_lines         (ring_lines),
-    .ring_capacity      (ring_capacity),
+    .ring_uncovered     (ring_uncovered),
     .ring_idle          (ring_idle),
     .a4_valid           (a4_valid),
     .a4_ring            (a4_ring),

@@ -20,8 +20,7 @@ module rse_context (
   input  logic         a2_length_error,
   input  logic [127:0] a2_data,
 
-  input  logic [639:0] ring_lines,
-  input  logic [767:0] ring_capacity,
+  input  logic [639:0] ring_uncovered,
   input  logic [63:0]  ring_idle,
 
   output logic         a4_valid,
@@ -125,21 +124,14 @@ module rse_context (
     .write_mask    ({64{1'b1}})
   );
 
-  // A1: ring occupancy taken beside the context read
-  logic [9:0]  a2_lines;
-  logic [11:0] a2_capacity;
+  // A1: uncovered lines taken beside the context read
+  logic [9:0] a2_uncovered;
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      a2_lines <= ring_lines[10*read_ring +: 10];
-      a2_capacity <= ring_capacity[12*read_ring +: 12];
+      a2_uncovered <= ring_uncovered[10*read_ring +: 10];
     end
   end
-
-  // A2: lines that no buffer of the ring will take
-  logic [9:0] uncovered;
-
-  assign uncovered = (a2_capacity >= 12'(a2_lines)) ? 10'd0 : a2_lines - a2_capacity[9:0];
 
   // A2: merge the two write-backs the read could not see
   logic [WORD-1:0] ram_word;
@@ -208,7 +200,7 @@ module rse_context (
       a3_base <= base_word;
       a3_base_sof <= base_sof_mask[a2_pdf];
       a3_base_eof <= base_eof_mask[a2_pdf];
-      a3_uncovered <= uncovered;
+      a3_uncovered <= a2_uncovered;
       a3_idle <= ring_idle[a2_ring];
     end
   end

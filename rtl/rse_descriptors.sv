@@ -18,9 +18,9 @@ module rse_descriptors (
   output logic [127:0] descriptor_data,
 
   output logic [127:0] ring_cached,
-  output logic         added_valid,
-  output logic [5:0]   added_ring,
-  output logic [10:0]  added_lines,
+  input  logic [5:0]   size_ring,
+  input  logic         size_second,
+  output logic [9:0]   size_lines,
   output logic         event_descriptor_discard
 );
 
@@ -103,8 +103,15 @@ module rse_descriptors (
     assign ring_cached[2*ring +: 2] = cached[ring];
   end
 
-  assign added_valid = fill_accept;
-  assign added_ring  = fill_ring;
-  assign added_lines = 11'(fill_data[73:64]) + 11'd1;
+  // buffer sizes in flops for the store's placement, which cannot wait for a macro read
+  logic [9:0] size [128];
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      size[{fill_ring, fill_slot}] <= fill_data[73:64];
+    end
+  end
+
+  assign size_lines = size[{size_ring, oldest[size_ring] ^ size_second}];
 
 endmodule

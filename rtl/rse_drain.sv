@@ -41,9 +41,10 @@ module rse_drain (
   output logic             credit_valid,
   output logic [5:0]       credit_ring,
 
-  output logic             used_valid,
-  output logic [5:0]       used_ring,
-  output logic [10:0]      used_lines,
+  output logic             release_valid,
+  output logic [5:0]       release_ring,
+  output logic             release_buffer,
+  output logic [9:0]       release_room,
 
   input  logic             ring_enable_valid,
   input  logic [5:0]       ring_enable_ring,
@@ -108,6 +109,7 @@ module rse_drain (
   logic [16:0] d2_bytes;
   logic        d2_lower;
   logic        d2_upper;
+  logic        d2_uncovered;
 
   logic        d2_release;
   logic        beat_load;
@@ -284,6 +286,7 @@ module rse_drain (
       d2_empty     <= entry[21];
       d2_end       <= entry[22];
       d2_status    <= entry[25:23];
+      d2_uncovered <= (d1_operation == OP_LINE) && entry[26];
       if (d1_new_buffer || (d1_operation == OP_RETURN)) begin
         d2_address <= descriptor_data[63:6];
         d2_index   <= 10'd0;
@@ -370,13 +373,11 @@ module rse_drain (
   // a zero-byte completion that took its own descriptor waits for that credit
   assign record_credit = d2_new_buffer && d2_empty;
 
-  // host lines used up, for the free buffer line count
-  logic [10:0] buffer_left;
-
-  assign buffer_left = 11'(d2_size) - 11'(d2_index) + 11'd1;
-  assign used_valid  = d2_fresh && (line_complete || finish);
-  assign used_ring   = d2_ring;
-  assign used_lines  = finish ? buffer_left : 11'd1;
+  // an entry counted uncovered leaves, with the ring's buffer state after it
+  assign release_valid  = d2_fresh && d2_uncovered;
+  assign release_ring   = d2_ring;
+  assign release_buffer = (d2_operation == OP_LINE) && !d2_drop && !finish;
+  assign release_room   = d2_size - next_index;
 
   // ring state
   always_ff @(posedge clk) begin

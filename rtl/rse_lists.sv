@@ -35,7 +35,14 @@ module rse_lists (
   output logic [63:0]      ring_dropping,
   output logic [9:0]       free_lines,
   output logic [639:0]     ring_lines,
-  output logic             init_done
+  output logic             init_done,
+
+  output logic             append_valid,
+  output logic [5:0]       append_ring,
+  output logic [5:0]       append_last,
+  output logic             append_empty,
+  output logic             append_end,
+  input  logic             append_uncovered
 );
 
   localparam int SPARES = 4;
@@ -70,7 +77,7 @@ module rse_lists (
   logic             list_write_valid;
   logic             list_write_bank;
   logic [7:0]       list_write_row;
-  logic [31:0]      list_write_entry;
+  logic [25:0]      list_write_entry;
   logic [5:0]       list_write_ring;
 
   // arrival decision
@@ -164,7 +171,7 @@ module rse_lists (
       end else if (port_arrival[bank]) begin
         write_enable = 1'b1;
         address      = list_write_row;
-        write_data   = list_write_entry;
+        write_data   = {5'd0, append_uncovered, list_write_entry};
       end else if (port_drain[bank]) begin
         address      = drain_read_line[7:0];
       end else if (port_spill[bank]) begin
@@ -258,7 +265,7 @@ module rse_lists (
       list_write_bank  <= store_tail[8];
       list_write_row   <= store_tail[7:0];
       list_write_ring  <= line_ring;
-      list_write_entry <= {6'd0, line_status, line_end, line_empty, line_last, line_first,
+      list_write_entry <= {line_status, line_end, line_empty, line_last, line_first,
                            store_final ? 9'd0 : alloc_line};
     end
   end
@@ -329,6 +336,13 @@ module rse_lists (
       free_total <= free_total + 10'(head_pending[0]) + 10'(head_pending[1]) - 10'(alloc_take);
     end
   end
+
+  // entry being written, for the store's placement
+  assign append_valid = list_write_valid;
+  assign append_ring  = list_write_ring;
+  assign append_last  = list_write_entry[20:15];
+  assign append_empty = list_write_entry[21];
+  assign append_end   = list_write_entry[22];
 
   assign select_head   = head[select_ring];
   assign free_lines    = free_total;

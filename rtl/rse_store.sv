@@ -20,7 +20,7 @@ module rse_store (
   output logic         init_done,
   output logic [9:0]   free_lines,
   output logic [639:0] ring_lines,
-  output logic [767:0] ring_capacity,
+  output logic [639:0] ring_uncovered,
   output logic [63:0]  ring_idle,
   output logic [63:0]  ring_in_use,
   output logic [127:0] ring_cached,
@@ -95,12 +95,19 @@ module rse_store (
   logic             credit_valid;
   logic [5:0]       credit_ring;
 
-  logic             added_valid;
-  logic [5:0]       added_ring;
-  logic [10:0]      added_lines;
-  logic             used_valid;
-  logic [5:0]       used_ring;
-  logic [10:0]      used_lines;
+  logic             append_valid;
+  logic [5:0]       append_ring;
+  logic [5:0]       append_last;
+  logic             append_empty;
+  logic             append_end;
+  logic             append_uncovered;
+  logic [5:0]       size_ring;
+  logic             size_second;
+  logic [9:0]       size_lines;
+  logic             release_valid;
+  logic [5:0]       release_ring;
+  logic             release_buffer;
+  logic [9:0]       release_room;
 
   rse_lists u_lists (
     .clk                (clk),
@@ -134,7 +141,13 @@ module rse_store (
     .ring_dropping      (ring_dropping),
     .free_lines         (free_lines),
     .ring_lines         (ring_lines),
-    .init_done          (init_done)
+    .init_done          (init_done),
+    .append_valid       (append_valid),
+    .append_ring        (append_ring),
+    .append_last        (append_last),
+    .append_empty       (append_empty),
+    .append_end         (append_end),
+    .append_uncovered   (append_uncovered)
   );
 
   rse_frame_buffer u_frame_buffer (
@@ -166,9 +179,9 @@ module rse_store (
     .fill_busy                (fill_busy),
     .descriptor_data          (descriptor_data),
     .ring_cached              (ring_cached),
-    .added_valid              (added_valid),
-    .added_ring               (added_ring),
-    .added_lines              (added_lines),
+    .size_ring                (size_ring),
+    .size_second              (size_second),
+    .size_lines               (size_lines),
     .event_descriptor_discard (event_descriptor_discard)
   );
 
@@ -210,9 +223,10 @@ module rse_store (
     .item_virtual      (item_virtual),
     .credit_valid      (credit_valid),
     .credit_ring       (credit_ring),
-    .used_valid        (used_valid),
-    .used_ring         (used_ring),
-    .used_lines        (used_lines),
+    .release_valid     (release_valid),
+    .release_ring      (release_ring),
+    .release_buffer    (release_buffer),
+    .release_room      (release_room),
     .ring_enable_valid (ring_enable_valid),
     .ring_enable_ring  (ring_enable_ring),
     .ring_in_use       (ring_in_use),
@@ -259,70 +273,131 @@ module rse_store (
     .event_host_error  (event_host_error)
   );
 
-  // free buffer lines per ring
-  logic [11:0] capacity [64];
-  logic        add_valid;
-  logic [5:0]  add_ring;
-  logic [10:0] add_lines;
-  logic        use_valid;
-  logic [5:0]  use_ring;
-  logic [10:0] use_lines;
-  logic        merged;
-  logic [11:0] use_step;
-  logic [11:0] add_total;
-  logic [11:0] use_total;
+  // placement shadow per ring
+  logic [9:0]  uncovered [64];
+  logic [63:0] shadow_buffer;
+  logic [9:0]  shadow_room [64];
+  logic [1:0]  shadow_claimed [64];
 
+  // append side
+  logic        append_live;
+  logic        append_backlog;
+  logic        append_needs;
+  logic        append_found;
+  logic        append_placed;
+  logic        append_claims;
+  logic        append_line;
+  logic [9:0]  append_room;
+  logic        append_buffer_next;
+  logic [9:0]  append_room_next;
+  logic [1:0]  append_claimed_next;
+  logic [9:0]  append_count_next;
+
+  assign append_live    = append_valid && !ring_dropping[append_ring];
+  assign append_backlog = uncovered[append_ring] != 10'd0;
+  assign append_needs   = !shadow_buffer[append_ring];
+  assign append_found   = ring_cached[2*append_ring +: 2] > shadow_claimed[append_ring];
+
+  assign append_uncovered = append_live && (append_backlog || (append_needs && !append_found));
+  assign append_placed    = append_live && !append_uncovered;
+  assign append_claims    = append_placed && append_needs;
+
+  assign size_ring   = append_ring;
+  assign size_second = shadow_claimed[append_ring][0];
+
+  assign append_line        = !append_empty && (append_last == 6'd63);
+  assign append_room        = append_needs ? size_lines : shadow_room[append_ring];
+  assign append_buffer_next = !append_end && !(append_line && (append_room == 10'd0));
+  assign append_room_next   = append_room - 10'(append_line);
+  assign append_count_next  = uncovered[append_ring] + 10'd1;
+
+  // a take on the appending ring in the same cycle is folded in here
+  assign append_claimed_next = shadow_claimed[append_ring] + 2'(append_claims)
+                             - 2'(take_valid && (take_ring == append_ring) && (shadow_claimed[append_ring] != 2'd0));
+
+  // drain side
+  logic [9:0]  release_count;
+  logic        release_last;
+  logic [9:0]  release_count_next;
+  logic [1:0]  take_claimed;
+  logic [1:0]  take_claimed_next;
+
+  assign release_count      = uncovered[release_ring];
+  assign release_count_next = release_count - 10'd1;
+  assign release_last       = (release_count == 10'd1) && !(append_uncovered && (append_ring == release_ring));
+  assign take_claimed       = shadow_claimed[take_ring];
+  assign take_claimed_next  = take_claimed - 2'(take_claimed != 2'd0);
+
+  // once the last uncovered entry has left, the ring holds nothing, so the shadow restarts from the
+  // drain's own state with every cached descriptor unclaimed
   always_ff @(posedge clk) begin
     if (rst) begin
-      add_valid <= 1'b0;
-      use_valid <= 1'b0;
-    end else begin
-      add_valid <= added_valid;
-      use_valid <= used_valid;
-    end
-    add_ring  <= added_ring;
-    add_lines <= added_lines;
-    use_ring  <= used_ring;
-    use_lines <= used_lines;
-  end
-
-  // a fill and a drain step on one ring in one cycle both go through the drain adder
-  assign merged    = add_valid && use_valid && (add_ring == use_ring);
-  assign use_step  = merged ? 12'(add_lines) - 12'(use_lines) : 12'd0 - 12'(use_lines);
-  assign add_total = capacity[add_ring] + 12'(add_lines);
-  assign use_total = capacity[use_ring] + use_step;
-
-  // steps of a disabled ring are ignored until it is enabled again
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      shadow_buffer <= '0;
       for (int ring = 0; ring < 64; ring++) begin
-        capacity[ring] <= 12'd0;
+        uncovered[ring]      <= 10'd0;
+        shadow_claimed[ring] <= 2'd0;
       end
     end else begin
       for (int ring = 0; ring < 64; ring++) begin
+        logic appended;
+        logic counted;
+        logic released;
+        logic taken;
         logic cleared;
-        cleared = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
-               || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
+        appended = append_placed && (append_ring == 6'(ring));
+        counted  = append_uncovered && (append_ring == 6'(ring));
+        released = release_valid && (release_ring == 6'(ring));
+        taken    = take_valid && (take_ring == 6'(ring)) && (shadow_claimed[ring] != 2'd0);
+        cleared  = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
+                || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
+
+        if (counted && !released) begin
+          uncovered[ring] <= append_count_next;
+        end else if (released && !counted) begin
+          uncovered[ring] <= release_count_next;
+        end
+
         if (cleared) begin
-          capacity[ring] <= 12'd0;
-        end else if (use_valid && (use_ring == 6'(ring)) && !ring_dropping[ring]) begin
-          capacity[ring] <= use_total;
-        end else if (add_valid && (add_ring == 6'(ring)) && !ring_dropping[ring]) begin
-          capacity[ring] <= add_total;
+          shadow_buffer[ring]  <= 1'b0;
+          shadow_claimed[ring] <= 2'd0;
+        end else if (released && release_last) begin
+          shadow_buffer[ring]  <= release_buffer;
+          shadow_room[ring]    <= release_room;
+          shadow_claimed[ring] <= 2'd0;
+        end else begin
+          if (appended) begin
+            shadow_buffer[ring]  <= append_buffer_next;
+            shadow_room[ring]    <= append_room_next;
+            shadow_claimed[ring] <= append_claimed_next;
+          end else if (taken) begin
+            shadow_claimed[ring] <= take_claimed_next;
+          end
         end
       end
     end
   end
 
-  for (genvar ring = 0; ring < 64; ring++) begin : g_capacity
-    assign ring_capacity[12*ring +: 12] = capacity[ring];
+  for (genvar ring = 0; ring < 64; ring++) begin : g_uncovered
+    assign ring_uncovered[10*ring +: 10] = uncovered[ring];
   end
 
-  // count never below zero
-  logic [12:0] use_room;
+  // count checks
+  logic [63:0] ring_empty;
+  logic [63:0] ring_backlog;
 
-  assign use_room = 13'(capacity[use_ring]) + 13'(merged ? add_lines : 11'd0);
+  for (genvar ring = 0; ring < 64; ring++) begin : g_check
+    assign ring_empty[ring]   = ring_lines[10*ring +: 10] == 10'd0;
+    assign ring_backlog[ring] = uncovered[ring] != 10'd0;
+  end
 
-  assert property (@(posedge clk) disable iff (rst) !(use_valid && !ring_dropping[use_ring] && (use_room < 13'(use_lines))));
+  // never below zero
+  assert property (@(posedge clk) disable iff (rst) !(release_valid && (release_count == 10'd0)));
+
+  // zero when the ring is empty; the drain commits two cycles after the list count drops
+  assert property (@(posedge clk) disable iff (rst) (ring_backlog & ring_empty & $past(ring_empty) & $past(ring_empty, 2)) == '0);
+
+  // without a backlog, every buffer the drain starts was claimed at append
+  assert property (@(posedge clk) disable iff (rst)
+    !(take_valid && !ring_dropping[take_ring] && !ring_backlog[take_ring] && (take_claimed == 2'd0)));
 
 endmodule
