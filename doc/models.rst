@@ -20,7 +20,7 @@ The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF p
    * - credits and cached descriptors
      - 2 per ring
    * - host buffers
-     - 3 for ring 0, 2 for ring 1
+     - 2 per ring
    * - AXI writes and completions in flight
      - 2, in one in-order queue
    * - completion link
@@ -38,7 +38,9 @@ The model checks the following:
 * credits: the ring manager never holds more than two for a ring,
 * deadlock (a liveness property): from every reachable state, a state can be reached in which the link accepts packets and every ring that still has buffers has drained.
 
-Partial lines, evictions from the open-line store, packets longer than one line, host write errors and resets are not modelled.
+The line limit takes one of four forms, chosen by three constants. With ``LIMIT_UNCOVERED`` true it applies to the uncovered lines. ``COVER_BY_PLACEMENT`` true, the committed setting, counts as covered only the entries that the drain can place in the ring's buffers as they stand, so a frame end gives up the rest of its buffer and an end marker without a buffer in use takes a whole descriptor. This is the rule of the specification. With ``COVER_BY_PLACEMENT`` false, the uncovered lines are the entries held less the free lines of the buffer in use and of the cached descriptors, floored at zero. With ``LIMIT_UNCOVERED`` false the limit applies to every entry held, and ``LIMIT_WITH_BUFFER`` true then restricts it to rings without buffers.
+
+Partial lines, evictions from the open-line store, packets longer than one line, host write errors and resets are not modelled. Ring 0 has two host buffers, so it holds at most four free host lines. With three, the runs of the uncovered-lines limit did not finish in 300 s, as the table of runs shows.
 
 Pipeline model
 --------------
@@ -50,10 +52,10 @@ The model checks that every packet sees at A3 the offset left by all earlier pac
 Rules taken from the models
 ---------------------------
 
-Each of these rules was needed to write a model that passes, and the specification states it:
+Each of these rules was needed to write a model that passes, and the specification states all of them:
 
 1. A zero-byte end marker takes one frame-buffer entry until the drain reaches it. A header beat can release the truncation marker of the frame that it closes as well as its own lines, and the last beat of a packet with too many beats releases a length marker, so the reserve counts both markers.
-2. The line limit applies to every packet of a ring, whether or not the ring has a buffer in use or a cached descriptor. A ring can still add one packet's entries after the check, so a ring without buffers holds at most its limit less one plus the lines of one packet plus two markers. A ring without buffers blocks no other ring as long as these figures, summed over the enabled rings, leave at least the reserve free.
+2. The line limit applies to the ring's uncovered lines. Free host lines cover an entry only where the drain will put it. The free lines of the buffer in use cover only the frame open in it, a frame end gives up the rest of its buffer, the next frame starts in a fresh descriptor, and an end marker that finds no buffer in use takes a whole descriptor for zero bytes. The floored difference between entries and free lines that the specification gives counts lines that no held entry can use, and the model fails with it. With 64 KB buffers and one-line frames, one cached descriptor would cover 1024 entries, more than the frame buffer holds. A ring then holds at most its limit less one plus the lines of one packet plus two markers beyond what its buffers take, and a ring without buffers blocks no other ring as long as these figures, summed over the enabled rings, leave at least the reserve free.
 3. On a disable, every entry of the ring that is still in the frame buffer is dropped, end markers included. A zero-byte completion that was waiting for a descriptor is dropped with them, and status 5 takes its place.
 4. RING_STATUS.idle rises only after the ring's last completion has been transferred on the completion link.
 5. The ring manager writes the disable only after its last descriptor to that ring has been transferred on the descriptor link, and sends none to the ring until it enables it again, because a descriptor for a disabled ring is discarded without a completion.
@@ -84,6 +86,9 @@ Counterexamples and testbench cases
      - ring 0 has no buffer and holds nothing; an SOF packet with too many beats arrives inside its open frame and adds a truncation marker, a line and a length marker, which leave one entry free
      - ring 5 without descriptors, inside a frame and one line under its limit, receives an SOF packet with too many beats; then ring 0 sends whole frames; ring 0's frames complete and ring 5 holds no more than the rule 2 figure
 
+   * - ``COVER_BY_PLACEMENT`` false (free host lines as cover)
+     - ring 0 holds one whole frame and has no buffer. A descriptor of two lines arrives and is the ring's last. With the cover of two lines the ring accepts an SOF packet and then a second SOF packet, which adds a truncation marker and its line. The whole frame takes the descriptor and gives up its second line. A third SOF packet is then discarded and adds a limit marker, and the ring holds four entries without a buffer, which leave one entry free
+     - ring 5 with limit 1 and no descriptor receives a one-line whole frame. One descriptor of 2 lines follows, and no more come. With ``axi_awready`` held low, ring 5 receives three one-line SOF packets. Then ``axi_awready`` rises and ring 0 sends whole frames. Expect the second SOF packet discarded, its frame closed with status 3, and ring 0's frames complete, with a watchdog that fails if ``tl_ready`` stays low for 10,000 cycles. A count of free host lines accepts the second packet. The drain must be held (the write FIFO full), since with ``axi_awready`` alone held low the frame leaves through the 64-beat write FIFO before the SOF packets arrive
    * - ``DROP_MARKERS_ON_DISABLE`` false (the disable drops lines but keeps end markers)
      - ring 0 has an error end waiting for a descriptor when it is disabled; descriptors for the ring are no longer sent, so the marker and the disable behind it never complete and the ring never becomes idle
      - ring 5 without descriptors, whose open frame filled its last buffer, receives an SOF packet and is then disabled before a descriptor arrives; expect no status 1 completion, RING_STATUS.idle within 10,000 cycles, and a clean start after the ring is enabled again
@@ -94,7 +99,7 @@ Counterexamples and testbench cases
 Runs
 ----
 
-Times are for four threads. ``make model`` takes about 125 s in all, translation and compilation included. The settings other than the committed one are run by editing the constant in a copy of the model. The run of ``LIMIT_WITH_BUFFER`` at the committed size ended undecided, so its counterexample comes from the 3-entry run.
+Times are for four threads. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
 
 .. list-table::
    :header-rows: 1
@@ -105,32 +110,57 @@ Times are for four threads. ``make model`` takes about 125 s in all, translation
      - Time
      - Result
    * - messages
-     - as committed
+     - as committed (``COVER_BY_PLACEMENT`` true)
+     - 2,160,524
+     - 65 s
+     - no error
+   * - messages
+     - ``COVER_BY_PLACEMENT`` false
+     - 3,157,772
+     - 95 s
+     - liveness violated
+   * - messages
+     - ``COVER_BY_PLACEMENT`` false, three buffers
+     - over 31,800,000
+     - 300 s
+     - did not finish
+   * - messages
+     - ``COVER_BY_PLACEMENT`` false, three buffers, one buffer for ring 1
+     - 10,570,000
+     - 300 s
+     - liveness check did not finish
+   * - messages
+     - ``COVER_BY_PLACEMENT`` true, three buffers
+     - 24,260,000
+     - 300 s
+     - liveness check did not finish
+   * - messages
+     - limit for every packet, three buffers
      - 3,363,108
      - 98 s
      - no error
    * - messages
-     - ``LIMIT_WITH_BUFFER`` true, 3 entries
+     - ``LIMIT_WITH_BUFFER`` true, 3 entries, three buffers
      - 5,117,072
      - 146 s
      - liveness violated
    * - messages
-     - limit for every packet, 4 entries
+     - limit for every packet, 4 entries, three buffers
      - 3,271,164
      - 89 s
      - liveness violated
    * - messages
-     - ``LIMIT_WITH_BUFFER`` true, 5 entries
+     - ``LIMIT_WITH_BUFFER`` true, 5 entries, three buffers
      - over 26,000,000
      - 300 s
      - did not finish
    * - messages
-     - ``DROP_MARKERS_ON_DISABLE`` false
+     - ``DROP_MARKERS_ON_DISABLE`` false, three buffers
      - 4,014,440
      - 139 s
      - liveness violated
    * - messages
-     - ``IDLE_AFTER_LINK`` false
+     - ``IDLE_AFTER_LINK`` false, three buffers
      - 3,944
      - below 1 s
      - idle with a buffer outstanding
@@ -149,3 +179,5 @@ Times are for four threads. ``make model`` takes about 125 s in all, translation
      - 270
      - below 1 s
      - offset missed
+
+The RTL keeps the count incrementally, as each entry is appended, and does not credit a descriptor that arrives while the ring holds uncovered entries until that backlog has drained. Its count is therefore never lower than the model's, so it discards no later than the model does. The model walks the held entries at each check instead.

@@ -1,7 +1,7 @@
 const
   RINGS: 2;
   CREDITS: 2;
-  BUFFERS: 3;
+  BUFFERS: 2;
   FRAME_LINES: 2;
   LINES: 5;
   LIMIT: 1;
@@ -15,7 +15,15 @@ const
   -- rule switches, each at the value the specification takes
   DROP_MARKERS_ON_DISABLE: true;
   IDLE_AFTER_LINK: true;
+
+  -- line limit on the uncovered lines, or else on every entry held,
+  -- either for every packet or only for rings without buffers
+  LIMIT_UNCOVERED: true;
   LIMIT_WITH_BUFFER: false;
+
+  -- count as covered only the entries that the drain can place in the
+  -- ring's buffers as they stand
+  COVER_BY_PLACEMENT: true;
 
 type
   ring_t: 0..RINGS-1;
@@ -143,6 +151,80 @@ end;
 function ring_on_link(r: ring_t): boolean;
 begin
   return exists i: 0..LINK_DEPTH-1 do i < link_count & link[i].ring = r end;
+end;
+
+-- line limit
+
+function free_host_lines(r: ring_t): 0..2*CREDITS+2;
+var total: 0..2*CREDITS+2;
+begin
+  total := 0;
+  if drain[r].in_use then
+    total := drain[r].current.size - drain[r].offset;
+  end;
+  for i := 0 to CREDITS-1 do
+    if i < drain[r].cached then
+      total := total + drain[r].cache[i].size;
+    end;
+  end;
+  return total;
+end;
+
+-- a frame end gives up the rest of its buffer, and an end marker with
+-- no buffer in use takes a whole descriptor for zero bytes
+function placed_entries(r: ring_t): count_t;
+var open: boolean;
+var room: 0..2;
+var next: 0..CREDITS;
+var total: count_t;
+begin
+  open := drain[r].in_use;
+  room := 0;
+  if open then
+    room := drain[r].current.size - drain[r].offset;
+  end;
+  next := 0;
+  total := 0;
+  for i := 0 to LINES-1 do
+    if i < drain[r].count then
+      if !open then
+        if next = drain[r].cached then
+          return total;
+        end;
+        open := true;
+        room := drain[r].cache[next].size;
+        next := next + 1;
+      end;
+
+      total := total + 1;
+      if drain[r].list[i].empty then
+        open := false;
+      else
+        room := room - 1;
+        open := room > 0 & !drain[r].list[i].last;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+function uncovered_lines(r: ring_t): count_t;
+begin
+  if COVER_BY_PLACEMENT then
+    return drain[r].count - placed_entries(r);
+  end;
+  if drain[r].count > free_host_lines(r) then
+    return drain[r].count - free_host_lines(r);
+  end;
+  return 0;
+end;
+
+function over_limit(r: ring_t): boolean;
+begin
+  if LIMIT_UNCOVERED then
+    return uncovered_lines(r) >= LIMIT;
+  end;
+  return drain[r].count >= LIMIT & (!LIMIT_WITH_BUFFER | !has_buffer(r));
 end;
 
 -- frame buffer lists
@@ -304,7 +386,7 @@ begin
   if !start & !arrival[r].inside then
     return;
   end;
-  if drain[r].count >= LIMIT & (!LIMIT_WITH_BUFFER | !has_buffer(r)) then
+  if over_limit(r) then
     if arrival[r].inside then
       close_frame(r, LIMITED);
     end;
