@@ -160,7 +160,7 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
 5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
 
-The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring until the ring holds no uncovered entry. A descriptor that arrives meanwhile is left to the uncovered entries ahead of it. A ring whose buffers can take all it holds is therefore never discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring until the ring holds no uncovered entry. An uncovered entry counts until the drain takes it from the frame buffer. A descriptor that arrives meanwhile is left to the uncovered entries ahead of it. A ring whose buffers can take all it holds is therefore never discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
 
 Frames
 ------
@@ -381,7 +381,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - RING_STATUS
      - RO
      - 0x1
-     - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] lines held in the frame buffer
+     - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] entries held in the frame buffer, zero-byte end markers included
 
 The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 428 (512 less 64 tails and a reserve of 20). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 22 below its share. The reset value of 128 suits up to three rings that may run out of buffers at once.
 
@@ -390,7 +390,7 @@ Enabling and disabling a ring
 
 A ring is enabled by writing 1 to RING_CONTROL.enable while RING_STATUS.idle is 1. The ring then starts outside a frame with two free descriptor slots, and idle falls. A write of 1 while idle is 0 is ignored and ends with ``apb_pslverr``. The masks and line limit may be written at any time.
 
-Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued.
+Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once the ring's entries have left the frame buffer, every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued.
 
 The ring manager writes the disable only after its last descriptor for the ring has been transferred, and sends the ring no descriptor until it enables it again, because a descriptor for a disabled ring is discarded without a completion. A frame whose last buffer completed before the disable gets no further completion, so the ring manager takes a disable as the end of every open frame of the ring.
 

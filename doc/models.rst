@@ -88,7 +88,7 @@ Counterexamples and testbench cases
 
    * - ``COVER_BY_PLACEMENT`` false (free host lines as cover)
      - ring 0 holds one whole frame and has no buffer. A descriptor of two lines arrives and is the ring's last. With the cover of two lines the ring accepts an SOF packet and then a second SOF packet, which adds a truncation marker and its line. The whole frame takes the descriptor and gives up its second line. A third SOF packet is then discarded and adds a limit marker, and the ring holds four entries without a buffer, which leave one entry free
-     - ring 5 with limit 1 and no descriptor receives a one-line whole frame. One descriptor of 2 lines follows, and no more come. With ``axi_awready`` held low, ring 5 receives three one-line SOF packets. Then ``axi_awready`` rises and ring 0 sends whole frames. Expect the second SOF packet discarded, its frame closed with status 3, and ring 0's frames complete, with a watchdog that fails if ``tl_ready`` stays low for 10,000 cycles. A count of free host lines accepts the second packet. The drain must be held (the write FIFO full), since with ``axi_awready`` alone held low the frame leaves through the 64-beat write FIFO before the SOF packets arrive
+     - ring 5 with limit 1 and no descriptor receives a one-line whole frame. One descriptor of 2 lines follows, and no more come. With ``axi_awready`` held low, ring 5 receives three one-line SOF packets. Then ``axi_awready`` rises and ring 0 sends whole frames. Expect, with the placement count, every SOF packet of ring 5 discarded at the limit, and ring 0's frames complete, with a watchdog that fails if ``tl_ready`` stays low for 10,000 cycles. A count of free host lines accepts the second packet. The drain must be held (the write FIFO full), since with ``axi_awready`` alone held low the frame leaves through the 64-beat write FIFO before the SOF packets arrive
    * - ``DROP_MARKERS_ON_DISABLE`` false (the disable drops lines but keeps end markers)
      - ring 0 has an error end waiting for a descriptor when it is disabled; descriptors for the ring are no longer sent, so the marker and the disable behind it never complete and the ring never becomes idle
      - ring 5 without descriptors, whose open frame filled its last buffer, receives an SOF packet and is then disabled before a descriptor arrives; expect no status 1 completion, RING_STATUS.idle within 10,000 cycles, and a clean start after the ring is enabled again

@@ -86,6 +86,7 @@ class Case:
     def wait(self):
         self.emit("wait")
         self.flush()
+        self.engine.settle()
 
     def finish(self, folder):
         self.emit("end")
@@ -237,6 +238,14 @@ class Case:
     # bench controls
     def axi(self, aw_percent, w_percent, latency):
         self.emit("axi %d %d %d" % (aw_percent, w_percent, latency))
+
+    def hold_drain(self, latency=16):
+        self.axi(0, 0, latency)
+        self.engine.hold_drain()
+
+    def release_drain(self, aw_percent=100, w_percent=100, latency=16):
+        self.axi(aw_percent, w_percent, latency)
+        self.engine.release_drain()
 
     def reset(self, kind, probe=True, ready=True):
         """Resets of one kind or several together, at their minimum lengths."""
@@ -568,6 +577,67 @@ def case_limit(folder):
     case.check_counters()
     for _ in range(5):
         case.post(8)
+    case.wait()
+    case.check_counters()
+
+    case.comment("entries stored without a buffer keep a late descriptor from the packets behind them")
+    case.set_limit(5, 1)
+    case.buffer_lines[5] = 2
+    case.packet(5, 64, PDF_WHOLE)
+    case.enable(14, limit=1, buffer_lines=2)
+    case.packet(14, 64, PDF_START)
+    case.enable(13, limit=64, buffer_lines=64)
+    case.post(13)
+    case.post(13)
+    case.enable(15, limit=2, buffer_lines=64)
+    case.post(15)
+    case.packet(15, 64, PDF_START)
+    case.wait()
+    case.held_lines(5, 1, 1)
+    case.held_lines(14, 1, 1)
+
+    # awready alone would let a whole frame pass through the write FIFO, so wready is held as well
+    case.comment("ring 0 fills the write FIFO and the drain stops behind it")
+    case.hold_drain()
+    case.post(0, 64)
+    for index in range(12):
+        case.packet(0, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+    case.post(5)
+    case.post(14)
+    case.emit("idle 200")
+    for _ in range(3):
+        case.packet(5, 64, PDF_START)
+        case.packet(14, 64, PDF_START)
+    case.emit("idle 200")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.held_lines(5, 1, 1)
+    case.held_lines(14, 1, 2)
+
+    case.comment("ring 15 continues its frame in the buffer in use, with no descriptor cached")
+    for _ in range(3):
+        case.packet(15, 256, PDF_MIDDLE)
+    case.packet(15, 64, PDF_END)
+    case.emit("idle 100")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+
+    case.comment("every whole frame of ring 13 takes a fresh 4 KB buffer")
+    for _ in range(2 + 64 // 4):
+        case.packet(13, 256, PDF_WHOLE)
+    case.emit("idle 400")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.packet(13, 256, PDF_WHOLE)
+    case.emit("idle 100")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+
+    case.comment("host writes resume and ring 0 keeps the link")
+    case.release_drain()
+    case.buffer_lines[0] = 4
+    ring_zero(40)
+    case.wait()
+    case.check_counters()
+    for _ in range(64 // 4):
+        case.post(13)
     case.wait()
     case.check_counters()
     return case.finish(folder)
@@ -1055,6 +1125,25 @@ def case_review(folder):
     case.enable(5, buffer_lines=2)
     case.frame(5, 300)
     case.frame(5, 100, sizes=[100])
+    case.wait()
+    case.check_counters()
+    case.emit("freecheck")
+
+    case.comment("disable of a ring holding a truncation marker ahead of 300 lines, enabled again once idle")
+    case.set_limit(30, 400)
+    case.buffer_lines[30] = 4
+    case.post(30)
+    case.packet(30, 256, PDF_START)
+    case.packet(30, 256, PDF_START)
+    for _ in range(74):
+        case.packet(30, 256, PDF_MIDDLE)
+    case.wait()
+    case.held_lines(30, 300, 301)
+    case.disable(30)
+    case.emit("poll %03x 1 1 20000" % ring_register(30, RING_STATUS))
+    case.enable(30, buffer_lines=4)
+    case.frame(30, 500)
+    case.frame(30, 200, sizes=[200])
     case.wait()
     case.check_counters()
     case.emit("freecheck")

@@ -178,52 +178,54 @@ class Ring:
         self.current = None
         self.current_bytes = 0
         self.stream = deque()
-
-    def held_entries(self):
-        """Frame-buffer entries waiting for a buffer, as (low, high).
-
-        Every full line is one entry, and a close adds one more: the partial line that it
-        flushes, or a zero-byte marker. The partial line of an open frame may still be in the
-        open-line store. A packet with too many beats is closed at its last beat, after its data
-        has been placed as for a normal packet, so its close may take a marker besides the
-        flushed line. Those entries count in high alone.
-        """
-        low = 0
-        high = 0
-        frame_bytes = 0
-        for item in self.stream:
-            if isinstance(item, _Data):
-                frame_bytes += item.length
-                continue
-            full = frame_bytes // 64
-            partial = frame_bytes % 64 != 0
-            low += full
-            high += full
-            if item.attached and item.status == STATUS_GOOD:
-                low += int(partial)
-                high += int(partial)
-            elif item.extra_beats and (partial or item.eof):
-                low += int(partial)
-                high += int(partial) + 1
-            else:
-                low += 1
-                high += 1
-            frame_bytes = 0
-        low += frame_bytes // 64
-        high += (frame_bytes + 63) // 64
-        return low, high
-
-    def free_host_lines(self):
-        lines = sum(descriptor.size_lines for descriptor in self.cached)
-        if self.current is not None:
-            lines += self.current.size_lines - self.current_bytes // 64
-        return lines
+        self.frame_fill = 0
+        self.placed_low = 0
+        self.placed_high = 0
 
     def uncovered_lines(self):
-        """Entries held less the host lines still free in the ring's buffers, as (low, high)."""
-        low, high = self.held_entries()
-        free = self.free_host_lines()
-        return max(0, low - free), max(0, high - free)
+        """Uncovered entries of the ring, as (low, high).
+
+        Entries still in the stream found no buffer when they were stored. Entries that the model
+        has already placed count as long as the engine may still hold them, which is certain only
+        while the drain is held.
+        """
+        low, high = entries(self.stream)
+        return low + self.placed_low, high + self.placed_high
+
+
+def entries(items):
+    """Frame-buffer entries of a run of stream items, as (low, high).
+
+    Every full line is one entry, and a close adds one more: the partial line that it flushes,
+    or a zero-byte marker. The partial line of an open frame may still be in the open-line store.
+    A packet with too many beats is closed at its last beat, after its data has been placed as for
+    a normal packet, so its close may take a marker besides the flushed line. Those entries count
+    in high alone.
+    """
+    low = 0
+    high = 0
+    frame_bytes = 0
+    for item in items:
+        if isinstance(item, _Data):
+            frame_bytes += item.length
+            continue
+        full = frame_bytes // 64
+        partial = frame_bytes % 64 != 0
+        low += full
+        high += full
+        if item.attached and item.status == STATUS_GOOD:
+            low += int(partial)
+            high += int(partial)
+        elif item.extra_beats and (partial or item.eof):
+            low += int(partial)
+            high += int(partial) + 1
+        else:
+            low += 1
+            high += 1
+        frame_bytes = 0
+    low += frame_bytes // 64
+    high += (frame_bytes + 63) // 64
+    return low, high
 
 
 class Engine:
@@ -232,6 +234,7 @@ class Engine:
         self.counters = {name: 0 for name, _ in COUNTERS}
         self.completions = []
         self.segments = []
+        self.drain_held = False
 
     # results since the last call
     def take_results(self):
@@ -244,6 +247,22 @@ class Engine:
 
     def clear_counter(self, name):
         self.counters[name] = 0
+
+    # host write side
+    def hold_drain(self):
+        """The drain is stopped behind a full write FIFO, so the engine keeps every entry placed from now on."""
+        self.drain_held = True
+
+    def release_drain(self):
+        self.drain_held = False
+        for ring in self.rings:
+            ring.placed_low = 0
+
+    def settle(self):
+        """Every placed entry has been written, as after a quiet period with the host accepting writes."""
+        for ring in self.rings:
+            ring.placed_low = 0
+            ring.placed_high = 0
 
     # resets
     def reset_core(self):
@@ -269,6 +288,7 @@ class Engine:
         if ring.in_frame:
             ring.stream.append(_End(STATUS_DISABLED, False))
             ring.in_frame = False
+            ring.frame_fill = 0
         ring.enabled = False
         self._drain(ring, flags_on_current=FLAG_BYTES_AT_MOST)
         if ring.current is not None:
@@ -278,6 +298,8 @@ class Engine:
             ring.current_bytes = 0
             self._complete(ring, STATUS_DISABLED, 1, 0)
         ring.stream.clear()
+        ring.placed_low = 0
+        ring.placed_high = 0
 
     def set_masks(self, number, sof_mask, eof_mask):
         ring = self.rings[number]
@@ -303,7 +325,13 @@ class Engine:
             self.count("DESCRIPTOR_DISCARDS")
             return False
         ring.cached.append(descriptor)
+        before_low, before_high = entries(ring.stream)
         self._drain(ring)
+        after_low, after_high = entries(ring.stream)
+        # entries placed from the backlog stay uncovered until the engine has sent them
+        ring.placed_high += before_high - after_high
+        if self.drain_held:
+            ring.placed_low += before_low - after_low
         return True
 
     # transport link
@@ -332,16 +360,16 @@ class Engine:
         if low >= ring.limit:
             self.count("DISCARD_LIMIT")
             if ring.in_frame:
-                ring.stream.append(_End(STATUS_LIMIT, False))
                 ring.in_frame = False
-                self._drain(ring)
+                self._store(ring, [_End(STATUS_LIMIT, False)])
             return "DISCARD_LIMIT"
 
         self.count("PACKETS")
+        items = []
         if sof:
             if ring.in_frame:
                 self.count("TRUNCATED")
-                ring.stream.append(_End(STATUS_TRUNCATED, False))
+                items.append(_End(STATUS_TRUNCATED, False))
             ring.in_frame = True
         length = payload_length(header)
         expected_beats = beat_count(length)
@@ -350,16 +378,36 @@ class Engine:
             count = received_bytes(length, beats)
             if beats > expected_beats and self._ends_buffer(ring, count):
                 raise Ambiguous("extra beats after a byte that fills a buffer on ring %d" % ring.number)
-            ring.stream.append(_Data(seq, 0, count))
-            ring.stream.append(_End(STATUS_LENGTH, True, beats > expected_beats, bool(eof)))
+            items.append(_Data(seq, 0, count))
+            items.append(_End(STATUS_LENGTH, True, beats > expected_beats, bool(eof)))
             ring.in_frame = False
         else:
-            ring.stream.append(_Data(seq, 0, length))
+            items.append(_Data(seq, 0, length))
             if eof:
-                ring.stream.append(_End(STATUS_GOOD, True))
+                items.append(_End(STATUS_GOOD, True))
                 ring.in_frame = False
-        self._drain(ring)
+        self._store(ring, items)
         return "PACKETS"
+
+    def _store(self, ring, items):
+        """Appends a packet's items and places what the ring's buffers take."""
+        fill = [_Data(None, 0, ring.frame_fill)] if ring.frame_fill else []
+        fill_low, fill_high = entries(fill)
+        total_low, total_high = entries(fill + items)
+        for item in items:
+            if isinstance(item, _Data):
+                ring.frame_fill = (ring.frame_fill + item.length) % 64
+            else:
+                ring.frame_fill = 0
+        backlog = not ring.stream and ring.placed_high > 0
+        ring.stream.extend(items)
+        self._drain(ring)
+        if backlog:
+            # entries stored while the engine may still hold uncovered ones are uncovered as well
+            stream_low, stream_high = entries(ring.stream)
+            ring.placed_high += total_high - fill_high - stream_high
+            if ring.placed_low > 0:
+                ring.placed_low += total_low - fill_low - stream_low
 
     def _ends_buffer(self, ring, count):
         """True when count more bytes of the open frame end exactly at a buffer end."""
