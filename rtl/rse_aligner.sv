@@ -15,6 +15,8 @@ module rse_aligner (
   input  logic         a4_end,
   input  logic [2:0]   a4_end_status,
 
+  output logic [5:0]   a5_ring,
+
   output logic         a6_valid,
   output logic [5:0]   a6_ring,
   output logic [127:0] a6_data,
@@ -55,10 +57,10 @@ module rse_aligner (
   assign rotated = stage[4];
 
   logic         a5_valid;
-  logic [5:0]   a5_ring;
   logic [127:0] a5_data;
   logic [5:0]   a5_offset;
   logic [4:0]   a5_count;
+  logic [6:0]   a5_end_position;
   logic         a5_close;
   logic [2:0]   a5_close_status;
   logic         a5_disable;
@@ -79,6 +81,7 @@ module rse_aligner (
       a5_data <= rotated;
       a5_offset <= a4_offset;
       a5_count <= a4_count;
+      a5_end_position <= {1'b0, a4_offset} + {2'b0, a4_count};
       a5_close <= a4_close;
       a5_close_status <= a4_close_status;
       a5_disable <= a4_disable;
@@ -87,17 +90,14 @@ module rse_aligner (
     end
   end
 
-  // A5: byte enables over the line and the next one
-  logic [6:0]  end_position;
+  // A5: byte enables over the line and the next one, from the end added at A4
   logic [63:0] enable_a;
   logic [63:0] enable_b;
 
-  assign end_position = {1'b0, a5_offset} + {2'b0, a5_count};
-
   always_comb begin
     for (int p = 0; p < 64; p++) begin
-      enable_a[p] = 7'(p) >= {1'b0, a5_offset} && 7'(p) < end_position;
-      enable_b[p] = 7'(p + 64) < end_position;
+      enable_a[p] = 7'(p) >= {1'b0, a5_offset} && 7'(p) < a5_end_position;
+      enable_b[p] = 7'(p + 64) < a5_end_position;
     end
   end
 
@@ -117,10 +117,10 @@ module rse_aligner (
       a6_enable_b <= enable_b;
       a6_offset <= a5_offset;
       a6_has_a <= a5_count != 5'd0;
-      a6_full_a <= a5_count != 5'd0 && end_position >= 7'd64;
-      a6_has_b <= end_position > 7'd64;
-      a6_last_a <= (end_position >= 7'd64) ? 6'd63 : end_position[5:0] - 6'd1;
-      a6_last_b <= end_position[5:0] - 6'd1;
+      a6_full_a <= a5_count != 5'd0 && a5_end_position >= 7'd64;
+      a6_has_b <= a5_end_position > 7'd64;
+      a6_last_a <= (a5_end_position >= 7'd64) ? 6'd63 : a5_end_position[5:0] - 6'd1;
+      a6_last_b <= a5_end_position[5:0] - 6'd1;
       a6_close <= a5_close;
       a6_close_status <= a5_close_status;
       a6_disable <= a5_disable;

@@ -51,7 +51,9 @@ module rse_arrival #(
   output logic [5:0]   ring_disable_ring
 );
 
-  logic stall;
+  logic stall_ingress;
+  logic stall_context;
+  logic stall_aligner;
   logic tables_ready;
 
   always_ff @(posedge clk) begin
@@ -65,6 +67,8 @@ module rse_arrival #(
   // A1 to A2
   logic         read_enable;
   logic [5:0]   read_ring;
+  logic         header_read;
+  logic [5:0]   header_ring;
   logic         a2_header;
   logic         a2_payload;
   logic         a2_config;
@@ -81,7 +85,7 @@ module rse_arrival #(
   rse_ingress u_ingress (
     .clk             (clk),
     .rst             (rst),
-    .stall           (stall),
+    .stall           (stall_ingress),
     .tables_ready    (tables_ready),
     .free_lines      (free_lines),
     .tl_valid        (tl_valid),
@@ -96,6 +100,8 @@ module rse_arrival #(
     .cfg_wdata       (cfg_wdata),
     .read_enable     (read_enable),
     .read_ring       (read_ring),
+    .header_read     (header_read),
+    .header_ring     (header_ring),
     .a2_header       (a2_header),
     .a2_payload      (a2_payload),
     .a2_config       (a2_config),
@@ -126,10 +132,12 @@ module rse_arrival #(
   rse_context u_context (
     .clk                (clk),
     .rst                (rst),
-    .stall              (stall),
+    .stall              (stall_context),
     .init_done          (init_done),
     .read_enable        (read_enable),
     .read_ring          (read_ring),
+    .header_read        (header_read),
+    .header_ring        (header_ring),
     .a2_header          (a2_header),
     .a2_payload         (a2_payload),
     .a2_config          (a2_config),
@@ -173,6 +181,7 @@ module rse_arrival #(
   );
 
   // A4 and A5
+  logic [5:0]   a5_ring;
   logic         a6_valid;
   logic [5:0]   a6_ring;
   logic [127:0] a6_data;
@@ -193,7 +202,7 @@ module rse_arrival #(
   rse_aligner u_aligner (
     .clk             (clk),
     .rst             (rst),
-    .stall           (stall),
+    .stall           (stall_aligner),
     .a4_valid        (a4_valid),
     .a4_ring         (a4_ring),
     .a4_data         (a4_data),
@@ -205,6 +214,7 @@ module rse_arrival #(
     .a4_disable      (a4_disable),
     .a4_end          (a4_end),
     .a4_end_status   (a4_end_status),
+    .a5_ring         (a5_ring),
     .a6_valid        (a6_valid),
     .a6_ring         (a6_ring),
     .a6_data         (a6_data),
@@ -229,7 +239,10 @@ module rse_arrival #(
   ) u_open_lines (
     .clk             (clk),
     .rst             (rst),
-    .stall           (stall),
+    .stall_ingress   (stall_ingress),
+    .stall_context   (stall_context),
+    .stall_aligner   (stall_aligner),
+    .a5_ring         (a5_ring),
     .a6_valid        (a6_valid),
     .a6_ring         (a6_ring),
     .a6_data         (a6_data),

@@ -23,7 +23,7 @@ module rse_completion (
   input  logic        resp_error,
 
   input  logic        credit_valid,
-  input  logic [5:0]  credit_ring,
+  input  logic [63:0] credit_select,
 
   input  logic        ring_enable_valid,
   input  logic [5:0]  ring_enable_ring,
@@ -161,17 +161,37 @@ module rse_completion (
 
   // credits waiting for the link
   logic [1:0]  credits [64];
-  logic [5:0]  credit_pick;
+  logic [63:0] credit_choice;
+  logic [5:0]  credit_choice_ring;
+  logic        credit_choice_valid;
+  logic [63:0] credit_candidates;
+  logic [63:0] credit_first;
+  logic [63:0] enable_select;
   logic        send_credit;
 
-  always_comb begin
-    credit_pick = 6'd0;
-    for (int ring = 63; ring >= 0; ring--) begin
-      if (credit_waiting[ring]) credit_pick = 6'(ring);
+  // the choice is made a cycle ahead from the counts and the credit coming in; the ring in the
+  // choice register sits out one round, so a ring that it sends down to zero is never chosen again
+  // on a stale count
+  for (genvar ring = 0; ring < 64; ring++) begin : g_enable
+    assign enable_select[ring] = ring_enable_valid && (ring_enable_ring == 6'(ring));
+  end
+
+  assign credit_candidates = (credit_waiting | (credit_valid ? credit_select : '0)) & ~credit_choice & ~enable_select;
+  assign credit_first      = first_one(credit_candidates);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_choice       <= '0;
+      credit_choice_ring  <= 6'd0;
+      credit_choice_valid <= 1'b0;
+    end else begin
+      credit_choice       <= credit_first;
+      credit_choice_ring  <= encode(credit_first);
+      credit_choice_valid <= |credit_candidates;
     end
   end
 
-  assign send_credit = output_free && !send_completion && (|credit_waiting);
+  assign send_credit = output_free && !send_completion && credit_choice_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,12 +202,14 @@ module rse_completion (
       for (int ring = 0; ring < 64; ring++) begin
         logic added;
         logic sent;
-        added = credit_valid && (credit_ring == 6'(ring));
-        sent  = send_credit && (credit_pick == 6'(ring));
-        if (ring_enable_valid && (ring_enable_ring == 6'(ring))) begin
+        added = credit_valid && credit_select[ring];
+        sent  = send_credit && credit_choice[ring];
+        if (enable_select[ring]) begin
           credits[ring] <= 2'd0;
-        end else begin
-          credits[ring] <= credits[ring] + 2'(added) - 2'(sent);
+        end else if (added && !sent) begin
+          credits[ring] <= credits[ring] + 2'd1;
+        end else if (sent && !added) begin
+          credits[ring] <= credits[ring] - 2'd1;
         end
       end
     end
@@ -227,7 +249,7 @@ module rse_completion (
       cl_data <= {2'b01, held_ring[send_index], held_tag[send_index], 1'b0, send_status,
                   held_end[send_index], 18'd0, held_bytes[send_index]};
     end else if (send_credit) begin
-      cl_data <= {2'b10, credit_pick, 56'd0};
+      cl_data <= {2'b10, credit_choice_ring, 56'd0};
     end
   end
 
@@ -244,5 +266,39 @@ module rse_completion (
       end
     end
   end
+
+  // lowest set bit, eight groups of eight
+  function automatic logic [63:0] first_one(input logic [63:0] request);
+    logic [7:0]  group_any;
+    logic [7:0]  group_first;
+    logic [63:0] result;
+    logic        seen;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |request[8*group +: 8];
+    end
+    seen = 1'b0;
+    for (int group = 0; group < 8; group++) begin
+      group_first[group] = group_any[group] && !seen;
+      seen = seen || group_any[group];
+    end
+    for (int group = 0; group < 8; group++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        result[8*group + bit_index] = group_first[group] && request[8*group + bit_index] && !lower;
+        lower = lower || request[8*group + bit_index];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [63:0] select);
+    logic [5:0] result;
+    result = 6'd0;
+    for (int ring = 0; ring < 64; ring++) begin
+      result = result | (select[ring] ? 6'(ring) : 6'd0);
+    end
+    return result;
+  endfunction
 
 endmodule

@@ -6,6 +6,8 @@ module rse_context (
 
   input  logic         read_enable,
   input  logic [5:0]   read_ring,
+  input  logic         header_read,
+  input  logic [5:0]   header_ring,
 
   input  logic         a2_header,
   input  logic         a2_payload,
@@ -76,6 +78,9 @@ module rse_context (
   logic            r4_write;
   logic [5:0]      r4_ring;
   logic [WORD-1:0] r4_word;
+  logic            r4_limit;
+  logic            r4_sof;
+  logic            r4_eof;
   logic            r5_write;
   logic [5:0]      r5_ring;
   logic [WORD-1:0] r5_word;
@@ -128,8 +133,8 @@ module rse_context (
   logic [9:0] a2_uncovered;
 
   always_ff @(posedge clk) begin
-    if (read_enable) begin
-      a2_uncovered <= ring_uncovered[10*read_ring +: 10];
+    if (header_read) begin
+      a2_uncovered <= ring_uncovered[10*header_ring +: 10];
     end
   end
 
@@ -139,13 +144,24 @@ module rse_context (
 
   assign ram_word = {mask_read[WORD-SOF-1:0], state_read[SOF-1:0]};
 
+  // the limit compare is made on every candidate and selected with the word
+  logic merge_r4;
+  logic merge_r5;
+  logic base_limit;
+
+  assign merge_r4 = r4_write && r4_ring == a2_ring;
+  assign merge_r5 = r5_write && r5_ring == a2_ring;
+
   always_comb begin
-    if (r4_write && r4_ring == a2_ring) begin
+    if (merge_r4) begin
       base_word = r4_word;
-    end else if (r5_write && r5_ring == a2_ring) begin
+      base_limit = a2_uncovered >= r4_word[LIMIT +: 10];
+    end else if (merge_r5) begin
       base_word = r5_word;
+      base_limit = a2_uncovered >= r5_word[LIMIT +: 10];
     end else begin
       base_word = ram_word;
+      base_limit = a2_uncovered >= ram_word[LIMIT +: 10];
     end
   end
 
@@ -172,6 +188,7 @@ module rse_context (
   logic            a3_base_sof;
   logic            a3_base_eof;
   logic [9:0]      a3_uncovered;
+  logic            a3_base_limit;
   logic            a3_idle;
 
   always_ff @(posedge clk) begin
@@ -201,11 +218,13 @@ module rse_context (
       a3_base_sof <= base_sof_mask[a2_pdf];
       a3_base_eof <= base_eof_mask[a2_pdf];
       a3_uncovered <= a2_uncovered;
+      a3_base_limit <= base_limit;
       a3_idle <= ring_idle[a2_ring];
     end
   end
 
   // A3 loop: the previous result wins over the merged base
+  logic            write_back;
   logic            loop_hit;
   logic [WORD-1:0] state;
   logic            enabled;
@@ -215,21 +234,31 @@ module rse_context (
   logic            eof;
   logic            at_limit;
 
-  assign loop_hit = r4_write && r4_ring == a3_ring;
+  // The ring compare is made a cycle early, between the ops entering A3 and
+  // A4, so that the loop holds only the select and not the compare.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_hit <= 1'b0;
+    end else if (advance) begin
+      loop_hit <= write_back && a2_ring == a3_ring;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) loop_hit == (r4_write && r4_ring == a3_ring));
+
   assign state = loop_hit ? r4_word : a3_base;
   assign enabled = state[ENABLED];
   assign in_frame = state[IN_FRAME];
   assign offset = state[OFFSET +: 6];
 
   // flags of both candidates are formed apart and selected late to keep the loop short
-  logic [15:0] loop_sof_mask;
-  logic [15:0] loop_eof_mask;
+  assign sof = loop_hit ? r4_sof : a3_base_sof;
+  assign eof = loop_hit ? r4_eof : a3_base_eof;
+  assign at_limit = loop_hit ? r4_limit : a3_base_limit;
 
-  assign loop_sof_mask = r4_word[SOF +: 16];
-  assign loop_eof_mask = r4_word[EOF +: 16];
-  assign sof = loop_hit ? loop_sof_mask[a3_pdf] : a3_base_sof;
-  assign eof = loop_hit ? loop_eof_mask[a3_pdf] : a3_base_eof;
-  assign at_limit = loop_hit ? a3_uncovered >= r4_word[LIMIT +: 10] : a3_uncovered >= a3_base[LIMIT +: 10];
+  assert property (@(posedge clk) disable iff (rst) !a3_header || at_limit == (a3_uncovered >= state[LIMIT +: 10]));
+  assert property (@(posedge clk) disable iff (rst) r4_limit == (a3_uncovered >= r4_word[LIMIT +: 10]));
+  assert property (@(posedge clk) disable iff (rst) !a3_header || (sof == state[SOF + int'(a3_pdf)] && eof == state[EOF + int'(a3_pdf)]));
 
   // header decisions in discard order
   logic checked;
@@ -253,10 +282,25 @@ module rse_context (
   assign header_end = accept && a3_last && (eof || a3_length_error);
   assign start_offset = sof ? 6'd0 : offset;
 
+  // offset sums on both candidates, selected after the adders
+  logic [5:0] loop_end;
+  logic [5:0] base_end;
+  logic [5:0] loop_first;
+  logic [5:0] base_first;
+  logic [5:0] end_offset;
+  logic [5:0] first_offset;
+
+  assign loop_end = r4_word[OFFSET +: 6] + a3_length[5:0];
+  assign base_end = a3_base[OFFSET +: 6] + a3_length[5:0];
+  assign loop_first = r4_word[OFFSET +: 6] + 6'(a3_count);
+  assign base_first = a3_base[OFFSET +: 6] + 6'(a3_count);
+  assign end_offset = sof ? a3_length[5:0] : (loop_hit ? loop_end : base_end);
+  assign first_offset = sof ? 6'(a3_count) : (loop_hit ? loop_first : base_first);
+
   always_comb begin
     header_word = state;
     header_word[IN_FRAME] = accept && !eof && !(a3_last && a3_length_error);
-    header_word[OFFSET +: 6] = accept ? start_offset + a3_length[5:0] : offset;
+    header_word[OFFSET +: 6] = accept ? end_offset : offset;
   end
 
   // packet state for the payload beats behind an accepted header
@@ -293,7 +337,7 @@ module rse_context (
   always_ff @(posedge clk) begin
     if (advance) begin
       if (a3_header) begin
-        packet_offset <= start_offset + 6'(a3_count);
+        packet_offset <= first_offset;
         packet_eof <= eof;
         packet_word <= header_word;
       end else if (payload_live) begin
@@ -353,28 +397,69 @@ module rse_context (
   end
 
   // write-back
+  assign write_back = accept || limit_close || correction || config_store;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       r4_write <= 1'b0;
       r5_write <= 1'b0;
     end else if (advance) begin
-      r4_write <= accept || limit_close || correction || config_store;
+      r4_write <= write_back;
       r5_write <= r4_write;
+    end
+  end
+
+  logic [WORD-1:0] write_word;
+
+  always_comb begin
+    if (a3_header) begin
+      write_word = header_word;
+    end else if (a3_payload) begin
+      write_word = correction_word;
+    end else begin
+      write_word = config_result;
+    end
+  end
+
+  // The limit compare and the mask bits for the op behind are taken as the
+  // word is written, the compare on each source of the limit field, so the
+  // comparators and the PDF selects stay out of the loop.
+  logic loop_limit;
+  logic base_limit_next;
+  logic packet_limit;
+  logic config_limit;
+  logic write_limit;
+
+  assign loop_limit = a2_uncovered >= r4_word[LIMIT +: 10];
+  assign base_limit_next = a2_uncovered >= a3_base[LIMIT +: 10];
+  assign packet_limit = a2_uncovered >= packet_word[LIMIT +: 10];
+  assign config_limit = a2_uncovered >= config_wdata[9:0];
+
+  logic [15:0] write_sof_mask;
+  logic [15:0] write_eof_mask;
+
+  assign write_sof_mask = write_word[SOF +: 16];
+  assign write_eof_mask = write_word[EOF +: 16];
+
+  always_comb begin
+    if (a3_payload && !a3_header) begin
+      write_limit = packet_limit;
+    end else if (!a3_header && config_word == 2'd2) begin
+      write_limit = config_limit;
+    end else begin
+      write_limit = loop_hit ? loop_limit : base_limit_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       r4_ring <= a3_ring;
+      r4_word <= write_word;
+      r4_limit <= write_limit;
+      r4_sof <= write_sof_mask[a2_pdf];
+      r4_eof <= write_eof_mask[a2_pdf];
       r5_ring <= r4_ring;
       r5_word <= r4_word;
-      if (a3_header) begin
-        r4_word <= header_word;
-      end else if (a3_payload) begin
-        r4_word <= correction_word;
-      end else begin
-        r4_word <= config_result;
-      end
     end
   end
 

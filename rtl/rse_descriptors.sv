@@ -13,14 +13,14 @@ module rse_descriptors (
 
   input  logic         take_valid,
   input  logic [5:0]   take_ring,
+  input  logic [63:0]  take_select,
   input  logic         take_wait,
   output logic         fill_busy,
   output logic [127:0] descriptor_data,
 
   output logic [127:0] ring_cached,
-  input  logic [5:0]   size_ring,
-  input  logic         size_second,
-  output logic [9:0]   size_lines,
+  output logic [63:0]  ring_oldest,
+  output logic [1279:0] slot_size,
   output logic         event_descriptor_discard
 );
 
@@ -69,7 +69,7 @@ module rse_descriptors (
         logic filled;
         logic taken;
         filled = fill_accept && (fill_ring == 6'(ring));
-        taken  = take_valid && (take_ring == 6'(ring));
+        taken  = take_valid && take_select[ring];
         if (ring_enable_valid && (ring_enable_ring == 6'(ring))) begin
           cached[ring] <= 2'd0;
           oldest[ring] <= 1'b0;
@@ -86,7 +86,7 @@ module rse_descriptors (
   // cache macros, address ring*2+slot
   logic [6:0] address;
 
-  assign address = fill_valid ? {fill_ring, fill_slot} : {take_ring, oldest[take_ring]};
+  assign address = fill_valid ? {fill_ring, fill_slot} : {take_ring, |(oldest & take_select)};
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     rse_ram_descriptor u_ram (
@@ -112,6 +112,10 @@ module rse_descriptors (
     end
   end
 
-  assign size_lines = size[{size_ring, oldest[size_ring] ^ size_second}];
+  for (genvar slot = 0; slot < 128; slot++) begin : g_size
+    assign slot_size[10*slot +: 10] = size[slot];
+  end
+
+  assign ring_oldest = oldest;
 
 endmodule

@@ -7,6 +7,7 @@ module rse_drain (
   input  logic [1:0]       read_allowed,
   output logic             drain_read_valid,
   output logic [5:0]       drain_read_ring,
+  output logic [63:0]      drain_read_select,
   output logic [8:0]       drain_read_line,
   input  logic [1:0][31:0] entry_data,
   input  logic [63:0]      ring_has_lines,
@@ -21,6 +22,7 @@ module rse_drain (
   input  logic             fill_busy,
   output logic             take_valid,
   output logic [5:0]       take_ring,
+  output logic [63:0]      take_select,
   output logic             take_wait,
   input  logic [127:0]     descriptor_data,
 
@@ -39,10 +41,10 @@ module rse_drain (
   output logic             item_last,
   output logic             item_virtual,
   output logic             credit_valid,
-  output logic [5:0]       credit_ring,
+  output logic [63:0]      credit_select,
 
   output logic             release_valid,
-  output logic [5:0]       release_ring,
+  output logic [63:0]      release_select,
   output logic             release_buffer,
   output logic [9:0]       release_room,
 
@@ -77,10 +79,12 @@ module rse_drain (
   // stage registers
   logic        candidate_valid;
   logic [5:0]  candidate_ring;
+  logic [63:0] candidate_select;
   logic [5:0]  last_pick;
 
   logic        request_valid;
   logic [5:0]  request_ring;
+  logic [63:0] request_select;
   logic [8:0]  request_line;
 
   logic        d1_valid;
@@ -94,6 +98,7 @@ module rse_drain (
   logic        d2_fresh;
   operation_t  d2_operation;
   logic [5:0]  d2_ring;
+  logic [63:0] d2_select;
   logic        d2_drop;
   logic        d2_new_buffer;
   logic        d2_in_use;
@@ -103,7 +108,11 @@ module rse_drain (
   logic        d2_end;
   logic [2:0]  d2_status;
   logic [57:0] d2_address;
+  logic [57:0] d2_address_next;
   logic [9:0]  d2_index;
+  logic [10:0] d2_index_next;
+  logic [9:0]  d2_room;
+  logic [9:0]  d2_room_less;
   logic [9:0]  d2_size;
   logic [15:0] d2_tag;
   logic [16:0] d2_bytes;
@@ -118,53 +127,54 @@ module rse_drain (
   logic [63:0] eligible;
   logic [63:0] eligible_after;
   logic [63:0] busy;
+  logic [63:0] above;
+  logic [63:0] first_after;
+  logic [63:0] first_any;
+  logic [63:0] pick_select;
   logic [5:0]  pick;
   logic        pick_valid;
   logic        candidate_take;
   logic        request_done;
 
-  always_comb begin
-    busy = '0;
-    if (candidate_valid) busy[candidate_ring] = 1'b1;
-    if (request_valid)   busy[request_ring]   = 1'b1;
+  assign busy = (candidate_valid ? candidate_select : '0) | (request_valid ? request_select : '0);
+
+  assign above[0] = 1'b0;
+
+  for (genvar ring = 1; ring < 64; ring++) begin : g_above
+    assign above[ring] = 6'(ring) > last_pick;
   end
 
   assign eligible       = ~busy & (returning | (ring_has_lines & (in_use | ring_dropping | has_cached)));
-  assign eligible_after = eligible & ~((64'd2 << last_pick) - 64'd1);
+  assign eligible_after = eligible & above;
   assign pick_valid     = |eligible;
-
-  always_comb begin
-    pick = 6'd0;
-    if (|eligible_after) begin
-      for (int ring = 63; ring >= 0; ring--) begin
-        if (eligible_after[ring]) pick = 6'(ring);
-      end
-    end else begin
-      for (int ring = 63; ring >= 0; ring--) begin
-        if (eligible[ring]) pick = 6'(ring);
-      end
-    end
-  end
+  assign first_after    = first_one(eligible_after);
+  assign first_any      = first_one(eligible);
+  assign pick_select    = (|eligible_after) ? first_after : first_any;
+  assign pick           = encode(pick_select);
 
   assign candidate_take = candidate_valid && (!request_valid || request_done);
   assign select_ring    = candidate_ring;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      candidate_valid <= 1'b0;
-      candidate_ring  <= 6'd0;
-      last_pick       <= 6'd63;
-      request_valid   <= 1'b0;
+      candidate_valid  <= 1'b0;
+      candidate_ring   <= 6'd0;
+      candidate_select <= '0;
+      last_pick        <= 6'd63;
+      request_valid    <= 1'b0;
+      request_select   <= '0;
     end else begin
       if (!candidate_valid || candidate_take) begin
         candidate_valid <= pick_valid;
         if (pick_valid) begin
-          candidate_ring <= pick;
-          last_pick      <= pick;
+          candidate_ring   <= pick;
+          candidate_select <= pick_select;
+          last_pick        <= pick;
         end
       end
       if (candidate_take) begin
-        request_valid <= 1'b1;
+        request_valid  <= 1'b1;
+        request_select <= candidate_select;
       end else if (request_done) begin
         request_valid <= 1'b0;
       end
@@ -185,15 +195,22 @@ module rse_drain (
   logic       issue;
   operation_t request_operation;
 
-  assign request_returning  = returning[request_ring];
-  assign request_cached     = has_cached[request_ring];
-  assign request_new_buffer = !request_returning && !in_use[request_ring] && !ring_dropping[request_ring];
+  logic       request_in_use;
+  logic       request_dropping;
+  logic       request_has_lines;
+
+  assign request_returning  = |(returning & request_select);
+  assign request_cached     = |(has_cached & request_select);
+  assign request_in_use     = |(in_use & request_select);
+  assign request_dropping   = |(ring_dropping & request_select);
+  assign request_has_lines  = |(ring_has_lines & request_select);
+  assign request_new_buffer = !request_returning && !request_in_use && !request_dropping;
   assign request_operation  = operation_t'(!request_returning ? OP_LINE : (request_cached ? OP_RETURN : OP_IDLE));
   assign request_uses_descriptor = request_new_buffer || (request_operation == OP_RETURN);
 
   // the arbiter can run on state that a commit changes a cycle later, so the request is checked again
   assign request_cancel = request_valid && !request_returning
-                        && (!ring_has_lines[request_ring] || (request_new_buffer && !request_cached));
+                        && (!request_has_lines || (request_new_buffer && !request_cached));
 
   assign pipe_free = !d1_valid && (!d2_valid || d2_release);
 
@@ -206,14 +223,16 @@ module rse_drain (
 
   assign drain_read_valid  = issue && (request_operation == OP_LINE);
   assign drain_read_ring   = request_ring;
+  assign drain_read_select = request_select;
   assign drain_read_line   = request_line;
-  assign buffer_read_valid = drain_read_valid && !ring_dropping[request_ring];
+  assign buffer_read_valid = drain_read_valid && !request_dropping;
   assign buffer_read_bank  = request_line[8];
   assign buffer_read_row   = request_line[7:0];
   assign take_valid        = issue && request_uses_descriptor;
   assign take_ring         = request_ring;
+  assign take_select       = request_select;
   assign credit_valid      = issue && request_new_buffer;
-  assign credit_ring       = request_ring;
+  assign credit_select     = request_select;
 
   // drain context, two macros
   logic [1:0][63:0] context_read;
@@ -235,8 +254,22 @@ module rse_drain (
 
   // macro outputs into stage 2
   logic [31:0] entry;
+  logic        source_descriptor;
+  logic [57:0] source_address;
+  logic [9:0]  source_index;
+  logic [9:0]  source_size;
+  logic [15:0] source_tag;
+  logic [16:0] source_bytes;
 
   assign entry = entry_data[d1_bank];
+
+  // the increments are taken here, so the commit in stage 2 only selects
+  assign source_descriptor = d1_new_buffer || (d1_operation == OP_RETURN);
+  assign source_address    = source_descriptor ? descriptor_data[63:6] : context_read[0][57:0];
+  assign source_index      = source_descriptor ? 10'd0 : context_read[1][9:0];
+  assign source_size       = source_descriptor ? descriptor_data[73:64] : context_read[1][19:10];
+  assign source_tag        = source_descriptor ? descriptor_data[95:80] : context_read[1][35:20];
+  assign source_bytes      = source_descriptor ? 17'd0 : context_read[1][52:36];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,7 +282,7 @@ module rse_drain (
       d1_ring       <= request_ring;
       d1_bank       <= request_line[8];
       d1_new_buffer <= request_new_buffer;
-      d1_drop       <= (request_operation == OP_LINE) && ring_dropping[request_ring];
+      d1_drop       <= (request_operation == OP_LINE) && request_dropping;
     end
   end
 
@@ -278,6 +311,7 @@ module rse_drain (
     if (d1_valid) begin
       d2_operation <= d1_operation;
       d2_ring      <= d1_ring;
+      d2_select    <= decode(d1_ring);
       d2_drop      <= d1_drop;
       d2_new_buffer <= d1_new_buffer;
       d2_in_use    <= in_use[d1_ring];
@@ -287,19 +321,15 @@ module rse_drain (
       d2_end       <= entry[22];
       d2_status    <= entry[25:23];
       d2_uncovered <= (d1_operation == OP_LINE) && entry[26];
-      if (d1_new_buffer || (d1_operation == OP_RETURN)) begin
-        d2_address <= descriptor_data[63:6];
-        d2_index   <= 10'd0;
-        d2_size    <= descriptor_data[73:64];
-        d2_tag     <= descriptor_data[95:80];
-        d2_bytes   <= 17'd0;
-      end else begin
-        d2_address <= context_read[0][57:0];
-        d2_index   <= context_read[1][9:0];
-        d2_size    <= context_read[1][19:10];
-        d2_tag     <= context_read[1][35:20];
-        d2_bytes   <= context_read[1][52:36];
-      end
+      d2_address      <= source_address;
+      d2_address_next <= source_address + 58'd1;
+      d2_index        <= source_index;
+      d2_index_next   <= 11'(source_index) + 11'd1;
+      d2_size         <= source_size;
+      d2_room         <= source_size - source_index;
+      d2_room_less    <= source_size - source_index - 10'd1;
+      d2_tag          <= source_tag;
+      d2_bytes        <= source_bytes;
     end
   end
 
@@ -315,12 +345,14 @@ module rse_drain (
 
   assign write_piece   = (d2_operation == OP_LINE) && !d2_drop && !d2_empty;
   assign line_complete = write_piece && (d2_last == 6'd63);
-  assign buffer_full   = line_complete && (d2_index == d2_size);
+  assign buffer_full   = line_complete && (d2_room == 10'd0);
   assign finish        = (d2_operation == OP_LINE) && !d2_drop && (buffer_full || d2_end);
   assign drop_marker   = (d2_operation == OP_LINE) && d2_drop && d2_empty && d2_end && (d2_status == 3'd5);
-  assign bytes_now     = write_piece ? 17'({d2_index, d2_last}) + 17'd1 : d2_bytes;
-  assign next_address  = d2_address + 58'(line_complete);
-  assign next_index    = d2_index + 10'(line_complete);
+  assign bytes_now     = !write_piece   ? d2_bytes
+                       : line_complete ? {d2_index_next, 6'd0}
+                       : {1'b0, d2_index, d2_last + 6'd1};
+  assign next_address  = line_complete ? d2_address_next : d2_address;
+  assign next_index    = line_complete ? d2_index_next[9:0] : d2_index;
 
   assign context_write_enable = d2_fresh && (d2_operation == OP_LINE) && !d2_drop;
   assign context_write[0]     = {6'd0, next_address};
@@ -375,9 +407,9 @@ module rse_drain (
 
   // an entry counted uncovered leaves, with the ring's buffer state after it
   assign release_valid  = d2_fresh && d2_uncovered;
-  assign release_ring   = d2_ring;
+  assign release_select = d2_select;
   assign release_buffer = (d2_operation == OP_LINE) && !d2_drop && !finish;
-  assign release_room   = d2_size - next_index;
+  assign release_room   = line_complete ? d2_room_less : d2_room;
 
   // ring state
   always_ff @(posedge clk) begin
@@ -385,21 +417,21 @@ module rse_drain (
       in_use    <= '0;
       returning <= '0;
     end else begin
-      if (issue && request_new_buffer) begin
-        in_use[request_ring] <= 1'b1;
-      end
-      if (d2_fresh && (finish || drop_marker)) begin
-        in_use[d2_ring] <= 1'b0;
-      end
-      if (d2_fresh && drop_marker) begin
-        returning[d2_ring] <= 1'b1;
-      end
-      if (d2_fresh && (d2_operation == OP_IDLE)) begin
-        returning[d2_ring] <= 1'b0;
-      end
-      if (ring_enable_valid) begin
-        in_use[ring_enable_ring]    <= 1'b0;
-        returning[ring_enable_ring] <= 1'b0;
+      for (int ring = 0; ring < 64; ring++) begin
+        logic enabled;
+        logic committed;
+        enabled   = ring_enable_valid && (ring_enable_ring == 6'(ring));
+        committed = d2_fresh && d2_select[ring];
+        if (enabled || (committed && (finish || drop_marker))) begin
+          in_use[ring] <= 1'b0;
+        end else if (issue && request_new_buffer && request_select[ring]) begin
+          in_use[ring] <= 1'b1;
+        end
+        if (enabled || (committed && (d2_operation == OP_IDLE))) begin
+          returning[ring] <= 1'b0;
+        end else if (committed && drop_marker) begin
+          returning[ring] <= 1'b1;
+        end
       end
     end
   end
@@ -439,5 +471,43 @@ module rse_drain (
       end
     end
   end
+
+  // lowest set bit, eight groups of eight
+  function automatic logic [63:0] first_one(input logic [63:0] request);
+    logic [7:0]  group_any;
+    logic [7:0]  group_first;
+    logic [63:0] result;
+    logic        seen;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |request[8*group +: 8];
+    end
+    seen = 1'b0;
+    for (int group = 0; group < 8; group++) begin
+      group_first[group] = group_any[group] && !seen;
+      seen = seen || group_any[group];
+    end
+    for (int group = 0; group < 8; group++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        result[8*group + bit_index] = group_first[group] && request[8*group + bit_index] && !lower;
+        lower = lower || request[8*group + bit_index];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [63:0] select);
+    logic [5:0] result;
+    result = 6'd0;
+    for (int ring = 0; ring < 64; ring++) begin
+      result = result | (select[ring] ? 6'(ring) : 6'd0);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] decode(input logic [5:0] ring);
+    return 64'd1 << ring;
+  endfunction
 
 endmodule

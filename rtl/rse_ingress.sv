@@ -19,6 +19,8 @@ module rse_ingress (
 
   output logic         read_enable,
   output logic [5:0]   read_ring,
+  output logic         header_read,
+  output logic [5:0]   header_ring,
 
   output logic         a2_header,
   output logic         a2_payload,
@@ -38,9 +40,10 @@ module rse_ingress (
   // can be taken after free_lines reaches the reserve. With the skid holding
   // at most one beat when tl_ready is high, at most 7 beats are then upstream
   // of the line queue (2 in the skid, one in each of A2 to A6), and each can
-  // release 2 lines. The queue holds 4 more, and 2 are allowed for lines
-  // the store has taken but not yet removed from free_lines: 14 + 4 + 2.
-  localparam logic [9:0] RESERVE = 10'd20;
+  // release 2 lines. The queue and its output register hold 5 more, and 2
+  // are allowed for lines the store has taken but not yet removed from
+  // free_lines: 14 + 5 + 2.
+  localparam logic [9:0] RESERVE = 10'd21;
 
   function automatic logic [7:0] header_crc(input logic [23:0] bits);
     logic [7:0] crc;
@@ -159,8 +162,12 @@ module rse_ingress (
     end
   end
 
-  assign read_enable = take_config || (take_beat && !in_packet);
+  assign read_enable = take_config || header_read;
   assign read_ring = take_config ? config_ring : head_data[21:16];
+
+  // the uncovered count matters to headers alone, so its select skips the config mux
+  assign header_read = take_beat && !in_packet;
+  assign header_ring = head_data[21:16];
 
   // A2 registers
   always_ff @(posedge clk) begin

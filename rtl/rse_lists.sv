@@ -27,6 +27,7 @@ module rse_lists (
   output logic [1:0]       read_allowed,
   input  logic             drain_read_valid,
   input  logic [5:0]       drain_read_ring,
+  input  logic [63:0]      drain_read_select,
   input  logic [8:0]       drain_read_line,
   output logic [1:0][31:0] entry_data,
 
@@ -37,8 +38,7 @@ module rse_lists (
   output logic [639:0]     ring_lines,
   output logic             init_done,
 
-  output logic             append_valid,
-  output logic [5:0]       append_ring,
+  output logic [63:0]      append_select,
   output logic [5:0]       append_last,
   output logic             append_empty,
   output logic             append_end,
@@ -78,9 +78,26 @@ module rse_lists (
   logic             list_write_bank;
   logic [7:0]       list_write_row;
   logic [25:0]      list_write_entry;
-  logic [5:0]       list_write_ring;
+  logic [63:0]      list_write_select;
 
-  // arrival decision
+  // line input, two entries so that line_ready comes from a flop
+  logic [1:0]       held_valid;
+  logic [63:0]      held_select [2];
+  logic [511:0]     held_data [2];
+  logic [5:0]       held_first [2];
+  logic [5:0]       held_last [2];
+  logic             held_empty [2];
+  logic             held_end [2];
+  logic [2:0]       held_status [2];
+  logic             push;
+  logic             advance;
+  logic [1:0]       held_valid_next;
+
+  // arrival decision on the first entry
+  logic             head_dropping;
+  logic             head_enabled;
+  logic             head_has_tail;
+  logic             head_tail_wanted;
   logic             final_marker;
   logic             store_final;
   logic             hold_final;
@@ -91,17 +108,24 @@ module rse_lists (
   logic             alloc_bank;
   logic [8:0]       alloc_line;
   logic             enable_alloc;
-  logic [5:0]       enable_alloc_ring;
-  logic             accept;
+  logic [63:0]      tail_choice;
+  logic             tail_choice_valid;
+  logic [63:0]      tail_first;
+  logic             take;
   logic             store;
   logic             alloc_take;
   logic [8:0]       store_tail;
 
-  assign final_marker = line_empty && line_end && (line_status == 3'd5);
-  assign store_final  = dropping[line_ring] && final_marker && has_tail[line_ring];
-  assign hold_final   = dropping[line_ring] && final_marker && !has_tail[line_ring] && tail_wanted[line_ring];
-  assign discard      = (dropping[line_ring] || !enabled[line_ring]) && !store_final && !hold_final;
-  assign store_line   = !dropping[line_ring] && enabled[line_ring] && has_tail[line_ring];
+  assign head_dropping    = |(dropping & held_select[0]);
+  assign head_enabled     = |(enabled & held_select[0]);
+  assign head_has_tail    = |(has_tail & held_select[0]);
+  assign head_tail_wanted = |(tail_wanted & held_select[0]);
+
+  assign final_marker = held_empty[0] && held_end[0] && (held_status[0] == 3'd5);
+  assign store_final  = head_dropping && final_marker && head_has_tail;
+  assign hold_final   = head_dropping && final_marker && !head_has_tail && head_tail_wanted;
+  assign discard      = (head_dropping || !head_enabled) && !store_final && !hold_final;
+  assign store_line   = !head_dropping && head_enabled && head_has_tail;
 
   assign spare_ready[0] = spare_count[0] != 3'd0;
   assign spare_ready[1] = spare_count[1] != 3'd0;
@@ -109,26 +133,91 @@ module rse_lists (
   assign alloc_bank     = spare_ready[1] && (bank_toggle || !spare_ready[0]);
   assign alloc_line     = {alloc_bank, spare[alloc_bank][spare_read[alloc_bank]]};
 
-  always_comb begin
-    enable_alloc_ring = 6'd0;
-    for (int ring = 63; ring >= 0; ring--) begin
-      if (tail_wanted[ring]) enable_alloc_ring = 6'(ring);
+  // enabled rings waiting for a tail, chosen a cycle ahead; the ring just chosen sits out one
+  // round, since its wanted bit clears only as the choice is used
+  assign tail_first = first_one(tail_wanted & ~tail_choice);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_choice       <= '0;
+      tail_choice_valid <= 1'b0;
+    end else begin
+      tail_choice       <= tail_first;
+      tail_choice_valid <= |tail_first;
     end
   end
 
   // a pending enable takes the spare line first, so an arrival waits one cycle
-  assign enable_alloc = init_done && (|tail_wanted) && alloc_possible;
+  assign enable_alloc = init_done && tail_choice_valid && alloc_possible;
 
-  assign line_ready = init_done && (discard || store_final || (store_line && alloc_possible && !enable_alloc));
-  assign accept     = line_valid && line_ready;
-  assign store      = accept && (store_final || store_line);
-  assign alloc_take = enable_alloc || (accept && store_line);
-  assign store_tail = tail[line_ring];
+  assign take       = held_valid[0] && init_done
+                   && (discard || store_final || (store_line && alloc_possible && !enable_alloc));
+  assign store      = take && (store_final || store_line);
+  assign alloc_take = enable_alloc || (take && store_line);
 
-  assign buffer_write_valid = store && !line_empty;
+  always_comb begin
+    store_tail = 9'd0;
+    for (int ring = 0; ring < 64; ring++) begin
+      store_tail = store_tail | (held_select[0][ring] ? tail[ring] : 9'd0);
+    end
+  end
+
+  assign buffer_write_valid = store && !held_empty[0];
   assign buffer_write_bank  = store_tail[8];
   assign buffer_write_row   = store_tail[7:0];
-  assign buffer_write_data  = line_data;
+  assign buffer_write_data  = held_data[0];
+
+  // input entries
+  assign push    = line_valid && line_ready;
+  assign advance = !held_valid[0] || take;
+
+  always_comb begin
+    held_valid_next = held_valid;
+    if (advance) begin
+      held_valid_next[0] = held_valid[1] || push;
+      held_valid_next[1] = held_valid[1] && push;
+    end else if (push) begin
+      held_valid_next[1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 2'b00;
+      line_ready <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+      line_ready <= init_done && !(&held_valid_next);
+    end
+
+    if (advance && held_valid[1]) begin
+      held_select[0] <= held_select[1];
+      held_data[0]   <= held_data[1];
+      held_first[0]  <= held_first[1];
+      held_last[0]   <= held_last[1];
+      held_empty[0]  <= held_empty[1];
+      held_end[0]    <= held_end[1];
+      held_status[0] <= held_status[1];
+    end else if (advance && push) begin
+      held_select[0] <= decode(line_ring);
+      held_data[0]   <= line_data;
+      held_first[0]  <= line_first;
+      held_last[0]   <= line_last;
+      held_empty[0]  <= line_empty;
+      held_end[0]    <= line_end;
+      held_status[0] <= line_status;
+    end
+
+    if (push && (held_valid[1] || !advance)) begin
+      held_select[1] <= decode(line_ring);
+      held_data[1]   <= line_data;
+      held_first[1]  <= line_first;
+      held_last[1]   <= line_last;
+      held_empty[1]  <= line_empty;
+      held_end[1]    <= line_end;
+      held_status[1] <= line_status;
+    end
+  end
 
   // list port arbitration
   logic [1:0]       port_init;
@@ -257,15 +346,16 @@ module rse_lists (
   // list write register
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_write_valid <= 1'b0;
+      list_write_valid  <= 1'b0;
+      list_write_select <= '0;
     end else begin
-      list_write_valid <= store;
+      list_write_valid  <= store;
+      list_write_select <= store ? held_select[0] : '0;
     end
     if (store) begin
       list_write_bank  <= store_tail[8];
       list_write_row   <= store_tail[7:0];
-      list_write_ring  <= line_ring;
-      list_write_entry <= {line_status, line_end, line_empty, line_last, line_first,
+      list_write_entry <= {held_status[0], held_end[0], held_empty[0], held_last[0], held_first[0],
                            store_final ? 9'd0 : alloc_line};
     end
   end
@@ -289,21 +379,25 @@ module rse_lists (
       for (int ring = 0; ring < 64; ring++) begin
         logic line_in;
         logic line_out;
-        line_in  = list_write_valid && (list_write_ring == 6'(ring));
-        line_out = drain_read_valid && (drain_read_ring == 6'(ring));
-        count[ring] <= count[ring] + 10'(line_in) - 10'(line_out);
-      end
+        line_in  = list_write_select[ring];
+        line_out = drain_read_valid && drain_read_select[ring];
+        if (line_in && !line_out) begin
+          count[ring] <= count[ring] + 10'd1;
+        end else if (line_out && !line_in) begin
+          count[ring] <= count[ring] - 10'd1;
+        end
 
-      if (store) begin
-        has_tail[line_ring] <= !store_final;
-        tail[line_ring]     <= alloc_line;
-      end
+        if (store && held_select[0][ring]) begin
+          has_tail[ring] <= !store_final;
+          tail[ring]     <= alloc_line;
+        end
 
-      if (enable_alloc) begin
-        has_tail[enable_alloc_ring]    <= 1'b1;
-        tail_wanted[enable_alloc_ring] <= 1'b0;
-        tail[enable_alloc_ring]        <= alloc_line;
-        head[enable_alloc_ring]        <= alloc_line;
+        if (enable_alloc && tail_choice[ring]) begin
+          has_tail[ring]    <= 1'b1;
+          tail_wanted[ring] <= 1'b0;
+          tail[ring]        <= alloc_line;
+          head[ring]        <= alloc_line;
+        end
       end
 
       if (ring_disable_valid) begin
@@ -326,26 +420,32 @@ module rse_lists (
     end
   end
 
-  // free line count, tails excluded
+  // free line count, tails excluded; lines waiting in the input entries are counted as taken,
+  // since the arrival side's reserve does not cover them
+  logic [9:0] free_available;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_total <= 10'd0;
+      free_total     <= 10'd0;
+      free_available <= 10'd0;
     end else if (init_active && (init_row == 8'd255)) begin
-      free_total <= 10'd512;
+      free_total     <= 10'd512;
+      free_available <= 10'd512;
     end else begin
-      free_total <= free_total + 10'(head_pending[0]) + 10'(head_pending[1]) - 10'(alloc_take);
+      free_total     <= free_total + 10'(head_pending[0]) + 10'(head_pending[1]) - 10'(alloc_take);
+      free_available <= free_total + 10'(head_pending[0]) + 10'(head_pending[1]) - 10'(alloc_take)
+                      - 10'(held_valid_next[0]) - 10'(held_valid_next[1]);
     end
   end
 
   // entry being written, for the store's placement
-  assign append_valid = list_write_valid;
-  assign append_ring  = list_write_ring;
-  assign append_last  = list_write_entry[20:15];
-  assign append_empty = list_write_entry[21];
-  assign append_end   = list_write_entry[22];
+  assign append_select = list_write_select;
+  assign append_last   = list_write_entry[20:15];
+  assign append_empty  = list_write_entry[21];
+  assign append_end    = list_write_entry[22];
 
   assign select_head   = head[select_ring];
-  assign free_lines    = free_total;
+  assign free_lines    = free_available;
   assign ring_enabled  = enabled;
   assign ring_dropping = dropping;
 
@@ -353,5 +453,34 @@ module rse_lists (
     assign ring_has_lines[ring]          = count[ring] != 10'd0;
     assign ring_lines[10*ring +: 10]     = count[ring];
   end
+
+  // lowest set bit, eight groups of eight
+  function automatic logic [63:0] first_one(input logic [63:0] request);
+    logic [7:0]  group_any;
+    logic [7:0]  group_first;
+    logic [63:0] result;
+    logic        seen;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |request[8*group +: 8];
+    end
+    seen = 1'b0;
+    for (int group = 0; group < 8; group++) begin
+      group_first[group] = group_any[group] && !seen;
+      seen = seen || group_any[group];
+    end
+    for (int group = 0; group < 8; group++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        result[8*group + bit_index] = group_first[group] && request[8*group + bit_index] && !lower;
+        lower = lower || request[8*group + bit_index];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] decode(input logic [5:0] ring);
+    return 64'd1 << ring;
+  endfunction
 
 endmodule

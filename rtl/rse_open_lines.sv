@@ -3,7 +3,11 @@ module rse_open_lines #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  output logic         stall,
+  output logic         stall_ingress,
+  output logic         stall_context,
+  output logic         stall_aligner,
+
+  input  logic [5:0]   a5_ring,
 
   input  logic         a6_valid,
   input  logic [5:0]   a6_ring,
@@ -34,14 +38,27 @@ module rse_open_lines #(
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int HELD_LIMIT = QUEUE_DEPTH + 1;
+  localparam int STALL_COPIES = OPEN_LINES + 4;
   localparam logic [2:0] STATUS_GOOD = 3'd0;
   localparam logic [2:0] STATUS_DISABLED = 3'd5;
 
-  // One beat releases at most two lines. The stall is a flop that rises when
-  // fewer than two slots will be free, whatever the next beat needs, to keep
-  // the queue count off the enables of the whole pipeline.
-  logic fire;
-  assign fire = a6_valid && !stall;
+  // One beat releases at most two lines. The stall is registered and rises
+  // when fewer than two of the five places in the queue and its output
+  // register will be free, whatever the next beat needs, to keep the count
+  // off the enables of the whole pipeline. It is built as equal copies: copy
+  // e gates open-line entry e, the next one the queue, and the last three the
+  // aligner, the context stages and the ingress.
+  logic                    stall_next;
+  logic [STALL_COPIES-1:0] stall_copy;
+  logic [OPEN_LINES-1:0]   entry_fire;
+  logic                    queue_fire;
+
+  assign entry_fire = {OPEN_LINES{a6_valid}} & ~stall_copy[OPEN_LINES-1:0];
+  assign queue_fire = a6_valid && !stall_copy[OPEN_LINES];
+  assign stall_aligner = stall_copy[OPEN_LINES+1];
+  assign stall_context = stall_copy[OPEN_LINES+2];
+  assign stall_ingress = stall_copy[OPEN_LINES+3];
 
   logic [511:0] beat_line;
   assign beat_line = {4{a6_data}};
@@ -56,15 +73,9 @@ module rse_open_lines #(
   // newer[i][j] is set when entry i was used after entry j
   logic [OPEN_LINES-1:0] newer [OPEN_LINES];
 
-  // lookup
+  // lookup, registered as the beat enters A6
   logic [OPEN_LINES-1:0] hit;
   logic                  hit_any;
-
-  always_comb begin
-    for (int e = 0; e < OPEN_LINES; e++) begin
-      hit[e] = entry_valid[e] && entry_ring[e] == a6_ring;
-    end
-  end
 
   assign hit_any = |hit;
 
@@ -166,11 +177,11 @@ module rse_open_lines #(
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-    end else if (fire) begin
+    end else begin
       for (int e = 0; e < OPEN_LINES; e++) begin
-        if (target[e]) begin
+        if (entry_fire[e] && target[e]) begin
           entry_valid[e] <= 1'b1;
-        end else if (hit[e]) begin
+        end else if (entry_fire[e] && hit[e]) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -178,8 +189,8 @@ module rse_open_lines #(
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
-      for (int e = 0; e < OPEN_LINES; e++) begin
+    for (int e = 0; e < OPEN_LINES; e++) begin
+      if (entry_fire[e]) begin
         if (target[e]) begin
           entry_ring[e] <= a6_ring;
           entry_first[e] <= target_first;
@@ -194,6 +205,38 @@ module rse_open_lines #(
     end
   end
 
+  // The beat behind is compared with the entries as this beat leaves them,
+  // which keeps the ring compare out of the merge and queue paths.
+  logic [OPEN_LINES-1:0] hit_next;
+  logic [OPEN_LINES-1:0] lookup;
+
+  always_comb begin
+    for (int e = 0; e < OPEN_LINES; e++) begin
+      if (entry_fire[e] && target[e]) begin
+        hit_next[e] = a6_ring == a5_ring;
+      end else if (entry_fire[e] && hit[e]) begin
+        hit_next[e] = 1'b0;
+      end else begin
+        hit_next[e] = entry_valid[e] && entry_ring[e] == a5_ring;
+      end
+      lookup[e] = entry_valid[e] && entry_ring[e] == a6_ring;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit <= '0;
+    end else begin
+      for (int e = 0; e < OPEN_LINES; e++) begin
+        if (!stall_copy[e]) begin
+          hit[e] <= hit_next[e];
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !a6_valid || hit == lookup);
+
   // the order starts as entry index, newest last
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,12 +245,12 @@ module rse_open_lines #(
           newer[i][j] <= i > j;
         end
       end
-    end else if (fire) begin
+    end else begin
       for (int i = 0; i < OPEN_LINES; i++) begin
         for (int j = 0; j < OPEN_LINES; j++) begin
-          if (target[i] && i != j) begin
+          if (entry_fire[i] && target[i] && i != j) begin
             newer[i][j] <= 1'b1;
-          end else if (target[j]) begin
+          end else if (entry_fire[i] && target[j]) begin
             newer[i][j] <= 1'b0;
           end
         end
@@ -215,8 +258,8 @@ module rse_open_lines #(
     end
   end
 
-  // two queue slots
-  logic         slot0_valid;
+  // two queue slots, the second used only with the first
+  logic         slot0_push;
   logic [5:0]   slot0_ring;
   logic [511:0] slot0_data;
   logic [5:0]   slot0_first;
@@ -224,7 +267,7 @@ module rse_open_lines #(
   logic         slot0_empty;
   logic         slot0_end;
   logic [2:0]   slot0_status;
-  logic         slot1_valid;
+  logic         slot1_push;
   logic [5:0]   slot1_ring;
   logic [511:0] slot1_data;
   logic [5:0]   slot1_first;
@@ -232,8 +275,8 @@ module rse_open_lines #(
   logic         slot1_end;
   logic [2:0]   slot1_status;
 
-  assign slot0_valid = fire && (push_close || push_a || push_evict);
-  assign slot1_valid = fire && ((push_close && push_a) || (push_a && push_b) || (push_evict && (push_close || push_a)));
+  assign slot0_push = push_close || push_a || push_evict;
+  assign slot1_push = (push_close && push_a) || (push_a && push_b) || (push_evict && (push_close || push_a));
 
   // bytes outside a piece's range carry whatever the read entry held
   logic slot0_beat;
@@ -306,58 +349,107 @@ module rse_open_lines #(
   logic [2:0]   queue_status [QUEUE_DEPTH];
   logic [1:0]   head;
   logic [1:0]   tail;
-  logic [2:0]   count;
-  logic [2:0]   count_next;
+  logic [2:0]   queued;
+  logic         slot0_valid;
+  logic         slot1_valid;
+  logic         take;
   logic         pop;
-  logic [1:0]   tail_second;
 
+  assign slot0_valid = queue_fire && slot0_push;
+  assign slot1_valid = queue_fire && slot1_push;
+
+  // the output register refills from the queue head whenever it is empty or taken
+  assign take = (!line_valid || line_ready) && queued != 3'd0;
   assign pop = line_valid && line_ready;
-  assign tail_second = slot0_valid ? tail + 2'd1 : tail;
-  assign count_next = count + 3'(slot0_valid) + 3'(slot1_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
-      count <= '0;
-      stall <= 1'b0;
+      queued <= '0;
     end else begin
-      head <= head + 2'(pop);
+      head <= head + 2'(take);
       tail <= tail + 2'(slot0_valid) + 2'(slot1_valid);
-      count <= count_next;
-      stall <= count_next > 3'(QUEUE_DEPTH - 2);
+      queued <= queued + 3'(slot0_valid) + 3'(slot1_valid) - 3'(take);
+    end
+  end
+
+  // Slot 0 goes to the tail and slot 1 behind it. The data select of an
+  // entry depends on the tail alone, so the stall reaches only its enable.
+  logic [QUEUE_DEPTH-1:0] queue_write;
+  logic [QUEUE_DEPTH-1:0] queue_second;
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      queue_second[q] = tail != 2'(q);
+      queue_write[q] = queue_second[q] ? slot1_valid && tail + 2'd1 == 2'(q) : slot0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      if (slot0_valid && tail == 2'(q)) begin
-        queue_ring[q] <= slot0_ring;
-        queue_data[q] <= slot0_data;
-        queue_first[q] <= slot0_first;
-        queue_last[q] <= slot0_last;
-        queue_empty[q] <= slot0_empty;
-        queue_end[q] <= slot0_end;
-        queue_status[q] <= slot0_status;
-      end else if (slot1_valid && tail_second == 2'(q)) begin
-        queue_ring[q] <= slot1_ring;
-        queue_data[q] <= slot1_data;
-        queue_first[q] <= slot1_first;
-        queue_last[q] <= slot1_last;
-        queue_empty[q] <= 1'b0;
-        queue_end[q] <= slot1_end;
-        queue_status[q] <= slot1_status;
+      if (queue_write[q]) begin
+        queue_ring[q] <= queue_second[q] ? slot1_ring : slot0_ring;
+        queue_data[q] <= queue_second[q] ? slot1_data : slot0_data;
+        queue_first[q] <= queue_second[q] ? slot1_first : slot0_first;
+        queue_last[q] <= queue_second[q] ? slot1_last : slot0_last;
+        queue_empty[q] <= !queue_second[q] && slot0_empty;
+        queue_end[q] <= queue_second[q] ? slot1_end : slot0_end;
+        queue_status[q] <= queue_second[q] ? slot1_status : slot0_status;
       end
     end
   end
 
-  assign line_valid = count != 3'd0;
-  assign line_ring = queue_ring[head];
-  assign line_data = queue_data[head];
-  assign line_first = queue_first[head];
-  assign line_last = queue_last[head];
-  assign line_empty = queue_empty[head];
-  assign line_end = queue_end[head];
-  assign line_status = queue_status[head];
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= 1'b0;
+    end else if (!line_valid || line_ready) begin
+      line_valid <= queued != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      line_ring <= queue_ring[head];
+      line_data <= queue_data[head];
+      line_first <= queue_first[head];
+      line_last <= queue_last[head];
+      line_empty <= queue_empty[head];
+      line_end <= queue_end[head];
+      line_status <= queue_status[head];
+    end
+  end
+
+  // stall
+  logic [2:0] held;
+  logic [2:0] held_next;
+
+  assign held_next = held + 3'(slot0_valid) + 3'(slot1_valid) - 3'(pop);
+  assign stall_next = held_next > 3'(HELD_LIMIT - 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      held <= held_next;
+    end
+  end
+
+  // Each group of loads gets its own flop, all fed from stall_next. The keep
+  // stops synthesis from merging the copies back into one flop.
+  for (genvar k = 0; k < STALL_COPIES; k++) begin : gen_stall
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stall_copy[k] <= 1'b0;
+      end else begin
+        stall_copy[k] <= stall_next;
+      end
+    end
+  end
+
+  // copies agree
+  assert property (@(posedge clk) disable iff (rst) stall_copy == '0 || stall_copy == '1);
 
 endmodule

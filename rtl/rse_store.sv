@@ -66,6 +66,7 @@ module rse_store (
   logic [1:0]       read_allowed;
   logic             drain_read_valid;
   logic [5:0]       drain_read_ring;
+  logic [63:0]      drain_read_select;
   logic [8:0]       drain_read_line;
   logic [1:0][31:0] entry_data;
   logic [63:0]      ring_has_lines;
@@ -75,6 +76,7 @@ module rse_store (
   logic             fill_busy;
   logic             take_valid;
   logic [5:0]       take_ring;
+  logic [63:0]      take_select;
   logic             take_wait;
   logic [127:0]     descriptor_data;
 
@@ -93,19 +95,17 @@ module rse_store (
   logic             item_last;
   logic             item_virtual;
   logic             credit_valid;
-  logic [5:0]       credit_ring;
+  logic [63:0]      credit_select;
 
-  logic             append_valid;
-  logic [5:0]       append_ring;
+  logic [63:0]      append_select;
   logic [5:0]       append_last;
   logic             append_empty;
   logic             append_end;
   logic             append_uncovered;
-  logic [5:0]       size_ring;
-  logic             size_second;
-  logic [9:0]       size_lines;
+  logic [63:0]      ring_oldest;
+  logic [1279:0]    slot_size;
   logic             release_valid;
-  logic [5:0]       release_ring;
+  logic [63:0]      release_select;
   logic             release_buffer;
   logic [9:0]       release_room;
 
@@ -134,6 +134,7 @@ module rse_store (
     .read_allowed       (read_allowed),
     .drain_read_valid   (drain_read_valid),
     .drain_read_ring    (drain_read_ring),
+    .drain_read_select  (drain_read_select),
     .drain_read_line    (drain_read_line),
     .entry_data         (entry_data),
     .ring_has_lines     (ring_has_lines),
@@ -142,8 +143,7 @@ module rse_store (
     .free_lines         (free_lines),
     .ring_lines         (ring_lines),
     .init_done          (init_done),
-    .append_valid       (append_valid),
-    .append_ring        (append_ring),
+    .append_select      (append_select),
     .append_last        (append_last),
     .append_empty       (append_empty),
     .append_end         (append_end),
@@ -175,13 +175,13 @@ module rse_store (
     .ring_enable_ring         (ring_enable_ring),
     .take_valid               (take_valid),
     .take_ring                (take_ring),
+    .take_select              (take_select),
     .take_wait                (take_wait),
     .fill_busy                (fill_busy),
     .descriptor_data          (descriptor_data),
     .ring_cached              (ring_cached),
-    .size_ring                (size_ring),
-    .size_second              (size_second),
-    .size_lines               (size_lines),
+    .ring_oldest              (ring_oldest),
+    .slot_size                (slot_size),
     .event_descriptor_discard (event_descriptor_discard)
   );
 
@@ -193,6 +193,7 @@ module rse_store (
     .read_allowed      (read_allowed),
     .drain_read_valid  (drain_read_valid),
     .drain_read_ring   (drain_read_ring),
+    .drain_read_select (drain_read_select),
     .drain_read_line   (drain_read_line),
     .entry_data        (entry_data),
     .ring_has_lines    (ring_has_lines),
@@ -205,6 +206,7 @@ module rse_store (
     .fill_busy         (fill_busy),
     .take_valid        (take_valid),
     .take_ring         (take_ring),
+    .take_select       (take_select),
     .take_wait         (take_wait),
     .descriptor_data   (descriptor_data),
     .record_room       (record_room),
@@ -222,9 +224,9 @@ module rse_store (
     .item_last         (item_last),
     .item_virtual      (item_virtual),
     .credit_valid      (credit_valid),
-    .credit_ring       (credit_ring),
+    .credit_select     (credit_select),
     .release_valid     (release_valid),
-    .release_ring      (release_ring),
+    .release_select    (release_select),
     .release_buffer    (release_buffer),
     .release_room      (release_room),
     .ring_enable_valid (ring_enable_valid),
@@ -261,7 +263,7 @@ module rse_store (
     .resp_ready        (resp_ready),
     .resp_error        (resp_error),
     .credit_valid      (credit_valid),
-    .credit_ring       (credit_ring),
+    .credit_select     (credit_select),
     .ring_enable_valid (ring_enable_valid),
     .ring_enable_ring  (ring_enable_ring),
     .cl_valid          (cl_valid),
@@ -279,54 +281,69 @@ module rse_store (
   logic [9:0]  shadow_room [64];
   logic [1:0]  shadow_claimed [64];
 
-  // append side
-  logic        append_live;
-  logic        append_backlog;
-  logic        append_needs;
-  logic        append_found;
-  logic        append_placed;
-  logic        append_claims;
-  logic        append_line;
-  logic [9:0]  append_room;
-  logic        append_buffer_next;
-  logic [9:0]  append_room_next;
-  logic [1:0]  append_claimed_next;
-  logic [9:0]  append_count_next;
+  // per-ring view of the entry being written
+  logic [63:0]  ring_counted;
+  logic [63:0]  ring_placed;
+  logic [63:0]  ring_claims;
+  logic [63:0]  ring_backlog;
+  logic [63:0]  room_select;
+  logic [127:0] size_select;
 
-  assign append_live    = append_valid && !ring_dropping[append_ring];
-  assign append_backlog = uncovered[append_ring] != 10'd0;
-  assign append_needs   = !shadow_buffer[append_ring];
-  assign append_found   = ring_cached[2*append_ring +: 2] > shadow_claimed[append_ring];
+  for (genvar ring = 0; ring < 64; ring++) begin : g_append
+    logic live;
+    logic needs;
+    logic found;
+    logic second;
 
-  assign append_uncovered = append_live && (append_backlog || (append_needs && !append_found));
-  assign append_placed    = append_live && !append_uncovered;
-  assign append_claims    = append_placed && append_needs;
+    assign live   = append_select[ring] && !ring_dropping[ring];
+    assign needs  = !shadow_buffer[ring];
+    assign found  = ring_cached[2*ring +: 2] > shadow_claimed[ring];
+    assign second = ring_oldest[ring] ^ shadow_claimed[ring][0];
 
-  assign size_ring   = append_ring;
-  assign size_second = shadow_claimed[append_ring][0];
+    assign ring_backlog[ring] = uncovered[ring] != 10'd0;
+    assign ring_counted[ring] = live && (ring_backlog[ring] || (needs && !found));
+    assign ring_placed[ring]  = live && !ring_counted[ring];
+    assign ring_claims[ring]  = ring_placed[ring] && needs;
+
+    assign room_select[ring]        = append_select[ring] && !needs;
+    assign size_select[2*ring]      = append_select[ring] && needs && !second;
+    assign size_select[2*ring + 1]  = append_select[ring] && needs && second;
+  end
+
+  // shared next values for the appending ring
+  logic       append_line;
+  logic [9:0] append_room;
+  logic       append_buffer_next;
+  logic [9:0] append_room_next;
+  logic [9:0] append_count_next;
+
+  assign append_uncovered = |ring_counted;
+
+  logic [9:0] append_count;
+  logic [9:0] release_count;
+  logic [9:0] release_count_next;
+
+  always_comb begin
+    append_room   = 10'd0;
+    append_count  = 10'd0;
+    release_count = 10'd0;
+    for (int ring = 0; ring < 64; ring++) begin
+      append_room   = append_room | (room_select[ring] ? shadow_room[ring] : 10'd0);
+      append_count  = append_count | (append_select[ring] ? uncovered[ring] : 10'd0);
+      release_count = release_count | (release_select[ring] ? uncovered[ring] : 10'd0);
+    end
+    for (int slot = 0; slot < 128; slot++) begin
+      append_room = append_room | (size_select[slot] ? slot_size[10*slot +: 10] : 10'd0);
+    end
+  end
 
   assign append_line        = !append_empty && (append_last == 6'd63);
-  assign append_room        = append_needs ? size_lines : shadow_room[append_ring];
   assign append_buffer_next = !append_end && !(append_line && (append_room == 10'd0));
   assign append_room_next   = append_room - 10'(append_line);
-  assign append_count_next  = uncovered[append_ring] + 10'd1;
-
-  // a take on the appending ring in the same cycle is folded in here
-  assign append_claimed_next = shadow_claimed[append_ring] + 2'(append_claims)
-                             - 2'(take_valid && (take_ring == append_ring) && (shadow_claimed[append_ring] != 2'd0));
+  assign append_count_next  = append_count + 10'd1;
 
   // drain side
-  logic [9:0]  release_count;
-  logic        release_last;
-  logic [9:0]  release_count_next;
-  logic [1:0]  take_claimed;
-  logic [1:0]  take_claimed_next;
-
-  assign release_count      = uncovered[release_ring];
   assign release_count_next = release_count - 10'd1;
-  assign release_last       = (release_count == 10'd1) && !(append_uncovered && (append_ring == release_ring));
-  assign take_claimed       = shadow_claimed[take_ring];
-  assign take_claimed_next  = take_claimed - 2'(take_claimed != 2'd0);
 
   // once the last uncovered entry has left, the ring holds nothing, so the shadow restarts from the
   // drain's own state with every cached descriptor unclaimed
@@ -339,21 +356,19 @@ module rse_store (
       end
     end else begin
       for (int ring = 0; ring < 64; ring++) begin
-        logic appended;
-        logic counted;
         logic released;
+        logic release_last;
         logic taken;
         logic cleared;
-        appended = append_placed && (append_ring == 6'(ring));
-        counted  = append_uncovered && (append_ring == 6'(ring));
-        released = release_valid && (release_ring == 6'(ring));
-        taken    = take_valid && (take_ring == 6'(ring)) && (shadow_claimed[ring] != 2'd0);
-        cleared  = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
-                || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
+        released     = release_valid && release_select[ring];
+        release_last = (uncovered[ring] == 10'd1) && !ring_counted[ring];
+        taken        = take_valid && take_select[ring] && (shadow_claimed[ring] != 2'd0);
+        cleared      = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
+                    || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
 
-        if (counted && !released) begin
+        if (ring_counted[ring] && !released) begin
           uncovered[ring] <= append_count_next;
-        end else if (released && !counted) begin
+        end else if (released && !ring_counted[ring]) begin
           uncovered[ring] <= release_count_next;
         end
 
@@ -365,12 +380,13 @@ module rse_store (
           shadow_room[ring]    <= release_room;
           shadow_claimed[ring] <= 2'd0;
         end else begin
-          if (appended) begin
+          // a take on the appending ring in the same cycle is folded in here
+          if (ring_placed[ring]) begin
             shadow_buffer[ring]  <= append_buffer_next;
             shadow_room[ring]    <= append_room_next;
-            shadow_claimed[ring] <= append_claimed_next;
+            shadow_claimed[ring] <= shadow_claimed[ring] + 2'(ring_claims[ring]) - 2'(taken);
           end else if (taken) begin
-            shadow_claimed[ring] <= take_claimed_next;
+            shadow_claimed[ring] <= shadow_claimed[ring] - 2'd1;
           end
         end
       end
@@ -383,11 +399,11 @@ module rse_store (
 
   // count checks
   logic [63:0] ring_empty;
-  logic [63:0] ring_backlog;
+  logic [63:0] claimed_none;
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_check
     assign ring_empty[ring]   = ring_lines[10*ring +: 10] == 10'd0;
-    assign ring_backlog[ring] = uncovered[ring] != 10'd0;
+    assign claimed_none[ring] = shadow_claimed[ring] == 2'd0;
   end
 
   // never below zero
@@ -398,6 +414,6 @@ module rse_store (
 
   // without a backlog, every buffer the drain starts was claimed at append
   assert property (@(posedge clk) disable iff (rst)
-    !(take_valid && !ring_dropping[take_ring] && !ring_backlog[take_ring] && (take_claimed == 2'd0)));
+    !(take_valid && ((take_select & ~ring_dropping & ~ring_backlog & claimed_none) != '0)));
 
 endmodule

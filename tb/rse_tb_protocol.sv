@@ -112,11 +112,12 @@ module rse_tb_protocol (
       fail($sformatf("cl_valid or cl_data changed before cl_ready took it (held %h)", cl_held_value));
     core_reset_seen = 1'b0;
 
-    tl_held = tl_valid && !tl_ready;
+    // a beat offered while the core is in reset is not held, since the partners drop it with the reset
+    tl_held = tl_valid && !tl_ready && !core_in_reset;
     tl_held_value = {tl_last, tl_data};
-    dl_held = dl_valid && !dl_ready;
+    dl_held = dl_valid && !dl_ready && !core_in_reset;
     dl_held_value = dl_data;
-    cl_held = cl_valid && !cl_ready;
+    cl_held = cl_valid && !cl_ready && !core_in_reset;
     cl_held_value = cl_data;
   endtask
 
