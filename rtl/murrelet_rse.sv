@@ -1,5 +1,5 @@
 module murrelet_rse #(
-  parameter int OPEN_LINES = 4
+  parameter int OPEN_LINES = 2
 ) (
   // transport link
   input  logic         tl_valid,
