@@ -160,6 +160,7 @@ module rse_completion (
   end
 
   // credits waiting for the link
+  logic [63:0] credit_arrived;
   logic [1:0]  credits [64];
   logic [63:0] credit_choice;
   logic [5:0]  credit_choice_ring;
@@ -169,14 +170,23 @@ module rse_completion (
   logic [63:0] enable_select;
   logic        send_credit;
 
-  // the choice is made a cycle ahead from the counts and the credit coming in; the ring in the
-  // choice register sits out one round, so a ring that it sends down to zero is never chosen again
-  // on a stale count
+  // the drain's credit comes late in its cycle, so it is registered before it reaches the pick or
+  // the counts, and it counts as waiting while it sits in that register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_arrived <= '0;
+    end else begin
+      credit_arrived <= credit_valid ? credit_select : '0;
+    end
+  end
+
+  // the choice is made a cycle ahead; the ring in the choice register sits out one round, so a ring
+  // that it sends down to zero is never chosen again on a stale count
   for (genvar ring = 0; ring < 64; ring++) begin : g_enable
     assign enable_select[ring] = ring_enable_valid && (ring_enable_ring == 6'(ring));
   end
 
-  assign credit_candidates = (credit_waiting | (credit_valid ? credit_select : '0)) & ~credit_choice & ~enable_select;
+  assign credit_candidates = credit_waiting & ~credit_choice & ~enable_select;
   assign credit_first      = first_one(credit_candidates);
 
   always_ff @(posedge clk) begin
@@ -202,7 +212,7 @@ module rse_completion (
       for (int ring = 0; ring < 64; ring++) begin
         logic added;
         logic sent;
-        added = credit_valid && credit_select[ring];
+        added = credit_arrived[ring];
         sent  = send_credit && credit_choice[ring];
         if (enable_select[ring]) begin
           credits[ring] <= 2'd0;
@@ -216,7 +226,7 @@ module rse_completion (
   end
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_ring
-    assign credit_waiting[ring] = credits[ring] != 2'd0;
+    assign credit_waiting[ring] = (credits[ring] != 2'd0) || credit_arrived[ring];
   end
 
   // completion link register

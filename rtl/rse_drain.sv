@@ -109,6 +109,8 @@ module rse_drain (
   logic [2:0]  d2_status;
   logic [57:0] d2_address;
   logic [57:0] d2_address_next;
+  logic [31:0] d2_address_low_next;
+  logic        d2_address_wrap;
   logic [9:0]  d2_index;
   logic [10:0] d2_index_next;
   logic [9:0]  d2_room;
@@ -263,7 +265,9 @@ module rse_drain (
 
   assign entry = entry_data[d1_bank];
 
-  // the increments are taken here, so the commit in stage 2 only selects
+  // the increments are taken here, so the commit in stage 2 mostly selects; the address increment
+  // is split, with its upper 26 bits finished in stage 2, because a 58-bit carry behind the macro
+  // output does not fit the cycle
   assign source_descriptor = d1_new_buffer || (d1_operation == OP_RETURN);
   assign source_address    = source_descriptor ? descriptor_data[63:6] : context_read[0][57:0];
   assign source_index      = source_descriptor ? 10'd0 : context_read[1][9:0];
@@ -322,7 +326,8 @@ module rse_drain (
       d2_status    <= entry[25:23];
       d2_uncovered <= (d1_operation == OP_LINE) && entry[26];
       d2_address      <= source_address;
-      d2_address_next <= source_address + 58'd1;
+      d2_address_low_next <= source_address[31:0] + 32'd1;
+      d2_address_wrap     <= &source_address[31:0];
       d2_index        <= source_index;
       d2_index_next   <= 11'(source_index) + 11'd1;
       d2_size         <= source_size;
@@ -342,6 +347,8 @@ module rse_drain (
   logic [16:0] bytes_now;
   logic [57:0] next_address;
   logic [9:0]  next_index;
+
+  assign d2_address_next = {d2_address[57:32] + 26'(d2_address_wrap), d2_address_low_next};
 
   assign write_piece   = (d2_operation == OP_LINE) && !d2_drop && !d2_empty;
   assign line_complete = write_piece && (d2_last == 6'd63);

@@ -55,6 +55,7 @@ module rse_lists (
   logic [8:0]       head [64];
   logic [8:0]       tail [64];
   logic [9:0]       count [64];
+  logic [63:0]      drained;
 
   // per-bank free state
   logic [1:0][7:0]  free_head;
@@ -360,6 +361,16 @@ module rse_lists (
     end
   end
 
+  // the issue decision is late in its cycle, so a head read lowers the line count a cycle later,
+  // on the edge that also returns the freed line to free_lines
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained <= '0;
+    end else begin
+      drained <= drain_read_valid ? drain_read_select : '0;
+    end
+  end
+
   // ring lists
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,7 +391,7 @@ module rse_lists (
         logic line_in;
         logic line_out;
         line_in  = list_write_select[ring];
-        line_out = drain_read_valid && drain_read_select[ring];
+        line_out = drained[ring];
         if (line_in && !line_out) begin
           count[ring] <= count[ring] + 10'd1;
         end else if (line_out && !line_in) begin
@@ -449,8 +460,9 @@ module rse_lists (
   assign ring_enabled  = enabled;
   assign ring_dropping = dropping;
 
+  // the drain sees the count with the line just read already taken off
   for (genvar ring = 0; ring < 64; ring++) begin : g_ring
-    assign ring_has_lines[ring]          = count[ring] != 10'd0;
+    assign ring_has_lines[ring]          = count[ring] > 10'(drained[ring]);
     assign ring_lines[10*ring +: 10]     = count[ring];
   end
 

@@ -409,8 +409,8 @@ module rse_store (
   // never below zero
   assert property (@(posedge clk) disable iff (rst) !(release_valid && (release_count == 10'd0)));
 
-  // zero when the ring is empty; the drain commits two cycles after the list count drops
-  assert property (@(posedge clk) disable iff (rst) (ring_backlog & ring_empty & $past(ring_empty) & $past(ring_empty, 2)) == '0);
+  // zero when the ring is empty; the drain commits a cycle after the list count drops
+  assert property (@(posedge clk) disable iff (rst) (ring_backlog & ring_empty & $past(ring_empty)) == '0);
 
   // without a backlog, every buffer the drain starts was claimed at append
   assert property (@(posedge clk) disable iff (rst)
