@@ -29,13 +29,26 @@ signoff_step() {
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# the swapped synchronizer has lost its reset, so rate_ack must be reported unknown
+xcheck_bad() {
+  local output
+  local status
+  output=$(XCHECK_SWAP=tests/cases/xcheck_sync_no_reset.sv scripts/xcheck.sh 2>&1)
+  status=$?
+  echo "$output" | tail -n 3
+  [ "$status" -ne 0 ] && echo "$output" | grep -q "rate_ack is x"
+}
+
 mkdir -p build/ci
 
-step function signoff_step build/ci/function.log signoff/murrelet_rse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}"
+step function signoff_step build/ci/function.log signoff/murrelet_rse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+step xcheck scripts/xcheck.sh
+step xcheck_bad_input xcheck_bad
 step placement make place
 step early signoff_step build/ci/early.log signoff/murrelet_rse.toml --early build/flow/place/murrelet_rse.odb
-step floorplan make check-floorplan
-step floorplan_bad_input make check-floorplan-bad-input
+step floorplan make check_floorplan
+step floorplan_bad_input make check_floorplan_bad
+step constraints_bad_input make check_constraints_bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,0 +1,97 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 and M9 carry no resistance in the platform, which stops the drop
+# analysis; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+# Rails, M5 and M6 as in the platform's grid. M6 and M8 are both
+# horizontal, so vertical M7 straps at the mesh pitch join them.
+set mesh_pitch 25.0
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2.0 - 1.6}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2.0 - 1.6}] -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the deck wants 45 nm between V6 cuts, and pdngen's default arrays
+# leave 34; V8 arrays break the GDS check without a wider pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macros: M5 straps across the M4 supply pins of each one
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# every macro channel needs a VDD and a VSS strap on M5 over its rows
+proc strap_nets_between {x0 x1 y0 y1} {
+  set found {}
+  foreach net_name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          lappend found $net_name
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels 0
+foreach west $macros {
+  set west_box [$west getBBox]
+  foreach east $macros {
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$gap <= 0 || $gap > round(2 * $line_channel * $dbu)} continue
+    set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
+    set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
+    if {$y1 <= $y0} continue
+    incr channels
+    set nets [strap_nets_between [$west_box xMax] [$east_box xMin] $y0 $y1]
+    if {$nets ne {VDD VSS}} {
+      error "no M5 strap pair in the channel between [$west getName] and [$east getName]"
+    }
+  }
+}
+puts "M5 strap pairs found in $channels macro channels"
+
+check_power_grid -net VDD -error_file $out_dir/VDD.rpt
+check_power_grid -net VSS -error_file $out_dir/VSS.rpt
+
+write_db $out_dir/$design.odb

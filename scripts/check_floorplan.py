@@ -1,0 +1,292 @@
+"""Hold the placed design to the flow's floorplan and scan settings."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    print("FAIL cannot import odb: run under openroad -python")
+    sys.exit(1)
+
+
+ASPECT_TOLERANCE = 0.01
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def read_settings(path):
+    """Read the flow's settings.tcl: only comments and `set name value` lines."""
+    settings = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
+            if not match:
+                raise ValueError(f"{path}:{number}: cannot read '{text}'")
+            name, value = match.groups()
+            if value.startswith("{"):
+                settings[name] = value[1:-1].split()
+            else:
+                settings[name] = value
+    return settings
+
+
+def read_pairs(path):
+    """Lines of `name value`, as the floorplan stage writes size.txt."""
+    values = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if len(parts) != 2:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            values[parts[0]] = float(parts[1])
+    return values
+
+
+def read_off_chain(path):
+    names = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if len(parts) != 2:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            names[parts[0]] = parts[1]
+    return names
+
+
+def load_block(args, settings):
+    path = args.odb or args.def_file
+    if not os.path.isfile(path):
+        raise ValueError(f"no file {path}")
+    db = odb.dbDatabase.create()
+    if args.odb:
+        odb.read_db(db, args.odb)
+    else:
+        lef_dir = f"{args.platform}/lef"
+        lefs = [f"{lef_dir}/asap7_tech_1x_201209.lef"]
+        for vt in [settings["primary_vt"], *settings["extra_vt"]]:
+            lefs.append(f"{lef_dir}/asap7sc7p5t_28_{vt}_1x_220121a.lef")
+        for master in ("fakeram_256x128", "fakeregfile_64x64", "fakeram7_256x32", "fakeram7_128x64"):
+            lefs.append(f"{lef_dir}/{master}.lef")
+        for lef in lefs:
+            odb.read_lef(db, lef)
+        if db.getTech() is None or db.findMaster("fakeram_256x128") is None:
+            raise ValueError(f"cannot read the LEFs in {lef_dir}")
+        odb.read_def(db.getTech(), args.def_file)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise ValueError("the database holds no block")
+    return db, chip.getBlock()
+
+
+def check_outline(block, settings, size):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    die_width = die.dx() / dbu
+    die_height = die.dy() / dbu
+    if die_width <= die_height:
+        fail(f"die {die_width:.3f} x {die_height:.3f} um: the long side must run west to east")
+    aspect = float(settings["aspect_width"]) / float(settings["aspect_height"])
+    if abs(die_width / die_height / aspect - 1.0) > ASPECT_TOLERANCE:
+        fail(f"die aspect {die_width / die_height:.4f}, not {aspect:.4f} within 1%")
+
+    core_area = core.dx() * core.dy()
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        used += master.getWidth() * master.getHeight()
+    utilization = 100.0 * used / core_area
+    low, high = (float(value) for value in settings["utilization_band"])
+    if not low <= utilization <= high:
+        fail(f"placed utilization {utilization:.1f}% is outside {low:g} to {high:g}%")
+    print(f"die {die_width:.3f} x {die_height:.3f} um, core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, "
+          f"utilization {utilization:.1f}%")
+
+    start = size["utilization_pct"]
+    target = float(settings["core_utilization"])
+    if abs(start - target) > 1.0:
+        fail(f"starting utilization {start:.2f}% is not {target:g}%")
+    if abs(size["core_width_um"] - core.dx() / dbu) > 0.01 or abs(size["core_height_um"] - core.dy() / dbu) > 0.01:
+        fail("the core is not the size that the floorplan stage computed")
+
+
+def pin_edge(box, die):
+    edges = []
+    if box.xMin() <= die.xMin():
+        edges.append("west")
+    if box.xMax() >= die.xMax():
+        edges.append("east")
+    if box.yMin() <= die.yMin():
+        edges.append("south")
+    if box.yMax() >= die.yMax():
+        edges.append("north")
+    return edges
+
+
+def check_pins(block, settings):
+    die = block.getDieArea()
+    sides = {side: settings[f"{side}_pins"] for side in ("west", "east", "south", "north")}
+    if sides["north"]:
+        fail(f"the settings put pins on the north edge: {sides['north']}")
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        wanted = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        if len(wanted) != 1:
+            fail(f"pin {name} matches {len(wanted)} edges in the settings")
+            continue
+        pins = bterm.getBPins()
+        if not pins:
+            fail(f"pin {name} has no shape")
+            continue
+        for pin in pins:
+            if pin.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
+                fail(f"pin {name} is not placed")
+                continue
+            for box in pin.getBoxes():
+                edges = pin_edge(box, die)
+                if "north" in edges:
+                    fail(f"pin {name} is on the north edge")
+                if edges != [wanted[0]]:
+                    fail(f"pin {name} is on {edges or 'no edge'}, not {wanted[0]}")
+
+
+def check_macros(block, settings):
+    tech = block.getTech()
+    grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(float(settings["macro_halo"]) * dbu)
+    allowed = settings["macro_orientations"]
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if not macros:
+        fail("no macros in the design")
+    rows = list(block.getRows())
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    for macro in macros:
+        name = macro.getName()
+        if macro.getOrient() not in allowed:
+            fail(f"macro {name} is {macro.getOrient()}, not one of {' '.join(allowed)}")
+        if macro.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            fail(f"macro {name} is {macro.getPlacementStatus()}, not fixed")
+        x, y = macro.getLocation()
+        if x % grid or y % grid:
+            fail(f"macro {name} at ({x}, {y}) is off the manufacturing grid")
+        box = macro.getBBox()
+        keep = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+        macro_halo = macro.getHalo()
+        if macro_halo is None:
+            fail(f"macro {name} has no halo")
+        elif min(macro_halo.xMin(), macro_halo.yMin(), macro_halo.xMax(), macro_halo.yMax()) < halo:
+            fail(f"macro {name} has a halo under {settings['macro_halo']} um")
+        for row in rows:
+            row_box = row.getBBox()
+            if row_box.xMin() < keep[2] and row_box.xMax() > keep[0] and row_box.yMin() < keep[3] and row_box.yMax() > keep[1]:
+                fail(f"row {row.getName()} runs into the keep-out of {name}")
+                break
+        for cell in cells:
+            cell_box = cell.getBBox()
+            if cell_box.xMin() < keep[2] and cell_box.xMax() > keep[0] and cell_box.yMin() < keep[3] and cell_box.yMax() > keep[1]:
+                fail(f"cell {cell.getName()} is inside the keep-out of {name}")
+        for other in macros:
+            if other is macro or other.getName() < name:
+                continue
+            other_box = other.getBBox()
+            if other_box.xMin() < box.xMax() and other_box.xMax() > box.xMin() and other_box.yMin() < box.yMax() and other_box.yMax() > box.yMin():
+                fail(f"macros {name} and {other.getName()} overlap")
+
+
+def check_routing_layers(block, settings):
+    tech = block.getTech()
+    if (settings["min_routing_layer"], settings["max_routing_layer"]) != ("M2", "M7"):
+        fail(f"signal layers in the settings are {settings['min_routing_layer']} to {settings['max_routing_layer']}, not M2 to M7")
+    low = tech.findLayer("M2").getRoutingLevel()
+    high = tech.findLayer("M7").getRoutingLevel()
+    if block.getMinRoutingLayer() != low or block.getMaxRoutingLayer() != high:
+        fail(f"signal layers in the database are levels {block.getMinRoutingLayer()} to {block.getMaxRoutingLayer()}, not M2 to M7")
+
+
+def check_scan(block, settings, off_chain):
+    twins = dict(zip(settings["scan_swap"][0::2], settings["scan_swap"][1::2]))
+    found = {}
+    scan_flops = 0
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        function = master.split("_ASAP7")[0]
+        if function in twins:
+            fail(f"flop {inst.getName()} is {master}, with no scan twin swapped in")
+        elif function.startswith("SDFH"):
+            scan_flops += 1
+        elif re.match(r"(DFF|SDF|DHL|DLL)", function):
+            found[inst.getName()] = master
+    for name, master in sorted(found.items()):
+        if not master.startswith("DFFASRHQN"):
+            fail(f"flop {name} ({master}) has neither a scan twin nor an asynchronous reset")
+        if name not in off_chain:
+            fail(f"flop {name} ({master}) is off the chains but not in the list")
+    for name, master in sorted(off_chain.items()):
+        if name not in found:
+            fail(f"listed off-chain flop {name} is not in the design")
+        elif found[name] != master:
+            fail(f"listed off-chain flop {name} is {found[name]}, not {master}")
+    if scan_flops == 0:
+        fail("no scan flops in the design")
+    print(f"{scan_flops} scan flops, {len(found)} flops off the chains")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb")
+    source.add_argument("--def", dest="def_file")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--size", required=True, help="size.txt of the floorplan stage")
+    parser.add_argument("--off-chain", required=True, help="off_chain.txt of the scan stage")
+    parser.add_argument("--platform", required=True)
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings)
+        size = read_pairs(args.size)
+        off_chain = read_off_chain(args.off_chain)
+        db, block = load_block(args, settings)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL cannot read the inputs: {error}")
+        return 1
+
+    try:
+        check_outline(block, settings, size)
+        check_pins(block, settings)
+        check_macros(block, settings)
+        check_routing_layers(block, settings)
+        check_scan(block, settings, off_chain)
+    except (KeyError, ValueError) as error:
+        fail(f"cannot complete the check: {error}")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        return 1
+    print("check_floorplan: pass")
+    return 0
+
+
+# openroad -python turns every SystemExit into a traceback and status 1,
+# so leave through os._exit on a failure and return normally on a pass
+if __name__ == "__main__":
+    if main():
+        sys.stdout.flush()
+        os._exit(1)
