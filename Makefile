@@ -3,12 +3,11 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 CONFIG := signoff/murrelet_rse.toml
-BUILD := build
 
--include flow/flow.mk
--include model/model.mk
+include flow/flow.mk
+include model/model.mk
 
-.PHONY: lock bench ci early
+.PHONY: lock bench ci xcheck picture
 
 lock:
 	$(SIGNOFF) lock
@@ -18,3 +17,10 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+xcheck:
+	scripts/xcheck.sh
+
+# the README's picture, from the placed database
+picture: build/flow/place/murrelet_rse.odb
+	openroad -python -no_init -no_splash scripts/layout_picture.py $< runs/placed.png

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from the review of the revised design).
+Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan).
 
 .. list-table::
    :header-rows: 1
@@ -60,23 +60,23 @@ Each row is a fault found by working a concrete case through the design before i
    * - S1
      - Ring 3 has a buffer in use and two cached descriptors, its limit is 64, and the fabric holds ``axi_awready`` and ``axi_wready`` low for 0.4 us. After about 272 cycles of 256-byte packets the ring holds 64 lines, and its next packet is discarded with about 380 lines free.
      - serious
-     - The limit discards only when the ring has neither a buffer in use nor a cached descriptor. Otherwise the free-line reserve stalls the link until the fabric moves.
-     - limit, review_cases
+     - The limit counts only the ring's uncovered entries, those that no buffer in use or cached descriptor will take, found by placing each entry as the drain will when it is stored. A ring whose buffers take what it holds is stalled by the free-line reserve until the fabric moves. Discarding only rings with no buffer at all, the first fix tried, let a ring with one small buffer strand lines in the message model.
+     - limit, review
    * - S2
      - Both FIFO pointers are at 40 when ``core_rst_n`` falls, and the next clk_core edge clears the write pointers. The host can see pointer 0 before the flush request and issue a stale write. A host reset that clears a B pointer can likewise look like responses received.
      - critical
      - The crossing pointers of the side in reset are frozen until the other side acknowledges that it ignores them, then cleared with the clock running. The flush request is held until then.
-     - resets, reset_lengths, review_cases
+     - resets, reset_lengths, review
    * - S3
      - 64 rings each receive a 56-byte SOF packet and most partial lines are evicted. Then 64 one-beat 12-byte EOF packets each queue two lines, 128 lines in 64 cycles against one line write per cycle, and nothing stops the link.
      - critical
-     - A1 to A6 stall together whenever the line queue lacks room for the three lines one beat can release.
-     - review_cases, interleave
+     - A1 to A6 stall together whenever the line queue lacks room for the two lines one beat can release.
+     - review, interleave
    * - S4
      - A ring is disabled with an open frame, queued lines and cached descriptors, and what becomes of them is not defined.
      - serious
      - The open frame closes with status 5, the ring's lines are dropped unwritten, the buffer in use and each cached descriptor complete with status 5, and idle rises after the last B response.
-     - registers, review_cases
+     - registers, review
    * - S5
      - Port timing ignores the partner's clock insertion delay. A Gen4 transport input is allowed 1000 + 380 - 30 - 350 = 1000 ps inside the block against a real 620 ps.
      - serious
@@ -86,4 +86,4 @@ Each row is a fault found by working a concrete case through the design before i
      - With 256-byte buffers, a 256-byte SOF packet without EOF fills and completes its buffer, then another SOF closes the frame with an error. There is no open line and no buffer to report it.
      - serious
      - A zero-byte end marker goes into the line list. The drain completes the next descriptor with zero bytes, the error status and the frame end bit.
-     - review_cases, errors
+     - review, errors
