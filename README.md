@@ -1,0 +1,65 @@
+# Murrelet-RSE
+
+Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host interface. It takes transport-layer packets from the router's host adapter on a 128-bit valid/ready link, reassembles the frames of 64 receive rings into 64-byte lines, and writes them into host buffers as a 256-bit AXI4 write master. Descriptors arrive on a credit-based fill link and buffer completions leave on a completion link. It is one flat ASAP7 block, `murrelet_rse`, with 20 SRAM macros, to be closed at 1.0 GHz in Gen4, 500 MHz in Gen3 and in scan shift on one layout.
+
+![Placed layout of run 2: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/placed.png)
+
+The design is not signed off. The RTL, testbench, protocol models and constraints are complete, and the flow runs through placement. Clock trees, routing, the hand-off views and the full sign-off run are not built yet. The figures below come from commit 0b16bb0 unless a row names another.
+
+## Targets and results
+
+| Target | Required | Measured | Source |
+| --- | --- | --- | --- |
+| Function | every bench run passes | 12 of 12 runs pass on the RTL | CI run of 0b16bb0, `signoff --only bench` |
+| Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits | same |
+| Mutants | 26 of 30 caught, 14 of 20 in control logic | pass (survivors listed in the CI log) | same, `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | `signoff --only coverage` on the RTL of 0b16bb0 |
+| Protocol models | no error, under 5 minutes each | message model 2,160,524 states in 65 s, pipeline model 906,816 states in 9 s | `make model` on 3a2f18a |
+| No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
+| Beat to open-line store | within 7 cycles | 6 cycles, by the pipeline's construction | not measured by the bench |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | WNS -227.7 ps, TNS -41.1 ns | run 2, placement |
+| Setup at SS, gen3 | slack 0 | WNS 0 ps, met | run 2, placement |
+| Shift mode | slack 0 | constraints pass `signoff --early`; not timed after placement | run 2 |
+| Hold at FF, skew 80 ps, insertion 380 ps and 350 ps | | not run: no clock tree yet | |
+| SLVT share | at most 28% of cells | 0% (no SLVT cell; 93% LVT, 7% RVT) | run 2 |
+| Starting utilization | 56% | 56.0% at the floorplan, 61% after placement | run 2 |
+| Outline | 4:3, long side west to east | 247.32 x 185.49 um core, checked by `scripts/check_floorplan.py` | run 2 |
+| Pin edges | router links west, AXI east, APB, clocks and scan south | as required, checked by `scripts/check_floorplan.py` | run 2 |
+| Signal layers | M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
+| Static IR drop | within 3% per rail | not run | |
+| Size | about 50,000 placed cells (ceiling 100,000) | 75,098 synthesized, 82,117 placed with `OPEN_LINES` = 2 | run 2 |
+| Rate switch on the routed netlist | no beat lost or duplicated, no clk_core pulse under 0.5 ns | passes on the RTL (`rate` run); netlist and pulse check not run | |
+
+Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file, top `murrelet_rse` |
+| `tb/` | self-checking testbench, and the project's models of the SRAM macros in `tb/ram/` |
+| `model/` | Python reference model, case generator and the Murphi protocol models |
+| `tests/` | generated bench vectors, the bad inputs that the project's own checks must reject, and the X-check bench |
+| `constraints/` | one SDC for each mode (gen4, gen3, shift) |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage, and `flow/flow.mk` |
+| `scripts/` | the project's own checks, the layout picture and the CI driver |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review, protocol models and integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all used where they are installed. `make model` also needs rumur (Debian package `rumur`).
+
+## Commands
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command, run by `.ci/run`: sign-off of lock, design, bench and mutants, the four-state reset check and its bad input, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the bad inputs of the floorplan and constraint checks |
+| `make bench` | sign-off of lock, design and bench alone |
+| `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
+| `make xcheck` | the four-state reset check in Icarus |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make picture` | the layout picture above, from the placed database |
+
+Each flow stage runs again when the content of one of its inputs changes, not its date.
