@@ -30,7 +30,7 @@ The design is not signed off. The RTL, testbench, protocol models and constraint
 | Size | about 50,000 placed cells (ceiling 100,000) | 75,098 synthesized, 82,117 placed with `OPEN_LINES` = 2 | run 2 |
 | Rate switch on the routed netlist | no beat lost or duplicated, no clk_core pulse under 0.5 ns | passes on the RTL (`rate` run); netlist and pulse check not run | |
 
-Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`.
+Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -43,7 +43,7 @@ Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/
 | `constraints/` | one SDC for each mode (gen4, gen3, shift) |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, and `flow/flow.mk` |
 | `scripts/` | the project's own checks, the layout picture and the CI driver |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and `signoff/pending`, the open items with their figures |
 | `doc/` | specification, interface, design review, protocol models and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
