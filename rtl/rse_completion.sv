@@ -111,29 +111,38 @@ module rse_completion (
   logic        output_free;
   logic        send_completion;
   logic        send_idle;
-  logic [2:0]  send_status;
-  logic [5:0]  send_ring;
   logic        credit_owed;
   logic [63:0] credit_waiting;
 
-  assign record_room     = 4'(record_write - record_send) <= 4'(RECORDS - 2);
-  assign send_index      = record_send[2:0];
-  assign send_ready      = record_send != record_retire;
-  assign output_free     = !cl_valid || cl_ready;
-  assign send_ring       = held_ring[send_index];
-  assign credit_owed     = credit_waiting[send_ring];
+  // oldest record, registered so the send decision starts from flops
+  logic        front_valid;
+  logic        front_idle;
+  logic [5:0]  front_ring;
+  logic [15:0] front_tag;
+  logic [2:0]  front_status;
+  logic        front_end;
+  logic [16:0] front_bytes;
+  logic        front_credit;
+  logic        front_taken;
+  logic        front_load;
+
+  assign record_room = 4'(record_write - record_send) <= 4'(RECORDS - 2);
+  assign send_index  = record_send[2:0];
+  assign send_ready  = record_send != record_retire;
+  assign output_free = !cl_valid || cl_ready;
 
   // idle also waits out the ring's credits, so a ring enabled again gets no message of its old use
-  assign send_idle       = send_ready && held_idle[send_index] && output_free && !credit_owed;
-  assign send_completion = send_ready && !held_idle[send_index] && output_free
-                        && !(held_credit[send_index] && credit_owed);
-  assign send_status     = held_error[send_index] ? 3'd4 : held_status[send_index];
+  assign send_idle       = front_valid && front_idle && output_free && !credit_owed;
+  assign send_completion = front_valid && !front_idle && output_free && !(front_credit && credit_owed);
+  assign front_taken     = send_idle || send_completion;
+  assign front_load      = send_ready && (!front_valid || front_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       record_write  <= 4'd0;
       record_retire <= 4'd0;
       record_send   <= 4'd0;
+      front_valid   <= 1'b0;
     end else begin
       if (record_valid) begin
         record_write <= record_write + 4'd1;
@@ -141,8 +150,11 @@ module rse_completion (
       if (retire && head_last) begin
         record_retire <= record_retire + 4'd1;
       end
-      if (send_idle || send_completion) begin
+      if (front_load) begin
         record_send <= record_send + 4'd1;
+        front_valid <= 1'b1;
+      end else if (front_taken) begin
+        front_valid <= 1'b0;
       end
     end
     if (record_valid) begin
@@ -156,6 +168,15 @@ module rse_completion (
     end
     if (retire && head_last) begin
       held_error[record_retire[2:0]] <= retire_error;
+    end
+    if (front_load) begin
+      front_idle   <= held_idle[send_index];
+      front_ring   <= held_ring[send_index];
+      front_tag    <= held_tag[send_index];
+      front_status <= held_error[send_index] ? 3'd4 : held_status[send_index];
+      front_end    <= held_end[send_index];
+      front_bytes  <= held_bytes[send_index];
+      front_credit <= held_credit[send_index];
     end
   end
 
@@ -229,6 +250,40 @@ module rse_completion (
     assign credit_waiting[ring] = (credits[ring] != 2'd0) || credit_arrived[ring];
   end
 
+  // the front ring's credit lookup is registered a cycle ahead, for both rings the front can hold
+  // next; only the send and arrival of this cycle are applied behind the lookups
+  logic [63:0] waiting_unsent;
+  logic [63:0] waiting_sent;
+  logic [5:0]  next_ring;
+  logic        owed_unsent [2];
+  logic        owed_sent [2];
+  logic        owed_chosen [2];
+  logic        owed_arriving [2];
+  logic        owed_next [2];
+
+  for (genvar ring = 0; ring < 64; ring++) begin : g_waiting
+    assign waiting_unsent[ring] = !enable_select[ring] && (credit_arrived[ring] || (credits[ring] != 2'd0));
+    assign waiting_sent[ring]   = !enable_select[ring]
+                               && (credit_arrived[ring] ? (credits[ring] != 2'd0) : (credits[ring] > 2'd1));
+  end
+
+  assign next_ring = held_ring[send_index];
+
+  for (genvar side = 0; side < 2; side++) begin : g_owed
+    logic [5:0] ring;
+    assign ring                = (side == 0) ? front_ring : next_ring;
+    assign owed_unsent[side]   = waiting_unsent[ring];
+    assign owed_sent[side]     = waiting_sent[ring];
+    assign owed_chosen[side]   = credit_choice[ring];
+    assign owed_arriving[side] = credit_select[ring];
+    assign owed_next[side]     = (send_credit && owed_chosen[side] ? owed_sent[side] : owed_unsent[side])
+                              || (credit_valid && owed_arriving[side]);
+  end
+
+  always_ff @(posedge clk) begin
+    credit_owed <= front_load ? owed_next[1] : owed_next[0];
+  end
+
   // completion link register
   logic cl_completion;
   logic cl_frame;
@@ -246,7 +301,7 @@ module rse_completion (
       if (send_completion) begin
         cl_valid      <= 1'b1;
         cl_completion <= 1'b1;
-        cl_frame      <= held_end[send_index] && (send_status == 3'd0);
+        cl_frame      <= front_end && (front_status == 3'd0);
       end else if (send_credit) begin
         cl_valid      <= 1'b1;
         cl_completion <= 1'b0;
@@ -256,8 +311,7 @@ module rse_completion (
       end
     end
     if (send_completion) begin
-      cl_data <= {2'b01, held_ring[send_index], held_tag[send_index], 1'b0, send_status,
-                  held_end[send_index], 18'd0, held_bytes[send_index]};
+      cl_data <= {2'b01, front_ring, front_tag, 1'b0, front_status, front_end, 18'd0, front_bytes};
     end else if (send_credit) begin
       cl_data <= {2'b10, credit_choice_ring, 56'd0};
     end
@@ -269,7 +323,7 @@ module rse_completion (
       ring_idle <= '1;
     end else begin
       if (send_idle) begin
-        ring_idle[send_ring] <= 1'b1;
+        ring_idle[front_ring] <= 1'b1;
       end
       if (ring_enable_valid) begin
         ring_idle[ring_enable_ring] <= 1'b0;

@@ -19,6 +19,7 @@ module rse_descriptors (
   output logic [127:0] descriptor_data,
 
   output logic [127:0] ring_cached,
+  output logic [63:0]  ring_cached_next,
   output logic [63:0]  ring_oldest,
   output logic [1279:0] slot_size,
   output logic         event_descriptor_discard
@@ -101,6 +102,9 @@ module rse_descriptors (
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_ring
     assign ring_cached[2*ring +: 2] = cached[ring];
+    // a take in this cycle is left out, since the drain never checks that ring in the next cycle
+    assign ring_cached_next[ring] = !(ring_enable_valid && (ring_enable_ring == 6'(ring)))
+                                 && ((cached[ring] != 2'd0) || (fill_accept && (fill_ring == 6'(ring))));
   end
 
   // buffer sizes in flops for the store's placement, which cannot wait for a macro read

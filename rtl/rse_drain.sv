@@ -12,6 +12,8 @@ module rse_drain (
   input  logic [1:0][31:0] entry_data,
   input  logic [63:0]      ring_has_lines,
   input  logic [63:0]      ring_dropping,
+  input  logic [63:0]      ring_dropping_next,
+  input  logic [63:0]      ring_lines_next,
 
   output logic             buffer_read_valid,
   output logic             buffer_read_bank,
@@ -19,6 +21,7 @@ module rse_drain (
   input  logic [511:0]     buffer_read_data,
 
   input  logic [127:0]     ring_cached,
+  input  logic [63:0]      ring_cached_next,
   input  logic             fill_busy,
   output logic             take_valid,
   output logic [5:0]       take_ring,
@@ -200,12 +203,13 @@ module rse_drain (
   logic       request_in_use;
   logic       request_dropping;
   logic       request_has_lines;
+  logic [4:0] request_flags;
 
-  assign request_returning  = |(returning & request_select);
-  assign request_cached     = |(has_cached & request_select);
-  assign request_in_use     = |(in_use & request_select);
-  assign request_dropping   = |(ring_dropping & request_select);
-  assign request_has_lines  = |(ring_has_lines & request_select);
+  assign request_returning  = request_flags[0];
+  assign request_cached     = request_flags[1];
+  assign request_in_use     = request_flags[2];
+  assign request_dropping   = request_flags[3];
+  assign request_has_lines  = request_flags[4];
   assign request_new_buffer = !request_returning && !request_in_use && !request_dropping;
   assign request_operation  = operation_t'(!request_returning ? OP_LINE : (request_cached ? OP_RETURN : OP_IDLE));
   assign request_uses_descriptor = request_new_buffer || (request_operation == OP_RETURN);
@@ -417,6 +421,40 @@ module rse_drain (
   assign release_select = d2_select;
   assign release_buffer = (d2_operation == OP_LINE) && !d2_drop && !finish;
   assign release_room   = line_complete ? d2_room_less : d2_room;
+
+  // request checks, looked up a cycle early on the ring state after the edge; a ring issued in this
+  // cycle never sits in the request in the next one, so its own updates are left out
+  logic [63:0] in_use_next;
+  logic [63:0] returning_next;
+  logic [4:0]  candidate_flags_next;
+  logic [4:0]  request_flags_next;
+
+  always_comb begin
+    for (int ring = 0; ring < 64; ring++) begin
+      logic enabled;
+      logic committed;
+      enabled   = ring_enable_valid && (ring_enable_ring == 6'(ring));
+      committed = d2_fresh && d2_select[ring];
+      in_use_next[ring]    = in_use[ring] && !enabled && !(committed && (finish || drop_marker));
+      returning_next[ring] = !enabled && !(committed && (d2_operation == OP_IDLE))
+                          && (returning[ring] || (committed && drop_marker));
+    end
+  end
+
+  assign candidate_flags_next = {|(ring_lines_next & candidate_select),
+                                 |(ring_dropping_next & candidate_select),
+                                 |(in_use_next & candidate_select),
+                                 |(ring_cached_next & candidate_select),
+                                 |(returning_next & candidate_select)};
+  assign request_flags_next   = {|(ring_lines_next & request_select),
+                                 |(ring_dropping_next & request_select),
+                                 |(in_use_next & request_select),
+                                 |(ring_cached_next & request_select),
+                                 |(returning_next & request_select)};
+
+  always_ff @(posedge clk) begin
+    request_flags <= candidate_take ? candidate_flags_next : request_flags_next;
+  end
 
   // ring state
   always_ff @(posedge clk) begin

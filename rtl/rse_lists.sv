@@ -32,8 +32,10 @@ module rse_lists (
   output logic [1:0][31:0] entry_data,
 
   output logic [63:0]      ring_has_lines,
+  output logic [63:0]      ring_lines_next,
   output logic [63:0]      ring_enabled,
   output logic [63:0]      ring_dropping,
+  output logic [63:0]      ring_dropping_next,
   output logic [9:0]       free_lines,
   output logic [639:0]     ring_lines,
   output logic             init_done,
@@ -464,6 +466,19 @@ module rse_lists (
   for (genvar ring = 0; ring < 64; ring++) begin : g_ring
     assign ring_has_lines[ring]          = count[ring] > 10'(drained[ring]);
     assign ring_lines[10*ring +: 10]     = count[ring];
+  end
+
+  // state after this edge, for the drain's request checks; a head read issued in this cycle is
+  // left out, since the drain never checks that ring in the next cycle
+  for (genvar ring = 0; ring < 64; ring++) begin : g_next
+    logic line_in;
+    logic line_out;
+    assign line_in  = list_write_select[ring];
+    assign line_out = drained[ring];
+    assign ring_lines_next[ring] = (line_in && !line_out) || (count[ring] > 10'(line_out && !line_in));
+    assign ring_dropping_next[ring] =
+      !(ring_enable_valid && (ring_enable_ring == 6'(ring)))
+      && (dropping[ring] || (ring_disable_valid && (ring_disable_ring == 6'(ring))));
   end
 
   // lowest set bit, eight groups of eight

@@ -70,6 +70,9 @@ module rse_store (
   logic [8:0]       drain_read_line;
   logic [1:0][31:0] entry_data;
   logic [63:0]      ring_has_lines;
+  logic [63:0]      ring_lines_next;
+  logic [63:0]      ring_dropping_next;
+  logic [63:0]      ring_cached_next;
   logic [63:0]      ring_enabled;
   logic [63:0]      ring_dropping;
 
@@ -138,8 +141,10 @@ module rse_store (
     .drain_read_line    (drain_read_line),
     .entry_data         (entry_data),
     .ring_has_lines     (ring_has_lines),
+    .ring_lines_next    (ring_lines_next),
     .ring_enabled       (ring_enabled),
     .ring_dropping      (ring_dropping),
+    .ring_dropping_next (ring_dropping_next),
     .free_lines         (free_lines),
     .ring_lines         (ring_lines),
     .init_done          (init_done),
@@ -180,6 +185,7 @@ module rse_store (
     .fill_busy                (fill_busy),
     .descriptor_data          (descriptor_data),
     .ring_cached              (ring_cached),
+    .ring_cached_next         (ring_cached_next),
     .ring_oldest              (ring_oldest),
     .slot_size                (slot_size),
     .event_descriptor_discard (event_descriptor_discard)
@@ -198,11 +204,14 @@ module rse_store (
     .entry_data        (entry_data),
     .ring_has_lines    (ring_has_lines),
     .ring_dropping     (ring_dropping),
+    .ring_dropping_next (ring_dropping_next),
+    .ring_lines_next   (ring_lines_next),
     .buffer_read_valid (buffer_read_valid),
     .buffer_read_bank  (buffer_read_bank),
     .buffer_read_row   (buffer_read_row),
     .buffer_read_data  (buffer_read_data),
     .ring_cached       (ring_cached),
+    .ring_cached_next  (ring_cached_next),
     .fill_busy         (fill_busy),
     .take_valid        (take_valid),
     .take_ring         (take_ring),
