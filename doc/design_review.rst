@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan).
+Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan, T1 to T3 from the review of the later changes to the line limit, the stall and the open-line store).
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ Each row is a fault found by working a concrete case through the design before i
    * - S4
      - A ring is disabled with an open frame, queued lines and cached descriptors, and what becomes of them is not defined.
      - serious
-     - The open frame closes with status 5, the ring's lines are dropped unwritten, the buffer in use and each cached descriptor complete with status 5, and idle rises after the last B response.
+     - The open frame closes with status 5, the ring's lines are dropped unwritten, the buffer in use and each cached descriptor complete with status 5, and idle rises after the last B response and the last completion's transfer.
      - registers, review
    * - S5
      - Port timing ignores the partner's clock insertion delay. A Gen4 transport input is allowed 1000 + 380 - 30 - 350 = 1000 ps inside the block against a real 620 ps.
@@ -87,3 +87,18 @@ Each row is a fault found by working a concrete case through the design before i
      - serious
      - A zero-byte end marker goes into the line list. The drain completes the next descriptor with zero bytes, the error status and the frame end bit.
      - review, errors
+   * - T1
+     - Ring 3 (limit 64, 64 KB buffers) stores its first entry a few cycles before its first descriptor arrives, so that entry and every later one count as uncovered until the ring holds nothing. The fabric then holds ``axi_awready`` low, the ring never empties, and about 0.41 us later its packets are discarded at the limit although one cached buffer has about 1,000 free lines. The same follows whenever a frame starts while both cached descriptors are claimed and a refill is on its way.
+     - serious
+     - Open. The suggested fix keeps placing through the backlog, so that an arriving descriptor takes the oldest claim that found none and its lines leave the count. Until then the rule is safe (no ring strands lines) but can discard a ring with buffers under a long fabric stall. Listed in ``signoff/pending``.
+     - none yet; the limit run covers a ring with buffers only where its first descriptors arrive before its traffic
+   * - T2
+     - With ``OPEN_LINES`` at 2, four rings at offset 56 send one-beat continuation packets in turn, each releasing two lines. The queue fills in about four beats and the stall holds beats already past A1, which then reach the open-line store 7 or 8 cycles after the port.
+     - medium
+     - Open. Stalling only at A1, with a line queue deep enough for what A2 to A6 can still release (about ten lines, which raises the reserve), keeps the 7-cycle limit. Listed in ``signoff/pending``.
+     - none yet
+   * - T3
+     - Three rings without buffers at the reset limit of 128 can hold 3 x (128 + 22) = 450 uncovered lines, above the 427 that leave the reserve free, so the link stalls for every ring.
+     - low
+     - The interface now says that the reset value suits two such rings.
+     - none: a rule for software

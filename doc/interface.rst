@@ -160,7 +160,7 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
 5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
 
-The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring until the ring holds no uncovered entry. An uncovered entry counts until the drain takes it from the frame buffer. A descriptor that arrives meanwhile is left to the uncovered entries ahead of it. A ring whose buffers can take all it holds is therefore never discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring until the ring holds no uncovered entry. An uncovered entry counts until the drain takes it from the frame buffer. A descriptor that arrives meanwhile is left to the uncovered entries ahead of it. A ring whose placed entries all found a buffer is therefore not discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. Note that once one entry has found no buffer, the ring's later entries count as uncovered until it holds no entry, even where descriptors have arrived since, so a ring with buffers can still reach its limit during a long fabric stall. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
 
 Frames
 ------
@@ -383,7 +383,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - 0x1
      - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] entries held in the frame buffer, zero-byte end markers included
 
-The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 427 (512 less 64 tails and a reserve of 21). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 22 below its share. The reset value of 128 suits up to three rings that may run out of buffers at once.
+The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 427 (512 less 64 tails and a reserve of 21). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 22 below its share. The reset value of 128 suits up to two rings that may run out of buffers at once.
 
 Enabling and disabling a ring
 -----------------------------
