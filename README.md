@@ -63,3 +63,11 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make picture` | the layout picture above, from the placed database |
 
 Each flow stage runs again when the content of one of its inputs changes, not its date.
+
+## Open items
+
+- Gen4 setup at placement misses the target of about -50 ps (see the table and `runs/`).
+- The line limit can still discard a ring with buffers under a long fabric stall once one of its entries has found no buffer, and a pipeline stall can hold a beat past the 7-cycle limit to the open-line store (`doc/design_review.rst`, rows T1 and T2).
+- The block is about 82,000 placed cells against the planned 50,000; `OPEN_LINES` is at its smallest value.
+- Mutants that survive the bench in the last run: the aligner's byte enable 32 of the second line stuck at 1, `tables_ready` stuck at 1 in `rse_arrival`, the shadow placement's clear on enable stuck at 1 in `rse_store`, `!in_write` stuck at 1 in the write crossing's flush, and `!found` stuck at 1 in the store's uncovered count. They need better tests.
+- Not built yet: scan chain stitching and the shift simulation, clock trees, routing, the port-timing check with the partners' insertion delay, the rate-switch run on the routed netlist with the clk_core pulse check, IR drop, DRC, LVS, the hand-off views and `make signoff`. Coverage joins CI at RTL freeze.
