@@ -640,6 +640,27 @@ def case_limit(folder):
         case.post(13)
     case.wait()
     case.check_counters()
+
+    case.comment("limit 1 on every spare ring: a frame stays in its one buffer while the drain is held")
+    spare = [ring for ring in range(1, 64) if not case.engine.rings[ring].enabled]
+    for ring in spare:
+        case.enable(ring, limit=1, buffer_lines=64)
+    case.wait()
+    case.hold_drain()
+    case.post(0, 64)
+    for index in range(12):
+        case.packet(0, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+    for ring in spare:
+        case.post(ring)
+    for pdf in (PDF_START, PDF_MIDDLE, PDF_END):
+        for ring in spare:
+            case.packet(ring, 64, pdf)
+    case.emit("idle 400")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    case.wait()
+    case.check_counters()
     return case.finish(folder)
 
 
