@@ -8,7 +8,7 @@ OPENROAD_PYTHON := openroad -python -no_init -no_splash
 PYTHON_EXE ?= python3
 STAGE_TIME := /usr/bin/time -f "%e s, %M kB" -o
 
-FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(FLOW_DIR)/lib
+FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(FLOW_DIR)/lib FLOW_THREADS=$(FLOW_THREADS)
 
 # run-time copies of the slow-corner views, uncompressed for yosys and abc
 FLOW_KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\

@@ -1,7 +1,7 @@
 # design
 set design murrelet_rse
 set open_lines 2
-set thread_count 8
+set thread_count $::env(FLOW_THREADS)
 
 # libraries
 set primary_vt L
