@@ -7,7 +7,7 @@ CONFIG := signoff/murrelet_rse.toml
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: lock bench ci xcheck picture
+.PHONY: lock bench ci xcheck picture bumps check_layout
 
 lock:
 	$(SIGNOFF) lock
@@ -24,3 +24,12 @@ xcheck:
 # the README's picture, from the placed database
 picture: build/flow/place/murrelet_rse.odb
 	openroad -python -no_init -no_splash scripts/layout_picture.py $< runs/placed.png
+
+# the supply feed points under the bumps, from the final database's grid
+bumps: build/flow/final/murrelet_rse.gds
+	openroad -python -no_init -no_splash scripts/bump_sources.py build/flow/final/murrelet_rse.odb signoff/bumps.toml
+
+# the floorplan and scan targets, the chains and the SLVT share on the final layout
+check_layout: build/flow/final/murrelet_rse.gds
+	$(FLOORPLAN_CHECK) --odb build/flow/final/murrelet_rse.odb --size build/flow/floorplan/size.txt \
+	  --off-chain build/flow/scan/off_chain.txt --chains build/flow/stitch/chains.txt

@@ -56,3 +56,24 @@ proc read_constraints {sdc} {
     error "constraints of $sdc:\n[join [lrange $problems 0 20] \n]"
   }
 }
+
+# slow and fast corners in one session, for the tree and the repairs after it;
+# the fakeram views are typical, so both corners read the same one
+proc read_corner_liberty {} {
+  global platform macro_masters primary_vt extra_vt
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt [concat $primary_vt $extra_vt] {
+      set vt_name [dict get {L LVT R RVT SL SLVT} $vt]
+      foreach pattern [list AO_${vt_name}_${tag}_nldm_211120.lib.gz INVBUF_${vt_name}_${tag}_nldm_220122.lib.gz \
+          OA_${vt_name}_${tag}_nldm_211120.lib.gz SIMPLE_${vt_name}_${tag}_nldm_211120.lib.gz \
+          SEQ_${vt_name}_${tag}_nldm_220123.lib] {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$pattern
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+  }
+}

@@ -27,20 +27,31 @@ $(FLOW_DIR)/$(1).inputs: $(2) flow-force
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
+MODE_SDC := constraints/function.sdc constraints/gen4.sdc constraints/gen3.sdc constraints/shift.sdc
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON) $(FLOW_KIT_LIBS) $(FLOW_MACRO_LIBS)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/$(DESIGN).v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
 GRID_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/grid.tcl $(FLOW_COMMON)
 SCAN_INPUTS := $(FLOW_DIR)/grid/$(DESIGN).odb flow/scan.tcl $(FLOW_COMMON)
-PLACE_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/place.tcl flow/pins.tcl flow/timing.tcl flow/image.py $(FLOW_COMMON) \
-  $(wildcard constraints/*.sdc)
+PLACE_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/place.tcl flow/pins.tcl flow/timing.tcl flow/image.py $(FLOW_COMMON) $(MODE_SDC)
+STITCH_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/stitch.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(FLOW_DIR)/stitch/$(DESIGN).odb flow/cts.tcl flow/repair.tcl flow/report.tcl $(FLOW_COMMON) \
+  constraints/tree.sdc $(MODE_SDC)
+GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
+ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
+FINAL_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
 $(eval $(call flow_inputs,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call flow_inputs,grid,$(GRID_INPUTS)))
 $(eval $(call flow_inputs,scan,$(SCAN_INPUTS)))
 $(eval $(call flow_inputs,place,$(PLACE_INPUTS)))
+$(eval $(call flow_inputs,stitch,$(STITCH_INPUTS)))
+$(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
+$(eval $(call flow_inputs,grt,$(GRT_INPUTS)))
+$(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
+$(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
 
-.PHONY: synth floorplan grid scan place congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
+.PHONY: synth floorplan grid scan place stitch cts grt route final congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
 flow-force:
 
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
@@ -48,6 +59,11 @@ floorplan: $(FLOW_DIR)/floorplan/$(DESIGN).odb
 grid: $(FLOW_DIR)/grid/$(DESIGN).odb
 scan: $(FLOW_DIR)/scan/$(DESIGN).odb
 place: $(FLOW_DIR)/place/$(DESIGN).odb
+stitch: $(FLOW_DIR)/stitch/$(DESIGN).odb
+cts: $(FLOW_DIR)/cts/$(DESIGN).odb
+grt: $(FLOW_DIR)/grt/$(DESIGN).odb
+route: $(FLOW_DIR)/route/$(DESIGN).odb
+final: $(FLOW_DIR)/final/$(DESIGN).gds
 
 $(FLOW_DIR)/lib/copied: $(FLOW_KIT_LIBS) $(FLOW_MACRO_LIBS)
 	@mkdir -p $(@D)
@@ -96,6 +112,79 @@ $(FLOW_DIR)/place/$(DESIGN).odb: $(FLOW_DIR)/place.inputs $(FLOW_DIR)/lib/copied
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/image.py $(@D)/$(DESIGN).def $(FLOW_DIR)/$(DESIGN)_placed.png \
 	  > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; rm -f $@; exit 1; }
 	@cat $(@D)/wns_gen4.rpt $(@D)/wns_gen3.rpt $(@D)/time.txt
+
+# timing of one stage's database in each mode, both corners
+define flow_reports
+	for mode in gen4 gen3 shift; do \
+	  $(FLOW_ENV) OUT_DIR=$(1) INPUT_DB=$(1)/$(DESIGN).odb MODE=$$$$mode PARASITICS=$(2) \
+	    $(OPENROAD_RUN) flow/report.tcl > $(1)/report_$$$$mode.log 2>&1 \
+	    || { tail -20 $(1)/report_$$$$mode.log; exit 1; }; \
+	  cat $(1)/wns_$$$$mode.rpt; \
+	done
+endef
+
+$(FLOW_DIR)/stitch/$(DESIGN).odb: $(FLOW_DIR)/stitch.inputs $(FLOW_DIR)/lib/copied
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/place/$(DESIGN).odb \
+	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/stitch.tcl > $(@D)/stitch.log 2>&1 \
+	  || { tail -40 $(@D)/stitch.log; rm -f $@; exit 1; }
+	@cat $(@D)/chains.txt $(@D)/time.txt
+
+# the tree, then repairs: setup and hold in gen4, hold in shift, setup and hold in gen3
+$(FLOW_DIR)/cts/$(DESIGN).odb: $(FLOW_DIR)/cts.inputs $(FLOW_DIR)/lib/copied
+	@mkdir -p $(@D)/tree $(@D)/gen4 $(@D)/shift
+	$(FLOW_ENV) OUT_DIR=$(@D)/tree INPUT_DB=$(FLOW_DIR)/stitch/$(DESIGN).odb \
+	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -40 $(@D)/cts.log; rm -f $@; exit 1; }
+	$(FLOW_ENV) OUT_DIR=$(@D)/gen4 INPUT_DB=$(@D)/tree/$(DESIGN).odb MODE=gen4 PARASITICS=placement \
+	  $(STAGE_TIME) $(@D)/time_gen4.txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_gen4.log 2>&1 \
+	  || { tail -40 $(@D)/repair_gen4.log; rm -f $@; exit 1; }
+	$(FLOW_ENV) OUT_DIR=$(@D)/shift INPUT_DB=$(@D)/gen4/$(DESIGN).odb MODE=shift PARASITICS=placement \
+	  $(STAGE_TIME) $(@D)/time_shift.txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_shift.log 2>&1 \
+	  || { tail -40 $(@D)/repair_shift.log; rm -f $@; exit 1; }
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(@D)/shift/$(DESIGN).odb MODE=gen3 PARASITICS=placement \
+	  $(STAGE_TIME) $(@D)/time_gen3.txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_gen3.log 2>&1 \
+	  || { tail -40 $(@D)/repair_gen3.log; rm -f $@; exit 1; }
+	$(call flow_reports,$(@D),placement) || { rm -f $@; exit 1; }
+	@cat $(@D)/time.txt $(@D)/time_gen4.txt $(@D)/time_shift.txt $(@D)/time_gen3.txt
+
+$(FLOW_DIR)/grt/$(DESIGN).odb: $(FLOW_DIR)/grt.inputs $(FLOW_DIR)/lib/copied
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/cts/$(DESIGN).odb \
+	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/global_route.tcl > $(@D)/global_route.log 2>&1 \
+	  || { tail -40 $(@D)/global_route.log; rm -f $@; exit 1; }
+	$(call flow_reports,$(@D),global_routing) || { rm -f $@; exit 1; }
+	@grep -A12 "Final congestion report" $(@D)/global_route.log | tail -12; cat $(@D)/time.txt
+
+$(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/grt/$(DESIGN).odb \
+	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 \
+	  || { tail -40 $(@D)/detail_route.log; rm -f $@; exit 1; }
+	@grep "Total number of violations\|violations" $(@D)/detail_route.log | tail -3; cat $(@D)/time.txt
+
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The fakeram macros have no layout, so their cells stay empty in the GDS.
+$(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/lib/copied
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/route/$(DESIGN).odb \
+	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -40 $(@D)/final.log; rm -f $@; exit 1; }
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(@D)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(@D)/klayout.lyt \
+	  --lef-files $(@D)/klayout_tech.lef $(KIT_LEFS) --reference-dir $(@D) > $(@D)/gds.log 2>&1
+	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	mv $@.partial $@
+	$(call flow_reports,$(@D),$(@D)/$(DESIGN).spef) || { rm -f $@; exit 1; }
 
 # global route of the placed design, for the congestion around the aligner
 congestion: $(FLOW_DIR)/place/$(DESIGN).odb

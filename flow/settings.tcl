@@ -6,6 +6,7 @@ set thread_count $::env(FLOW_THREADS)
 # libraries
 set primary_vt L
 set extra_vt {R SL}
+set slvt_share_max 28
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFLQN* SDFL* *_SL}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -37,6 +38,25 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 
+# scan chains, by the test mux that roots each domain
+set scan_domain_roots {clk_core u_clock_mux.u_core_test_mux clk_host u_clock_mux.u_host_test_mux pclk u_clock_mux.u_pclk_test_mux}
+set scan_chains_per_domain {clk_core 6 clk_host 1 pclk 1}
+set scan_chain_max 1600
+
 # placement
 set place_density 0.68
 set tap_distance 25
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# routing effort
+set route_adjustment 0.25
+set route_end_iteration 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# timing repair, in ps
+set setup_margin 0
+set hold_margin 15

@@ -130,7 +130,7 @@ module rse_clock_mux (
   );
 
   // clock cells
-  OR2x2_ASAP7_75t_R u_core_or (
+  OR2x6_ASAP7_75t_R u_core_or (
     .A (g4_gated),
     .B (g3_gated),
     .Y (core_source)

@@ -248,6 +248,61 @@ def check_scan(block, settings, off_chain):
     print(f"{scan_flops} scan flops, {len(found)} flops off the chains")
 
 
+def read_chains(path):
+    """chains.txt of the stitch stage: chain, domain, scan_in, scan_out, flops."""
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            parts = line.split()
+            if len(parts) != 5:
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            chains.append((int(parts[0]), parts[1], parts[2], parts[3], int(parts[4])))
+    return chains
+
+
+def check_chains(block, settings, chains):
+    planned = dict(zip(settings["scan_chains_per_domain"][0::2], settings["scan_chains_per_domain"][1::2]))
+    counted = {}
+    for chain, domain, scan_in, scan_out, flops in chains:
+        counted[domain] = counted.get(domain, 0) + 1
+        if flops > int(settings["scan_chain_max"]):
+            fail(f"chain {chain} in {domain} has {flops} flops, over {settings['scan_chain_max']}")
+        for port in (scan_in, scan_out):
+            if block.findBTerm(port.replace("[", "\\[").replace("]", "\\]")) is None:
+                fail(f"chain {chain} names {port}, which is not a port")
+    for domain, count in planned.items():
+        if counted.get(domain, 0) != int(count):
+            fail(f"{domain} has {counted.get(domain, 0)} chains, not {count}")
+    for domain in counted:
+        if domain not in planned:
+            fail(f"chains in {domain}, which the settings do not plan")
+    print(f"{len(chains)} chains, longest {max(entry[4] for entry in chains)} flops")
+
+
+def check_vt_share(block, settings):
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        kind = master.getType()
+        if master.isBlock() or not kind.startswith("CORE") or kind in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        if master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    if cells == 0:
+        fail("no standard cells in the design")
+        return
+    share = 100.0 * slvt / cells
+    if share > float(settings["slvt_share_max"]):
+        fail(f"SLVT share {share:.1f}% of {cells} cells is over {settings['slvt_share_max']}%")
+    print(f"SLVT share {share:.1f}% of {cells} cells")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     source = parser.add_mutually_exclusive_group(required=True)
@@ -257,12 +312,14 @@ def main():
     parser.add_argument("--size", required=True, help="size.txt of the floorplan stage")
     parser.add_argument("--off-chain", required=True, help="off_chain.txt of the scan stage")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--chains", help="chains.txt of the stitch stage, for a stitched layout")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
         size = read_pairs(args.size)
         off_chain = read_off_chain(args.off_chain)
+        chains = read_chains(args.chains) if args.chains else None
         db, block = load_block(args, settings)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL cannot read the inputs: {error}")
@@ -274,6 +331,9 @@ def main():
         check_macros(block, settings)
         check_routing_layers(block, settings)
         check_scan(block, settings, off_chain)
+        check_vt_share(block, settings)
+        if chains is not None:
+            check_chains(block, settings, chains)
     except (KeyError, ValueError) as error:
         fail(f"cannot complete the check: {error}")
 

@@ -1,4 +1,4 @@
-include = "signoff/murrelet_rse.limits.toml"
+include = ["signoff/murrelet_rse.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -41,3 +41,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis; the RTL ties scan_out low"
+
+# asynchronous inputs that the SDC bounds by set_max_delay
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+reason = "the router's rate request, synchronized into clk_g4 and clk_g3 inside the clock mux"
+
+[[crossing]]
+scheme = "reset"
+from = ["clk_rst_n", "core_rst_n", "host_rst_n", "presetn"]
+modes = ["gen4", "gen3"]
+reason = "each reset asserts at once and is released through rse_reset_sync in its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["clk_rst_n", "core_rst_n", "host_rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift every domain runs on scan_clk and the tester holds the resets inactive"

@@ -1,0 +1,30 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(INPUT_DB)
+if {![grt::have_routes]} {
+  error "no global routes in $::env(INPUT_DB)"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_end_iteration -verbose 1
+
+# antenna repair costs another detailed route each round
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
+check_antennas -report_file $out_dir/antennas.rpt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+filler_placement $filler_cells
+global_connect
+write_db $out_dir/$design.odb

@@ -1,0 +1,16 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(INPUT_DB)
+global_connect
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog -remove_cells [find_physical_only_masters] $out_dir/$design.v
+write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+
+# parasitics for the views and the own checks; sign-off extracts its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/$design.spef

@@ -1,0 +1,32 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+
+read_corner_liberty
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_constraints constraints/gen4.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# repairs on global-route parasitics, then the moved cells' nets again
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+global_connect
+write_db $out_dir/$design.odb
+write_guides $out_dir/$design.guide

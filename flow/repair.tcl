@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+set mode $::env(MODE)
+set parasitics $::env(PARASITICS)
+
+read_corner_liberty
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -$parasitics
+
+# setup in the functional modes, hold in every mode, on the one shared tree
+if {$mode ne "shift"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+global_connect
+write_db $out_dir/$design.odb
