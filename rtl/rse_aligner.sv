@@ -1,7 +1,6 @@
 module rse_aligner (
   input  logic         clk,
   input  logic         rst,
-  input  logic         stall,
 
   input  logic         a4_valid,
   input  logic [5:0]   a4_ring,
@@ -35,9 +34,6 @@ module rse_aligner (
   output logic [2:0]   a6_end_status
 );
 
-  logic advance;
-  assign advance = !stall;
-
   // A4: rotate so that payload byte j sits on lane (offset + j) mod 16
   logic [3:0]   rotation;
   logic [127:0] rotated;
@@ -70,24 +66,22 @@ module rse_aligner (
   always_ff @(posedge clk) begin
     if (rst) begin
       a5_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       a5_valid <= a4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      a5_ring <= a4_ring;
-      a5_data <= rotated;
-      a5_offset <= a4_offset;
-      a5_count <= a4_count;
-      a5_end_position <= {1'b0, a4_offset} + {2'b0, a4_count};
-      a5_close <= a4_close;
-      a5_close_status <= a4_close_status;
-      a5_disable <= a4_disable;
-      a5_end <= a4_end;
-      a5_end_status <= a4_end_status;
-    end
+    a5_ring <= a4_ring;
+    a5_data <= rotated;
+    a5_offset <= a4_offset;
+    a5_count <= a4_count;
+    a5_end_position <= {1'b0, a4_offset} + {2'b0, a4_count};
+    a5_close <= a4_close;
+    a5_close_status <= a4_close_status;
+    a5_disable <= a4_disable;
+    a5_end <= a4_end;
+    a5_end_status <= a4_end_status;
   end
 
   // A5: byte enables over the line and the next one, from the end added at A4
@@ -104,29 +98,27 @@ module rse_aligner (
   always_ff @(posedge clk) begin
     if (rst) begin
       a6_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       a6_valid <= a5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      a6_ring <= a5_ring;
-      a6_data <= a5_data;
-      a6_enable_a <= enable_a;
-      a6_enable_b <= enable_b;
-      a6_offset <= a5_offset;
-      a6_has_a <= a5_count != 5'd0;
-      a6_full_a <= a5_count != 5'd0 && a5_end_position >= 7'd64;
-      a6_has_b <= a5_end_position > 7'd64;
-      a6_last_a <= (a5_end_position >= 7'd64) ? 6'd63 : a5_end_position[5:0] - 6'd1;
-      a6_last_b <= a5_end_position[5:0] - 6'd1;
-      a6_close <= a5_close;
-      a6_close_status <= a5_close_status;
-      a6_disable <= a5_disable;
-      a6_end <= a5_end;
-      a6_end_status <= a5_end_status;
-    end
+    a6_ring <= a5_ring;
+    a6_data <= a5_data;
+    a6_enable_a <= enable_a;
+    a6_enable_b <= enable_b;
+    a6_offset <= a5_offset;
+    a6_has_a <= a5_count != 5'd0;
+    a6_full_a <= a5_count != 5'd0 && a5_end_position >= 7'd64;
+    a6_has_b <= a5_end_position > 7'd64;
+    a6_last_a <= (a5_end_position >= 7'd64) ? 6'd63 : a5_end_position[5:0] - 6'd1;
+    a6_last_b <= a5_end_position[5:0] - 6'd1;
+    a6_close <= a5_close;
+    a6_close_status <= a5_close_status;
+    a6_disable <= a5_disable;
+    a6_end <= a5_end;
+    a6_end_status <= a5_end_status;
   end
 
 endmodule

@@ -51,9 +51,7 @@ module rse_arrival #(
   output logic [5:0]   ring_disable_ring
 );
 
-  logic stall_ingress;
-  logic stall_context;
-  logic stall_aligner;
+  logic line_room;
   logic tables_ready;
 
   always_ff @(posedge clk) begin
@@ -85,9 +83,9 @@ module rse_arrival #(
   rse_ingress u_ingress (
     .clk             (clk),
     .rst             (rst),
-    .stall           (stall_ingress),
     .tables_ready    (tables_ready),
     .free_lines      (free_lines),
+    .line_room       (line_room),
     .tl_valid        (tl_valid),
     .tl_ready        (tl_ready),
     .tl_data         (tl_data),
@@ -128,11 +126,11 @@ module rse_arrival #(
   logic         a4_disable;
   logic         a4_end;
   logic [2:0]   a4_end_status;
+  logic         a3_drop;
 
   rse_context u_context (
     .clk                (clk),
     .rst                (rst),
-    .stall              (stall_context),
     .init_done          (init_done),
     .read_enable        (read_enable),
     .read_ring          (read_ring),
@@ -163,6 +161,7 @@ module rse_arrival #(
     .a4_disable         (a4_disable),
     .a4_end             (a4_end),
     .a4_end_status      (a4_end_status),
+    .a3_drop            (a3_drop),
     .cfg_done           (cfg_done),
     .cfg_rdata          (cfg_rdata),
     .cfg_error          (cfg_error),
@@ -202,7 +201,6 @@ module rse_arrival #(
   rse_aligner u_aligner (
     .clk             (clk),
     .rst             (rst),
-    .stall           (stall_aligner),
     .a4_valid        (a4_valid),
     .a4_ring         (a4_ring),
     .a4_data         (a4_data),
@@ -239,9 +237,7 @@ module rse_arrival #(
   ) u_open_lines (
     .clk             (clk),
     .rst             (rst),
-    .stall_ingress   (stall_ingress),
-    .stall_context   (stall_context),
-    .stall_aligner   (stall_aligner),
+    .line_room       (line_room),
     .a5_ring         (a5_ring),
     .a6_valid        (a6_valid),
     .a6_ring         (a6_ring),
@@ -269,5 +265,37 @@ module rse_arrival #(
     .line_end        (line_end),
     .line_status     (line_status)
   );
+
+  // Every beat taken at the port must merge at A6 or end at A3 within seven
+  // cycles. Beats stay in order, so the count of beats done is compared with
+  // the count taken at the port seven cycles earlier.
+  logic [4:0] beats_taken;
+  logic [4:0] beats_done;
+  logic [4:0] beats_taken_past [7];
+  logic [4:0] beats_in_flight;
+  logic [4:0] beats_overdue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_taken <= '0;
+      beats_done <= '0;
+      for (int k = 0; k < 7; k++) begin
+        beats_taken_past[k] <= '0;
+      end
+    end else begin
+      beats_taken <= beats_taken + 5'(tl_valid && tl_ready);
+      beats_done <= beats_done + 5'(a3_drop) + 5'(a6_valid && !a6_disable);
+      beats_taken_past[0] <= beats_taken;
+      for (int k = 1; k < 7; k++) begin
+        beats_taken_past[k] <= beats_taken_past[k-1];
+      end
+    end
+  end
+
+  assign beats_in_flight = beats_taken - beats_done;
+  assign beats_overdue = beats_taken_past[6] - beats_done;
+
+  assert property (@(posedge clk) disable iff (rst) beats_in_flight <= 5'd7);
+  assert property (@(posedge clk) disable iff (rst) beats_overdue == 5'd0 || beats_overdue[4]);
 
 endmodule

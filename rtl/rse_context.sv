@@ -1,7 +1,6 @@
 module rse_context (
   input  logic         clk,
   input  logic         rst,
-  input  logic         stall,
   output logic         init_done,
 
   input  logic         read_enable,
@@ -36,6 +35,7 @@ module rse_context (
   output logic         a4_disable,
   output logic         a4_end,
   output logic [2:0]   a4_end_status,
+  output logic         a3_drop,
 
   output logic         cfg_done,
   output logic [31:0]  cfg_rdata,
@@ -70,9 +70,6 @@ module rse_context (
   localparam logic [2:0] STATUS_TRUNCATED = 3'd1;
   localparam logic [2:0] STATUS_LENGTH = 3'd2;
   localparam logic [2:0] STATUS_LIMIT = 3'd3;
-
-  logic advance;
-  assign advance = !stall;
 
   // write-back register and its delayed copy
   logic            r4_write;
@@ -196,7 +193,7 @@ module rse_context (
       a3_header <= 1'b0;
       a3_payload <= 1'b0;
       a3_config <= 1'b0;
-    end else if (advance) begin
+    end else begin
       a3_header <= a2_header;
       a3_payload <= a2_payload;
       a3_config <= a2_config;
@@ -204,23 +201,21 @@ module rse_context (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      a3_ring <= a2_ring;
-      a3_pdf <= a2_pdf;
-      a3_length <= a2_length;
-      a3_hec_ok <= a2_hec_ok;
-      a3_hopid_ok <= a2_hopid_ok;
-      a3_count <= a2_count;
-      a3_last <= a2_last;
-      a3_length_error <= a2_length_error;
-      a3_data <= a2_data;
-      a3_base <= base_word;
-      a3_base_sof <= base_sof_mask[a2_pdf];
-      a3_base_eof <= base_eof_mask[a2_pdf];
-      a3_uncovered <= a2_uncovered;
-      a3_base_limit <= base_limit;
-      a3_idle <= ring_idle[a2_ring];
-    end
+    a3_ring <= a2_ring;
+    a3_pdf <= a2_pdf;
+    a3_length <= a2_length;
+    a3_hec_ok <= a2_hec_ok;
+    a3_hopid_ok <= a2_hopid_ok;
+    a3_count <= a2_count;
+    a3_last <= a2_last;
+    a3_length_error <= a2_length_error;
+    a3_data <= a2_data;
+    a3_base <= base_word;
+    a3_base_sof <= base_sof_mask[a2_pdf];
+    a3_base_eof <= base_eof_mask[a2_pdf];
+    a3_uncovered <= a2_uncovered;
+    a3_base_limit <= base_limit;
+    a3_idle <= ring_idle[a2_ring];
   end
 
   // A3 loop: the previous result wins over the merged base
@@ -239,7 +234,7 @@ module rse_context (
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_hit <= 1'b0;
-    end else if (advance) begin
+    end else begin
       loop_hit <= write_back && a2_ring == a3_ring;
     end
   end
@@ -325,24 +320,20 @@ module rse_context (
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_active <= 1'b0;
-    end else if (advance) begin
-      if (a3_header) begin
-        packet_active <= accept && !a3_last;
-      end else if (a3_payload && a3_last) begin
-        packet_active <= 1'b0;
-      end
+    end else if (a3_header) begin
+      packet_active <= accept && !a3_last;
+    end else if (a3_payload && a3_last) begin
+      packet_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (a3_header) begin
-        packet_offset <= first_offset;
-        packet_eof <= eof;
-        packet_word <= header_word;
-      end else if (payload_live) begin
-        packet_offset <= packet_offset + 6'(a3_count);
-      end
+    if (a3_header) begin
+      packet_offset <= first_offset;
+      packet_eof <= eof;
+      packet_word <= header_word;
+    end else if (payload_live) begin
+      packet_offset <= packet_offset + 6'(a3_count);
     end
   end
 
@@ -403,7 +394,7 @@ module rse_context (
     if (rst) begin
       r4_write <= 1'b0;
       r5_write <= 1'b0;
-    end else if (advance) begin
+    end else begin
       r4_write <= write_back;
       r5_write <= r4_write;
     end
@@ -452,42 +443,43 @@ module rse_context (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      r4_ring <= a3_ring;
-      r4_word <= write_word;
-      r4_limit <= write_limit;
-      r4_sof <= write_sof_mask[a2_pdf];
-      r4_eof <= write_eof_mask[a2_pdf];
-      r5_ring <= r4_ring;
-      r5_word <= r4_word;
-    end
+    r4_ring <= a3_ring;
+    r4_word <= write_word;
+    r4_limit <= write_limit;
+    r4_sof <= write_sof_mask[a2_pdf];
+    r4_eof <= write_eof_mask[a2_pdf];
+    r5_ring <= r4_ring;
+    r5_word <= r4_word;
   end
 
   // beat to the aligner
+  logic beat_passes;
+
+  assign beat_passes = accept || limit_close || (payload_live && (a3_count != 5'd0 || payload_end));
+  assign a3_drop = (a3_header || a3_payload) && !beat_passes;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a4_valid <= 1'b0;
-    end else if (advance) begin
-      a4_valid <= accept || limit_close || (payload_live && (a3_count != 5'd0 || payload_end)) || do_disable;
+    end else begin
+      a4_valid <= beat_passes || do_disable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      a4_ring <= a3_ring;
-      a4_data <= a3_data;
-      a4_first <= a3_header;
-      a4_offset <= a3_header ? start_offset : packet_offset;
-      a4_count <= (accept || payload_live) ? a3_count : 5'd0;
-      a4_close <= truncate || limit_close;
-      a4_close_status <= truncate ? STATUS_TRUNCATED : STATUS_LIMIT;
-      a4_disable <= do_disable;
-      a4_end <= header_end || payload_end;
-      a4_end_status <= a3_length_error ? STATUS_LENGTH : STATUS_GOOD;
-    end
+    a4_ring <= a3_ring;
+    a4_data <= a3_data;
+    a4_first <= a3_header;
+    a4_offset <= a3_header ? start_offset : packet_offset;
+    a4_count <= (accept || payload_live) ? a3_count : 5'd0;
+    a4_close <= truncate || limit_close;
+    a4_close_status <= truncate ? STATUS_TRUNCATED : STATUS_LIMIT;
+    a4_disable <= do_disable;
+    a4_end <= header_end || payload_end;
+    a4_end_status <= a3_length_error ? STATUS_LENGTH : STATUS_GOOD;
   end
 
-  // pulses, never repeated while stalled
+  // event pulses
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_done <= 1'b0;
@@ -503,32 +495,30 @@ module rse_context (
       event_length <= 1'b0;
       event_truncated <= 1'b0;
     end else begin
-      cfg_done <= advance && a3_config;
-      cfg_error <= advance && config_error;
-      ring_enable_valid <= advance && do_enable;
-      ring_disable_valid <= advance && do_disable;
-      event_packet <= advance && accept;
-      event_hec <= advance && a3_header && !a3_hec_ok;
-      event_hopid <= advance && a3_header && a3_hec_ok && !a3_hopid_ok;
-      event_disabled <= advance && discard_disabled;
-      event_outside <= advance && discard_outside;
-      event_limit <= advance && discard_limit;
-      event_length <= advance && ((accept && a3_last && a3_length_error) || correction);
-      event_truncated <= advance && truncate;
+      cfg_done <= a3_config;
+      cfg_error <= config_error;
+      ring_enable_valid <= do_enable;
+      ring_disable_valid <= do_disable;
+      event_packet <= accept;
+      event_hec <= a3_header && !a3_hec_ok;
+      event_hopid <= a3_header && a3_hec_ok && !a3_hopid_ok;
+      event_disabled <= discard_disabled;
+      event_outside <= discard_outside;
+      event_limit <= discard_limit;
+      event_length <= (accept && a3_last && a3_length_error) || correction;
+      event_truncated <= truncate;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && a3_config) begin
+    if (a3_config) begin
       cfg_rdata <= config_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      ring_enable_ring <= a3_ring;
-      ring_disable_ring <= a3_ring;
-    end
+    ring_enable_ring <= a3_ring;
+    ring_disable_ring <= a3_ring;
   end
 
 endmodule

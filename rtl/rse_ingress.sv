@@ -1,9 +1,9 @@
 module rse_ingress (
   input  logic         clk,
   input  logic         rst,
-  input  logic         stall,
   input  logic         tables_ready,
   input  logic [9:0]   free_lines,
+  input  logic         line_room,
 
   input  logic         tl_valid,
   output logic         tl_ready,
@@ -36,14 +36,12 @@ module rse_ingress (
   output logic [127:0] a2_data
 );
 
-  // Link reserve in frame-buffer lines. tl_ready is a flop, so one more beat
-  // can be taken after free_lines reaches the reserve. With the skid holding
-  // at most one beat when tl_ready is high, at most 7 beats are then upstream
-  // of the line queue (2 in the skid, one in each of A2 to A6), and each can
-  // release 2 lines. The queue and its output register hold 5 more, and 2
-  // are allowed for lines the store has taken but not yet removed from
-  // free_lines: 14 + 5 + 2.
-  localparam logic [9:0] RESERVE = 10'd21;
+  // Free lines kept back for what the link has already taken. Every beat is
+  // taken while the line queue and its output register hold at most three
+  // lines, and from that cycle on at most eight beats can still release lines
+  // into the queue, so the lines not yet in the frame buffer number at most
+  // 3 + 16 when the reserve is checked.
+  localparam logic [9:0] RESERVE = 10'd18;
 
   function automatic logic [7:0] header_crc(input logic [23:0] bits);
     logic [7:0] crc;
@@ -63,6 +61,7 @@ module rse_ingress (
   logic         spare_last;
   logic         push;
   logic         pop;
+  logic         head_new;
 
   assign push = tl_valid && tl_ready;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
@@ -73,7 +72,16 @@ module rse_ingress (
       tl_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      tl_ready <= tables_ready && skid_count_next <= 2'd1 && free_lines > RESERVE;
+      tl_ready <= tables_ready && skid_count_next <= 2'd1 && free_lines > RESERVE && line_room;
+    end
+  end
+
+  // the head beat was taken at the port on the last edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_new <= 1'b0;
+    end else begin
+      head_new <= (skid_count == 2'd0 && push) || (skid_count == 2'd1 && push && pop);
     end
   end
 
@@ -123,9 +131,12 @@ module rse_ingress (
     end
   end
 
-  // A1 slot: a configuration access goes only between packets, ahead of a waiting header
-  assign take_config = !stall && config_pending && !in_packet;
-  assign take_beat = !stall && !take_config && skid_count != 2'd0;
+  // A1 slot. A configuration access goes only between packets, ahead of a
+  // waiting header, and only while that header has not yet waited, because a
+  // beat may lose one cycle at A1 and still reach A6 within seven cycles of
+  // the port.
+  assign take_config = config_pending && !in_packet && line_room && (skid_count == 2'd0 || head_new);
+  assign take_beat = !take_config && skid_count != 2'd0;
   assign pop = take_beat;
 
   // header checks
@@ -175,7 +186,7 @@ module rse_ingress (
       a2_header <= 1'b0;
       a2_payload <= 1'b0;
       a2_config <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       a2_header <= take_beat && !in_packet;
       a2_payload <= take_beat && in_packet;
       a2_config <= take_config;

@@ -3,9 +3,7 @@ module rse_open_lines #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  output logic         stall_ingress,
-  output logic         stall_context,
-  output logic         stall_aligner,
+  output logic         line_room,
 
   input  logic [5:0]   a5_ring,
 
@@ -37,28 +35,17 @@ module rse_open_lines #(
   output logic [2:0]   line_status
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int HELD_LIMIT = QUEUE_DEPTH + 1;
-  localparam int STALL_COPIES = OPEN_LINES + 4;
+  // The link takes a beat only after a cycle in which the queue and its
+  // output register held at most ACCEPT_HELD lines. Up to eight beats can
+  // still reach A6 after that cycle: five in A2 to A6, one at A1 and one
+  // in the skid buffer or on its edge, and one taken in the cycle after,
+  // since tl_ready is registered behind line_room. Each releases two lines
+  // at most, so the queue and its output register need ACCEPT_HELD + 16.
+  localparam int ACCEPT_HELD = 3;
+  localparam int QUEUE_DEPTH = ACCEPT_HELD + 15;
+  localparam int QUEUE_ROWS = QUEUE_DEPTH / 2;
   localparam logic [2:0] STATUS_GOOD = 3'd0;
   localparam logic [2:0] STATUS_DISABLED = 3'd5;
-
-  // One beat releases at most two lines. The stall is registered and rises
-  // when fewer than two of the five places in the queue and its output
-  // register will be free, whatever the next beat needs, to keep the count
-  // off the enables of the whole pipeline. It is built as equal copies: copy
-  // e gates open-line entry e, the next one the queue, and the last three the
-  // aligner, the context stages and the ingress.
-  logic                    stall_next;
-  logic [STALL_COPIES-1:0] stall_copy;
-  logic [OPEN_LINES-1:0]   entry_fire;
-  logic                    queue_fire;
-
-  assign entry_fire = {OPEN_LINES{a6_valid}} & ~stall_copy[OPEN_LINES-1:0];
-  assign queue_fire = a6_valid && !stall_copy[OPEN_LINES];
-  assign stall_aligner = stall_copy[OPEN_LINES+1];
-  assign stall_context = stall_copy[OPEN_LINES+2];
-  assign stall_ingress = stall_copy[OPEN_LINES+3];
 
   logic [511:0] beat_line;
   assign beat_line = {4{a6_data}};
@@ -177,11 +164,11 @@ module rse_open_lines #(
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-    end else begin
+    end else if (a6_valid) begin
       for (int e = 0; e < OPEN_LINES; e++) begin
-        if (entry_fire[e] && target[e]) begin
+        if (target[e]) begin
           entry_valid[e] <= 1'b1;
-        end else if (entry_fire[e] && hit[e]) begin
+        end else if (hit[e]) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -190,15 +177,13 @@ module rse_open_lines #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < OPEN_LINES; e++) begin
-      if (entry_fire[e]) begin
-        if (target[e]) begin
-          entry_ring[e] <= a6_ring;
-          entry_first[e] <= target_first;
-          entry_last[e] <= target_last;
-          for (int p = 0; p < 64; p++) begin
-            if (target_enable[p]) begin
-              entry_data[e][8*p +: 8] <= beat_line[8*p +: 8];
-            end
+      if (a6_valid && target[e]) begin
+        entry_ring[e] <= a6_ring;
+        entry_first[e] <= target_first;
+        entry_last[e] <= target_last;
+        for (int p = 0; p < 64; p++) begin
+          if (target_enable[p]) begin
+            entry_data[e][8*p +: 8] <= beat_line[8*p +: 8];
           end
         end
       end
@@ -212,9 +197,9 @@ module rse_open_lines #(
 
   always_comb begin
     for (int e = 0; e < OPEN_LINES; e++) begin
-      if (entry_fire[e] && target[e]) begin
+      if (a6_valid && target[e]) begin
         hit_next[e] = a6_ring == a5_ring;
-      end else if (entry_fire[e] && hit[e]) begin
+      end else if (a6_valid && hit[e]) begin
         hit_next[e] = 1'b0;
       end else begin
         hit_next[e] = entry_valid[e] && entry_ring[e] == a5_ring;
@@ -227,11 +212,7 @@ module rse_open_lines #(
     if (rst) begin
       hit <= '0;
     end else begin
-      for (int e = 0; e < OPEN_LINES; e++) begin
-        if (!stall_copy[e]) begin
-          hit[e] <= hit_next[e];
-        end
-      end
+      hit <= hit_next;
     end
   end
 
@@ -245,12 +226,12 @@ module rse_open_lines #(
           newer[i][j] <= i > j;
         end
       end
-    end else begin
+    end else if (a6_valid) begin
       for (int i = 0; i < OPEN_LINES; i++) begin
         for (int j = 0; j < OPEN_LINES; j++) begin
-          if (entry_fire[i] && target[i] && i != j) begin
+          if (target[i] && i != j) begin
             newer[i][j] <= 1'b1;
-          end else if (entry_fire[i] && target[j]) begin
+          end else if (target[j]) begin
             newer[i][j] <= 1'b0;
           end
         end
@@ -340,62 +321,106 @@ module rse_open_lines #(
   end
 
   // line queue
-  logic [5:0]   queue_ring [QUEUE_DEPTH];
-  logic [511:0] queue_data [QUEUE_DEPTH];
-  logic [5:0]   queue_first [QUEUE_DEPTH];
-  logic [5:0]   queue_last [QUEUE_DEPTH];
-  logic         queue_empty [QUEUE_DEPTH];
-  logic         queue_end [QUEUE_DEPTH];
-  logic [2:0]   queue_status [QUEUE_DEPTH];
-  logic [1:0]   head;
-  logic [1:0]   tail;
-  logic [2:0]   queued;
+  logic [5:0]   queue_ring [2][QUEUE_ROWS];
+  logic [511:0] queue_data [2][QUEUE_ROWS];
+  logic [5:0]   queue_first [2][QUEUE_ROWS];
+  logic [5:0]   queue_last [2][QUEUE_ROWS];
+  logic         queue_empty [2][QUEUE_ROWS];
+  logic         queue_end [2][QUEUE_ROWS];
+  logic [2:0]   queue_status [2][QUEUE_ROWS];
+  logic         head_bank;
+  logic [3:0]   head_row;
+  logic         tail_bank;
+  logic [3:0]   tail_row;
+  logic [4:0]   queued;
   logic         slot0_valid;
   logic         slot1_valid;
   logic         take;
   logic         pop;
 
-  assign slot0_valid = queue_fire && slot0_push;
-  assign slot1_valid = queue_fire && slot1_push;
+  function automatic logic [3:0] next_row(input logic [3:0] row);
+    return (row == 4'(QUEUE_ROWS - 1)) ? 4'd0 : row + 4'd1;
+  endfunction
+
+  assign slot0_valid = a6_valid && slot0_push;
+  assign slot1_valid = a6_valid && slot1_push;
 
   // the output register refills from the queue head whenever it is empty or taken
-  assign take = (!line_valid || line_ready) && queued != 3'd0;
+  assign take = (!line_valid || line_ready) && queued != 5'd0;
   assign pop = line_valid && line_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
-      tail <= '0;
+      head_bank <= 1'b0;
+      head_row <= '0;
+      tail_bank <= 1'b0;
+      tail_row <= '0;
       queued <= '0;
     end else begin
-      head <= head + 2'(take);
-      tail <= tail + 2'(slot0_valid) + 2'(slot1_valid);
-      queued <= queued + 3'(slot0_valid) + 3'(slot1_valid) - 3'(take);
+      if (take) begin
+        head_bank <= !head_bank;
+        head_row <= head_bank ? next_row(head_row) : head_row;
+      end
+      if (slot1_valid) begin
+        tail_row <= next_row(tail_row);
+      end else if (slot0_valid) begin
+        tail_bank <= !tail_bank;
+        tail_row <= tail_bank ? next_row(tail_row) : tail_row;
+      end
+      queued <= queued + 5'(slot0_valid) + 5'(slot1_valid) - 5'(take);
     end
   end
 
-  // Slot 0 goes to the tail and slot 1 behind it. The data select of an
-  // entry depends on the tail alone, so the stall reaches only its enable.
-  logic [QUEUE_DEPTH-1:0] queue_write;
-  logic [QUEUE_DEPTH-1:0] queue_second;
+  // Lines alternate between the two banks, so slot 0 goes to the tail's bank
+  // and slot 1 to the other one, and each bank needs a single input select.
+  logic         bank_write [2];
+  logic [3:0]   bank_row [2];
+  logic [5:0]   bank_ring [2];
+  logic [511:0] bank_data [2];
+  logic [5:0]   bank_first [2];
+  logic [5:0]   bank_last [2];
+  logic         bank_empty [2];
+  logic         bank_end [2];
+  logic [2:0]   bank_status [2];
 
   always_comb begin
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      queue_second[q] = tail != 2'(q);
-      queue_write[q] = queue_second[q] ? slot1_valid && tail + 2'd1 == 2'(q) : slot0_valid;
+    for (int b = 0; b < 2; b++) begin
+      if (tail_bank == 1'(b)) begin
+        bank_write[b] = slot0_valid;
+        bank_row[b] = tail_row;
+        bank_ring[b] = slot0_ring;
+        bank_data[b] = slot0_data;
+        bank_first[b] = slot0_first;
+        bank_last[b] = slot0_last;
+        bank_empty[b] = slot0_empty;
+        bank_end[b] = slot0_end;
+        bank_status[b] = slot0_status;
+      end else begin
+        bank_write[b] = slot1_valid;
+        bank_row[b] = tail_bank ? next_row(tail_row) : tail_row;
+        bank_ring[b] = slot1_ring;
+        bank_data[b] = slot1_data;
+        bank_first[b] = slot1_first;
+        bank_last[b] = slot1_last;
+        bank_empty[b] = 1'b0;
+        bank_end[b] = slot1_end;
+        bank_status[b] = slot1_status;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      if (queue_write[q]) begin
-        queue_ring[q] <= queue_second[q] ? slot1_ring : slot0_ring;
-        queue_data[q] <= queue_second[q] ? slot1_data : slot0_data;
-        queue_first[q] <= queue_second[q] ? slot1_first : slot0_first;
-        queue_last[q] <= queue_second[q] ? slot1_last : slot0_last;
-        queue_empty[q] <= !queue_second[q] && slot0_empty;
-        queue_end[q] <= queue_second[q] ? slot1_end : slot0_end;
-        queue_status[q] <= queue_second[q] ? slot1_status : slot0_status;
+    for (int b = 0; b < 2; b++) begin
+      for (int q = 0; q < QUEUE_ROWS; q++) begin
+        if (bank_write[b] && bank_row[b] == 4'(q)) begin
+          queue_ring[b][q] <= bank_ring[b];
+          queue_data[b][q] <= bank_data[b];
+          queue_first[b][q] <= bank_first[b];
+          queue_last[b][q] <= bank_last[b];
+          queue_empty[b][q] <= bank_empty[b];
+          queue_end[b][q] <= bank_end[b];
+          queue_status[b][q] <= bank_status[b];
+        end
       end
     end
   end
@@ -405,51 +430,40 @@ module rse_open_lines #(
     if (rst) begin
       line_valid <= 1'b0;
     end else if (!line_valid || line_ready) begin
-      line_valid <= queued != 3'd0;
+      line_valid <= queued != 5'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      line_ring <= queue_ring[head];
-      line_data <= queue_data[head];
-      line_first <= queue_first[head];
-      line_last <= queue_last[head];
-      line_empty <= queue_empty[head];
-      line_end <= queue_end[head];
-      line_status <= queue_status[head];
+      line_ring <= queue_ring[head_bank][head_row];
+      line_data <= queue_data[head_bank][head_row];
+      line_first <= queue_first[head_bank][head_row];
+      line_last <= queue_last[head_bank][head_row];
+      line_empty <= queue_empty[head_bank][head_row];
+      line_end <= queue_end[head_bank][head_row];
+      line_status <= queue_status[head_bank][head_row];
     end
   end
 
-  // stall
-  logic [2:0] held;
-  logic [2:0] held_next;
+  // room for the link
+  logic [4:0] held;
+  logic [4:0] held_next;
 
-  assign held_next = held + 3'(slot0_valid) + 3'(slot1_valid) - 3'(pop);
-  assign stall_next = held_next > 3'(HELD_LIMIT - 2);
+  assign held_next = held + 5'(slot0_valid) + 5'(slot1_valid) - 5'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
+      line_room <= 1'b0;
     end else begin
       held <= held_next;
+      line_room <= held_next <= 5'(ACCEPT_HELD);
     end
   end
 
-  // Each group of loads gets its own flop, all fed from stall_next. The keep
-  // stops synthesis from merging the copies back into one flop.
-  for (genvar k = 0; k < STALL_COPIES; k++) begin : gen_stall
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        stall_copy[k] <= 1'b0;
-      end else begin
-        stall_copy[k] <= stall_next;
-      end
-    end
-  end
-
-  // copies agree
-  assert property (@(posedge clk) disable iff (rst) stall_copy == '0 || stall_copy == '1);
+  assert property (@(posedge clk) disable iff (rst) held_next <= 5'(QUEUE_DEPTH + 1));
+  assert property (@(posedge clk) disable iff (rst) queued <= 5'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) !slot1_valid || slot0_valid);
 
 endmodule
