@@ -383,7 +383,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - 0x1
      - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] entries held in the frame buffer, zero-byte end markers included
 
-The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 427 (512 less 64 tails and a reserve of 21). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 22 below its share. The reset value of 128 suits up to two rings that may run out of buffers at once.
+The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 430 (512 less 64 tails and a reserve of 18). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 29 below its share. The reset value of 128 suits up to two rings that may run out of buffers at once.
 
 Enabling and disabling a ring
 -----------------------------
