@@ -45,9 +45,9 @@ Partial lines, evictions from the open-line store, packets longer than one line,
 Pipeline model
 --------------
 
-One rule firing is one clk_core cycle. Stages A1 to A6 hold one-beat packets of two rings (7 and 9 in the cases below), in any order with idle cycles between them. The context table holds each ring's offset modulo 4. The macro is read from A1 with its data out at A2, and a read and a write of one address in one cycle return the old word. The A3 result is registered and written from A4. A3 adds the packet's bytes to the newest result of the same ring among the packets at A4, A5 and A6, or else to the data read from the macro. The line queue has 3 entries, one beat can release up to 2 lines, and A1 to A6 stall together while the queue has fewer than 2 free entries. There are no other stalls or bypasses.
+One rule firing is one clk_core cycle. Beats arrive at the port while ``tl_ready`` is high, wait in the two-entry skid buffer and are taken at A1, where each becomes a one-beat packet of one of two rings (7 and 9 in the cases below). A configuration access can be requested whenever none is pending and takes the A1 slot under the rule of the specification. A2 to A6 move every cycle. The context table holds each ring's offset modulo 4. The macro is read from A1 with its data out at A2, and a read and a write of one address in one cycle return the old word. The A3 result is registered and written from A4. A3 adds the packet's bytes to the newest result of the same ring among the packets at A4, A5 and A6, or else to the data read from the macro. The operation at A6 releases up to two lines (a configuration access up to one) into a queue of 19 places, and the list manager may take one line in any cycle. ``tl_ready`` is registered from the skid count and from the queue holding at most 3 lines, and configuration accesses wait for the same room. There are no other stalls or bypasses.
 
-The model checks that every packet sees at A3 the offset left by all earlier packets of its ring, that packets leave A6 in order without loss or repetition, and that the line queue never overflows. The constant ``FORWARD_DEPTH`` sets how many packets ahead A3 compares against.
+The model checks that every packet sees at A3 the offset left by all earlier packets of its ring, that no beat waits at A1 twice (it would then reach A6 eight cycles after the port), and that the queue and the skid buffer never overflow. Configuration accesses do not write the context in the model, and the free-line reserve is left out, because its derivation counts the same operations as the queue bound. The constants ``QUEUE``, ``ACCEPT_HELD``, ``FORWARD_DEPTH`` and ``CONFIG_NEW_HEAD_ONLY`` select the variants in the table of runs.
 
 Rules taken from the models
 ---------------------------
@@ -62,7 +62,8 @@ Each of these rules was needed to write a model that passes, and the specificati
 6. A frame whose last buffer filled and completed before a disable, on a ring with no cached descriptor, gets no completion with the end bit. The ring manager treats a disable as the end of every open frame.
 7. The zero-byte completion takes the next cached descriptor into use, so its credit goes out before the completion.
 8. With the write-back registered and the old word read on a same-cycle collision, a read issued at A1 misses the updates of the three packets ahead of it. A3 therefore compares against the results at A4, A5 and A6, newest first.
-9. In a stalled cycle no context read is issued, so the macro keeps the data for the packet at A2. The A3 result and the A4 to A6 registers load only when the pipeline moves. The write from A4 repeats during a stall, with the same value.
+9. Nothing past A1 waits, so the queue must hold the lines of every operation that can still reach A6 after the last cycle with room. With ``tl_ready`` registered behind that room these are eight operations, and the queue with its output register needs 3 + 16 = 19 places. With 18 places, or with room up to 4 lines, the model finds an overflow.
+10. A configuration access may take A1 only ahead of a beat that has not yet waited. Otherwise two accesses two cycles apart hold one beat at A1 twice.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -79,6 +80,12 @@ Counterexamples and testbench cases
    * - ``FORWARD_DEPTH`` 2 (A4 and A5)
      - ring 7, two idle cycles, ring 7; the second packet misses the first
      - ring 7, ring 9, ring 9, ring 7 back to back, and ring 7, two idle cycles, ring 7; host bytes as above
+   * - ``QUEUE`` 18 (one place short), or ``ACCEPT_HELD`` 4
+     - the queue holds the most lines that still give room, no line is taken, and the eight operations that follow each release two lines
+     - ``OPEN_LINES`` 2, four rings stopped at offset 56 of their frames, then one-beat 12-byte continuations of the four rings in turn, each filling its line and evicting another ring's partial line, alternating with 52-byte continuations that bring each ring back to offset 56; host bytes land at consecutive offsets and no beat reaches A6 later than seven cycles after the port. The list manager takes a line in almost every cycle, so this case reaches the queue bound only in part
+   * - ``CONFIG_NEW_HEAD_ONLY`` false
+     - a beat waits at A1 behind a configuration access while a second beat enters the skid buffer; a second access, accepted the cycle after the first one left A1, takes A1 ahead of the second beat, which has already waited once and reaches A6 eight cycles after the port
+     - none: configuration accesses come from APB and reach the pipeline several clk_core cycles apart, so two of them two cycles apart cannot be produced at the ports
    * - ``LIMIT_WITH_BUFFER`` true (the limit only for rings without buffers), 3 entries
      - ring 0 holds its limit but still has one cached descriptor, so its next packet is accepted; an earlier error end then takes that descriptor for a zero-byte completion; ring 0 gets no more buffers and its two entries leave less than the reserve free, so the link stays stalled for ring 1
      - ring 5 with one cached descriptor and no more to come receives one frame until the frame buffer reaches the reserve, then ring 0 sends whole frames; ring 5's packets past its limit are discarded and counted, ring 0's frames complete, and a watchdog fails if ``tl_ready`` stays low for 10,000 cycles
@@ -99,7 +106,7 @@ Counterexamples and testbench cases
 Runs
 ----
 
-Times are for four threads. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
+Times are for four threads, except those of the pipeline model, which are for two. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
 
 .. list-table::
    :header-rows: 1
@@ -166,17 +173,32 @@ Times are for four threads. With the committed rules, ``make model`` passes both
      - idle with a buffer outstanding
    * - pipeline
      - as committed
-     - 906,816
-     - 9 s
+     - 598,145
+     - 33 s
      - no error
    * - pipeline
+     - ``QUEUE`` 18
+     - 573,885
+     - 25 s
+     - line queue overflow
+   * - pipeline
+     - ``ACCEPT_HELD`` 4
+     - 613,103
+     - 24 s
+     - line queue overflow
+   * - pipeline
+     - ``CONFIG_NEW_HEAD_ONLY`` false
+     - 445
+     - below 1 s
+     - beat waits at A1 twice
+   * - pipeline
      - ``FORWARD_DEPTH`` 2
-     - 810
+     - 903
      - below 1 s
      - offset missed
    * - pipeline
      - ``FORWARD_DEPTH`` 1
-     - 270
+     - 2,729
      - below 1 s
      - offset missed
 

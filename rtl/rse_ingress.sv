@@ -36,11 +36,10 @@ module rse_ingress (
   output logic [127:0] a2_data
 );
 
-  // Free lines kept back for what the link has already taken. Every beat is
-  // taken while the line queue and its output register hold at most three
-  // lines, and from that cycle on at most eight beats can still release lines
-  // into the queue, so the lines not yet in the frame buffer number at most
-  // 3 + 16 when the reserve is checked.
+  // Free lines kept back for what the link has already taken. A beat is taken
+  // only after a cycle in which the line queue and its output register held
+  // at most three lines, and at most eight operations can then still release
+  // two lines each, so at most 3 + 16 lines are not yet in the frame buffer.
   localparam logic [9:0] RESERVE = 10'd18;
 
   function automatic logic [7:0] header_crc(input logic [23:0] bits);
