@@ -27,5 +27,7 @@ detailed_placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
+detailed_placement
+check_placement -verbose
 global_connect
 write_db $out_dir/$design.odb

@@ -13,13 +13,8 @@ detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 
-# antenna repair costs another detailed route each round
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_end_iteration -verbose 1
-}
+# the kit's LEF states no antenna rules, so there is nothing to repair; the
+# check still runs for the record
 check_antennas -report_file $out_dir/antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"

@@ -24,7 +24,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 
-repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 global_connect
