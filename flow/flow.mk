@@ -51,7 +51,7 @@ $(eval $(call flow_inputs,grt,$(GRT_INPUTS)))
 $(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
 $(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
 
-.PHONY: synth floorplan grid scan place stitch cts grt route final congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
+.PHONY: synth floorplan grid scan place stitch cts grt route final views congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
 flow-force:
 
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
@@ -185,6 +185,24 @@ $(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/lib/copied
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $@.partial $@
 	$(call flow_reports,$(@D),$(@D)/$(DESIGN).spef) || { rm -f $@; exit 1; }
+
+# hand-off views: Liberty for each mode and corner, the SDC as read, with the
+# final stage's GDS, LEF, netlist and SPEF beside them
+VIEW_INPUTS := $(FLOW_DIR)/final/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(eval $(call flow_inputs,views,$(VIEW_INPUTS)))
+
+views: $(FLOW_DIR)/views/done
+$(FLOW_DIR)/views/done: $(FLOW_DIR)/views.inputs
+	@mkdir -p $(@D)
+	for mode in gen4 gen3 shift; do for corner in slow fast; do \
+	  $(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/final/$(DESIGN).odb SPEF=$(FLOW_DIR)/final/$(DESIGN).spef \
+	    MODE=$$mode CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(@D)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cp $(FLOW_DIR)/final/$(DESIGN).gds $(FLOW_DIR)/final/$(DESIGN).lef $(FLOW_DIR)/final/$(DESIGN).v \
+	  $(FLOW_DIR)/final/$(DESIGN).spef $(@D)/
+	@ls $(@D)
+	@touch $@
 
 # global route of the placed design, for the congestion around the aligner
 congestion: $(FLOW_DIR)/place/$(DESIGN).odb

@@ -16,7 +16,7 @@ The design is not signed off. The RTL, testbench, protocol models and constraint
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | `signoff --only coverage` on the RTL of 0b16bb0 |
 | Protocol models | no error, under 5 minutes each | message model 2,160,524 states in 65 s, pipeline model 906,816 states in 9 s | `make model` on 3a2f18a |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
-| Beat to open-line store | within 7 cycles | 6 cycles, by the pipeline's construction | not measured by the bench |
+| Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival` that every bench run checks | `signoff --only bench` on e96eca8 |
 | Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | WNS -136.8 ps, TNS -29.7 ns | run 3, placement |
 | Setup at SS, gen3 | slack 0 | met | run 3, placement |
 | Shift mode | slack 0 | constraints pass `signoff --early` in all three modes; not timed after placement | run 2 |
@@ -67,7 +67,7 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 ## Open items
 
 - Gen4 setup at placement misses the target of about -50 ps (see the table and `runs/`).
-- The line limit can still discard a ring with buffers under a long fabric stall once one of its entries has found no buffer, and a pipeline stall can hold a beat past the 7-cycle limit to the open-line store (`doc/design_review.rst`, rows T1 and T2).
+- The line limit can still discard a ring with buffers under a long fabric stall once one of its entries has found no buffer (`doc/design_review.rst`, row T1). The fix of row T2 (back-pressure at the port with an 18-entry line queue) added about 9,200 synthesized cells, and no bench case yet sends the pattern of row T2.
 - The block is about 86,000 placed cells against the planned 50,000; `OPEN_LINES` is at its smallest value.
 - Mutants that survive the bench in the last run: `!in_write` stuck at 1 in the write crossing's flush, which a host reset between the two beats of a write would show and no test yet times; the aligner's byte enable 32 of a spilled line stuck at 1, which writes only a byte that a later byte overwrites or that gets no strobe; and `tables_ready` stuck at 1 in `rse_arrival`, which raises `tl_ready` one cycle earlier within the 300 cycles that the interface allows.
 - Not built yet: scan chain stitching and the shift simulation, clock trees, routing, the port-timing check with the partners' insertion delay, the rate-switch run on the routed netlist with the clk_core pulse check, IR drop, DRC, LVS, the hand-off views and `make signoff`. Coverage joins CI at RTL freeze.
