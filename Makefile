@@ -24,3 +24,12 @@ xcheck:
 # the README's picture, from the placed database
 picture: build/flow/place/murrelet_rse.odb
 	openroad -python -no_init -no_splash scripts/layout_picture.py $< runs/placed.png
+
+.PHONY: rate_pulse scan_shift
+
+# NETLIST=build/flow/final/murrelet_rse.v runs the switch on gates
+rate_pulse:
+	python3 scripts/rate_pulse.py $(if $(NETLIST),--netlist $(NETLIST))
+
+scan_shift:
+	python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST))
