@@ -146,12 +146,13 @@ def wrap_netlist(netlist_path, out_dir, top=TOP):
 
 
 def instances(netlist_text):
+    """Cells of a flat netlist as (cell, name, pins, span of its text)."""
     for match in instance_pattern.finditer(netlist_text):
         cell, name, body = match.groups()
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
         pins = {pin: net_name(net) for pin, net in pin_pattern.findall(body)}
-        yield cell, net_name(name), pins
+        yield cell, net_name(name), pins, match.span()
 
 
 def macro_models(root):

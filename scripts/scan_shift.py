@@ -16,6 +16,7 @@ EXTRA_CYCLES = 200
 BUFFERS = re.compile(r"BUFx\w+_ASAP7_75t_(R|L|SL)$")
 INVERTERS = re.compile(r"INVx\w+_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOPS = re.compile(r"SDFH\w+_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATES = re.compile(r"ICG\w+_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = ("Y", "QN", "Q", "H", "L", "GCLK")
 
 
@@ -47,7 +48,7 @@ def read_chains(path):
 def trace_chains(netlist_text):
     """Walk back from each scan_out through buffers, inverters and scan flops to scan_in."""
     drivers = {}
-    for cell, name, pins in netlist_sim.instances(netlist_text):
+    for cell, name, pins, _ in netlist_sim.instances(netlist_text):
         for pin in OUTPUT_PINS:
             if pin in pins and pins[pin]:
                 drivers[pins[pin]] = (cell, name, pins)
@@ -93,6 +94,80 @@ def trace_chains(netlist_text):
     return traces
 
 
+def shift_cone(netlist_text):
+    """The netlist cut down to the cells that scan shift can depend on.
+
+    The cone is traced back from the scan flops' SI, SE and CLK pins and from scan_out, and stops
+    at the scan flops' D pins and the clock gates' ENA pins, which are driven with X instead. In
+    shift, SE = 1 hides both, so a flop or gate that is not in shift mode turns the pattern to X.
+    """
+    cells = list(netlist_sim.instances(netlist_text))
+    drivers = {}
+    for index, (cell, name, pins, _) in enumerate(cells):
+        for pin in OUTPUT_PINS:
+            if pin in pins and pins[pin]:
+                drivers[pins[pin]] = index
+    cut = {}
+    for index, (cell, name, pins, _) in enumerate(cells):
+        if SCAN_FLOPS.match(cell):
+            cut[index] = "D"
+        elif CLOCK_GATES.match(cell):
+            cut[index] = "ENA"
+
+    pending = [f"scan_out[{chain}]" for chain in range(CHAINS)]
+    for index, (cell, name, pins, _) in enumerate(cells):
+        if SCAN_FLOPS.match(cell):
+            pending += [pins.get("SI", ""), pins.get("SE", ""), pins.get("CLK", "")]
+    kept = set()
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net not in drivers:
+            continue
+        seen.add(net)
+        index = drivers[net]
+        if index in kept:
+            continue
+        cell, name, pins, _ = cells[index]
+        if not cell.endswith(("_R", "_L", "_SL")):
+            raise SimulationError(f"the shift cone reaches {cell} {name}")
+        kept.add(index)
+        pending += [input_net for pin, input_net in pins.items() if pin not in OUTPUT_PINS and pin != cut.get(index)]
+
+    pieces = [netlist_text[:cells[0][3][0]]]
+    for index in sorted(kept):
+        cell, name, pins, (start, end) = cells[index]
+        block = netlist_text[start:end]
+        if index in cut:
+            block = re.sub(rf"\.{cut[index]}\(\s*(\\\S+\s|[^()\s]*)\s*\)", f".{cut[index]}(1'bx)", block)
+        pieces.append(block + "\n")
+    pieces.append("endmodule\n")
+    return "".join(pieces), len(kept), len(cells)
+
+
+def plain_scan_flops(model_path):
+    """Replace the kit's scan flop models by one always block each, to shorten the run.
+
+    The kit's model builds the mux from six gates and two primitives. Its function is kept:
+    QN takes the inverse of SI when SE is 1 and of D when SE is 0, on the rising edge of CLK.
+    """
+    with open(model_path) as handle:
+        text = handle.read()
+
+    def plain(match):
+        name = match.group(1)
+        return (f"module {name} (QN, D, SE, SI, CLK);\n"
+                "\toutput reg QN;\n\tinput D, SE, SI, CLK;\n"
+                "\talways @(posedge CLK) QN <= !(SE ? SI : D);\nendmodule")
+
+    text, count = re.subn(r"^module (SDFH\w+)\s*\(QN, D, SE, SI, CLK\);.*?^endmodule", plain, text,
+                          flags=re.M | re.S)
+    if count == 0:
+        raise SimulationError(f"no scan flop model in {model_path}")
+    with open(model_path, "w") as out:
+        out.write(text)
+
+
 def swap_scan_inputs(netlist_text, first, second):
     """Exchange the SI nets of two scan flops, for the bad-input test."""
     nets = []
@@ -116,14 +191,14 @@ def bits_of(samples, chain):
 
 
 def best_shift(inputs, outputs, limit):
-    """The shift and inversion under which the output matches the input, if any."""
+    """The scan input, shift and inversion under which an output matches, if any."""
     for shift in range(1, limit):
         window = outputs[shift - 1:]
-        source = inputs[:len(window)]
-        for parity in (0, 1):
-            expected = "".join(str(int(bit) ^ parity) for bit in source)
-            if window == expected:
-                return shift, parity
+        for chain, bits in inputs.items():
+            inverted = bits.translate(str.maketrans("01", "10"))
+            for parity, source in ((0, bits), (1, inverted)):
+                if window == source[:len(window)]:
+                    return chain, shift, parity
     return None
 
 
@@ -143,33 +218,34 @@ def main():
     netlist_sim.need_tools("iverilog", "vvp")
     chains = read_chains(options.chains)
 
-    netlist_path = options.netlist
-    with open(netlist_path) as handle:
+    with open(options.netlist) as handle:
         netlist_text = handle.read()
-    traces = trace_chains(netlist_text)
-
     if options.swap_test:
+        traces = trace_chains(netlist_text)
         first = traces[0]["flops"][len(traces[0]["flops"]) // 2]
         second = traces[1]["flops"][len(traces[1]["flops"]) // 2]
-        netlist_path = os.path.join(options.build, "swapped.v")
-        with open(netlist_path, "w") as out:
-            out.write(swap_scan_inputs(netlist_text, first, second))
-        print(f"{TAG}: SI of {first} (chain 0) and {second} (chain 1) swapped in {netlist_path}")
-        with open(netlist_path) as handle:
-            traces = trace_chains(handle.read())
+        netlist_text = swap_scan_inputs(netlist_text, first, second)
+        print(f"{TAG}: SI of {first} (chain 0) and {second} (chain 1) swapped")
+    traces = trace_chains(netlist_text)
 
     # expected inversion: one per scan flop of the stated length, one per inverter on the path
     expected = {}
     failed = []
     for chain, info in chains.items():
         trace = traces[chain]
+        print(f"{TAG}: chain {chain} {info['domain']}: {info['length']} flops stated, {len(trace['flops'])} traced, "
+              f"{trace['inverters']} inverters")
         if trace["problem"]:
             failed.append(chain)
             print(f"{TAG}: FAIL chain {chain}: no path of buffers, inverters and scan flops from scan_out[{chain}] "
                   f"to scan_in[{chain}]: {trace['problem']} after {len(trace['flops'])} flops")
         expected[chain] = (info["length"] + trace["inverters"]) % 2
-        print(f"{TAG}: chain {chain} {info['domain']}: {info['length']} flops stated, {len(trace['flops'])} traced, "
-              f"{trace['inverters']} inverters, output parity {expected[chain]}")
+
+    cone_text, kept, total = shift_cone(netlist_text)
+    netlist_path = os.path.join(options.build, "shift_cone.v")
+    with open(netlist_path, "w") as out:
+        out.write(cone_text)
+    print(f"{TAG}: {kept} of {total} cells in the shift cone")
 
     # pattern longer than every chain
     cycles = max(info["length"] for info in chains.values()) + EXTRA_CYCLES
@@ -180,6 +256,9 @@ def main():
         out.write("".join(f"{word:08b}\n" for word in pattern))
 
     _, sources = netlist_sim.wrap_netlist(netlist_path, options.build)
+    for path in sources:
+        if os.path.basename(path).startswith("cells_"):
+            plain_scan_flops(path)
     sources = [os.path.join("tb", "rse_scan_shift_tb.sv")] + sources + netlist_sim.macro_models(ROOT)
     image = os.path.join(options.build, "scan_shift.vvp")
     netlist_sim.compile_icarus("rse_scan_shift_tb", sources, image, os.path.join(options.build, "compile.log"))
@@ -195,7 +274,7 @@ def main():
             samples.append(match.group(2).lower())
         elif re.fullmatch(rf"scan end: {cycles} cycles", line):
             ended = True
-        elif line.startswith("VCD info") or not line.strip():
+        elif re.fullmatch(r".*: \$finish called at .*", line) or not line.strip():
             continue
         else:
             raise SimulationError(f"unparsed simulator line: {line}")
@@ -203,14 +282,14 @@ def main():
         raise SimulationError(f"{len(samples)} samples of {cycles}, end line {'seen' if ended else 'missing'}")
 
     # compare each chain after exactly its stated length
+    inputs = {chain: "".join(f"{word:08b}"[CHAINS - 1 - chain] for word in pattern) for chain in chains}
     for chain, info in chains.items():
         length = info["length"]
-        inputs = "".join(f"{word:08b}"[CHAINS - 1 - chain] for word in pattern)
         outputs = bits_of(samples, chain)
         compared = 0
         wrong = []
         for cycle in range(length - 1, cycles):
-            want = str(int(inputs[cycle + 1 - length]) ^ expected[chain])
+            want = str(int(inputs[chain][cycle + 1 - length]) ^ expected[chain])
             compared += 1
             if outputs[cycle] != want:
                 wrong.append(cycle)
@@ -218,8 +297,8 @@ def main():
             if chain not in failed:
                 failed.append(chain)
             found = best_shift(inputs, outputs, cycles - EXTRA_CYCLES // 2)
-            seen = f"it matches a chain of {found[0]} stages with parity {found[1]}" if found \
-                else "it matches no single chain length"
+            seen = (f"it carries scan_in[{found[0]}] after {found[1]} stages with parity {found[2]}" if found
+                    else "it matches no scan input at any length")
             print(f"{TAG}: FAIL chain {chain}: {len(wrong)} of {compared} bits wrong, first at cycle {wrong[0]}; {seen}")
         else:
             print(f"{TAG}: chain {chain} {info['domain']}: {compared} bits out intact after {length} cycles")
