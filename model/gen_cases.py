@@ -804,6 +804,25 @@ def case_resets(folder):
     case.wait()
     case.check_counters()
 
+    # With AW and W held, the write FIFO runs out of command entries at the first beat of a
+    # two-beat write, so the core side stops between the two beats until the host reset. One
+    # large buffer keeps the completion records from stopping the drain first.
+    case.comment("host_rst_n while the core side waits between the two beats of a write")
+    case.hold_drain(latency=20)
+    case.post(1, size_lines=64)
+    for size, pdf in case.frame_packets(1, 4096, sizes=[256] * 16):
+        case.packet(1, size, pdf)
+    case.emit("idle 800")
+    case.reset(RESET_HOST)
+    case.release_drain(latency=20)
+    for _ in range(3):
+        case.frame(1, 256, sizes=[256])
+    case.wait()
+    case.clear_counters(["HOST_ERRORS", "FRAMES"])
+    traffic(case, [1, 2], 6)
+    case.wait()
+    case.check_counters()
+
     case.comment("presetn alone with an access in flight")
     case.apb_write(ring_register(2, RING_LIMIT), 77)
     case.engine.set_limit(2, 77)
