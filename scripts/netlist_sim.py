@@ -62,7 +62,32 @@ def zero_delay(text):
     return re.sub(r"^module\b.*?^endmodule\b", module, text, flags=re.M | re.S)
 
 
-def cell_models(netlist_text, out_dir):
+PLAIN_MODELS = [
+    (r"SDFH\w+", "QN, D, SE, SI, CLK",
+     "\toutput reg QN = 1'b1;\n\tinput D, SE, SI, CLK;\n"
+     "\talways @(posedge CLK) QN <= !(SE ? SI : D);\n"),
+    (r"DFFASRHQN\w+", "QN, D, RESETN, SETN, CLK",
+     "\toutput reg QN = 1'b1;\n\tinput D, RESETN, SETN, CLK;\n"
+     "\talways @(posedge CLK or negedge RESETN or negedge SETN)\n"
+     "\t\tif (!RESETN) QN <= 1'b1;\n\t\telse if (!SETN) QN <= 1'b0;\n\t\telse QN <= !D;\n"),
+]
+
+
+def plain_sequential(text):
+    # The kit's flops are primitives that turn any unknown input at time 0 into an unknown state,
+    # which the gates around them never clear. These models keep the flops' functions, start with
+    # Q at 0 and take no edge from an unknown clock. Clock gates keep the kit's latch, which
+    # settles by itself once its clock is low.
+    for pattern, ports, body in PLAIN_MODELS:
+        text, count = re.subn(rf"^module ({pattern}_ASAP7_75t_R)\s*\({ports}\);.*?^endmodule",
+                              lambda match: f"module {match.group(1)} ({ports});\n{body}endmodule", text,
+                              flags=re.M | re.S)
+        if count == 0:
+            raise SimulationError(f"no kit model matches {pattern}")
+    return text
+
+
+def cell_models(netlist_text, out_dir, plain=False):
     """Write the kit's RVT models once for each threshold flavour that the netlist uses."""
     flavours = {cell.rsplit("_", 1)[1] for cell in cell_pattern.findall(netlist_text)}
     flavours.add("R")
@@ -71,6 +96,8 @@ def cell_models(netlist_text, out_dir):
         with open(source) as handle:
             text += handle.read() + "\n"
     text = zero_delay(text)
+    if plain:
+        text = plain_sequential(text)
     paths = []
     for flavour in sorted(flavours):
         path = os.path.join(out_dir, f"cells_{flavour}.v")
@@ -99,7 +126,7 @@ def read_ports(netlist_text, top):
     return ports
 
 
-def wrap_netlist(netlist_path, out_dir, top=TOP):
+def wrap_netlist(netlist_path, out_dir, top=TOP, plain=False):
     """Copy the netlist with its top renamed and add a wrapper of the RTL's vector ports."""
     if not os.path.isfile(netlist_path):
         raise SimulationError(f"no netlist {netlist_path}")
@@ -142,7 +169,7 @@ def wrap_netlist(netlist_path, out_dir, top=TOP):
     wrapper = os.path.join(out_dir, "wrapper.v")
     with open(wrapper, "w") as out:
         out.write("\n".join(lines) + "\n")
-    return text, [netlist_copy, wrapper] + cell_models(text, out_dir)
+    return text, [netlist_copy, wrapper] + cell_models(text, out_dir, plain)
 
 
 def instances(netlist_text):

@@ -25,6 +25,7 @@ result_patterns = {
     "end": re.compile(r"rate_pulse end: (\d+) errors"),
 }
 known_lines = [
+    re.compile(r"rate_pulse: links ready at [\d.]+ ns"),
     re.compile(r"rate_pulse: switch to Gen[34] with \d+ of \d+ completions outstanding, \d+ AXI writes unanswered"),
     re.compile(r"rate_pulse: short (high|low) pulse of [\d.]+ ns ending at [\d.]+ ns"),
     re.compile(r"rate_pulse: clock net is \S+ at [\d.]+ ns"),
@@ -104,7 +105,7 @@ def main():
     if options.netlist:
         if options.mux:
             raise SimulationError("--mux applies to the RTL only")
-        text, design = netlist_sim.wrap_netlist(options.netlist, options.build)
+        text, design = netlist_sim.wrap_netlist(options.netlist, options.build, plain=True)
         net = clock_net(text)
         with open(header, "w") as out:
             out.write(f"`define CLOCK_NET dut.u_netlist.{netlist_sim.escaped(net)}\n")

@@ -145,29 +145,6 @@ def shift_cone(netlist_text):
     return "".join(pieces), len(kept), len(cells)
 
 
-def plain_scan_flops(model_path):
-    """Replace the kit's scan flop models by one always block each, to shorten the run.
-
-    The kit's model builds the mux from six gates and two primitives. Its function is kept:
-    QN takes the inverse of SI when SE is 1 and of D when SE is 0, on the rising edge of CLK.
-    """
-    with open(model_path) as handle:
-        text = handle.read()
-
-    def plain(match):
-        name = match.group(1)
-        return (f"module {name} (QN, D, SE, SI, CLK);\n"
-                "\toutput reg QN;\n\tinput D, SE, SI, CLK;\n"
-                "\talways @(posedge CLK) QN <= !(SE ? SI : D);\nendmodule")
-
-    text, count = re.subn(r"^module (SDFH\w+)\s*\(QN, D, SE, SI, CLK\);.*?^endmodule", plain, text,
-                          flags=re.M | re.S)
-    if count == 0:
-        raise SimulationError(f"no scan flop model in {model_path}")
-    with open(model_path, "w") as out:
-        out.write(text)
-
-
 def swap_scan_inputs(netlist_text, first, second):
     """Exchange the SI nets of two scan flops, for the bad-input test."""
     nets = []
@@ -255,10 +232,7 @@ def main():
     with open(pattern_path, "w") as out:
         out.write("".join(f"{word:08b}\n" for word in pattern))
 
-    _, sources = netlist_sim.wrap_netlist(netlist_path, options.build)
-    for path in sources:
-        if os.path.basename(path).startswith("cells_"):
-            plain_scan_flops(path)
+    _, sources = netlist_sim.wrap_netlist(netlist_path, options.build, plain=True)
     sources = [os.path.join("tb", "rse_scan_shift_tb.sv")] + sources + netlist_sim.macro_models(ROOT)
     image = os.path.join(options.build, "scan_shift.vvp")
     netlist_sim.compile_icarus("rse_scan_shift_tb", sources, image, os.path.join(options.build, "compile.log"))

@@ -79,24 +79,32 @@ module rse_rate_pulse_tb;
     errors++;
     if (errors <= PRINT_LIMIT)
       $display("rate_pulse: FAIL %s at %0.3f ns", message, $realtime);
+    $fflush;
   endtask
 
   // clocks
-  initial forever #0.5 clk_g4 = !clk_g4;
+  // The clocks start once every reset input is low. Flops of a gate netlist start at 0, and an
+  // edge before reset would load them with unknowns that gate models never clear.
+  localparam real CLOCK_START_NS = 2.0;
+
+  initial begin
+    #(CLOCK_START_NS);
+    forever #0.5 clk_g4 = !clk_g4;
+  end
 
   initial begin
     void'($value$plusargs("g3_offset_ns=%f", g3_offset_ns));
-    #(g3_offset_ns);
+    #(CLOCK_START_NS + g3_offset_ns);
     forever #1.0 clk_g3 = !clk_g3;
   end
 
   initial begin
-    #0.137;
+    #(CLOCK_START_NS + 0.137);
     forever #0.625 clk_host = !clk_host;
   end
 
   initial begin
-    #2.311;
+    #(CLOCK_START_NS + 2.311);
     forever #5.0 pclk = !pclk;
   end
 
@@ -330,6 +338,7 @@ module rse_rate_pulse_tb;
              rate ? "Gen3" : "Gen4", packets_queued - completions, packets_queued, writes_issued - responses_sent);
     if (packets_queued == completions)
       report("no host writes in flight at the rate switch");
+    $fflush;
     rate_sel = rate;
     start = $realtime;
     while (rate_ack !== rate && $realtime - start < 2000)
@@ -421,6 +430,9 @@ module rse_rate_pulse_tb;
       #1;
     if (!(tl_ready === 1'b1 && dl_ready === 1'b1))
       report("tl_ready and dl_ready did not rise after reset");
+    else
+      $display("rate_pulse: links ready at %0.3f ns", $realtime);
+    $fflush;
 
     apb_access(1'b0, 12'h000, 32'h0, read_data, error);
     if (error || read_data != 32'h4D52_5345)
