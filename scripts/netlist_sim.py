@@ -2,7 +2,6 @@ import os
 import re
 import shutil
 import subprocess
-import sys
 
 TOP = "murrelet_rse"
 
@@ -14,11 +13,6 @@ cell_pattern = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", re.M)
 
 class SimulationError(Exception):
     pass
-
-
-def fail(tag, message):
-    print(f"{tag}: FAIL {message}")
-    sys.exit(1)
 
 
 def net_name(text):
