@@ -176,6 +176,12 @@ def instances(netlist_text):
         yield cell, net_name(name), pins, match.span()
 
 
+def aliases(netlist_text):
+    """Nets joined by plain assign statements, left side to right side."""
+    pairs = re.findall(r"^\s*assign\s+(\\\S+|\w+)\s*=\s*(\\\S+|\w+)\s*;", netlist_text, re.M)
+    return {net_name(left): net_name(right) for left, right in pairs}
+
+
 def macro_models(root):
     directory = os.path.join(root, "tb", "ram")
     files = sorted(os.path.join(directory, name) for name in os.listdir(directory) if name.endswith(".sv"))

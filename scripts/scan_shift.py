@@ -52,8 +52,7 @@ def trace_chains(netlist_text):
         for pin in OUTPUT_PINS:
             if pin in pins and pins[pin]:
                 drivers[pins[pin]] = (cell, name, pins)
-    aliases = dict(re.findall(r"^\s*assign\s+(\\\S+|\w+)\s*=\s*(\\\S+|\w+)\s*;", netlist_text, re.M))
-    aliases = {netlist_sim.net_name(left): netlist_sim.net_name(right) for left, right in aliases.items()}
+    aliases = netlist_sim.aliases(netlist_text)
 
     traces = {}
     for chain in range(CHAINS):
@@ -114,6 +113,7 @@ def shift_cone(netlist_text):
         elif CLOCK_GATES.match(cell):
             cut[index] = "ENA"
 
+    aliases = netlist_sim.aliases(netlist_text)
     pending = [f"scan_out[{chain}]" for chain in range(CHAINS)]
     for index, (cell, name, pins, _) in enumerate(cells):
         if SCAN_FLOPS.match(cell):
@@ -122,9 +122,14 @@ def shift_cone(netlist_text):
     seen = set()
     while pending:
         net = pending.pop()
-        if net in seen or net not in drivers:
+        if net in seen:
             continue
         seen.add(net)
+        if net in aliases:
+            pending.append(aliases[net])
+            continue
+        if net not in drivers:
+            continue
         index = drivers[net]
         if index in kept:
             continue
@@ -141,6 +146,7 @@ def shift_cone(netlist_text):
         if index in cut:
             block = re.sub(rf"\.{cut[index]}\(\s*(\\\S+\s|[^()\s]*)\s*\)", f".{cut[index]}(1'bx)", block)
         pieces.append(block + "\n")
+    pieces += [line + "\n" for line in re.findall(r"^\s*assign\s+[^;]*;", netlist_text, re.M)]
     pieces.append("endmodule\n")
     return "".join(pieces), len(kept), len(cells)
 
