@@ -33,3 +33,12 @@ bumps: build/flow/final/murrelet_rse.gds
 check_layout: build/flow/final/murrelet_rse.gds
 	$(FLOORPLAN_CHECK) --odb build/flow/final/murrelet_rse.odb --size build/flow/floorplan/size.txt \
 	  --off-chain build/flow/scan/off_chain.txt --chains build/flow/stitch/chains.txt
+
+.PHONY: rate_pulse scan_shift
+
+# NETLIST=build/flow/final/murrelet_rse.v runs the switch on gates
+rate_pulse:
+	python3 scripts/rate_pulse.py $(if $(NETLIST),--netlist $(NETLIST))
+
+scan_shift:
+	python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST))
