@@ -34,8 +34,10 @@ GRID_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/grid.tcl $(FLOW_COMMON)
 SCAN_INPUTS := $(FLOW_DIR)/grid/$(DESIGN).odb flow/scan.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/place.tcl flow/pins.tcl flow/timing.tcl flow/image.py $(FLOW_COMMON) $(MODE_SDC)
 STITCH_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/stitch.tcl $(FLOW_COMMON)
-CTS_INPUTS := $(FLOW_DIR)/stitch/$(DESIGN).odb flow/cts.tcl flow/repair.tcl flow/report.tcl $(FLOW_COMMON) \
-  constraints/tree.sdc $(MODE_SDC)
+TREE_INPUTS := $(FLOW_DIR)/stitch/$(DESIGN).odb flow/cts.tcl $(FLOW_COMMON) constraints/tree.sdc
+REPAIR_GEN4_INPUTS := $(FLOW_DIR)/cts/tree/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
+REPAIR_SHIFT_INPUTS := $(FLOW_DIR)/cts/gen4/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
+CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
@@ -46,6 +48,9 @@ $(eval $(call flow_inputs,grid,$(GRID_INPUTS)))
 $(eval $(call flow_inputs,scan,$(SCAN_INPUTS)))
 $(eval $(call flow_inputs,place,$(PLACE_INPUTS)))
 $(eval $(call flow_inputs,stitch,$(STITCH_INPUTS)))
+$(eval $(call flow_inputs,tree,$(TREE_INPUTS)))
+$(eval $(call flow_inputs,repair_gen4,$(REPAIR_GEN4_INPUTS)))
+$(eval $(call flow_inputs,repair_shift,$(REPAIR_SHIFT_INPUTS)))
 $(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
 $(eval $(call flow_inputs,grt,$(GRT_INPUTS)))
 $(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
@@ -130,23 +135,30 @@ $(FLOW_DIR)/stitch/$(DESIGN).odb: $(FLOW_DIR)/stitch.inputs $(FLOW_DIR)/lib/copi
 	  || { tail -40 $(@D)/stitch.log; rm -f $@; exit 1; }
 	@cat $(@D)/chains.txt $(@D)/time.txt
 
+define flow_repair
+	@mkdir -p $$(@D)
+	$$(FLOW_ENV) OUT_DIR=$$(@D) INPUT_DB=$(2) MODE=$(1) PARASITICS=placement \
+	  $$(STAGE_TIME) $$(@D)/time_$(1).txt $$(OPENROAD_RUN) flow/repair.tcl > $$(@D)/repair_$(1).log 2>&1 \
+	  || { tail -40 $$(@D)/repair_$(1).log; rm -f $$@; exit 1; }
+	@cat $$(@D)/time_$(1).txt
+endef
+
 # the tree, then repairs: setup and hold in gen4, hold in shift, setup and hold in gen3
-$(FLOW_DIR)/cts/$(DESIGN).odb: $(FLOW_DIR)/cts.inputs $(FLOW_DIR)/lib/copied
-	@mkdir -p $(@D)/tree $(@D)/gen4 $(@D)/shift
-	$(FLOW_ENV) OUT_DIR=$(@D)/tree INPUT_DB=$(FLOW_DIR)/stitch/$(DESIGN).odb \
+$(FLOW_DIR)/cts/tree/$(DESIGN).odb: $(FLOW_DIR)/tree.inputs $(FLOW_DIR)/lib/copied
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/stitch/$(DESIGN).odb \
 	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -40 $(@D)/cts.log; rm -f $@; exit 1; }
-	$(FLOW_ENV) OUT_DIR=$(@D)/gen4 INPUT_DB=$(@D)/tree/$(DESIGN).odb MODE=gen4 PARASITICS=placement \
-	  $(STAGE_TIME) $(@D)/time_gen4.txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_gen4.log 2>&1 \
-	  || { tail -40 $(@D)/repair_gen4.log; rm -f $@; exit 1; }
-	$(FLOW_ENV) OUT_DIR=$(@D)/shift INPUT_DB=$(@D)/gen4/$(DESIGN).odb MODE=shift PARASITICS=placement \
-	  $(STAGE_TIME) $(@D)/time_shift.txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_shift.log 2>&1 \
-	  || { tail -40 $(@D)/repair_shift.log; rm -f $@; exit 1; }
-	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(@D)/shift/$(DESIGN).odb MODE=gen3 PARASITICS=placement \
-	  $(STAGE_TIME) $(@D)/time_gen3.txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_gen3.log 2>&1 \
-	  || { tail -40 $(@D)/repair_gen3.log; rm -f $@; exit 1; }
-	$(call flow_reports,$(@D),placement) || { rm -f $@; exit 1; }
-	@cat $(@D)/time.txt $(@D)/time_gen4.txt $(@D)/time_shift.txt $(@D)/time_gen3.txt
+	@cat $(@D)/time.txt
+
+$(FLOW_DIR)/cts/gen4/$(DESIGN).odb: $(FLOW_DIR)/repair_gen4.inputs $(FLOW_DIR)/lib/copied
+	$(call flow_repair,gen4,$(FLOW_DIR)/cts/tree/$(DESIGN).odb)
+
+$(FLOW_DIR)/cts/shift/$(DESIGN).odb: $(FLOW_DIR)/repair_shift.inputs $(FLOW_DIR)/lib/copied
+	$(call flow_repair,shift,$(FLOW_DIR)/cts/gen4/$(DESIGN).odb)
+
+$(FLOW_DIR)/cts/$(DESIGN).odb: $(FLOW_DIR)/cts.inputs $(FLOW_DIR)/lib/copied
+	$(call flow_repair,gen3,$(FLOW_DIR)/cts/shift/$(DESIGN).odb)
 
 $(FLOW_DIR)/grt/$(DESIGN).odb: $(FLOW_DIR)/grt.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)

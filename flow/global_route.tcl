@@ -18,7 +18,7 @@ global_route -congestion_iterations 30 -congestion_report_file $out_dir/congesti
 # repairs on global-route parasitics, then the moved cells' nets again
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $setup_passes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $route_setup_passes -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -17,7 +17,7 @@ estimate_parasitics -$parasitics
 
 # setup in the functional modes, hold in every mode, on the one shared tree
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $setup_passes
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $setup_passes -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement

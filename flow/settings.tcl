@@ -61,4 +61,5 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set setup_margin 0
 # repair_timing takes about 6 s a pass at this size
 set setup_passes 150
-set hold_margin 15
+set route_setup_passes 50
+set hold_margin 5

@@ -39,16 +39,41 @@ xcheck_bad() {
   [ "$status" -ne 0 ] && echo "$output" | grep -q "rate_ack is x"
 }
 
+# the broken clock mux must give a short clk_core pulse
+rate_pulse_bad() {
+  local output
+  local status
+  output=$(python3 scripts/rate_pulse.py --mux tests/cases/bad_clock_mux.sv --build build/rate_pulse_bad 2>&1)
+  status=$?
+  echo "$output" | tail -n 3
+  [ "$status" -ne 0 ] && echo "$output" | grep -q "shorter than 0.5 ns"
+}
+
+# two SI connections swapped between chains 0 and 1 must break both
+scan_shift_bad() {
+  local output
+  local status
+  output=$(python3 scripts/scan_shift.py --swap-test --build build/scan_shift_bad 2>&1)
+  status=$?
+  echo "$output" | tail -n 3
+  [ "$status" -ne 0 ] && echo "$output" | grep -q "FAIL chains 0 1"
+}
+
 mkdir -p build/ci
 
 step function signoff_step build/ci/function.log signoff/murrelet_rse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}"
 step xcheck scripts/xcheck.sh
 step xcheck_bad_input xcheck_bad
+step rate_pulse python3 scripts/rate_pulse.py
+step rate_pulse_bad_input rate_pulse_bad
 step placement make place
 step early signoff_step build/ci/early.log signoff/murrelet_rse.toml --early build/flow/place/murrelet_rse.odb
 step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_bad
 step constraints_bad_input make check_constraints_bad
+step stitch make stitch
+step scan_shift python3 scripts/scan_shift.py
+step scan_shift_bad_input scan_shift_bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
