@@ -136,11 +136,11 @@ $(FLOW_DIR)/stitch/$(DESIGN).odb: $(FLOW_DIR)/stitch.inputs $(FLOW_DIR)/lib/copi
 	@cat $(@D)/chains.txt $(@D)/time.txt
 
 define flow_repair
-	@mkdir -p $$(@D)
-	$$(FLOW_ENV) OUT_DIR=$$(@D) INPUT_DB=$(2) MODE=$(1) PARASITICS=placement \
-	  $$(STAGE_TIME) $$(@D)/time_$(1).txt $$(OPENROAD_RUN) flow/repair.tcl > $$(@D)/repair_$(1).log 2>&1 \
-	  || { tail -40 $$(@D)/repair_$(1).log; rm -f $$@; exit 1; }
-	@cat $$(@D)/time_$(1).txt
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(2) MODE=$(1) PARASITICS=placement \
+	  $(STAGE_TIME) $(@D)/time_$(1).txt $(OPENROAD_RUN) flow/repair.tcl > $(@D)/repair_$(1).log 2>&1 \
+	  || { tail -40 $(@D)/repair_$(1).log; rm -f $@; exit 1; }
+	@cat $(@D)/time_$(1).txt
 endef
 
 # the tree, then repairs: setup and hold in gen4, hold in shift, setup and hold in gen3
