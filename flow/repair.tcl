@@ -12,6 +12,7 @@ read_constraints constraints/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+unset_dont_use $hold_buffers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -$parasitics
 
