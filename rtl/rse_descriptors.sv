@@ -22,6 +22,9 @@ module rse_descriptors (
   output logic [63:0]  ring_cached_next,
   output logic [63:0]  ring_oldest,
   output logic [1279:0] slot_size,
+  output logic         fill_write,
+  output logic [6:0]   fill_index,
+  output logic [9:0]   fill_size,
   output logic         event_descriptor_discard
 );
 
@@ -121,5 +124,8 @@ module rse_descriptors (
   end
 
   assign ring_oldest = oldest;
+  assign fill_write  = fill_accept;
+  assign fill_index  = {fill_ring, fill_slot};
+  assign fill_size   = fill_data[73:64];
 
 endmodule

@@ -10,8 +10,6 @@ module rse_drain (
   output logic [63:0]      drain_read_select,
   output logic [8:0]       drain_read_line,
   input  logic [1:0][31:0] entry_data,
-  input  logic [63:0]      ring_has_lines,
-  input  logic [63:0]      ring_dropping,
   input  logic [63:0]      ring_dropping_next,
   input  logic [63:0]      ring_lines_next,
 
@@ -20,7 +18,6 @@ module rse_drain (
   output logic [7:0]       buffer_read_row,
   input  logic [511:0]     buffer_read_data,
 
-  input  logic [127:0]     ring_cached,
   input  logic [63:0]      ring_cached_next,
   input  logic             fill_busy,
   output logic             take_valid,
@@ -73,11 +70,6 @@ module rse_drain (
 
   logic [63:0] in_use;
   logic [63:0] returning;
-  logic [63:0] has_cached;
-
-  for (genvar ring = 0; ring < 64; ring++) begin : g_cached
-    assign has_cached[ring] = ring_cached[2*ring +: 2] != 2'd0;
-  end
 
   // stage registers
   logic        candidate_valid;
@@ -149,7 +141,20 @@ module rse_drain (
     assign above[ring] = 6'(ring) > last_pick;
   end
 
-  assign eligible       = ~busy & (returning | (ring_has_lines & (in_use | ring_dropping | has_cached)));
+  // The pick works on readiness registered from the state after the last edge. A ring whose state
+  // changed since is caught by the request checks and cancelled, which costs one request cycle.
+  logic [63:0] ready;
+  logic [63:0] ready_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= '0;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  assign eligible       = ~busy & ready;
   assign eligible_after = eligible & above;
   assign pick_valid     = |eligible;
   assign first_after    = first_one(eligible_after);
@@ -191,8 +196,6 @@ module rse_drain (
   end
 
   // request issue
-  logic       request_returning;
-  logic       request_cached;
   logic       request_new_buffer;
   logic       request_uses_descriptor;
   logic       request_cancel;
@@ -200,23 +203,18 @@ module rse_drain (
   logic       issue;
   operation_t request_operation;
 
-  logic       request_in_use;
   logic       request_dropping;
-  logic       request_has_lines;
-  logic [4:0] request_flags;
+  logic       request_stale;
+  logic [5:0] request_checks;
 
-  assign request_returning  = request_flags[0];
-  assign request_cached     = request_flags[1];
-  assign request_in_use     = request_flags[2];
-  assign request_dropping   = request_flags[3];
-  assign request_has_lines  = request_flags[4];
-  assign request_new_buffer = !request_returning && !request_in_use && !request_dropping;
-  assign request_operation  = operation_t'(!request_returning ? OP_LINE : (request_cached ? OP_RETURN : OP_IDLE));
-  assign request_uses_descriptor = request_new_buffer || (request_operation == OP_RETURN);
+  assign request_stale           = request_checks[0];
+  assign request_dropping        = request_checks[1];
+  assign request_new_buffer      = request_checks[2];
+  assign request_uses_descriptor = request_checks[3];
+  assign request_operation       = operation_t'(request_checks[5:4]);
 
-  // the arbiter can run on state that a commit changes a cycle later, so the request is checked again
-  assign request_cancel = request_valid && !request_returning
-                        && (!request_has_lines || (request_new_buffer && !request_cached));
+  // the pick can run on state that a commit changes a cycle later, so the request is checked again
+  assign request_cancel = request_valid && request_stale;
 
   assign pipe_free = !d1_valid && (!d2_valid || d2_release);
 
@@ -272,6 +270,13 @@ module rse_drain (
   // the increments are taken here, so the commit in stage 2 mostly selects; the address increment
   // is split, with its upper 26 bits finished in stage 2, because a 58-bit carry behind the macro
   // output does not fit the cycle
+  // both sources are incremented and the result selected, which keeps the select out of the carry
+  logic [31:0] descriptor_address_next;
+  logic [31:0] context_address_next;
+
+  assign descriptor_address_next = descriptor_data[37:6] + 32'd1;
+  assign context_address_next    = context_read[0][31:0] + 32'd1;
+
   assign source_descriptor = d1_new_buffer || (d1_operation == OP_RETURN);
   assign source_address    = source_descriptor ? descriptor_data[63:6] : context_read[0][57:0];
   assign source_index      = source_descriptor ? 10'd0 : context_read[1][9:0];
@@ -330,7 +335,7 @@ module rse_drain (
       d2_status    <= entry[25:23];
       d2_uncovered <= (d1_operation == OP_LINE) && entry[26];
       d2_address      <= source_address;
-      d2_address_low_next <= source_address[31:0] + 32'd1;
+      d2_address_low_next <= source_descriptor ? descriptor_address_next : context_address_next;
       d2_address_wrap     <= &source_address[31:0];
       d2_index        <= source_index;
       d2_index_next   <= 11'(source_index) + 11'd1;
@@ -453,7 +458,12 @@ module rse_drain (
                                  |(returning_next & request_select)};
 
   always_ff @(posedge clk) begin
-    request_flags <= candidate_take ? candidate_flags_next : request_flags_next;
+    request_checks <= candidate_take ? checks(candidate_flags_next) : checks(request_flags_next);
+  end
+
+  for (genvar ring = 0; ring < 64; ring++) begin : g_ready
+    assign ready_next[ring] = returning_next[ring]
+                           || (ring_lines_next[ring] && (in_use_next[ring] || ring_dropping_next[ring] || ring_cached_next[ring]));
   end
 
   // ring state
@@ -516,6 +526,29 @@ module rse_drain (
       end
     end
   end
+
+  // request checks decoded from the ring flags {lines, dropping, in use, cached, returning}
+  function automatic logic [5:0] checks(input logic [4:0] flags);
+    logic       returning;
+    logic       cached;
+    logic       in_use;
+    logic       dropping;
+    logic       has_lines;
+    logic       new_buffer;
+    operation_t operation;
+    returning  = flags[0];
+    cached     = flags[1];
+    in_use     = flags[2];
+    dropping   = flags[3];
+    has_lines  = flags[4];
+    new_buffer = !returning && !in_use && !dropping;
+    operation  = !returning ? OP_LINE : (cached ? OP_RETURN : OP_IDLE);
+    return {operation,
+            new_buffer || (operation == OP_RETURN),
+            new_buffer,
+            dropping,
+            !returning && (!has_lines || (new_buffer && !cached))};
+  endfunction
 
   // lowest set bit, eight groups of eight
   function automatic logic [63:0] first_one(input logic [63:0] request);

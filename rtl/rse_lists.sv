@@ -31,7 +31,6 @@ module rse_lists (
   input  logic [8:0]       drain_read_line,
   output logic [1:0][31:0] entry_data,
 
-  output logic [63:0]      ring_has_lines,
   output logic [63:0]      ring_lines_next,
   output logic [63:0]      ring_enabled,
   output logic [63:0]      ring_dropping,
@@ -40,6 +39,7 @@ module rse_lists (
   output logic [639:0]     ring_lines,
   output logic             init_done,
 
+  output logic [63:0]      head_select,
   output logic [63:0]      append_select,
   output logic [5:0]       append_last,
   output logic             append_empty,
@@ -114,6 +114,7 @@ module rse_lists (
   logic [63:0]      tail_choice;
   logic             tail_choice_valid;
   logic [63:0]      tail_first;
+  logic             repeat_ring;
   logic             take;
   logic             store;
   logic             alloc_take;
@@ -153,8 +154,13 @@ module rse_lists (
   // a pending enable takes the spare line first, so an arrival waits one cycle
   assign enable_alloc = init_done && tail_choice_valid && alloc_possible;
 
+  // An entry of the ring whose entry is being written in this cycle waits one cycle. The store then
+  // places every entry from state that a write of the same ring can no longer change, which lets it
+  // look the placement up a cycle ahead.
+  assign repeat_ring = list_write_valid && |(list_write_select & held_select[0]);
+
   assign take       = held_valid[0] && init_done
-                   && (discard || store_final || (store_line && alloc_possible && !enable_alloc));
+                   && (discard || ((store_final || (store_line && alloc_possible && !enable_alloc)) && !repeat_ring));
   assign store      = take && (store_final || store_line);
   assign alloc_take = enable_alloc || (take && store_line);
 
@@ -435,7 +441,18 @@ module rse_lists (
 
   // free line count, tails excluded; lines waiting in the input entries are counted as taken,
   // since the arrival side's reserve does not cover them
-  logic [9:0] free_available;
+  logic [9:0]      free_available;
+  logic [9:0]      free_returned;
+  logic [3:0][9:0] free_less;
+  logic [1:0]      taken_count;
+
+  // the sums are formed from early terms and the late take only selects one of them
+  assign free_returned = free_total + 10'(head_pending[0]) + 10'(head_pending[1]);
+  assign free_less[0]  = free_returned;
+  assign free_less[1]  = free_returned - 10'd1;
+  assign free_less[2]  = free_returned - 10'd2;
+  assign free_less[3]  = free_returned - 10'd3;
+  assign taken_count   = 2'(alloc_take) + 2'(held_valid_next[0]) + 2'(held_valid_next[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,13 +462,13 @@ module rse_lists (
       free_total     <= 10'd512;
       free_available <= 10'd512;
     end else begin
-      free_total     <= free_total + 10'(head_pending[0]) + 10'(head_pending[1]) - 10'(alloc_take);
-      free_available <= free_total + 10'(head_pending[0]) + 10'(head_pending[1]) - 10'(alloc_take)
-                      - 10'(held_valid_next[0]) - 10'(held_valid_next[1]);
+      free_total     <= alloc_take ? free_less[1] : free_less[0];
+      free_available <= free_less[taken_count];
     end
   end
 
-  // entry being written, for the store's placement
+  // entry being written, and the entry that can be written next, for the store's placement
+  assign head_select   = held_select[0];
   assign append_select = list_write_select;
   assign append_last   = list_write_entry[20:15];
   assign append_empty  = list_write_entry[21];
@@ -462,10 +479,8 @@ module rse_lists (
   assign ring_enabled  = enabled;
   assign ring_dropping = dropping;
 
-  // the drain sees the count with the line just read already taken off
   for (genvar ring = 0; ring < 64; ring++) begin : g_ring
-    assign ring_has_lines[ring]          = count[ring] > 10'(drained[ring]);
-    assign ring_lines[10*ring +: 10]     = count[ring];
+    assign ring_lines[10*ring +: 10] = count[ring];
   end
 
   // state after this edge, for the drain's request checks; a head read issued in this cycle is

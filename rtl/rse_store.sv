@@ -69,7 +69,6 @@ module rse_store (
   logic [63:0]      drain_read_select;
   logic [8:0]       drain_read_line;
   logic [1:0][31:0] entry_data;
-  logic [63:0]      ring_has_lines;
   logic [63:0]      ring_lines_next;
   logic [63:0]      ring_dropping_next;
   logic [63:0]      ring_cached_next;
@@ -100,6 +99,7 @@ module rse_store (
   logic             credit_valid;
   logic [63:0]      credit_select;
 
+  logic [63:0]      head_select;
   logic [63:0]      append_select;
   logic [5:0]       append_last;
   logic             append_empty;
@@ -107,6 +107,9 @@ module rse_store (
   logic             append_uncovered;
   logic [63:0]      ring_oldest;
   logic [1279:0]    slot_size;
+  logic             fill_write;
+  logic [6:0]       fill_index;
+  logic [9:0]       fill_size;
   logic             release_valid;
   logic [63:0]      release_select;
   logic             release_buffer;
@@ -140,7 +143,6 @@ module rse_store (
     .drain_read_select  (drain_read_select),
     .drain_read_line    (drain_read_line),
     .entry_data         (entry_data),
-    .ring_has_lines     (ring_has_lines),
     .ring_lines_next    (ring_lines_next),
     .ring_enabled       (ring_enabled),
     .ring_dropping      (ring_dropping),
@@ -148,6 +150,7 @@ module rse_store (
     .free_lines         (free_lines),
     .ring_lines         (ring_lines),
     .init_done          (init_done),
+    .head_select        (head_select),
     .append_select      (append_select),
     .append_last        (append_last),
     .append_empty       (append_empty),
@@ -188,6 +191,9 @@ module rse_store (
     .ring_cached_next         (ring_cached_next),
     .ring_oldest              (ring_oldest),
     .slot_size                (slot_size),
+    .fill_write               (fill_write),
+    .fill_index               (fill_index),
+    .fill_size                (fill_size),
     .event_descriptor_discard (event_descriptor_discard)
   );
 
@@ -202,15 +208,12 @@ module rse_store (
     .drain_read_select (drain_read_select),
     .drain_read_line   (drain_read_line),
     .entry_data        (entry_data),
-    .ring_has_lines    (ring_has_lines),
-    .ring_dropping     (ring_dropping),
     .ring_dropping_next (ring_dropping_next),
     .ring_lines_next   (ring_lines_next),
     .buffer_read_valid (buffer_read_valid),
     .buffer_read_bank  (buffer_read_bank),
     .buffer_read_row   (buffer_read_row),
     .buffer_read_data  (buffer_read_data),
-    .ring_cached       (ring_cached),
     .ring_cached_next  (ring_cached_next),
     .fill_busy         (fill_busy),
     .take_valid        (take_valid),
@@ -295,60 +298,127 @@ module rse_store (
   logic [63:0]  ring_placed;
   logic [63:0]  ring_claims;
   logic [63:0]  ring_backlog;
-  logic [63:0]  room_select;
-  logic [127:0] size_select;
+  logic [63:0]  ring_restart;
+  logic [63:0]  ring_second;
+  logic [63:0]  ring_unclaimed;
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_append
     logic live;
     logic needs;
     logic found;
-    logic second;
 
     assign live   = append_select[ring] && !ring_dropping[ring];
     assign needs  = !shadow_buffer[ring];
     assign found  = ring_cached[2*ring +: 2] > shadow_claimed[ring];
-    assign second = ring_oldest[ring] ^ shadow_claimed[ring][0];
 
     assign ring_backlog[ring] = uncovered[ring] != 10'd0;
     assign ring_counted[ring] = live && (ring_backlog[ring] || (needs && !found));
     assign ring_placed[ring]  = live && !ring_counted[ring];
     assign ring_claims[ring]  = ring_placed[ring] && needs;
 
-    assign room_select[ring]        = append_select[ring] && !needs;
-    assign size_select[2*ring]      = append_select[ring] && needs && !second;
-    assign size_select[2*ring + 1]  = append_select[ring] && needs && second;
+    assign ring_restart[ring]   = (uncovered[ring] == 10'd1) && !ring_counted[ring];
+    assign ring_second[ring]    = ring_oldest[ring] ^ shadow_claimed[ring][0];
+    assign ring_unclaimed[ring] = shadow_claimed[ring] == 2'd0;
+  end
+
+  assign append_uncovered = |ring_counted;
+
+  // Placement of the next entry is looked up a cycle ahead, on the ring at the head of the list
+  // manager's input. That ring has no entry written in this cycle, so only a restart, a clear, a take
+  // or a fill can change its state before the entry is written, and each is folded in here.
+  logic            head_buffer;
+  logic            head_oldest;
+  logic            head_second;
+  logic            head_unclaimed;
+  logic [9:0]      head_room;
+  logic [1:0][9:0] head_size;
+  logic            head_cleared;
+  logic            head_restart;
+  logic            head_take;
+  logic [1:0]      head_fill;
+  logic [9:0]      head_shadow;
+  logic [1:0][9:0] head_slot;
+
+  always_comb begin
+    head_buffer    = 1'b0;
+    head_oldest    = 1'b0;
+    head_second    = 1'b0;
+    head_unclaimed = 1'b0;
+    head_room      = 10'd0;
+    head_size      = '0;
+    for (int ring = 0; ring < 64; ring++) begin
+      head_buffer    = head_buffer | (head_select[ring] && shadow_buffer[ring]);
+      head_oldest    = head_oldest | (head_select[ring] && ring_oldest[ring]);
+      head_second    = head_second | (head_select[ring] && ring_second[ring]);
+      head_unclaimed = head_unclaimed | (head_select[ring] && ring_unclaimed[ring]);
+      head_room      = head_room | (head_select[ring] ? shadow_room[ring] : 10'd0);
+      head_size[0]   = head_size[0] | (head_select[ring] ? slot_size[20*ring +: 10] : 10'd0);
+      head_size[1]   = head_size[1] | (head_select[ring] ? slot_size[20*ring + 10 +: 10] : 10'd0);
+    end
+  end
+
+  assign head_cleared = (ring_enable_valid && head_select[ring_enable_ring])
+                     || (ring_disable_valid && head_select[ring_disable_ring]);
+  assign head_restart = release_valid && |(release_select & head_select & ring_restart);
+  assign head_take    = take_valid && |(take_select & head_select);
+  assign head_fill[0] = fill_write && head_select[fill_index[6:1]] && !fill_index[0];
+  assign head_fill[1] = fill_write && head_select[fill_index[6:1]] && fill_index[0];
+  assign head_shadow  = head_restart ? release_room : head_room;
+  assign head_slot[0] = head_fill[0] ? fill_size : head_size[0];
+  assign head_slot[1] = head_fill[1] ? fill_size : head_size[1];
+
+  logic            place_needs;
+  logic            place_second;
+  logic [9:0]      place_shadow;
+  logic [9:0]      place_shadow_less;
+  logic            place_shadow_zero;
+  logic [1:0][9:0] place_slot;
+  logic [1:0][9:0] place_slot_less;
+  logic [1:0]      place_slot_zero;
+
+  always_ff @(posedge clk) begin
+    place_needs       <= head_cleared || (head_restart ? !release_buffer : !head_buffer);
+    place_second      <= !head_cleared
+                      && ((head_restart ? head_oldest : head_second) ^ (head_take && (head_restart || head_unclaimed)));
+    place_shadow      <= head_shadow;
+    place_shadow_less <= head_shadow - 10'd1;
+    place_shadow_zero <= head_shadow == 10'd0;
+    for (int slot = 0; slot < 2; slot++) begin
+      place_slot[slot]      <= head_slot[slot];
+      place_slot_less[slot] <= head_slot[slot] - 10'd1;
+      place_slot_zero[slot] <= head_slot[slot] == 10'd0;
+    end
   end
 
   // shared next values for the appending ring
   logic       append_line;
   logic [9:0] append_room;
+  logic [9:0] append_room_less;
+  logic       append_room_zero;
   logic       append_buffer_next;
   logic [9:0] append_room_next;
   logic [9:0] append_count_next;
 
-  assign append_uncovered = |ring_counted;
+  assign append_room      = place_needs ? place_slot[place_second] : place_shadow;
+  assign append_room_less = place_needs ? place_slot_less[place_second] : place_shadow_less;
+  assign append_room_zero = place_needs ? place_slot_zero[place_second] : place_shadow_zero;
 
   logic [9:0] append_count;
   logic [9:0] release_count;
   logic [9:0] release_count_next;
 
   always_comb begin
-    append_room   = 10'd0;
     append_count  = 10'd0;
     release_count = 10'd0;
     for (int ring = 0; ring < 64; ring++) begin
-      append_room   = append_room | (room_select[ring] ? shadow_room[ring] : 10'd0);
       append_count  = append_count | (append_select[ring] ? uncovered[ring] : 10'd0);
       release_count = release_count | (release_select[ring] ? uncovered[ring] : 10'd0);
-    end
-    for (int slot = 0; slot < 128; slot++) begin
-      append_room = append_room | (size_select[slot] ? slot_size[10*slot +: 10] : 10'd0);
     end
   end
 
   assign append_line        = !append_empty && (append_last == 6'd63);
-  assign append_buffer_next = !append_end && !(append_line && (append_room == 10'd0));
-  assign append_room_next   = append_room - 10'(append_line);
+  assign append_buffer_next = !append_end && !(append_line && append_room_zero);
+  assign append_room_next   = append_line ? append_room_less : append_room;
   assign append_count_next  = append_count + 10'd1;
 
   // drain side
@@ -370,7 +440,7 @@ module rse_store (
         logic taken;
         logic cleared;
         released     = release_valid && release_select[ring];
-        release_last = (uncovered[ring] == 10'd1) && !ring_counted[ring];
+        release_last = ring_restart[ring];
         taken        = take_valid && take_select[ring] && (shadow_claimed[ring] != 2'd0);
         cleared      = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
                     || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
@@ -414,6 +484,21 @@ module rse_store (
     assign ring_empty[ring]   = ring_lines[10*ring +: 10] == 10'd0;
     assign claimed_none[ring] = shadow_claimed[ring] == 2'd0;
   end
+
+  // the lookahead matches the state it was taken from
+  logic [9:0] state_room;
+
+  always_comb begin
+    state_room = 10'd0;
+    for (int ring = 0; ring < 64; ring++) begin
+      if (append_select[ring]) begin
+        state_room = shadow_buffer[ring] ? shadow_room[ring] : slot_size[20*ring + 10*ring_second[ring] +: 10];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    (ring_placed != '0) |-> (place_needs == !(|(append_select & shadow_buffer))) && (append_room == state_room));
 
   // never below zero
   assert property (@(posedge clk) disable iff (rst) !(release_valid && (release_count == 10'd0)));
