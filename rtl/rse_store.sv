@@ -498,7 +498,7 @@ module rse_store (
   end
 
   assert property (@(posedge clk) disable iff (rst)
-    (ring_placed != '0) |-> (place_needs == !(|(append_select & shadow_buffer))) && (append_room == state_room));
+    (ring_placed == '0) || ((place_needs == !(|(append_select & shadow_buffer))) && (append_room == state_room)));
 
   // never below zero
   assert property (@(posedge clk) disable iff (rst) !(release_valid && (release_count == 10'd0)));
