@@ -39,7 +39,7 @@ module rse_lists (
   output logic [639:0]     ring_lines,
   output logic             init_done,
 
-  output logic [63:0]      head_select,
+  output logic [2:0][63:0] head_select,
   output logic [63:0]      append_select,
   output logic [5:0]       append_last,
   output logic             append_empty,
@@ -199,22 +199,15 @@ module rse_lists (
       line_ready <= init_done && !(&held_valid_next);
     end
 
-    if (advance && held_valid[1]) begin
-      held_select[0] <= held_select[1];
-      held_data[0]   <= held_data[1];
-      held_first[0]  <= held_first[1];
-      held_last[0]   <= held_last[1];
-      held_empty[0]  <= held_empty[1];
-      held_end[0]    <= held_end[1];
-      held_status[0] <= held_status[1];
-    end else if (advance && push) begin
-      held_select[0] <= decode(line_ring);
-      held_data[0]   <= line_data;
-      held_first[0]  <= line_first;
-      held_last[0]   <= line_last;
-      held_empty[0]  <= line_empty;
-      held_end[0]    <= line_end;
-      held_status[0] <= line_status;
+    // the late take only enables the load, and the source is chosen from flops
+    if (advance && (held_valid[1] || push)) begin
+      held_select[0] <= held_valid[1] ? held_select[1] : decode(line_ring);
+      held_data[0]   <= held_valid[1] ? held_data[1] : line_data;
+      held_first[0]  <= held_valid[1] ? held_first[1] : line_first;
+      held_last[0]   <= held_valid[1] ? held_last[1] : line_last;
+      held_empty[0]  <= held_valid[1] ? held_empty[1] : line_empty;
+      held_end[0]    <= held_valid[1] ? held_end[1] : line_end;
+      held_status[0] <= held_valid[1] ? held_status[1] : line_status;
     end
 
     if (push && (held_valid[1] || !advance)) begin
@@ -225,6 +218,17 @@ module rse_lists (
       held_empty[1]  <= line_empty;
       held_end[1]    <= line_end;
       held_status[1] <= line_status;
+    end
+  end
+
+  // Copies of the head entry's ring feed the store's placement lookahead, which loads each bit
+  // about forty times. The keep stops synthesis from merging them with the held entry's own flops.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_head_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance && (held_valid[1] || push)) begin
+        head_select[copy] <= held_valid[1] ? held_select[1] : decode(line_ring);
+      end
     end
   end
 
@@ -467,8 +471,7 @@ module rse_lists (
     end
   end
 
-  // entry being written, and the entry that can be written next, for the store's placement
-  assign head_select   = held_select[0];
+  // entry being written, for the store's placement
   assign append_select = list_write_select;
   assign append_last   = list_write_entry[20:15];
   assign append_empty  = list_write_entry[21];

@@ -99,7 +99,7 @@ module rse_store (
   logic             credit_valid;
   logic [63:0]      credit_select;
 
-  logic [63:0]      head_select;
+  logic [2:0][63:0] head_select;
   logic [63:0]      append_select;
   logic [5:0]       append_last;
   logic             append_empty;
@@ -347,25 +347,31 @@ module rse_store (
     head_room      = 10'd0;
     head_size      = '0;
     for (int ring = 0; ring < 64; ring++) begin
-      head_buffer    = head_buffer | (head_select[ring] && shadow_buffer[ring]);
-      head_oldest    = head_oldest | (head_select[ring] && ring_oldest[ring]);
-      head_second    = head_second | (head_select[ring] && ring_second[ring]);
-      head_unclaimed = head_unclaimed | (head_select[ring] && ring_unclaimed[ring]);
-      head_room      = head_room | (head_select[ring] ? shadow_room[ring] : 10'd0);
-      head_size[0]   = head_size[0] | (head_select[ring] ? slot_size[20*ring +: 10] : 10'd0);
-      head_size[1]   = head_size[1] | (head_select[ring] ? slot_size[20*ring + 10 +: 10] : 10'd0);
+      head_buffer    = head_buffer | (head_select[0][ring] && shadow_buffer[ring]);
+      head_oldest    = head_oldest | (head_select[0][ring] && ring_oldest[ring]);
+      head_second    = head_second | (head_select[0][ring] && ring_second[ring]);
+      head_unclaimed = head_unclaimed | (head_select[0][ring] && ring_unclaimed[ring]);
+      head_room      = head_room | (head_select[0][ring] ? shadow_room[ring] : 10'd0);
+      head_size[0]   = head_size[0] | (head_select[1][ring] ? slot_size[20*ring +: 10] : 10'd0);
+      head_size[1]   = head_size[1] | (head_select[2][ring] ? slot_size[20*ring + 10 +: 10] : 10'd0);
     end
   end
 
-  assign head_cleared = (ring_enable_valid && head_select[ring_enable_ring])
-                     || (ring_disable_valid && head_select[ring_disable_ring]);
-  assign head_restart = release_valid && |(release_select & head_select & ring_restart);
-  assign head_take    = take_valid && |(take_select & head_select);
-  assign head_fill[0] = fill_write && head_select[fill_index[6:1]] && !fill_index[0];
-  assign head_fill[1] = fill_write && head_select[fill_index[6:1]] && fill_index[0];
+  assign head_cleared = (ring_enable_valid && head_select[0][ring_enable_ring])
+                     || (ring_disable_valid && head_select[0][ring_disable_ring]);
+  assign head_restart = release_valid && |(release_select & head_select[0] & ring_restart);
+  assign head_take    = take_valid && |(take_select & head_select[0]);
+  assign head_fill[0] = fill_write && head_select[1][fill_index[6:1]] && !fill_index[0];
+  assign head_fill[1] = fill_write && head_select[2][fill_index[6:1]] && fill_index[0];
   assign head_shadow  = head_restart ? release_room : head_room;
-  assign head_slot[0] = head_fill[0] ? fill_size : head_size[0];
-  assign head_slot[1] = head_fill[1] ? fill_size : head_size[1];
+
+  // the decrements run beside the fill select rather than after it
+  logic [1:0][9:0] head_slot_less;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_head_slot
+    assign head_slot[slot]      = head_fill[slot] ? fill_size : head_size[slot];
+    assign head_slot_less[slot] = head_fill[slot] ? fill_size - 10'd1 : head_size[slot] - 10'd1;
+  end
 
   logic            place_needs;
   logic            place_second;
@@ -385,7 +391,7 @@ module rse_store (
     place_shadow_zero <= head_shadow == 10'd0;
     for (int slot = 0; slot < 2; slot++) begin
       place_slot[slot]      <= head_slot[slot];
-      place_slot_less[slot] <= head_slot[slot] - 10'd1;
+      place_slot_less[slot] <= head_slot_less[slot];
       place_slot_zero[slot] <= head_slot[slot] == 10'd0;
     end
   end
