@@ -729,7 +729,33 @@ def case_forward(folder):
     one_beat_frames(order)
     case.wait()
     case.check_counters()
+
+    two_lines_per_beat(case)
+    case.wait()
+    case.check_counters()
     return case.finish(folder)
+
+
+def two_lines_per_beat(case):
+    """Four rings at offset 56 through two open lines. Each 12-byte packet fills its ring's line
+    and evicts another ring's partial line, so the line queue takes two lines per beat."""
+    case.comment("four rings at offset 56 through two open lines, two lines released per beat")
+    rings = [1, 2, 3, 4]
+    for ring in rings:
+        case.enable(ring, buffer_lines=16)
+    case.wait()
+    for ring in rings:
+        for _ in range(3):
+            case.post(ring)
+    for ring in rings:
+        case.packet(ring, 56, PDF_START)
+    for _ in range(40):
+        for ring in rings:
+            case.packet(ring, 12, PDF_MIDDLE)
+        for ring in rings:
+            case.packet(ring, 52, PDF_MIDDLE)
+    for ring in rings:
+        case.packet(ring, 8, PDF_END)
 
 
 def traffic(case, rings, frames, largest=600):
