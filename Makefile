@@ -42,3 +42,10 @@ rate_pulse:
 
 scan_shift:
 	python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST))
+
+.PHONY: proof
+
+# the flush proof of the write FIFO, outside CI; the unassumed task must fail
+proof:
+	mkdir -p build/formal
+	cd formal && sby -f --prefix ../build/formal/write_fifo write_fifo.sby
