@@ -733,6 +733,21 @@ def case_forward(folder):
     two_lines_per_beat(case)
     case.wait()
     case.check_counters()
+
+    # The interface bounds neither the wait of a ring register access nor the packets that pass
+    # during it, so the packets sent while the write is pending are printed and not judged.
+    case.comment("limit write for ring 7 while its one-beat packets arrive back to back")
+    sizes = [12] * 300
+    for _ in range(case.buffers_for(7, sum(sizes))):
+        case.post(7)
+    for size, pdf in case.frame_packets(7, sum(sizes), sizes=sizes):
+        case.packet(7, size, pdf)
+    case.emit("idle 100")
+    case.emit("apbwfigure config_write_packets %03x %08x" % (ring_register(7, RING_LIMIT), 200))
+    case.engine.set_limit(7, 200)
+    case.wait()
+    case.apb_read(ring_register(7, RING_LIMIT), 200, 0x3FF)
+    case.check_counters()
     return case.finish(folder)
 
 

@@ -535,6 +535,18 @@ module murrelet_rse_tb;
           void'($sscanf(line, "%s %h %h %d", command, address, data, want_error));
           apb_write(address, data, want_error);
         end
+        "apbwfigure": begin
+          string name;
+          logic [11:0] address;
+          logic [31:0] data;
+          int sent_before;
+          void'($sscanf(line, "%s %s %h %h", command, name, address, data));
+          sent_before = u_transport.packets_sent;
+          apb_write(address, data, 0);
+          if (u_transport.idle())
+            note($sformatf("%s: the link was idle before the write completed", name));
+          $display("FIGURE %s %0d", name, u_transport.packets_sent - sent_before);
+        end
         "apbr": begin
           logic [11:0] address;
           logic [31:0] data;
