@@ -729,7 +729,48 @@ def case_forward(folder):
     one_beat_frames(order)
     case.wait()
     case.check_counters()
+
+    two_lines_per_beat(case)
+    case.wait()
+    case.check_counters()
+
+    # The interface bounds neither the wait of a ring register access nor the packets that pass
+    # during it, so the packets sent while the write is pending are printed and not judged.
+    case.comment("limit write for ring 7 while its one-beat packets arrive back to back")
+    sizes = [12] * 300
+    for _ in range(case.buffers_for(7, sum(sizes))):
+        case.post(7)
+    for size, pdf in case.frame_packets(7, sum(sizes), sizes=sizes):
+        case.packet(7, size, pdf)
+    case.emit("idle 100")
+    case.emit("apbwfigure config_write_packets %03x %08x" % (ring_register(7, RING_LIMIT), 200))
+    case.engine.set_limit(7, 200)
+    case.wait()
+    case.apb_read(ring_register(7, RING_LIMIT), 200, 0x3FF)
+    case.check_counters()
     return case.finish(folder)
+
+
+def two_lines_per_beat(case):
+    """Four rings at offset 56 through two open lines. Each 12-byte packet fills its ring's line
+    and evicts another ring's partial line, so the line queue takes two lines per beat."""
+    case.comment("four rings at offset 56 through two open lines, two lines released per beat")
+    rings = [1, 2, 3, 4]
+    for ring in rings:
+        case.enable(ring, buffer_lines=16)
+    case.wait()
+    for ring in rings:
+        for _ in range(3):
+            case.post(ring)
+    for ring in rings:
+        case.packet(ring, 56, PDF_START)
+    for _ in range(40):
+        for ring in rings:
+            case.packet(ring, 12, PDF_MIDDLE)
+        for ring in rings:
+            case.packet(ring, 52, PDF_MIDDLE)
+    for ring in rings:
+        case.packet(ring, 8, PDF_END)
 
 
 def traffic(case, rings, frames, largest=600):
