@@ -24,3 +24,43 @@ xcheck:
 # the README's picture, from the placed database
 picture: build/flow/place/murrelet_rse.odb
 	openroad -python -no_init -no_splash scripts/layout_picture.py $< runs/placed.png
+
+# clock tree and port timing checks, on the database after the clock tree
+TIMING_DB ?= $(FLOW_DIR)/cts/$(DESIGN).odb
+TIMING_SPEF ?=
+TIMING_CHECK = $(PYTHON_EXE) scripts/check_timing.py --database $(TIMING_DB) $(if $(TIMING_SPEF),--spef $(TIMING_SPEF))
+
+.PHONY: check_clocks check_ports check_clocks_bad check_ports_bad
+
+check_clocks:
+	$(TIMING_CHECK) clocks --out build/checks
+
+check_ports:
+	$(TIMING_CHECK) ports --out build/checks
+
+# Each bad case must fail, and for the faults it was made with.
+check_clocks_bad:
+	@mkdir -p build/checks/bad
+	@if $(TIMING_CHECK) clocks --override tests/cases/late_clock_tree.tcl --only gen4:SS \
+	  --out build/checks/bad > build/checks/bad/late_clock_tree.log 2>&1; then \
+	  cat build/checks/bad/late_clock_tree.log; echo "check_clocks passed a late clock tree"; exit 1; \
+	fi
+	@cat build/checks/bad/late_clock_tree.log
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" build/checks/bad/late_clock_tree.log \
+	    || { echo "missing failure: $$expected"; exit 1; }; \
+	done < tests/cases/late_clock_tree.expected
+	@echo "check_clocks failed the late clock tree as expected"
+
+check_ports_bad:
+	@mkdir -p build/checks/bad
+	@if $(TIMING_CHECK) ports --override tests/cases/heavy_port_load.tcl --only gen4:SS \
+	  --out build/checks/bad > build/checks/bad/heavy_port_load.log 2>&1; then \
+	  cat build/checks/bad/heavy_port_load.log; echo "check_ports passed a 3 pF port load"; exit 1; \
+	fi
+	@cat build/checks/bad/heavy_port_load.log
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" build/checks/bad/heavy_port_load.log \
+	    || { echo "missing failure: $$expected"; exit 1; }; \
+	done < tests/cases/heavy_port_load.expected
+	@echo "check_ports failed the heavy port load as expected"
