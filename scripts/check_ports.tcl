@@ -60,7 +60,6 @@ if {[llength $missing]} {
 apply_override
 set parasitics [read_parasitics]
 puts "parasitics: $parasitics"
-report_worst_slack -max > /dev/null
 
 # An output that a tie cell drives through buffers, or an input that reaches
 # nothing but buffers, has no path. Any other port without one is an error.
@@ -89,10 +88,17 @@ proc through_buffers {port direction} {
   return $found
 }
 
-proc port_state {port direction setup hold} {
-  if {[string toupper $setup] ne "INF" || [string toupper $hold] ne "INF"} {
-    return timed
+# Slack at a port is the worst of the paths that start or end there, and
+# infinite where none does.
+proc worst_slack {port delay} {
+  set slack [get_property $port [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+  if {[string toupper $slack] eq "INF"} {
+    return none
   }
+  return $slack
+}
+
+proc port_state {port direction} {
   set ends [through_buffers $port $direction]
   if {$direction eq "output" && [llength $ends] == 1 && [string match TIE* [lindex $ends 0]]} {
     return constant
@@ -100,19 +106,22 @@ proc port_state {port direction setup hold} {
   if {$direction eq "input" && ![llength $ends]} {
     return unloaded
   }
-  return untimed
+  return timed
 }
 
-# Slack at a port is the worst of every path that starts or ends there.
 # Setup is taken at the slow corner only.
 set result [open $result_file w]
 dict for {name kind} $assigned {
   set port [get_ports $name]
-  set setup [get_property $port slack_max]
-  set hold [get_property $port slack_min]
-  set state [port_state $port [lindex $kind 1] $setup $hold]
-  if {$corner ne "SS"} {
-    set setup -
+  set direction [lindex $kind 1]
+  set state [port_state $port $direction]
+  set setup -
+  set hold -
+  if {$state eq "timed"} {
+    if {$corner eq "SS"} {
+      set setup [worst_slack $port max]
+    }
+    set hold [worst_slack $port min]
   }
   puts $result [join [list $name {*}$kind $state $setup $hold $parasitics] "\t"]
 }

@@ -154,25 +154,29 @@ def check_ports(args):
                 group["constant"] += 1
                 continue
             if state != "timed":
-                failures.append(f"{mode} {corner}: {port} is not timed")
+                failures.append((float("-inf"), f"{mode} {corner}: {port} is not timed"))
                 continue
             for kind, text in (("setup", setup), ("hold", hold)):
                 if kind == "setup" and corner != "SS":
                     if text != "-":
                         raise CheckError(f"{path}: unparsed line: {line!r}")
                     continue
-                if text.upper() == "INF":
+                if text == "none":
+                    failures.append((float("-inf"), f"{mode} {corner}: {port} has no {kind} path"))
                     continue
                 slack = number(text, path)
                 if group[kind] is None or slack < group[kind][0]:
                     group[kind] = (slack, port)
                 if slack < 0:
-                    failures.append(f"{mode} {corner}: {kind} slack {slack:.1f} ps at {port}")
+                    failures.append((slack, f"{mode} {corner}: {kind} slack {slack:.1f} ps at {port}"))
+
+    for (mode, corner), path in results.items():
+        compare_report(path.with_suffix(".rpt"), mode, corner, groups)
 
     print(f"check_ports: {args.database}, parasitics {', '.join(sorted(parasitics))}")
     if args.override:
         print(f"check_ports: override {args.override}")
-    header = ["mode", "corner", "interface", "direction", "ports", "constant",
+    header = ["mode", "corner", "interface", "direction", "ports", "unused",
               "setup (ps)", "at", "hold (ps)", "at", "result"]
     table = []
     for mode, corner in results:
@@ -191,16 +195,48 @@ def check_ports(args):
                         negative |= group[kind][0] < 0
                 table.append(cells + ["negative" if negative else "pass"])
     print_table(header, table)
-    shown = failures[:20]
-    for line in shown:
+    failures = [line for slack, line in sorted(failures)]
+    listing = Path(args.out) / "ports_failures.txt"
+    listing.write_text("".join(line + "\n" for line in failures))
+    for line in failures[:20]:
         print(f"check_ports: {line}")
-    if len(failures) > len(shown):
-        print(f"check_ports: {len(failures) - len(shown)} more")
+    if len(failures) > 20:
+        print(f"check_ports: {len(failures) - 20} more, in {listing}")
 
     report_ok = True
     if not args.override and not args.only:
         report_ok = review_report(args)
     return not failures and report_ok
+
+
+def report_slacks(path, pattern):
+    if not path.exists():
+        raise CheckError(f"missing report {path}")
+    sections = re.split(pattern, path.read_text(), flags=re.MULTILINE)
+    slacks = {}
+    for title, body in zip(sections[1::2], sections[2::2]):
+        found = re.findall(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", body, flags=re.MULTILINE)
+        if len(found) > 1 or not found and "No paths found." not in body:
+            raise CheckError(f"{path}: unparsed section {title}")
+        slacks[title] = float(found[0]) if found else None
+    return slacks
+
+
+# The worst path that report_checks finds for each interface must be the
+# worst port slack, so that a port missed by either shows.
+def compare_report(path, mode, corner, groups):
+    slacks = report_slacks(path, r"^(\w+ (?:input|output), (?:setup|hold))$")
+    for (group_mode, group_corner, interface, direction), group in groups.items():
+        if (group_mode, group_corner) != (mode, corner):
+            continue
+        for kind in ("setup", "hold") if corner == "SS" else ("hold",):
+            title = f"{interface} {direction}, {kind}"
+            if title not in slacks:
+                raise CheckError(f"{path}: no section {title}")
+            expected = group[kind][0] if group[kind] else None
+            found = slacks[title]
+            if (expected is None) != (found is None) or expected is not None and abs(expected - found) > 0.1:
+                raise CheckError(f"{mode} {corner} {title}: report_checks gives {found}, the ports {expected}")
 
 
 def review_report(args):
@@ -209,18 +245,12 @@ def review_report(args):
     failure = run_session("report_port_paths.tcl", "gen4", "SS", result, args)
     if failure:
         raise CheckError("review report: " + failure)
-    text = result.read_text()
-    sections = re.split(r"^to (\S+)$", text, flags=re.MULTILINE)
-    slacks = {}
-    for name, body in zip(sections[1::2], sections[2::2]):
-        found = re.findall(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", body, flags=re.MULTILINE)
-        if len(found) != 1:
-            raise CheckError(f"{result}: no slack line for {name}")
-        slacks[name] = float(found[0][0])
+    slacks = report_slacks(result, r"^to (\S+)$")
     if sorted(slacks) != sorted(REVIEW_PORTS):
         raise CheckError(f"{result}: expected sections for {', '.join(REVIEW_PORTS)}, found {sorted(slacks)}")
     print(f"check_ports: gen4 SS setup against the mean clock arrival, in {result}")
-    print_table(["port", "setup (ps)"], [[name, f"{slacks[name]:.1f}"] for name in REVIEW_PORTS])
+    print_table(["port", "setup (ps)"], [[name, "no path" if slacks[name] is None else f"{slacks[name]:.1f}"]
+                                         for name in REVIEW_PORTS])
     return True
 
 
