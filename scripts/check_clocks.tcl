@@ -30,6 +30,8 @@ set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
 }
+
+# arrivals everywhere, before they are read
 report_worst_slack -max > /dev/null
 
 # Walk each tree from its root through buffers, inverters and clock gates.
@@ -54,7 +56,7 @@ foreach {tree root_name clock_name} $trees {
   while {[llength $pending]} {
     set pending [lassign $pending driver inverted]
     set net [get_nets -quiet -of_objects $driver]
-    if {$net eq ""} continue
+    if {$net in {"" NULL}} continue
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set inst [get_cells -of_objects $load]
       set master [get_property $inst ref_name]
@@ -78,8 +80,12 @@ foreach {tree root_name clock_name} $trees {
           lappend unclocked "[get_full_name $load] ([join $clocks {, }])"
           continue
         }
-        set edge_time [expr {$inverted ? $fall_time : $rise_time}]
-        set latency [expr {[get_property $load arrival_max_rise] - $edge_time}]
+        set arrival [get_property $load arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+          lappend unclocked "[get_full_name $load] (no rising edge)"
+          continue
+        }
+        set latency [expr {$arrival - ($inverted ? $fall_time : $rise_time)}]
         if {$master in $macro_masters} {
           incr macros
         } else {
