@@ -46,7 +46,7 @@ proc read_parasitics {} {
       error "missing SPEF $::env(SPEF)"
     }
     read_spef $::env(SPEF)
-    return "extracted ($::env(SPEF))"
+    return "from $::env(SPEF)"
   }
   source $platform/setRC.tcl
   estimate_parasitics -placement
