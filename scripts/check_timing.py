@@ -2,6 +2,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
 import re
 import subprocess
@@ -55,7 +56,7 @@ def run_sessions(script, sessions, prefix, args):
         sessions = [session for session in sessions if f"{session[0]}:{session[1]}" in args.only]
         if not sessions:
             raise CheckError(f"no {prefix} session matches {', '.join(args.only)}")
-    out = Path(args.out)
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     results = {session: out / f"{prefix}_{session[0]}_{session[1]}.tsv" for session in sessions}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -70,9 +71,12 @@ def run_sessions(script, sessions, prefix, args):
 
 def number(text, where):
     try:
-        return float(text)
+        value = float(text)
     except ValueError:
-        raise CheckError(f"{where}: not a number: {text!r}") from None
+        value = math.nan
+    if not math.isfinite(value):
+        raise CheckError(f"{where}: not a finite number: {text!r}")
+    return value
 
 
 def check_clocks(args):
