@@ -96,7 +96,7 @@ Each row is a fault found by working a concrete case through the design before i
      - With ``OPEN_LINES`` at 2, four rings at offset 56 send one-beat continuation packets in turn, each releasing two lines. The queue fills in about four beats and the stall holds beats already past A1, which then reach the open-line store 7 or 8 cycles after the port.
      - medium
      - Nothing past A1 is held. ``tl_ready`` is registered from ``line_room``, which is set while the queue and its output register hold at most 3 lines. Eight operations can still release two lines each after such a cycle, so the queue has 18 entries besides the output register (3 + 16 = 19). A configuration access goes ahead only of a header that has not yet waited. A beat reaches A6 six cycles after the port, or seven behind a configuration access. The reserve falls from 21 to 18.
-     - pipeline model (queue bound, seven-cycle limit, forwarding); latency assertion in ``rse_arrival``, seen to fail on the stalling design with this case; no testbench case yet
+     - pipeline model (queue bound, seven-cycle limit, forwarding); latency assertion in ``rse_arrival``; the forward run sends this case (four rings, 40 rounds of one-beat and four-beat continuations), which trips the assertion on the stalling design at 1,301 ns, as the earlier forward and review runs also do
    * - T3
      - Three rings without buffers at the reset limit of 128 can hold 3 x (128 + 29) = 471 uncovered lines, above the 430 that leave the reserve free, so the link stalls for every ring.
      - low
