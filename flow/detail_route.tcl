@@ -10,7 +10,6 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 
 # the kit's LEF states no antenna rules, so there is nothing to repair; the
