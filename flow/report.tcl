@@ -8,7 +8,14 @@ set parasitics $::env(PARASITICS)
 read_corner_liberty
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift
+# the constant on scan_en is lifted to keep the gated registers timed
+if {$mode eq "shift"} {
+  read_sdc constraints/shift.sdc
+  unset_case_analysis [get_ports scan_en]
+} else {
+  read_constraints constraints/$mode.sdc
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 if {[file exists $parasitics]} {
