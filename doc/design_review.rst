@@ -91,7 +91,7 @@ Each row is a fault found by working a concrete case through the design before i
      - Ring 3 (limit 64, 64 KB buffers) stores its first entry a few cycles before its first descriptor arrives, so that entry and every later one count as uncovered until the ring holds nothing. The fabric then holds ``axi_awready`` low, the ring never empties, and about 0.41 us later its packets are discarded at the limit although one cached buffer has about 1,000 free lines. The same follows whenever a frame starts while both cached descriptors are claimed and a refill is on its way.
      - serious
      - Open. The suggested fix keeps placing through the backlog, so that an arriving descriptor takes the oldest claim that found none and its lines leave the count. Until then the rule is safe (no ring strands lines) but can discard a ring with buffers under a long fabric stall. Listed in ``signoff/pending``.
-     - none yet; the limit run covers a ring with buffers only where its first descriptors arrive before its traffic
+     - none yet; the limit run covers a ring with buffers only where its first descriptors arrive before its traffic. A case for the fix: ring 3 at limit 64 with its descriptors held back, a 256-byte SOF packet without EOF, one 64 KB descriptor 10 to 20 cycles after the first line is stored, then ``axi_awready`` held low under 256-byte continuation packets. The current rule discards the ring after about 16 packets (about 0.27 us). A safe rule needs the entries and lines of each ring's oldest unfulfilled claim and a covered-entry count, about 30 flops a ring, and a change to the message model, which places every entry afresh
    * - T2
      - With ``OPEN_LINES`` at 2, four rings at offset 56 send one-beat continuation packets in turn, each releasing two lines. The queue fills in about four beats and the stall holds beats already past A1, which then reach the open-line store 7 or 8 cycles after the port.
      - medium
