@@ -40,4 +40,4 @@ The line queue adds about 7,500 flops, and the floorplan stage grows the core to
    cl_ready (input)                          ...                               -39.39
    u_store.head_select[176]$_DFF_P_/QN      ...                               -14.50
 
-``cl_ready`` passes through the completion unit's send decision into its 64 credit counters, which is more than the enable of the output register that the timing budgets allow a ready input. The internal paths of the store, the gen4 target's concern in runs 3 to 5, are within -15 ps. Clock trees, hold and routing were not run on this RTL.
+``cl_ready`` passes through the completion unit's send decision into its 64 credit counters, which is more than the enable of the output register that the timing budgets allow a ready input. The internal paths of the store, the gen4 target's concern in runs 3 to 5, are within -15 ps. ``make stitch FLOW_DIR=build/flow_main`` then stitched the 27,716 scan flops in 66 s: 4,419 to 4,439 flops in each clk_core chain, 1,096 in clk_host and 85 in pclk. ``scripts/scan_shift.py`` shifted a pattern through all eight chains intact (4,639 shift cycles, 4 minutes), and failed chains 0 and 1 with two SI connections swapped. ``scripts/check_floorplan.py`` passes on the placed database, and ``signoff run --early`` passes lock, placement, exceptions, constrained and sdc on it. Clock trees, hold and routing were not run on this RTL.

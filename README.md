@@ -27,7 +27,7 @@ The design is not signed off. The RTL, testbench, protocol models and constraint
 | Starting utilization | 56% | 56.0% at the floorplan, 62% after placement | run 7 |
 | Outline | 4:3, long side west to east | 261.36 x 196.02 um core, checked by `scripts/check_floorplan.py` | run 7 |
 | Pin edges | router links west, AXI east, APB, clocks and scan south | as required, checked by `scripts/check_floorplan.py` | run 7 |
-| Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, but 3,127 to 3,148 flops in each clk_core chain; shift simulation passes on all 8 | run 6, `make scan_shift` |
+| Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, but 4,419 to 4,439 flops in each clk_core chain (27,716 scan flops); the shift simulation passes on all 8 | run 7 stitched, `scripts/scan_shift.py` |
 | Signal layers | M1 to M7, M8 and M9 for power | set in the flow; global route of run 6 uses M2 to M7 with no overflow | run 6 |
 | Static IR drop | within 3% per rail | not run; feed points under bumps at a 50 um pitch in `signoff/bumps.toml` | |
 | Size | about 50,000 placed cells (ceiling 100,000) | 87,223 synthesized, 93,761 placed with `OPEN_LINES` = 2; 105,397 after the tree and hold repair on run 6's smaller RTL | runs 6 and 7 |
@@ -80,7 +80,7 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew (723 ps and 184 ps at SS in run 6): the mux reaches its output at 168 ps and the tree builder adds seven delay buffers ahead of the register branch to balance the branches behind the 806 clock gates.
 - The link outputs' setup with the partner's insertion delay misses from the core reset synchronizer, which gates every ready and valid output, and the port hold checks at FF miss with the partner held at its SS figure (`make check_ports`).
 - Gen4 setup at placement is -57.8 ps, all from `cl_ready` into the completion unit's credit counters (run 7).
-- The six clk_core chains hold about 3,130 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has about 20,000 scan flops (about 27,700 flops on the current RTL).
+- The six clk_core chains hold about 4,420 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,716 scan flops (run 7).
 - The line limit can still discard a ring with buffers under a long fabric stall once one of its entries has found no buffer (`doc/design_review.rst`, row T1). No bench case sends it yet.
 - The block is about 94,000 placed cells against the planned 50,000; `OPEN_LINES` is at its smallest value, and the line queue of review row T2 added about 7,500 flops.
 - Mutants that survive in the last run: the aligner's byte enable 32 of a spilled line stuck at 1, which writes only a byte that a later byte overwrites or that gets no strobe. Earlier draws also left `tables_ready` stuck at 1 in `rse_arrival` (raises `tl_ready` one cycle earlier within the interface's 300 cycles), `!in_write` in the write crossing's flush (shown unable to reach the ports by `make proof`), and the streaming term of `head_new` in `rse_ingress` (a configuration access then waits for a gap in traffic, which the interface does not bound).
