@@ -108,7 +108,9 @@ module rse_completion (
 
   logic [2:0]  send_index;
   logic        send_ready;
-  logic        output_free;
+  logic        link_free;
+  logic        link_holds_front;
+  logic        skid_valid;
   logic        send_completion;
   logic        send_idle;
   logic        credit_owed;
@@ -129,11 +131,11 @@ module rse_completion (
   assign record_room = 4'(record_write - record_send) <= 4'(RECORDS - 2);
   assign send_index  = record_send[2:0];
   assign send_ready  = record_send != record_retire;
-  assign output_free = !cl_valid || cl_ready;
+  assign link_free   = !skid_valid;
 
   // idle also waits out the ring's credits, so a ring enabled again gets no message of its old use
-  assign send_idle       = front_valid && front_idle && output_free && !credit_owed;
-  assign send_completion = front_valid && !front_idle && output_free && !(front_credit && credit_owed);
+  assign send_idle       = front_valid && front_idle && !credit_owed && !link_holds_front;
+  assign send_completion = front_valid && !front_idle && link_free && !(front_credit && credit_owed);
   assign front_taken     = send_idle || send_completion;
   assign front_load      = send_ready && (!front_valid || front_taken);
 
@@ -222,7 +224,7 @@ module rse_completion (
     end
   end
 
-  assign send_credit = output_free && !send_completion && credit_choice_valid;
+  assign send_credit = link_free && !send_completion && credit_choice_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,36 +286,67 @@ module rse_completion (
     credit_owed <= front_load ? owed_next[1] : owed_next[0];
   end
 
-  // completion link register
-  logic cl_completion;
-  logic cl_frame;
+  // completion link registers
+  // the send decisions look only at the skid register, and cl_ready only loads the output register;
+  // a message decided while the output is stalled waits in the skid register
+  logic [63:0] skid_data;
+  logic        skid_completion;
+  logic        skid_frame;
+  logic        cl_completion;
+  logic        cl_frame;
+  logic        message_valid;
+  logic [63:0] message_data;
+  logic        message_frame;
+  logic        output_load;
+
+  assign message_valid = send_completion || send_credit;
+  assign message_frame = send_completion && front_end && (front_status == 3'd0);
+  assign output_load   = cl_ready || !cl_valid;
+
+  always_comb begin
+    if (send_completion) begin
+      message_data = {2'b01, front_ring, front_tag, 1'b0, front_status, front_end, 18'd0, front_bytes};
+    end else begin
+      message_data = {2'b10, credit_choice_ring, 56'd0};
+    end
+  end
+
+  // a ring goes idle only after its own messages have left the output register
+  assign link_holds_front = (cl_valid && (cl_data[61:56] == front_ring))
+                         || (skid_valid && (skid_data[61:56] == front_ring));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cl_valid      <= 1'b0;
       cl_completion <= 1'b0;
       cl_frame      <= 1'b0;
+      skid_valid    <= 1'b0;
       event_buffer  <= 1'b0;
       event_frame   <= 1'b0;
     end else begin
       event_buffer <= cl_valid && cl_ready && cl_completion;
       event_frame  <= cl_valid && cl_ready && cl_frame;
-      if (send_completion) begin
-        cl_valid      <= 1'b1;
-        cl_completion <= 1'b1;
-        cl_frame      <= front_end && (front_status == 3'd0);
-      end else if (send_credit) begin
-        cl_valid      <= 1'b1;
-        cl_completion <= 1'b0;
-        cl_frame      <= 1'b0;
-      end else if (cl_ready) begin
-        cl_valid      <= 1'b0;
+      skid_valid   <= !output_load && (skid_valid || message_valid);
+      if (output_load) begin
+        cl_valid <= skid_valid || message_valid;
+      end
+      if (output_load && skid_valid) begin
+        cl_completion <= skid_completion;
+        cl_frame      <= skid_frame;
+      end else if (output_load && message_valid) begin
+        cl_completion <= send_completion;
+        cl_frame      <= message_frame;
       end
     end
-    if (send_completion) begin
-      cl_data <= {2'b01, front_ring, front_tag, 1'b0, front_status, front_end, 18'd0, front_bytes};
-    end else if (send_credit) begin
-      cl_data <= {2'b10, credit_choice_ring, 56'd0};
+    if (message_valid) begin
+      skid_data       <= message_data;
+      skid_completion <= send_completion;
+      skid_frame      <= message_frame;
+    end
+    if (output_load && skid_valid) begin
+      cl_data <= skid_data;
+    end else if (output_load && message_valid) begin
+      cl_data <= message_data;
     end
   end
 
