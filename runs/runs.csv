@@ -4,3 +4,4 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 3,2026-12-25,9dad836,global and detailed placement,2,77925,85628,248.40 x 186.30,62,-136.8,-29.7,0.0,not run,not run,not run,runs/003_send_path.rst
 4,2026-12-25,5e6a1bc,global and detailed placement,2,76981,83343,248.40 x 186.30,61,-87.4,-6.3,0.0,not run,not run,not run,runs/004_store_lookahead.rst
 5,2026-12-25,e52f520,global and detailed placement,2,77478,83755,248.40 x 186.30,61,-46.6,-2.2,0.0,not run,not run,not run,runs/005_held_entry.rst
+8,2026-12-25,772ffd3,global and detailed placement,2,87217,93903,261.36 x 196.02,62,-6.8,-0.01,0.0,not run,not run,not run,runs/008_completion_ready.rst
