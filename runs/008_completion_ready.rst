@@ -3,7 +3,7 @@ Run 8: completion link ready through the output register alone
 
 Commit 772ffd3 follows run 7. The completion unit now chooses its messages against a one-entry skid register, and ``cl_ready`` only loads the output register (``cl_valid``, ``cl_data``) and moves the skid register into it. The credit counters, the record pointers and ``credit_owed`` therefore start from flops. The run is ``make place FLOW_THREADS=4`` in the store worktree, with the flow of run 7.
 
-At the ports nothing moves while the link is free: a message chosen in one cycle still appears on ``cl_valid`` in the next, the order of credits and completions is unchanged, and the link carries one message per cycle. While ``cl_ready`` is low the unit chooses one more message, which waits in the skid register. A ring's idle marker now waits until neither register holds a message of that ring, so RING_STATUS.idle rises one cycle after the ring's last message is transferred instead of in that cycle. The interface sets no cycle count for either.
+At the ports nothing moves while the link is free: a message chosen in one cycle still appears on ``cl_valid`` in the next, the order of credits and completions is unchanged, and the link carries one message per cycle. While ``cl_ready`` is low the unit chooses one more message, which waits in the skid register. A ring's idle marker now waits until neither register holds a message of that ring, so the ring is marked idle at the earliest one cycle after its last message is transferred, not in that cycle. The interface sets no cycle count for either.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ At the ports nothing moves while the link is free: a message chosen in one cycle
      - 2,149 s on 4 threads
      - 2,281 s on 4 threads
 
-The skid register adds 47 flops after synthesis merges the bits that are constant in both message formats. No path from ``cl_ready`` is left among the ten worst clk_g4 paths, whose tenth has 18.7 ps of slack. The worst paths are now inside the drain:
+The skid register and its flags add 47 flops after synthesis. No path from ``cl_ready`` is left among the ten worst clk_g4 paths, whose tenth has 18.7 ps of slack. The worst paths are now inside the drain:
 
 .. code-block:: text
 
