@@ -30,6 +30,9 @@ Run 6 takes the RTL of commit 90e4e52 (run 3's RTL with the clock mux's cells up
    * - global route, unrepaired tree
      - no overflow, 22.9% of the resources, 939,043 um
      - 106 s
+   * - detailed route, unrepaired tree
+     - first iteration 80% done with 25,340 markers after 54 minutes at 8 threads, 31 GB; stopped at the session's end
+     - over 3,240 s
 
 What failed and what changed
 ----------------------------

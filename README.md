@@ -4,21 +4,21 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Placed layout of run 7: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/placed.png)
 
-The design is not signed off. The RTL, testbench, protocol models and constraints are complete, and the flow's stages run from synthesis to GDS and the hand-off views, but no run has yet reached a routed database: the first pass beyond placement (run 6) built the chains and clock trees and repaired gen4, and stopped there for time. Each figure below names the run or commit that gave it. The runs are recorded in `runs/`. Run 7 is `make place` on commit 398eeb6, the RTL now on main.
+The design is not signed off. The RTL, testbench, protocol models and constraints are complete, and the flow's stages run from synthesis to GDS and the hand-off views, but no run has yet reached a routed database: the first pass beyond placement (run 6) built the chains and clock trees and repaired gen4, and stopped there for time. Each figure below names the run or commit that gave it. The runs are recorded in `runs/`. Run 8 is `make place` on the RTL now on main (commit 772ffd3 of the store unit), and run 7 on commit 398eeb6.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs pass on the RTL, with the latency assertion of `rse_arrival` on | `signoff --only bench` on 3dbfcf2 |
-| Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits | `signoff --only bench` on 3dbfcf2 |
+| Function | every bench run passes | 12 of 12 runs pass on the RTL, with the latency assertion of `rse_arrival` on | `signoff --only bench` on f691a8b |
+| Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits | `signoff --only bench` on f691a8b |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 caught; survivors in Open items | `signoff --only mutants` on 398eeb6 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | `signoff --only coverage` on the RTL of 0b16bb0; not rerun since |
 | Protocol models | no error, under 5 minutes each | message model 2,160,524 states in 82 s, pipeline model 598,145 states in 27 s | `make model` on fd52495 |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
-| Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on 3dbfcf2 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | -57.8 ps, TNS -0.29 ns at placement, all from `cl_ready`; internal paths within -15 ps | run 7 |
-| Setup at SS, gen3 | slack 0 | met at placement | run 7 |
+| Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on f691a8b |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | -6.8 ps, TNS -0.01 ns at placement, in the drain | run 8 |
+| Setup at SS, gen3 | slack 0 | met at placement | run 8 |
 | Hold at FF | slack 0 | gen4: 11,375 endpoints short before repair, 6,018 hold buffers, -509 ps left at the chain inputs | run 6 |
 | Shift mode | slack 0 | constraints pass `signoff --early`; not timed after the tree | run 2 |
 | Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 723 ps and 184 ps, clk_host 382 ps and 74 ps, pclk 258 ps and 32 ps at SS, gen4 (`make check_clocks`) | run 6, before repair |
@@ -30,7 +30,7 @@ The design is not signed off. The RTL, testbench, protocol models and constraint
 | Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, but 4,419 to 4,439 flops in each clk_core chain (27,716 scan flops); the shift simulation passes on all 8 | run 7 stitched, `scripts/scan_shift.py` |
 | Signal layers | M1 to M7, M8 and M9 for power | set in the flow; global route of run 6 uses M2 to M7 with no overflow | run 6 |
 | Static IR drop | within 3% per rail | not run; feed points under bumps at a 50 um pitch in `signoff/bumps.toml` | |
-| Size | about 50,000 placed cells (ceiling 100,000) | 87,223 synthesized, 93,761 placed with `OPEN_LINES` = 2; 105,397 after the tree and hold repair on run 6's smaller RTL | runs 6 and 7 |
+| Size | about 50,000 placed cells (ceiling 100,000) | 87,217 synthesized, 93,903 placed with `OPEN_LINES` = 2; 105,397 after the tree and hold repair on run 6's smaller RTL | runs 6 and 8 |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | shortest pulses 0.500 ns high and low through both switches, 24 of 24 frames intact, on the RTL and on run 6's stitched netlist (`make rate_pulse`); routed netlist not run | RTL in CI |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
@@ -79,9 +79,8 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 - Hold repair of the chains' direct QN to SI hops added 6,018 buffers in run 6 and took the design past the 100,000-cell ceiling. Each chain should be ordered along the leaves of the finished tree.
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew (723 ps and 184 ps at SS in run 6): the mux reaches its output at 168 ps and the tree builder adds seven delay buffers ahead of the register branch to balance the branches behind the 806 clock gates.
 - The link outputs' setup with the partner's insertion delay misses from the core reset synchronizer, which gates every ready and valid output, and the port hold checks at FF miss with the partner held at its SS figure (`make check_ports`).
-- Gen4 setup at placement is -57.8 ps, all from `cl_ready` into the completion unit's credit counters (run 7).
 - The six clk_core chains hold about 4,420 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,716 scan flops (run 7).
 - The line limit can still discard a ring with buffers under a long fabric stall once one of its entries has found no buffer (`doc/design_review.rst`, row T1). No bench case sends it yet.
-- The block is about 94,000 placed cells against the planned 50,000; `OPEN_LINES` is at its smallest value, and the line queue of review row T2 added about 7,500 flops.
+- The block is about 94,000 placed cells (run 8) against the planned 50,000; `OPEN_LINES` is at its smallest value, and the line queue of review row T2 added about 7,500 flops.
 - Mutants that survive in the last run: the aligner's byte enable 32 of a spilled line stuck at 1, which writes only a byte that a later byte overwrites or that gets no strobe. Earlier draws also left `tables_ready` stuck at 1 in `rse_arrival` (raises `tl_ready` one cycle earlier within the interface's 300 cycles), `!in_write` in the write crossing's flush (shown unable to reach the ports by `make proof`), and the streaming term of `head_new` in `rse_ingress` (a configuration access then waits for a gap in traffic, which the interface does not bound).
 - Coverage joins CI at RTL freeze.
