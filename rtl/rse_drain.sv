@@ -542,7 +542,7 @@ module rse_drain (
     dropping   = flags[3];
     has_lines  = flags[4];
     new_buffer = !returning && !in_use && !dropping;
-    operation  = !returning ? OP_LINE : (cached ? OP_RETURN : OP_IDLE);
+    operation  = operation_t'(!returning ? OP_LINE : (cached ? OP_RETURN : OP_IDLE));
     return {operation,
             new_buffer || (operation == OP_RETURN),
             new_buffer,
