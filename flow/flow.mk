@@ -2,13 +2,17 @@ DESIGN := murrelet_rse
 FLOW_DIR := build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS := 8
-# detailed routing's memory grows with its threads (31 GB at 8 in run 6)
+# detailed routing's memory grows with its threads (31 GB at 8 in run 6, 40 GB
+# at 10 in run 9, both with glibc's allocator, before the first pass ended)
 ROUTE_THREADS := $(FLOW_THREADS)
+# the routing stages run with jemalloc where it is installed (package libjemalloc2),
+# whose arenas hold less freed memory than glibc's per-thread ones
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 # modes whose timing the ECO stage repairs on the routed database, in turn
 ECO_MODES := gen4
 
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-OPENROAD_RUN_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+OPENROAD_RUN_ROUTE := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) )openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_init -no_splash
 PYTHON_EXE ?= python3
 STAGE_TIME := /usr/bin/time -f "%e s, %M kB" -o
