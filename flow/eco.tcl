@@ -108,10 +108,34 @@ puts "eco $mode: new cells $new_cells, changed cells $changed_cells, nets routed
 
 # Guides again for the changed netlist, then the router routes the nets that
 # have no wires; the untouched nets keep theirs.
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# whose old wires block the pin's access. Those nets lose their wires too and
+# the route is run again.
 if {$rerouted > 0} {
   global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_repaired_$mode.rpt
-  detailed_route -output_drc $out_dir/route_drc_$mode.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $out_dir/route_drc_$mode.rpt \
+        -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || $blocked eq "" || $attempt == 3} {
+      error "detailed_route: $message"
+    }
+    foreach {line pin_name} $blocked {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        error "DRT-1231 on $pin_name, which names no connected pin"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco $mode: wires of [$net getName] removed for $pin_name"
+    }
+  }
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"
