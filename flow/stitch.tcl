@@ -228,8 +228,8 @@ set hops 0
 set leaf_changes 0
 foreach entry $chains {
   lassign $entry chain domain flops
-  set in_name "scan_in\\\[$chain\\\]"
-  set out_name "scan_out\\\[$chain\\\]"
+  set in_name "scan_in\[$chain\]"
+  set out_name "scan_out\[$chain\]"
 
   set in_net [port_net $in_name]
   set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]

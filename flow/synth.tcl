@@ -62,7 +62,6 @@ opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary_vt H -locell TIELOx1_ASAP7_75t_$primary_vt L
 setundef -zero
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_$primary_vt A Y
 opt_clean -purge
 check -assert

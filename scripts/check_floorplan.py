@@ -270,7 +270,7 @@ def check_chains(block, settings, chains):
         if flops > int(settings["scan_chain_max"]):
             fail(f"chain {chain} in {domain} has {flops} flops, over {settings['scan_chain_max']}")
         for port in (scan_in, scan_out):
-            if block.findBTerm(port.replace("[", "\\[").replace("]", "\\]")) is None:
+            if block.findBTerm(port) is None:
                 fail(f"chain {chain} names {port}, which is not a port")
     for domain, count in planned.items():
         if counted.get(domain, 0) != int(count):
