@@ -26,7 +26,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # the fillers make room for the cells that the repair adds; the global routes
 # estimate the nets that the repair creates or changes
 remove_fillers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_$mode.rpt
 
 # Every routed net has the parasitics that eco_extract.tcl extracted in a

@@ -13,7 +13,9 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_buffers
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # repairs on global-route parasitics, then the moved cells' nets again
