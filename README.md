@@ -4,7 +4,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Placed layout of run 9: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/placed.png)
 
-The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Its first run (run 9) was stopped in detailed routing, so the figures below that need a routed, extracted database are not measured yet. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
+The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Its first run (run 9) was stopped in detailed routing, and run 10 took run 9's global-route database through the detailed router's first pass (113 minutes, 66,542 markers) before it too was stopped, so the figures below that need a routed, extracted database are not measured yet. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/spec
 | Outline | 4:3, long side west to east, fixed at RTL freeze | die 270.00 x 202.50 um (54,675 um2), core 261.36 x 196.02 um, checked by `scripts/check_floorplan.py` | run 9 |
 | Pin edges | router links west, AXI east, APB, clocks and scan south | as required, checked by `scripts/check_floorplan.py` | run 9 |
 | Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, stitched along the tree's leaves, but 4,421 to 4,444 flops in each clk_core chain (27,763 scan flops); the shift simulation passes on all 8 | run 9, `scripts/scan_shift.py` |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route of run 9 has no overflow | run 9 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route of run 9 has no overflow, with 41% and 43% of M2 and M3 and 0.9% of M7 used; half of the detailed router's markers after its first pass are on M2 | runs 9 and 10 |
 | Static IR drop | within 3% per rail | not run; feed points under bumps at a 50 um pitch in `signoff/bumps.toml` | |
 | Size | about 50,000 placed cells (ceiling 100,000) | 87,171 synthesized, 93,768 placed with `OPEN_LINES` = 2, 128,684 after the tree, the repairs and about 24,600 hold buffers | run 9 |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | shortest clk_core pulses 0.500 ns high and low through both switches, on the RTL and on run 9's stitched netlist (`make rate_pulse`); the bench's rate run keeps 24 of 24 frames intact on the RTL; the routed netlist is not run | RTL in CI, run 9 |
@@ -72,11 +72,12 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make model`, `proof` | the Murphi protocol models, and the proof that the write crossing's flush never sees a write half done (outside CI) |
 | `make picture` | the layout picture above, from the placed database |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of detailed routing and the ECO, whose memory grows with them (40.0 GB at 10 threads, 80% into the first pass, run 9). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes; its first pass was 80% done after 56 minutes, at 40.0 GB, when the run was stopped.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of detailed routing and the ECO, whose memory grows with them (40.0 GB at 10 threads, 80% into the first pass, run 9). The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes.
 
 ## Open items
 
-- No run has finished detailed routing yet (run 9 was stopped 80% into the router's first pass), so the ECO stage, the final database, the sign-off command beyond `--early`, IR drop, DRC, LVS, the hand-off views, `runs/signoff.csv`, the rate switch on the routed netlist and the own checks on the final layout are not measured.
+- No run has finished detailed routing yet (run 10 was stopped after the router's first pass, which took 113 minutes at ten threads), so the ECO stage, the final database, the sign-off command beyond `--early`, IR drop, DRC, LVS, the hand-off views, `runs/signoff.csv`, the rate switch on the routed netlist and the own checks on the final layout are not measured.
+- Up to run 10, synthesis split the buses into single-bit ports (`\tl_data[0]` and so on), which sign-off's gatesim rejects and which the final netlist would have kept. The flow keeps the buses from commit 489e504, so every stage runs again from synthesis.
 - The hold repair after global routing put 8,543 buffers on paths that setup needs: gen4 went from -75.4 ps to -143.0 ps on the placement estimate and -359.7 ps on the global-route estimate (run 9). A setup margin of 30 ps on that repair did not help (-174.2 ps), because the worst endpoints are clocked up to 88 ps before their launch flops and also have short paths. The clk_core tree's skew is the cause to fix first.
 - About 24,600 hold buffers take the design to 128,684 cells, past the 100,000-cell ceiling. They fix zero-skew QN to SI hops that miss by a few picoseconds at FF, the fakeram inputs' 50 ps hold, and in shift the crossings between the three trees.
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew (722 ps and 180 ps at SS, run 9): the mux reaches its output at about 170 ps and the tree builder adds delay buffers ahead of the register branch to balance the branches behind the clock gates.
