@@ -49,7 +49,8 @@ REPAIR_SHIFT_INPUTS := $(FLOW_DIR)/cts/gen4/$(DESIGN).odb flow/repair.tcl $(FLOW
 CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl $(FLOW_COMMON) $(MODE_SDC)
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl $(FLOW_COMMON) $(MODE_SDC) \
+  $(FLOW_DIR)/eco_modes.txt
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
@@ -65,6 +66,9 @@ $(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
 $(eval $(call flow_inputs,grt,$(GRT_INPUTS)))
 $(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
 $(eval $(call flow_inputs,eco,$(ECO_INPUTS)))
+$(FLOW_DIR)/eco_modes.txt: flow-force
+	@mkdir -p $(@D)
+	@echo "$(ECO_MODES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
 
 .PHONY: synth floorplan grid scan place stitch cts grt route eco final views congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
