@@ -23,10 +23,105 @@ foreach inst [$block getInsts] {
     error "no $primary_vt twin for [$inst getName] ($name)"
   }
 }
+
+# Clock gates are split by location into copies that share the enable and
+# test enable, each driving at most gate_sinks registers within gate_span um,
+# and the tree builder skips the gated nets. Synthesis leaves single gates of
+# up to 721 registers spread over the die, whose own subtrees set the latest
+# arrival of the tree.
+set gate_span 20.0
+set gate_sinks 16
+set dbu [$block getDbUnitsPerMicron]
+
+proc split_sinks {sinks} {
+  global gate_span gate_sinks dbu
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {max($width, $height) <= $gate_span && [llength $sinks] <= $gate_sinks} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+# split and size the clock gates
+set gated_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clock_mux.* [$gate getName]]} continue
+  set output [$gate findITerm GCLK]
+  set gated_net [$output getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} continue
+
+  set index 0
+  foreach group [split_sinks $sinks] {
+    set size [expr {[llength $group] <= 8 ? 2 : 3}]
+    set master [$db findMaster ICGx${size}_ASAP7_75t_$primary_vt]
+    if {$index == 0} {
+      set part $gate
+      set net $gated_net
+      if {$master eq "NULL" || ![$gate swapMaster $master]} {
+        error "cannot size clock gate [$gate getName] to ICGx$size"
+      }
+    } else {
+      set part [odb::dbInst_create $block $master "[$gate getName]_part$index"]
+      foreach pin {CLK ENA SE} {
+        set input_net [[$gate findITerm $pin] getNet]
+        if {$input_net ne "NULL"} {
+          [$part findITerm $pin] connect $input_net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_part$index"]
+      $net setSigType [$gated_net getSigType]
+      [$part findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $part setLocation $x $y
+    $part setPlacementStatus PLACED
+    lappend gated_nets [$net getName]
+    incr index
+  }
+}
+puts "clock gates after splitting: [llength $gated_nets]"
+set_cts_config -skip_nets $gated_nets
 detailed_placement
 
+# The copies of a split gate share its enable and test enable nets, which
+# now reach across the die and are buffered here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Leaf regions and leaf clusters of at most ten sinks keep the last branch
+# buffers near their leaves. The limit is set after repair_design, which
+# would otherwise split every net of more than ten loads.
+set_max_fanout 10 [current_design]
+
+# Gates and macros are grouped eight to a leaf within 30 um (the default
+# groups of four span up to 176 um). The builder ignores the macros as
+# obstructions, because branch points moved off the line macros left the
+# registers in the macro channels on leaf wires of up to 130 um.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
+  -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
 detailed_placement
 check_placement -verbose
 global_connect
