@@ -101,6 +101,73 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates after splitting: [llength $gated_nets]"
+
+# The copies of a split gate share its enable, so each enable net that
+# reaches more than eight copies gets a buffer tree of its own, eight loads
+# to a buffer within 40 um, before repair_design sees it.
+proc group_loads {loads span count} {
+  global dbu
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {max($width, $height) <= $span && [llength $loads] <= $count} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+    [group_loads [lrange $sorted $half end] $span $count]]
+}
+
+set enable_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
+set enable_buffers 0
+set enable_nets {}
+foreach gated_name $gated_nets {
+  set gate [[[$block findNet $gated_name] getFirstOutput] getInst]
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable ne "NULL"} {
+    dict set enable_nets [$enable getName] $enable
+  }
+}
+dict for {name enable} $enable_nets {
+  set loads {}
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  set level 0
+  while {[llength $loads] > 8} {
+    set next {}
+    foreach group [group_loads $loads [expr {40.0 * ($level + 1)}] 8] {
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0]
+        continue
+      }
+      set buffer [odb::dbInst_create $block $enable_buffer "enable_buffer_$enable_buffers"]
+      set branch [odb::dbNet_create $block "enable_branch_$enable_buffers"]
+      incr enable_buffers
+      [$buffer findITerm A] connect $enable
+      [$buffer findITerm Y] connect $branch
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    if {[llength $next] == [llength $loads]} break
+    set loads $next
+    incr level
+  }
+}
+puts "enable buffers: $enable_buffers"
 set_cts_config -skip_nets $gated_nets
 detailed_placement
 
