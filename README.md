@@ -21,7 +21,7 @@ The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/spec
 | Setup at SS, gen3 | slack 0 | met after the tree and repair; -44.9 ps on the global-route estimate after global routing | run 9 |
 | Hold at FF | slack 0 | met with 5 ps margin after each repair (10,818 buffers in gen4, 5,194 in shift, 32 in gen3, 8,543 on global-route parasitics); -63.1 ps (gen4) and -76.2 ps (shift) on the global-route estimate after the last repair | run 9 |
 | Shift mode | slack 0 | setup met; hold as above | run 9 |
-| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 722 ps and 180 ps at SS (473 ps and 144 ps at FF), clk_host 418 ps and 40 ps, pclk 235 ps and 23 ps, gen4 (`make check_clocks`, placement estimate, before repair); the same within 26 ps in gen3 and shift | run 9 |
+| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 554.6 ps and 114.9 ps at SS (356.0 ps and 84.1 ps at FF), clk_host 398.1 ps and 68.7 ps, pclk 197.9 ps and 8.7 ps, gen4 (`make check_clocks`, placement estimate, before repair); the same within 42 ps in gen3 and shift; run 9's tree had clk_core at 721.9 ps and 179.5 ps | run 11 |
 | Port timing with the partner's insertion delay | slack 0 | outputs miss setup at SS by up to 79.1 ps (`cl_valid`; `tl_ready` -27.9 ps, `dl_ready` -23.6 ps), inputs miss hold at SS by up to 132.7 ps, `cl_data` misses hold at FF by 6.1 ps; the R9 setup paths to `axi_wdata`, `axi_wstrb`, `dl_ready` and `cl_data` against the mean clock arrival have 12.6, 21.4, 230.1 and 299.3 ps (`make check_ports`, placement estimate) | run 9, after the tree repairs |
 | SLVT share | at most 28% of cells | 0% of 93,768 cells at placement (`scripts/check_floorplan.py`); the final layout is not yet measured | run 9 |
 | Starting utilization | 56% | 56.0% at the floorplan, 62% after placement | run 9 |
@@ -80,7 +80,7 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 - Up to run 10, synthesis split the buses into single-bit ports (`\tl_data[0]` and so on), which sign-off's gatesim rejects and which the final netlist would have kept. The flow keeps the buses from commit 489e504, so every stage runs again from synthesis.
 - The hold repair after global routing put 8,543 buffers on paths that setup needs: gen4 went from -75.4 ps to -143.0 ps on the placement estimate and -359.7 ps on the global-route estimate (run 9). A setup margin of 30 ps on that repair did not help (-174.2 ps), because the worst endpoints are clocked up to 88 ps before their launch flops and also have short paths. The clk_core tree's skew is the cause to fix first.
 - About 24,600 hold buffers take the design to 128,684 cells, past the 100,000-cell ceiling. They fix zero-skew QN to SI hops that miss by a few picoseconds at FF, the fakeram inputs' 50 ps hold, and in shift the crossings between the three trees.
-- The clk_core tree misses its 380 ps insertion delay and 80 ps skew (722 ps and 180 ps at SS, run 9): the mux reaches its output at about 170 ps and the tree builder adds delay buffers ahead of the register branch to balance the branches behind the clock gates.
+- The clk_core tree misses its 380 ps insertion delay and 80 ps skew (554.6 ps and 114.9 ps at SS, run 11, after the clock gates were split by location; 721.9 ps and 179.5 ps in run 9). The mux output arrives at about 155 ps, and the tree's six or seven levels take paths much longer than the distance to their sinks.
 - The six clk_core chains hold about 4,430 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,763 scan flops (run 9).
 - The line limit can discard a ring with buffers under a long fabric stall once one of its entries has found no buffer, and also a ring of back-to-back 13-byte frames at the reset limit with the fabric at full speed (`doc/design_review.rst`, row T1). No bench case sends either.
 - The block is about 94,000 placed cells (run 9) against the planned 50,000; `OPEN_LINES` is at its smallest value, and the line queue of review row T2 added about 7,500 flops.
