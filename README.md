@@ -22,7 +22,7 @@ The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/spec
 | Hold at FF | slack 0 | met with 5 ps margin after each repair (10,818 buffers in gen4, 5,194 in shift, 32 in gen3, 8,543 on global-route parasitics); -63.1 ps (gen4) and -76.2 ps (shift) on the global-route estimate after the last repair | run 9 |
 | Shift mode | slack 0 | setup met; hold as above | run 9 |
 | Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 554.6 ps and 114.9 ps at SS (356.0 ps and 84.1 ps at FF), clk_host 398.1 ps and 68.7 ps, pclk 197.9 ps and 8.7 ps, gen4 (`make check_clocks`, placement estimate, before repair); the same within 42 ps in gen3 and shift; run 9's tree had clk_core at 721.9 ps and 179.5 ps | run 11 |
-| Port timing with the partner's insertion delay | slack 0 | outputs miss setup at SS by up to 79.1 ps (`cl_valid`; `tl_ready` -27.9 ps, `dl_ready` -23.6 ps), inputs miss hold at SS by up to 132.7 ps, `cl_data` misses hold at FF by 6.1 ps; the R9 setup paths to `axi_wdata`, `axi_wstrb`, `dl_ready` and `cl_data` against the mean clock arrival have 12.6, 21.4, 230.1 and 299.3 ps (`make check_ports`, placement estimate) | run 9, after the tree repairs |
+| Port timing with the partner's insertion delay | slack 0 | every output meets setup at SS (`cl_valid` 100.8 ps); inputs miss hold at SS by up to 36.1 ps (`dl_data`), and outputs miss hold at FF by up to 86.7 ps (`apb_prdata`; `axi_awlen` -76.2 ps, `cl_data` -71.5 ps, `tl_ready` -64.4 ps), now that the block's FF tree (356 ps) is shorter than the partner's; the R9 setup paths to `axi_wdata`, `axi_wstrb`, `dl_ready` and `cl_data` against the mean clock arrival have 261.8, 268.3, 263.0 and 329.1 ps (`make check_ports`, placement estimate) | run 11, after the tree repairs |
 | SLVT share | at most 28% of cells | 0% of 93,768 cells at placement (`scripts/check_floorplan.py`); the final layout is not yet measured | run 9 |
 | Starting utilization | 56% | 56.0% at the floorplan, 62% after placement | run 9 |
 | Outline | 4:3, long side west to east, fixed at RTL freeze | die 270.00 x 202.50 um (54,675 um2), core 261.36 x 196.02 um, checked by `scripts/check_floorplan.py` | run 9 |
