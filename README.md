@@ -4,7 +4,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Placed layout of run 9: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/placed.png)
 
-The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Its first run (run 9) was stopped in detailed routing, and run 10 took run 9's global-route database through the detailed router's first pass (113 minutes, 66,542 markers) before it too was stopped, so the figures below that need a routed, extracted database are not measured yet. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
+The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Its first run (run 9) was stopped in detailed routing, and run 10 took run 9's global-route database through the detailed router's first pass (113 minutes, 66,542 markers) before it too was stopped, so the figures below that need a routed, extracted database are not measured yet. Run 11, with the buses kept whole, the clock gates split by location and the lower routing layers held back, reached global route with gen4 at -40.9 ps and 105,041 cells (run 9: -359.7 ps and 128,684), and stops there. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -17,10 +17,10 @@ The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/spec
 | Protocol models | no error, under 5 minutes each | message model 2,160,524 states in 82 s, pipeline model 598,145 states in 27 s | `make model` on fd52495 |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | -10.1 ps at placement; -17.0 ps after the tree and repair; -75.4 ps after the repair on global-route parasitics, then -143.0 ps (placement estimate) and -359.7 ps (global-route estimate) once the hold buffers of that stage were in; not yet extracted | run 9 |
-| Setup at SS, gen3 | slack 0 | met after the tree and repair; -44.9 ps on the global-route estimate after global routing | run 9 |
-| Hold at FF | slack 0 | met with 5 ps margin after each repair (10,818 buffers in gen4, 5,194 in shift, 32 in gen3, 8,543 on global-route parasitics); -63.1 ps (gen4) and -76.2 ps (shift) on the global-route estimate after the last repair | run 9 |
-| Shift mode | slack 0 | setup met; hold as above | run 9 |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | -10.1 ps at placement; -29.1 ps after the tree and repair; -31.5 ps after the repair on global-route parasitics, and -40.9 ps (TNS -6.3 ns) read afresh on the global-route estimate, at the enables of split clock gates; not yet extracted (run 9: -359.7 ps on that estimate) | run 11 |
+| Setup at SS, gen3 | slack 0 | met after the tree and repair (+11.4 ps); -8.5 ps on the global-route estimate after global routing | run 11 |
+| Hold at FF | slack 0 | met with 5 ps margin after each repair (3,451 buffers in gen4, 2,497 in shift, 23 in gen3, 452 on global-route parasitics); -6.6 ps in gen4, gen3 and shift on the global-route estimate after the last repair (run 9: 24,600 buffers and -76.2 ps) | run 11 |
+| Shift mode | slack 0 | setup met; hold as above | run 11 |
 | Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 554.6 ps and 114.9 ps at SS (356.0 ps and 84.1 ps at FF), clk_host 398.1 ps and 68.7 ps, pclk 197.9 ps and 8.7 ps, gen4 (`make check_clocks`, placement estimate, before repair); the same within 42 ps in gen3 and shift; run 9's tree had clk_core at 721.9 ps and 179.5 ps | run 11 |
 | Port timing with the partner's insertion delay | slack 0 | every output meets setup at SS (`cl_valid` 100.8 ps); inputs miss hold at SS by up to 36.1 ps (`dl_data`), and outputs miss hold at FF by up to 86.7 ps (`apb_prdata`; `axi_awlen` -76.2 ps, `cl_data` -71.5 ps, `tl_ready` -64.4 ps), now that the block's FF tree (356 ps) is shorter than the partner's; the R9 setup paths to `axi_wdata`, `axi_wstrb`, `dl_ready` and `cl_data` against the mean clock arrival have 261.8, 268.3, 263.0 and 329.1 ps (`make check_ports`, placement estimate) | run 11, after the tree repairs |
 | SLVT share | at most 28% of cells | 0% of 93,768 cells at placement (`scripts/check_floorplan.py`); the final layout is not yet measured | run 9 |
@@ -30,7 +30,7 @@ The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/spec
 | Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, stitched along the tree's leaves, but 4,421 to 4,444 flops in each clk_core chain (27,763 scan flops); the shift simulation passes on all 8 | run 9, `scripts/scan_shift.py` |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route of run 9 has no overflow, with 41% and 43% of M2 and M3 and 0.9% of M7 used; half of the detailed router's markers after its first pass are on M2 | runs 9 and 10 |
 | Static IR drop | within 3% per rail | not run; feed points under bumps at a 50 um pitch in `signoff/bumps.toml` | |
-| Size | about 50,000 placed cells (ceiling 100,000) | 87,171 synthesized, 93,768 placed with `OPEN_LINES` = 2, 128,684 after the tree, the repairs and about 24,600 hold buffers | run 9 |
+| Size | about 50,000 placed cells (ceiling 100,000) | 87,171 synthesized, 93,768 placed with `OPEN_LINES` = 2, 105,041 after the tree (2,903 clock gate copies, 798 enable buffers, 1,121 tree buffers), the repairs and 6,423 hold buffers (run 9: 128,684) | run 11 |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | shortest clk_core pulses 0.500 ns high and low through both switches, on the RTL and on run 9's stitched netlist (`make rate_pulse`); the bench's rate run keeps 24 of 24 frames intact on the RTL; the routed netlist is not run | RTL in CI, run 9 |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
@@ -78,8 +78,8 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 
 - No run has finished detailed routing yet (run 10 was stopped after the router's first pass, which took 113 minutes at ten threads), so the ECO stage, the final database, the sign-off command beyond `--early`, IR drop, DRC, LVS, the hand-off views, `runs/signoff.csv`, the rate switch on the routed netlist and the own checks on the final layout are not measured.
 - Up to run 10, synthesis split the buses into single-bit ports (`\tl_data[0]` and so on), which sign-off's gatesim rejects and which the final netlist would have kept. The flow keeps the buses from commit 489e504, so every stage runs again from synthesis.
-- The hold repair after global routing put 8,543 buffers on paths that setup needs: gen4 went from -75.4 ps to -143.0 ps on the placement estimate and -359.7 ps on the global-route estimate (run 9). A setup margin of 30 ps on that repair did not help (-174.2 ps), because the worst endpoints are clocked up to 88 ps before their launch flops and also have short paths. The clk_core tree's skew is the cause to fix first.
-- About 24,600 hold buffers take the design to 128,684 cells, past the 100,000-cell ceiling. They fix zero-skew QN to SI hops that miss by a few picoseconds at FF, the fakeram inputs' 50 ps hold, and in shift the crossings between the three trees.
+- gen4 misses setup by 40.9 ps on the global-route estimate after global routing (run 11), at the enables of the copies of one split clock gate, which share their enable through a tree of buffers. In run 9, before the gates were split, 8,543 hold buffers from the repair after global routing left gen4 at -359.7 ps.
+- The design has 105,041 cells after global routing (run 11), past the 100,000-cell ceiling, of which 6,423 are hold buffers and 3,701 are clock gate copies and enable buffers.
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew (554.6 ps and 114.9 ps at SS, run 11, after the clock gates were split by location; 721.9 ps and 179.5 ps in run 9). The mux output arrives at about 155 ps, and the tree's six or seven levels take paths much longer than the distance to their sinks.
 - The six clk_core chains hold about 4,430 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,763 scan flops (run 9).
 - The line limit can discard a ring with buffers under a long fabric stall once one of its entries has found no buffer, and also a ring of back-to-back 13-byte frames at the reset limit with the fabric at full speed (`doc/design_review.rst`, row T1). No bench case sends either.
