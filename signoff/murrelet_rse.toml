@@ -42,6 +42,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis; the RTL ties scan_out low"
 
+# ports that the interface fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+  "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "doc/interface.rst fixes these AXI write fields: ID 0, 32-byte beats, INCR, cache 4'b0011, prot 0, addresses on a 32-byte boundary and bursts of one or two beats"
+
+[[allow]]
+what = "constant_output"
+names = ["cl_data[17]", "cl_data[18]", "cl_data[19]", "cl_data[20]", "cl_data[21]", "cl_data[22]", "cl_data[23]", "cl_data[24]", "cl_data[25]", "cl_data[26]", "cl_data[27]", "cl_data[28]", "cl_data[29]", "cl_data[30]", "cl_data[31]", "cl_data[32]", "cl_data[33]", "cl_data[34]", "cl_data[39]"]
+reason = "completion bits 34 to 17 are 0 in both message kinds, and bit 39, the top bit of the status field, is 0 in every status code (0 to 5)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bid"]
+reason = "registers are 32 bits at word addresses, so address bits 1 and 0 are ignored, and every write uses ID 0, so the B response's ID is not read"
+
 # asynchronous inputs that the SDC bounds by set_max_delay
 [[crossing]]
 scheme = "synchroniser"
