@@ -65,6 +65,34 @@ scheme = "synchroniser"
 from = ["rate_sel"]
 reason = "the router's rate request, synchronized into clk_g4 and clk_g3 inside the clock mux"
 
+# synchronizer chains between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.g4_token", "u_clock_mux.g3_token", "u_clock_mux.g3_enable"]
+reason = "the mux's tokens pass between clk_g4 and clk_g3 through rse_sync, and the g3 enable reaches clk_core through the rate_ack synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.released[2]", "u_host_reset_sync.released[2]"]
+reason = "a domain's released reset reaches the other domains only as a level through rse_sync, for the flush request and the bridge's error answer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_level", "u_apb_bridge.core_busy", "u_apb_bridge.core_answer"]
+reason = "the bridge's request, busy and answer levels are four-phase handshake signals, each synchronized by rse_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.core_done", "u_write_fifo.host_done"]
+reason = "the flush acknowledgements are levels synchronized by rse_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.beat_wptr_gray", "u_write_fifo.beat_wptr[6]", "u_write_fifo.command_wptr_gray", "u_write_fifo.command_wptr[5]",
+  "u_write_fifo.response_rptr_gray", "u_write_fifo.response_rptr[4]", "u_write_fifo.beat_rptr_gray", "u_write_fifo.beat_rptr[6]",
+  "u_write_fifo.command_rptr_gray", "u_write_fifo.command_rptr[5]", "u_write_fifo.response_wptr_gray", "u_write_fifo.response_wptr[4]"]
+reason = "Gray pointers of the write FIFO, synchronized bit by bit, whose top bit synthesis shares with the binary pointer because the two are equal"
+
 [[crossing]]
 scheme = "reset"
 from = ["clk_rst_n", "core_rst_n", "host_rst_n", "presetn"]
