@@ -93,6 +93,37 @@ from = ["u_write_fifo.beat_wptr_gray", "u_write_fifo.beat_wptr[6]", "u_write_fif
   "u_write_fifo.command_rptr_gray", "u_write_fifo.command_rptr[5]", "u_write_fifo.response_wptr_gray", "u_write_fifo.response_wptr[4]"]
 reason = "Gray pointers of the write FIFO, synchronized bit by bit, whose top bit synthesis shares with the binary pointer because the two are equal"
 
+# held words and FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_address", "u_apb_bridge.hold_write_data"]
+to = ["request_write", "request_address", "request_write_data"]
+reason = "the request words change only when a request starts, and clk_core loads them once the synchronized request level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_read_data", "u_apb_bridge.core_error"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "the answer words stay stable while the answer level is high, and pclk loads them once the synchronized answer level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.command_line", "u_write_fifo.command_two"]
+to = ["axi_awaddr", "u_axi_writer.address_two", "u_axi_writer.beats_owed"]
+reason = "a command entry is read on clk_host only when the synchronized command write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.range_first", "u_write_fifo.range_last", "u_write_fifo.range_end"]
+to = ["read_strobe", "read_last"]
+reason = "a beat's byte range is read on clk_host only when the synchronized beat write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.response_bad"]
+to = ["resp_error"]
+reason = "a B response entry is read on clk_core only when the synchronized response write pointer shows it written"
+
 [[crossing]]
 scheme = "reset"
 from = ["clk_rst_n", "core_rst_n", "host_rst_n", "presetn"]
