@@ -59,6 +59,14 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bid"]
 reason = "registers are 32 bits at word addresses, so address bits 1 and 0 are ignored, and every write uses ID 0, so the B response's ID is not read"
 
+# scan_out in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["gen4", "gen3"]
+reason = "scan_out shows the last flop of a chain and is read by the tester only in shift, where every chain runs on scan_clk, so its value in gen4 and gen3 is never sampled"
+
 # asynchronous inputs that the SDC bounds by set_max_delay
 [[crossing]]
 scheme = "synchroniser"
@@ -123,6 +131,13 @@ scheme = "qualified"
 from = ["u_write_fifo.response_bad"]
 to = ["resp_error"]
 reason = "a B response entry is read on clk_core only when the synchronized response write pointer shows it written"
+
+[[crossing]]
+scheme = "other"
+from = ["clk_rst_n"]
+to = ["u_clock_mux.g4_enable", "u_clock_mux.g4_token", "u_clock_mux.g3_enable", "u_clock_mux.g3_token"]
+modes = ["gen4", "gen3"]
+reason = "clk_rst_n clears the mux's enable and token flops directly to close both gates, and their release is safe because each flop keeps its reset value until the three-stage reset synchronizer of its own side releases"
 
 [[crossing]]
 scheme = "reset"
