@@ -139,6 +139,15 @@ to = ["u_clock_mux.g4_enable", "u_clock_mux.g4_token", "u_clock_mux.g3_enable", 
 modes = ["gen4", "gen3"]
 reason = "clk_rst_n clears the mux's enable and token flops directly to close both gates, and their release is safe because each flop keeps its reset value until the three-stage reset synchronizer of its own side releases"
 
+# the core and host synchronizers fork after their second stage into the internal reset and
+# its port copy, which a reset chain may not do, so their last stages are listed apart
+[[crossing]]
+scheme = "other"
+from = ["clk_rst_n", "core_rst_n", "host_rst_n"]
+to = ["u_core_reset_sync.released[2]", "u_core_reset_sync.port_released", "u_host_reset_sync.released[2]", "u_host_reset_sync.port_released"]
+modes = ["gen4", "gen3"]
+reason = "the last stage and its port copy both sample the second stage by the same rule, so they agree unless the second stage itself is still metastable, and an assertion in rse_reset_sync checks that they agree at every edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["clk_rst_n", "core_rst_n", "host_rst_n", "presetn"]
