@@ -77,7 +77,8 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 ## Open items
 
 - No run has finished detailed routing yet (run 10 was stopped after the router's first pass, which took 113 minutes at ten threads), so the ECO stage, the final database, the sign-off command beyond `--early`, IR drop, DRC, LVS, the hand-off views, `runs/signoff.csv`, the rate switch on the routed netlist and the own checks on the final layout are not measured.
-- `signoff run --only equiv,rtl,structure,crossings` on run 11's global-route netlist, taken as the final one: equiv passes, with the split clock gates; rtl finds 1,048 of 27,800 registers whose next states differ from the RTL and 330 without a partner, not yet traced; structure passes once the constant outputs and unread inputs that the interface fixes are listed under `[[allow]]`; crossings fails, with 19,059 crossings in gen4 that have no `[[crossing]]` entry and the reset entry failing on the clock mux's enable and token flops (`signoff/pending`).
+- `signoff run --only equiv,rtl,structure,crossings` on run 11's global-route netlist, taken as the final one: equiv passes, with the split clock gates; rtl finds 1,048 of 27,800 registers whose next states differ from the RTL and 330 without a partner, not yet traced; structure passes once the constant outputs and unread inputs that the interface fixes are listed under `[[allow]]`; crossings passes once every crossing is listed in `signoff/murrelet_rse.toml`, four of them as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
+- The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - Up to run 10, synthesis split the buses into single-bit ports (`\tl_data[0]` and so on), which sign-off's gatesim rejects and which the final netlist would have kept. The flow keeps the buses from commit 489e504, so every stage runs again from synthesis.
 - gen4 misses setup by 40.9 ps on the global-route estimate after global routing (run 11), at the enables of the copies of one split clock gate, which share their enable through a tree of buffers. In run 9, before the gates were split, 8,543 hold buffers from the repair after global routing left gen4 at -359.7 ps.
 - The design has 105,041 cells after global routing (run 11), past the 100,000-cell ceiling, of which 6,423 are hold buffers and 3,701 are clock gate copies and enable buffers.
