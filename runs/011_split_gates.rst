@@ -148,6 +148,27 @@ Ports with the partner's insertion delay
 
 The setup paths of review row R9 in gen4 at SS, against the mean clock arrival: ``axi_wdata`` 261.8 ps, ``axi_wstrb`` 268.3 ps, ``dl_ready`` 263.0 ps and ``cl_data`` 329.1 ps of slack.
 
+Logic checks on the global-route netlist
+----------------------------------------
+
+The sign-off command's logic checks were run on run 11's global-route database, standing in for the final one (``signoff run --only equiv,rtl,structure,crossings``, and ``--only gatesim`` on the synthesized netlist of 489e504, which run 11 reproduces):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim, synthesized netlist
+     - 12 of 13 items pass in 464 s; the 13th needs the final netlist
+   * - equiv
+     - the netlist equals the synthesized one, split clock gates included
+   * - structure
+     - 47 constant outputs and 6 unread inputs, each fixed by the interface; passes once they are listed under ``[[allow]]``
+   * - crossings
+     - 19,059 unlisted crossings in gen4 at first; passes once every crossing is listed, four of them as scheme other
+   * - rtl
+     - 1,048 of 27,800 registers' next states and 62 macro inputs differ from the RTL, and 330 RTL registers have no partner (1,353 s); not yet traced
+
 Not run
 -------
 
