@@ -19,6 +19,11 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-filler_placement $filler_cells
+# saved before the fillers, so that a failure after routing keeps the routes
+write_db $out_dir/${design}_unfilled.odb
+
+# the repairs place RVT cells, and the filler step needs fillers for each
+# implant that the rows hold
+filler_placement [concat $filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
 global_connect
 write_db $out_dir/$design.odb

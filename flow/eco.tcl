@@ -142,6 +142,6 @@ if {$rerouted > 0} {
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-filler_placement $filler_cells
+filler_placement [concat $filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
 global_connect
 write_db $out_dir/$design.odb
