@@ -26,7 +26,24 @@ hierarchy -check -top $design
 chformal -remove
 delete t:\$print
 
-synth -top $design -flatten -run :fine
+# synth's coarse steps, without fsm recoding or memory widening, because
+# both rename flops (state[4], shadow_room[0][100]) that the rtl check of
+# sign-off must pair with the RTL's registers
+yosys proc
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 opt -full
 
 synth -top $design -run fine:check -noabc
