@@ -42,7 +42,10 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap -nowiden
+# read ports stay asynchronous: memory_dff would copy an address register
+# into its port, and memory_map rebuild the copy as an unnamed flop that
+# only matches the original after the first clock edge
+memory -nomap -nowiden -nordff
 opt_clean
 opt -full
 

@@ -42,6 +42,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis; the RTL ties scan_out low"
 
+# constant bits that synthesis removes
+[[retimed]]
+registers = ["u_arrival.a4_close_status[0]", "u_arrival.u_aligner.a5_close_status[0]", "u_arrival.a6_close_status[0]"]
+reason = "bit 0 of the close status is 1 in both close codes (truncated 1, limit 3) and the stages have no reset, so synthesis replaces these flops by a constant"
+
 # ports that the interface fixes or leaves unused
 [[allow]]
 what = "constant_output"
