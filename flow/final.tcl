@@ -7,7 +7,16 @@ read_db $::env(INPUT_DB)
 global_connect
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
-write_verilog -remove_cells [find_physical_only_masters] $out_dir/$design.v
+# fillers and taps have no function, so the netlist leaves them out
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 
 # parasitics for the views and the own checks; sign-off extracts its own
