@@ -230,10 +230,10 @@ $(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/lib/copied
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(@D)/klayout.lyt \
 	  --lef-files $(@D)/klayout_tech.lef $(KIT_LEFS) --reference-dir $(@D) > $(@D)/gds.log 2>&1
 	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def -rd in_files="$(KIT_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(@D)/klayout.lyt \
+	  -rd seal_file="" -rd out_file=$(@D)/$(DESIGN).partial.gds -rd tech_file=$(@D)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(@D)/$(DESIGN).partial.gds $@
 	$(call flow_reports,$(@D),$(@D)/$(DESIGN).spef) || { rm -f $@; exit 1; }
 
 # hand-off views: Liberty for each mode and corner, the SDC as read, with the
