@@ -10,3 +10,4 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 9,2026-12-26,9c27a9b,make signoff: tree; repairs; global route (global-route estimate); detailed route not finished,2,87171,128684,261.36 x 196.02,62,-359.7,-70.0,-44.9,-76.2,0,not run,runs/009_full_pass.rst
 10,2026-12-26,9c27a9b,detailed route of run 9's global-route database; first pass only,2,87171,128684,261.36 x 196.02,62,not run,not run,not run,not run,0,66542 router markers after the first pass,runs/010_detailed_route.rst
 11,2026-12-26,9c27a9b,make grt: split clock gates; repairs; global route (global-route estimate),2,87171,105041,261.36 x 196.02,62,-40.9,-6.3,-8.5,-6.6,0,not run,runs/011_split_gates.rst
+12,2026-12-26,9c27a9b,make signoff: detailed route; ECO in gen4; final; views; sign-off (flow's report on the final SPEF),2,87171,105225,261.36 x 196.02,65,-21.2,-0.61,0.0,-7.2,0,0 router markers; sign-off drc passes (114 of 567 windows),runs/012_first_signoff.rst
