@@ -6,6 +6,7 @@ set out_dir $::env(OUT_DIR)
 read_corner_liberty
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 read_sdc constraints/tree.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -24,6 +25,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock inputs that fan out inside the mux get a buffer at the pin before the
+# tree is built. clk_host and pclk each reach one test mux input and keep none.
+foreach port {clk_g4 clk_g3 scan_clk} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set distance [expr {abs([$row_box yMin] - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$row_box yMin]]
+    }
+  }
+  insert_buffer -net $port -buffer_cell $clock_root_buffer \
+    -buffer_name ${port}_input_buffer -net_name ${port}_buffered \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {[lindex $nearest 1] / double($dbu)}]]
+  set port_net [[$block findBTerm $port] getNet]
+  if {[llength [$port_net getITerms]] != 1} {
+    error "$port reaches [llength [$port_net getITerms]] pins after its buffer"
+  }
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  [[$buffer findITerm Y] getNet] setSigType [$port_net getSigType]
+  $buffer setPlacementStatus PLACED
+}
+
 # Clock gates are split by location into copies that share the enable and
 # test enable, each driving at most gate_sinks registers within gate_span um,
 # and the tree builder skips the gated nets. Synthesis leaves single gates of
@@ -31,7 +58,6 @@ foreach inst [$block getInsts] {
 # arrival of the tree.
 set gate_span 20.0
 set gate_sinks 16
-set dbu [$block getDbUnitsPerMicron]
 
 proc split_sinks {sinks} {
   global gate_span gate_sinks dbu
@@ -102,9 +128,11 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates after splitting: [llength $gated_nets]"
 
-# The copies of a split gate share its enable, so each enable net that
-# reaches more than eight copies gets a buffer tree of its own, eight loads
-# to a buffer within 40 um, before repair_design sees it.
+# The copies of a split gate share its enable and test enable, so these nets
+# reach across the die. Each gets a buffer tree of its own, eight loads to a
+# buffer within 40 um, before repair_design sees it. The test enables need
+# theirs because the later repairs hold scan_en constant and never see them,
+# while repair_design alone leaves them just under the Liberty limit.
 proc group_loads {loads span count} {
   global dbu
   set xs [lsort -real [lmap load $loads {lindex $load 1}]]
@@ -121,19 +149,10 @@ proc group_loads {loads span count} {
     [group_loads [lrange $sorted $half end] $span $count]]
 }
 
-set enable_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
-set enable_buffers 0
-set enable_nets {}
-foreach gated_name $gated_nets {
-  set gate [[[$block findNet $gated_name] getFirstOutput] getInst]
-  set enable [[$gate findITerm ENA] getNet]
-  if {$enable ne "NULL"} {
-    dict set enable_nets [$enable getName] $enable
-  }
-}
-dict for {name enable} $enable_nets {
+proc buffer_loads {net prefix} {
+  global block tree_buffer tree_buffers
   set loads {}
-  foreach iterm [$enable getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $iterm $x $y]
@@ -146,10 +165,11 @@ dict for {name enable} $enable_nets {
         lappend next [lindex $group 0]
         continue
       }
-      set buffer [odb::dbInst_create $block $enable_buffer "enable_buffer_$enable_buffers"]
-      set branch [odb::dbNet_create $block "enable_branch_$enable_buffers"]
-      incr enable_buffers
-      [$buffer findITerm A] connect $enable
+      set index [dict get $tree_buffers $prefix]
+      dict incr tree_buffers $prefix
+      set buffer [odb::dbInst_create $block $tree_buffer "${prefix}_buffer_$index"]
+      set branch [odb::dbNet_create $block "${prefix}_branch_$index"]
+      [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
       foreach load $group {
         set iterm [lindex $load 0]
@@ -167,12 +187,32 @@ dict for {name enable} $enable_nets {
     incr level
   }
 }
-puts "enable buffers: $enable_buffers"
+
+set tree_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
+set tree_buffers {enable 0 test_enable 0}
+set enable_nets {}
+set test_enable_nets {}
+foreach gated_name $gated_nets {
+  set gate [[[$block findNet $gated_name] getFirstOutput] getInst]
+  foreach {pin nets} {ENA enable_nets SE test_enable_nets} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set $nets [$net getName] $net
+    }
+  }
+}
+
+dict for {name net} $enable_nets {
+  buffer_loads $net enable
+}
+dict for {name net} $test_enable_nets {
+  buffer_loads $net test_enable
+}
+puts "enable buffers: [dict get $tree_buffers enable], test enable buffers: [dict get $tree_buffers test_enable]"
 set_cts_config -skip_nets $gated_nets
 detailed_placement
 
-# The copies of a split gate share its enable and test enable nets, which
-# now reach across the die and are buffered here.
+# the trunks above those trees, and the rest of the design
 estimate_parasitics -placement
 repair_design
 detailed_placement
