@@ -23,27 +23,23 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_buffers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# the fillers make room for the cells that the repair adds; the global routes
-# estimate the nets that the repair creates or changes
+# the fillers make room for the cells that the repairs add
 remove_fillers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_$mode.rpt
 
 # Every routed net has the parasitics that eco_extract.tcl extracted in a
 # session of its own, since extraction drops the router's patches from the
-# database that is routed again here. Nets that the setup repair changes are
-# estimated from their global routes, and those of the hold repair from
-# placement, since the global router would route the design again after each
-# hold buffer.
-proc read_routed_parasitics {source} {
-  estimate_parasitics -$source
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
+# database that is routed again here. The nets that the repairs change or add
+# are estimated from placement, and no global route is run before the
+# repairs. With estimates from global routes the setup repair ended 17 ps
+# short of what the extracted wires then gave, and repair_design stopped with
+# RSZ-0074 on nets whose global routes missed some of their pins.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
 }
-read_routed_parasitics global_routing
 
 proc slack_summary {tag} {
   global out_dir mode
@@ -66,10 +62,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The test enables of the split clock gates are held by the constant on
+# scan_en in gen4 and gen3, under which repair_design sees no slew on them, so
+# the constant is lifted while they are buffered.
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $eco_setup_passes -skip_last_gasp
+  unset_case_analysis [get_ports scan_en]
 }
-read_routed_parasitics placement
+repair_design -slew_margin 10
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# every violating endpoint, not only the worst
+if {$mode ne "shift"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $eco_setup_passes -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
