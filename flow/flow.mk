@@ -8,8 +8,9 @@ ROUTE_THREADS := $(FLOW_THREADS)
 # the routing stages run with jemalloc where it is installed (package libjemalloc2),
 # whose arenas hold less freed memory than glibc's per-thread ones
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-# modes whose timing the ECO stage repairs on the routed database, in turn
-ECO_MODES := gen4
+# modes whose timing the ECO stage repairs on the routed database, in turn;
+# shift repairs hold only, which run 12 missed by 0.09 ps after a gen4 ECO
+ECO_MODES := gen4 shift
 
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_RUN_ROUTE := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) )openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
