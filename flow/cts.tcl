@@ -230,6 +230,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
 detailed_placement
+
+# The builder moves each test mux to the centre of its tree, which stretches
+# the test mode select and the source clocks' last nets before the muxes.
+# The fanout limit that shaped the leaf clusters is lifted for this repair.
+set_max_fanout 100000 [current_design]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 global_connect
 write_db $out_dir/$design.odb
