@@ -80,8 +80,9 @@ set_input_delay {*}$at_scan -min 0 $scan_inputs
 set_output_delay {*}$at_scan -max 3000 [get_ports scan_out*]
 set_output_delay {*}$at_scan -min 0 [get_ports scan_out*]
 # function: scan_in reaches only SI pins, which the scan flops ignore with
-# scan_en at 0, so its setup to the functional clocks is not checked
-set_false_path -setup -from [get_ports scan_in*]
+# scan_en at 0, so its setup to the functional clocks keeps only the bound of
+# one scan_clk period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
 # function: scan_out shows the last flop of a chain, which the tester reads
 # only in shift, so its setup from the functional clocks is not checked
 set_false_path -setup -to [get_ports scan_out*]
