@@ -2,9 +2,11 @@
 
 Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host interface. It takes transport-layer packets from the router's host adapter on a 128-bit valid/ready link, reassembles the frames of 64 receive rings into 64-byte lines, and writes them into host buffers as a 256-bit AXI4 write master. Descriptors arrive on a credit-based fill link and buffer completions leave on a completion link. It is one flat ASAP7 block, `murrelet_rse`, with 20 SRAM macros, to be closed at 1.0 GHz in Gen4, 500 MHz in Gen3 and in scan shift on one layout.
 
-![Final layout of run 12: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/routed.png)
+![Final layout of run 13: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/routed.png)
 
-The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Run 12 is the first to reach the end of the flow: detailed routing of run 11's global-route database to no markers, the ECO in gen4, the final database, GDS and views, and `signoff run --record`. The detailed router ended with no markers, DRC, LVS, the power grid, placement, the bench on the final netlist (the rate switch included), equivalence and crossings pass. gen4 misses setup by 21.2 ps at split clock gate enables, shift misses hold by 0.09 ps, and the clock trees, port timing, slew at the gates' test enables, the rtl check, the chain length and the cell count are open in `signoff/pending`. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
+The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Run 13 is the first `make signoff` from an empty build: synthesis, placement, the clock trees, detailed routing to no markers, the ECO in gen4, the final database, GDS and views in 4 h 49 min, then `signoff run --record`. When this was written the sign-off command had judged all but six checks (routing, clocks and the three SDC audits, and the record), and its verdict, `runs/signoff.csv` and the own steps after it were still to come. The rtl check now passes on the final netlist, as do equivalence, crossings, the bench on the final netlist (the rate switch included), placement, the power grid's structure, power, parasitics, corners and macros. LVS and DRC pass on the layout, but failed on pending rows written for the ECO's markers before they ran, which are now removed. gen4 misses setup by 51.6 ps at split clock gate enables, hold misses by up to 28.9 ps, the static IR drop is 21.6% against 3%, and slew at the gates' test enables, the router markers that the ECO left, the clock trees, port timing, the chain length and the cell count are open in `signoff/pending`. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
+
+The flow on main has changed since run 13 in the stages that its misses point to (the power grid, the tree stage, the ECO and the bound on `scan_in` in the function modes, see `runs/013_clean_signoff.rst`). Those changes were measured on the databases of runs 12 and 13 at their own stage and have not yet been through a whole run.
 
 ## Targets and results
 
@@ -17,21 +19,21 @@ The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/spec
 | Protocol models | no error, under 5 minutes each | message model 2,160,524 states in 82 s, pipeline model 598,145 states in 27 s | `make model` on fd52495 |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | -21.2 ps (116 endpoints, TNS -0.61 ns) in sign-off's timing of the final layout, all at split clock gate enables; -68.4 ps before the ECO; -19.5 ps at placement with the synthesis of 2e833bf (CI) | run 12 |
-| Setup at SS, gen3 | slack 0 | met on the final layout | run 12 |
-| Hold at FF | slack 0 | met in gen4 and gen3 on the final layout (161 hold buffers in the ECO); shift misses by 0.09 ps at one endpoint | run 12 |
-| Shift mode | slack 0 | setup met; hold as above | run 12 |
-| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 492.0 ps and 92.8 ps at SS in gen4 (491.7 and 92.8 ps in gen3, 510.6 and 92.9 ps in shift), 290.8 ps and 54.1 ps at FF; clk_host 309.3 ps and 65.6 ps (376.5 ps in shift); pclk 157.9 ps and 7.0 ps (`make check_clocks` on the final layout and SPEF) | run 12 |
-| Port timing with the partner's insertion delay | slack 0 | at SS every port meets hold and every port but `axi_awready` (-60.6 ps) meets setup; at FF, where the block's clk_core tree (291 ps) is earlier than the partner's 380 ps, outputs miss hold by up to 148.2 ps (`axi_awaddr`; `cl_data` -117.8 ps, `apb_prdata` -106.6 ps, `tl_ready` -103.8 ps, `dl_ready` -51.8 ps); the R9 setup paths to `axi_wdata`, `axi_wstrb`, `dl_ready` and `cl_data` against the mean clock arrival have 250.1, 257.2, 282.6 and 295.1 ps (`make check_ports` on the final layout and SPEF) | run 12 |
-| SLVT share | at most 28% of cells | 0% of 105,205 cells on the final layout (93,271 LVT and 11,934 RVT in the netlist) | run 12, `scripts/check_floorplan.py` |
-| Starting utilization | 56% | 56.0% at the floorplan, 62% after placement, 65.1% on the final layout | runs 9 and 12 |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | -51.6 ps (684 endpoints, TNS -13.38 ns) in sign-off's timing of the final layout, at split clock gate enables; -87.8 ps before the ECO, -50.4 ps after its repair of the worst path, -51.6 ps in the flow's report on the final SPEF; -19.5 ps at placement | run 13 |
+| Setup at SS, gen3 | slack 0 | met on the final layout | run 13 |
+| Hold at FF | slack 0 | gen4 -5.0 ps and gen3 -4.5 ps at `tl_data[43]` (24 and 22 endpoints), shift -28.9 ps (45 endpoints), on the final layout (3,295 hold buffers in gen4 and 2,024 in shift at the tree stage, 123 in the ECO) | run 13 |
+| Shift mode | slack 0 | setup met; hold as above, and output hold -7.8 ps at TT and -16.6 ps at FF at `axi_awaddr[28]` | run 13 |
+| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core 483.9 ps and 103.0 ps at SS in gen4 (485.3 and 103.0 ps in gen3, 499.9 and 103.1 ps in shift), 295.0 ps and 67.0 ps at FF; clk_host 277.9 ps and 42.0 ps (338.3 ps in shift); pclk 157.2 ps and 7.4 ps (`make check_clocks` on the final layout and SPEF) | run 13 |
+| Port timing with the partner's insertion delay | slack 0 | at SS `axi_bvalid` misses setup by 55.7 ps and `axi_awaddr[28]` hold by 12.1 ps, the other ports meet both; at FF, where the block's clk_core tree (295 ps) is earlier than the partner's 380 ps, outputs miss hold by up to 168.2 ps (`axi_awaddr`; `apb_pready` -122.5 ps, `cl_data` -107.0 ps, `tl_ready` -103.5 ps, `dl_ready` -82.1 ps); R9 setup against the mean clock arrival 294.2 ps to `axi_wdata`, 319.2 ps to `axi_wstrb`, 183.3 ps to `dl_ready` and 329.8 ps to `cl_data` (`make check_ports` on the final layout and SPEF) | run 13 |
+| SLVT share | at most 28% of cells | 0% of 104,530 cells on the final layout (93,288 LVT and 11,242 RVT in the netlist) | run 13, `scripts/check_floorplan.py` |
+| Starting utilization | 56% | 55.9% at the floorplan, 62% after placement, 65.0% on the final layout | run 13 |
 | Outline | 4:3, long side west to east, fixed at RTL freeze | die 270.00 x 202.50 um (54,675 um2), core 261.36 x 196.02 um, checked by `scripts/check_floorplan.py` | run 9 |
 | Pin edges | router links west, AXI east, APB, clocks and scan south | as required, checked by `scripts/check_floorplan.py` | run 9 |
-| Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, stitched along the tree's leaves, but 4,419 to 4,446 flops in each clk_core chain (27,763 scan flops); all 8 shift intact on the final netlist (4,646 cycles) | run 12, `scripts/scan_shift.py` |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route without overflow, detailed route to no markers (966,382 um of wire, 1,304,430 vias); DRC passes on the windows that sign-off draws | run 12 |
-| Static IR drop | within 3% per rail | not run; feed points under bumps at a 50 um pitch in `signoff/bumps.toml` | |
-| Size | about 50,000 placed cells (ceiling 100,000) | 87,171 synthesized, 93,768 placed with `OPEN_LINES` = 2, 105,225 in the final netlist after the split clock gates, the repairs and the ECO (run 9: 128,684 after global route) | runs 11 and 12 |
-| Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passes on the final netlist in sign-off's gatesim; shortest clk_core pulses 0.500 ns high and low through both switches, on the RTL (`make rate_pulse`, in CI) | run 12 |
+| Scan chains | 8, none across a domain, at most about 1,600 flops | 8 chains, none across a domain, stitched along the tree's leaves, but 4,414 to 4,439 flops in each clk_core chain (27,741 scan flops); all 8 shift intact on the final netlist (4,639 cycles) | run 13, `scripts/scan_shift.py` |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route without overflow, detailed route to no markers (965,188 um, 1,302,600 vias); the ECO's reroute left 1,047 markers, 569 of them shorts | run 13 |
+| Static IR drop | within 3% per rail | 21.6% on VDD (152 mV at the north-west corner) and 10.9% on VSS on run 13's final layout, with ten feed points; 32.9% on VDD and 20.1% on VSS on run 12's, with eight feed points; the denser grid now in `flow/grid.tcl` gives 2.46% on VDD in a drop analysis set up by hand on run 12's database (not a sign-off figure) | run 13, `runs/013_clean_signoff.rst` |
+| Size | about 50,000 placed cells (ceiling 100,000) | 87,070 synthesized, 104,550 in the final netlist after the split clock gates, the repairs and the ECO (20 macros) | run 13 |
+| Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passes on the final netlist in sign-off's gatesim; shortest clk_core pulses 0.500 ns high and low through both switches, on the RTL (`make rate_pulse`, in CI) | run 13 |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -76,14 +78,16 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 
 ## Open items
 
-- Run 12 is the first `make signoff` to reach a final database and GDS (see `runs/012_first_signoff.rst`); the checks that its sign-off run had judged when these figures were taken are in that record, and the last ones (macros, routing, IR drop, clocks and the SDC audits) and `runs/signoff.csv` are still to come. The stale rows of `signoff/pending` that named a missing database are removed, since their checks now pass.
-- rtl fails on run 12's netlist as on run 11's, because synthesis widened register arrays into single words and recoded the register block's state machine, so the check could not pair their flops with the RTL's. Synthesis now keeps the RTL's flop names (no FSM recoding, `memory -nowiden`, read ports left unregistered, 2e833bf), and on the floorplan netlist of that synthesis every rtl item passes, with 0 differences in 64 random runs of 20,000 cycles. Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the random runs, so they rest on the bench alone. No routed netlist of this synthesis exists yet. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
+- Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build. When this was written, its sign-off command was still in its last six checks and its own steps were still to come; the own checks were run beside it with the same commands on the same files, and their figures are above.
+- The ECO of run 13 left 1,047 router markers, 569 of them shorts, which fail routing, LVS and DRC. Its reroute stalled from the fifth pass on, after the DRT-1231 retry had taken all wires off three scan enable branch nets for one SE pin each. The ECO stage does not yet stop on remaining markers.
+- The power grid of runs 12 and 13 drops far more than 3% (32.9% on VDD on run 12's layout). The grid in `flow/grid.tcl` is now denser on M7 to M9 and gives 2.46% in a trial analysis on run 12's database, and has not been through a whole run.
+- gen4 misses setup at SS at the enables of split clock gate copies, whose shared enable crosses the die through buffers and reaches an ICG that is clocked early (-51.6 ps, 684 endpoints, on run 13's layout). Hold at FF misses by up to 5.0 ps in gen4 and gen3 at `tl_data[43]` and by 28.9 ps in shift, which the ECO did not repair. The ECO now repairs every violating endpoint on placement estimates, which closed setup in a trial on run 12's routed database, and runs in shift after gen4 for the shift hold miss of run 12. Neither has been through a whole run.
+- Slew over the Liberty limit at the test enables of split clock gates, and no buffer at `clk_g3`, `clk_g4` and `scan_clk` (electrical). The tree stage now buffers those ports, builds buffer trees for the gates' test enables and repairs the test mode select after the muxes move. Clock pin slew at TT reaches 110.2 ps against 60 ps at 24 pins that the tree hangs on a branch far from its leaves (run 12), and a trial of `repair_clock_nets` at 40 um fixed those wires but raised clk_core's insertion delay by 38 ps and its skew by 30 ps, so it is not in the flow.
+- In gen4 and gen3 the eight chain heads' SI paths from `scan_in` had a setup false path, which sign-off's constrained check counts as an unbounded crossing. They now keep a bound of one scan_clk period, and an early run on run 13's stitched database passes.
+- The clk_core tree misses its 380 ps insertion delay and 80 ps skew at SS (483.9 ps and 103.0 ps, run 13). It meets both at FF, where the block's outputs then miss hold against the partner's later clock by up to 168.2 ps.
+- The six clk_core chains hold 4,414 to 4,439 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,741 scan flops (run 13).
+- The final netlist of run 13 has 104,550 cells, past the 100,000-cell ceiling, against the planned 50,000; `OPEN_LINES` is at its smallest value, the line queue of review row T2 added about 7,500 flops, and the split clock gates, their enable buffers and the hold buffers account for most of the growth after placement. The test enable buffer trees add about 3,150 more.
+- Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
-- The flow's first run to the end met three faults after routing: no fillers for the RVT implant of the repairs' buffers (DPL-0050), a stock-flow helper that OpenROAD lacks in the final stage, and a GDS name that klayout could not read as GDS. Each is fixed (d8734f8, aeeeae9, 86b616c). The supply feed points in `signoff/bumps.toml` were from an earlier grid and are now taken from run 12's final database.
-- gen4 misses setup by 21.2 ps (TNS -0.61 ns) on run 12's final layout with the final stage's SPEF, at the enables of split clock gate copies (`u_store.head_select[179]` to `_140752__part77/ENA`); the ECO's setup repair, limited to the worst path, moved it from -68.4 ps to -25.6 ps. gen3 setup and hold in gen4 and gen3 are met on that report, and shift misses hold by 7.2 ps (TNS -29 ps), since the ECO repairs gen4 alone.
-- The final netlist of run 12 has 105,225 cells, past the 100,000-cell ceiling; the split clock gates, their enable buffers and the hold buffers account for most of the growth over the 93,768 placed cells.
-- The clk_core tree misses its 380 ps insertion delay and 80 ps skew at SS (492.0 ps and 92.8 ps on run 12's final layout; 554.6 ps and 114.9 ps on run 11's placement estimate), and clk_host misses 350 ps in shift (376.5 ps). Both meet at FF, where the block's outputs then miss hold against the partner's later clock by up to 148.2 ps.
-- The six clk_core chains hold 4,419 to 4,446 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,763 scan flops (run 12).
 - The line limit can discard a ring with buffers under a long fabric stall once one of its entries has found no buffer, and also a ring of back-to-back 13-byte frames at the reset limit with the fabric at full speed (`doc/design_review.rst`, row T1). No bench case sends either.
-- The block is 93,768 placed cells (run 11) against the planned 50,000; `OPEN_LINES` is at its smallest value, and the line queue of review row T2 added about 7,500 flops.
 - Mutants that survive in the last run (a1ba530), each without a test that catches it, and why none can be written from the interface: the aligner's byte enable 32 of a spilled line stuck at 1 (writes only a byte that a later byte overwrites or that gets no strobe); `tables_ready` stuck at 1 in `rse_arrival` (raises `tl_ready` one cycle earlier within the interface's 300 cycles); a drain readiness bit stuck at 1 (the request check cancels the extra pick, so it costs only cycles, and hand-made cases gave the same cycle counts); `!in_write` in the write crossing's flush (shown unable to reach the ports by `make proof`); the streaming term of `head_new` in `rse_ingress` (a configuration access then waits for a gap in traffic, which the interface does not bound); and the shadow clear on a ring's enable inverted in `rse_store` (by reasoning, not proof: the stray count is overwritten before it is read).
