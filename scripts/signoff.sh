@@ -3,39 +3,40 @@
 # sign-off command with --record, then the project's own checks on the final
 # layout. Each step runs even when an earlier one failed. A failing own check
 # whose key stands in signoff/pending is open; any other failure fails the run.
+# The own checks only read the final layout, so they run one after another
+# beside the sign-off command, which takes SIGNOFF_JOBS cores.
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 log_dir=build/signoff_run
+results=$log_dir/results.txt
 mkdir -p "$log_dir"
-
-passed=0
-open=0
-failed=0
-results=()
+rm -f "$results" "$log_dir/own.out"
 
 pending_key() {
   grep -Eq "^$1[[:space:]]" signoff/pending
 }
 
-# step NAME PENDING_KEY COMMAND...: PENDING_KEY is "-" for a step with no listed miss
+# step NAME PENDING_KEY COMMAND...: PENDING_KEY is "-" for a step with no listed
+# miss; the result goes into results.txt as "pass", "open" or "FAIL"
 step() {
   local name=$1
   local key=$2
   shift 2
   echo "=== $name"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    results+=("pass  $name")
+    echo "pass  $name" >> "$results"
   elif [ "$key" != "-" ] && pending_key "$key"; then
-    open=$((open + 1))
-    results+=("open  $name (signoff/pending: $key)")
+    echo "open  $name (signoff/pending: $key)" >> "$results"
   else
-    failed=$((failed + 1))
-    results+=("FAIL  $name")
+    echo "FAIL  $name" >> "$results"
   fi
   tail -n 5 "$log_dir/$name.log"
+}
+
+count() {
+  grep -c "^$1 " "$results"
 }
 
 # the flow to GDS and the views, then the sign-off command
@@ -58,25 +59,32 @@ final_timing() {
   make "$1" TIMING_DB=build/flow/final/murrelet_rse.odb TIMING_SPEF=build/flow/final/murrelet_rse.spef
 }
 
+own_checks() {
+  step xcheck - scripts/xcheck.sh
+  step rate_pulse - python3 scripts/rate_pulse.py
+  step scan_shift - python3 scripts/scan_shift.py --netlist build/flow/final/murrelet_rse.v \
+    --chains build/flow/stitch/chains.txt --build build/scan_shift_final
+  step check_layout scan_chain_length make check_layout
+  step check_clocks clock_tree final_timing check_clocks
+  step check_ports port_timing_partner final_timing check_ports
+}
+
 step flow - flow
-if [ "$failed" -ne 0 ]; then
+if [ "$(count FAIL)" -ne 0 ]; then
   echo "signoff: the flow stopped, so nothing after it was run"
-  echo "signoff: $passed passed, $failed failed, $open open"
+  echo "signoff: $(count pass) passed, $(count FAIL) failed, 0 open"
   exit 1
 fi
 step bumps - bumps_current
+own_checks > "$log_dir/own.out" 2>&1 &
+own_pid=$!
 step signoff - signoff_run
-step xcheck - scripts/xcheck.sh
-step rate_pulse - python3 scripts/rate_pulse.py
-step scan_shift - python3 scripts/scan_shift.py --netlist build/flow/final/murrelet_rse.v \
-  --chains build/flow/stitch/chains.txt --build build/scan_shift_final
-step check_layout scan_chain_length make check_layout
-step check_clocks clock_tree final_timing check_clocks
-step check_ports port_timing_partner final_timing check_ports
+if ! wait "$own_pid"; then
+  echo "FAIL  own checks (the chain stopped)" >> "$results"
+fi
+cat "$log_dir/own.out"
 
 echo "=== make signoff"
-for line in "${results[@]}"; do
-  echo "$line"
-done
-echo "signoff: $passed passed, $failed failed, $open open"
-[ "$failed" -eq 0 ]
+cat "$results"
+echo "signoff: $(count pass) passed, $(count FAIL) failed, $(count open) open"
+[ "$(count FAIL)" -eq 0 ]

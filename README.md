@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the rate-switch pulse check, the flow through placement, the clock tree and scan stitching, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation, and the bad input of each of the project's own checks |
-| `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`); a failing own check whose item stands in `signoff/pending` counts as open |
+| `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command); a failing own check whose item stands in `signoff/pending` counts as open |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
 | `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in the modes of `ECO_MODES`, only the touched nets routed again), and the final database with GDS, LEF, netlist and SPEF |
