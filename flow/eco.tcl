@@ -120,13 +120,18 @@ puts "eco $mode: new cells $new_cells, changed cells $changed_cells, nets routed
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose old wires block the pin's access. Those nets lose their wires too and
 # the route is run again.
+# The reroute ends after eco_route_end_iteration passes: run 13's went from
+# 4,417 markers after its first pass to 1,047 after its fifth and held 1,047
+# through the 59 passes left (about 70 minutes), while the full detailed route
+# of the same layout reached no markers in eight passes.
+set eco_route_end_iteration 24
 if {$rerouted > 0} {
   global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_repaired_$mode.rpt
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $out_dir/route_drc_$mode.rpt \
-        -droute_end_iter $route_end_iteration -verbose 1
+        -droute_end_iter $eco_route_end_iteration -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} break
@@ -149,6 +154,22 @@ if {$rerouted > 0} {
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
+# the markers that the reroute left, for the record; the stage goes on with
+# them, and the sign-off's routing, DRC and LVS checks judge the layout
+set markers "no reroute"
+if {$rerouted > 0} {
+  if {[catch {
+    set report [open $out_dir/route_drc_$mode.rpt]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+  }]} {
+    set markers "unknown (route_drc_$mode.rpt not read)"
+  }
+}
+set summary [open $out_dir/eco_$mode.txt a]
+puts $summary "markers after the reroute: $markers"
+close $summary
+puts "eco $mode: markers after the reroute: $markers"
 filler_placement [concat $filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
 global_connect
 write_db $out_dir/$design.odb
