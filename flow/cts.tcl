@@ -55,7 +55,9 @@ foreach port {clk_g4 clk_g3 scan_clk} {
 # test enable, each driving at most gate_sinks registers within gate_span um,
 # and the tree builder skips the gated nets. Synthesis leaves single gates of
 # up to 721 registers spread over the die, whose own subtrees set the latest
-# arrival of the tree.
+# arrival of the tree. Copies of more than four registers are ICGx5. Every
+# size loads the tree with the same CLK pin, and smaller gates left groups of
+# 8 to 16 registers close to 60 ps of slew at TT.
 set gate_span 20.0
 set gate_sinks 16
 
@@ -93,7 +95,7 @@ foreach gate [$block getInsts] {
 
   set index 0
   foreach group [split_sinks $sinks] {
-    set size [expr {[llength $group] <= 8 ? 2 : 3}]
+    set size [expr {[llength $group] <= 4 ? 2 : 5}]
     set master [$db findMaster ICGx${size}_ASAP7_75t_$primary_vt]
     if {$index == 0} {
       set part $gate
@@ -229,6 +231,41 @@ set_max_fanout 10 [current_design]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
+
+# The builder groups macro pins by count alone, and two SRAM clock pins of
+# 25 fF each on one BUFx8 leaf reached 112 ps of slew at TT in run 14, so
+# every macro clock pin gets a buffer of its own beside it. A register that
+# the builder hangs on a branch buffer far from its leaves (88 um of wire in
+# run 14) gets one halfway along the wire.
+set sink_buffer BUFx8_ASAP7_75t_$primary_vt
+set far_sink 40.0
+set buffered_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [[$iterm getInst] getMaster]
+    lassign [$iterm getAvgXY] found x y
+    if {[$cell isBlock]} {
+      lappend buffered_sinks [list $iterm $x $y]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$cell getName]]
+              && (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_sink} {
+      lappend buffered_sinks [list $iterm [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+    }
+  }
+}
+foreach sink $buffered_sinks {
+  lassign $sink iterm x y
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell $sink_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_sink_buffer_ -net_name clock_sink_net_
+  [$iterm getNet] setSigType CLOCK
+  puts "clock sink buffer for $pin_name"
+}
 detailed_placement
 
 # The builder moves each test mux to the centre of its tree, which stretches
