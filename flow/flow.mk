@@ -5,6 +5,9 @@ FLOW_THREADS := 8
 # detailed routing's memory grows with its threads (31 GB at 8 in run 6, 40 GB
 # at 10 in run 9, both with glibc's allocator, before the first pass ended)
 ROUTE_THREADS := $(FLOW_THREADS)
+# the ECO's reroute was killed at 49.0 GB at 10 threads in run 14, 20% into its
+# first pass, while the full detailed route of the same layout peaked at 45.2 GB
+ECO_THREADS := 6
 # the routing stages run with jemalloc where it is installed (package libjemalloc2),
 # whose arenas hold less freed memory than glibc's per-thread ones
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
@@ -14,6 +17,7 @@ ECO_MODES := gen4 shift
 
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_RUN_ROUTE := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) )openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+OPENROAD_RUN_ECO := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) )openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_init -no_splash
 PYTHON_EXE ?= python3
 STAGE_TIME := /usr/bin/time -f "%e s, %M kB" -o
@@ -205,9 +209,9 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	  $(FLOW_ENV) INPUT_DB=$$input SPEF=$(@D)/$$mode/routed.spef \
 	    $(OPENROAD_RUN) flow/eco_extract.tcl > $(@D)/$$mode/extract.log 2>&1 \
 	    || { tail -40 $(@D)/$$mode/extract.log; rm -f $@; exit 1; }; \
-	  $(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) OUT_DIR=$(@D)/$$mode INPUT_DB=$$input MODE=$$mode \
+	  $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) OUT_DIR=$(@D)/$$mode INPUT_DB=$$input MODE=$$mode \
 	    SPEF=$(@D)/$$mode/routed.spef \
-	    $(STAGE_TIME) $(@D)/$$mode/time.txt $(OPENROAD_RUN_ROUTE) flow/eco.tcl > $(@D)/$$mode/eco.log 2>&1 \
+	    $(STAGE_TIME) $(@D)/$$mode/time.txt $(OPENROAD_RUN_ECO) flow/eco.tcl > $(@D)/$$mode/eco.log 2>&1 \
 	    || { tail -40 $(@D)/$$mode/eco.log; rm -f $@; exit 1; }; \
 	  cat $(@D)/$$mode/eco_$$mode.txt $(@D)/$$mode/slack_$$mode.rpt $(@D)/$$mode/time.txt; \
 	  input=$(@D)/$$mode/$(DESIGN).odb; \
