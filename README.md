@@ -6,7 +6,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Run 13 is the first `make signoff` from an empty build: synthesis, placement, the clock trees, detailed routing to no markers, the ECO in gen4, the final database, GDS and views in 4 h 49 min, then `signoff run --record`. When this was written the sign-off command had judged all but six checks (routing, clocks and the three SDC audits, and the record), and its verdict, `runs/signoff.csv` and the own steps after it were still to come. The rtl check now passes on the final netlist, as do equivalence, crossings, the bench on the final netlist (the rate switch included), placement, the power grid's structure, power, parasitics, corners and macros. LVS and DRC pass on the layout, but failed on pending rows written for the ECO's markers before they ran, which are now removed. gen4 misses setup by 51.6 ps at split clock gate enables, hold misses by up to 28.9 ps, the static IR drop is 21.6% against 3%, and slew at the gates' test enables, the router markers that the ECO left, the clock trees, port timing, the chain length and the cell count are open in `signoff/pending`. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
 
-The flow on main has changed since run 13 in the stages that its misses point to (the power grid, the tree stage, the ECO and the bound on `scan_in` in the function modes, see `runs/013_clean_signoff.rst`). Those changes were measured on the databases of runs 12 and 13 at their own stage and have not yet been through a whole run.
+The flow on main has changed since run 13 in the stages that its misses point to (the power grid, the tree stage, the ECO and the bound on `scan_in` in the function modes, see `runs/013_clean_signoff.rst`). Run 14 (`runs/014_memory_and_reroute.rst`) took those changes from an empty build through detailed routing to no markers. The tree stage's test enable buffer trees halved gen4's miss after the tree repair (-42.8 ps against -85.0 ps in run 13). The run then stopped in the ECO, whose reroute was killed for memory at 10 threads and, at 6 threads, lost its first two passes to a DRT-1231 error on two untouched scan inputs. It has no sign-off figures, so the figures below are still those of run 13 unless a row names run 14.
 
 ## Targets and results
 
@@ -78,11 +78,12 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 
 ## Open items
 
-- Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build. When this was written, its sign-off command was still in its last six checks and its own steps were still to come; the own checks were run beside it with the same commands on the same files, and their figures are above.
+- Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build. When its record was written, its sign-off command was still in its last six checks and its own steps were still to come; the own checks were run beside it with the same commands on the same files, and their figures are above. The machine that held its build was replaced before the command ended, so its verdict and `runs/signoff.csv` were never seen.
+- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. The ECO's reroute needs more memory than the full detailed route (killed at 49.0 GB at 10 threads, peaks of 47.5 GB at 6 threads with a swap file), and its first pass alone takes about 27 minutes at 6 threads because the router visits the whole die. When the router stops on DRT-1231 the command writes nothing back, so the retry starts the reroute again from pin access. With two ECO modes, each with its own extraction and reroute, the whole run is about six hours.
 - The ECO of run 13 left 1,047 router markers, 569 of them shorts, which fail routing, LVS and DRC. Its reroute stalled from the fifth pass on, after the DRT-1231 retry had taken all wires off three scan enable branch nets for one SE pin each. The ECO stage does not yet stop on remaining markers.
 - The power grid of runs 12 and 13 drops far more than 3% (32.9% on VDD on run 12's layout). The grid in `flow/grid.tcl` is now denser on M7 to M9 and gives 2.46% in a trial analysis on run 12's database, and has not been through a whole run.
 - gen4 misses setup at SS at the enables of split clock gate copies, whose shared enable crosses the die through buffers and reaches an ICG that is clocked early (-51.6 ps, 684 endpoints, on run 13's layout). Hold at FF misses by up to 5.0 ps in gen4 and gen3 at `tl_data[43]` and by 28.9 ps in shift, which the ECO did not repair. The ECO now repairs every violating endpoint on placement estimates, which closed setup in a trial on run 12's routed database, and runs in shift after gen4 for the shift hold miss of run 12. Neither has been through a whole run.
-- Slew over the Liberty limit at the test enables of split clock gates, and no buffer at `clk_g3`, `clk_g4` and `scan_clk` (electrical). The tree stage now buffers those ports, builds buffer trees for the gates' test enables and repairs the test mode select after the muxes move. Clock pin slew at TT reaches 110.2 ps against 60 ps at 24 pins that the tree hangs on a branch far from its leaves (run 12), and a trial of `repair_clock_nets` at 40 um fixed those wires but raised clk_core's insertion delay by 38 ps and its skew by 30 ps, so it is not in the flow.
+- Slew over the Liberty limit at the test enables of split clock gates, and no buffer at `clk_g3`, `clk_g4` and `scan_clk` (electrical). The tree stage now buffers those ports, builds buffer trees for the gates' test enables and repairs the test mode select after the muxes move. Clock pin slew at TT reached 110.2 ps against 60 ps at 24 pins on run 12's layout, at SRAM clock pins sharing a leaf buffer, at groups of registers behind small gate copies and at a register hung on a branch far from its leaves. The tree stage now gives each macro clock pin its own buffer, buffers the far register and makes larger gate copies ICGx5, which left no clock pin over 60 ps at TT in a rerun of the tree stage from run 14's placed database (14 before, with a fresh global route), and has not been through a whole run.
 - In gen4 and gen3 the eight chain heads' SI paths from `scan_in` had a setup false path, which sign-off's constrained check counts as an unbounded crossing. They now keep a bound of one scan_clk period, and an early run on run 13's stitched database passes.
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew at SS (483.9 ps and 103.0 ps, run 13). It meets both at FF, where the block's outputs then miss hold against the partner's later clock by up to 168.2 ps.
 - The six clk_core chains hold 4,414 to 4,439 flops each against the plan's 1,600, because the eight scan ports are fixed and the design has 27,741 scan flops (run 13).
