@@ -1,6 +1,8 @@
 # ECO on the routed database: the timing that the extracted wires give is
 # repaired in one mode, and only the nets that the repair touched are routed
-# again. MODE is gen4 or gen3 (setup and hold) or shift (hold only).
+# again. MODE is gen4 or gen3 (setup and hold) or shift (hold only). With
+# REROUTE 0 the touched nets only lose their wires and are listed, so that the
+# next mode repairs on top and one reroute serves every mode.
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $thread_count
@@ -103,17 +105,38 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set touched_list [open $out_dir/touched_$mode.txt w]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $touched_list $name
   incr rerouted
 }
+close $touched_list
 set summary [open $out_dir/eco_$mode.txt w]
-puts $summary "new cells $new_cells, changed cells $changed_cells, nets routed again $rerouted"
+puts $summary "new cells $new_cells, changed cells $changed_cells, nets touched $rerouted"
 close $summary
-puts "eco $mode: new cells $new_cells, changed cells $changed_cells, nets routed again $rerouted"
+puts "eco $mode: new cells $new_cells, changed cells $changed_cells, nets touched $rerouted"
+
+if {!$::env(REROUTE)} {
+  write_db $out_dir/$design.odb
+  exit
+}
+
+# the nets without wires, from this mode and the ones before it
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+set summary [open $out_dir/eco_$mode.txt a]
+puts $summary "nets routed again $unrouted"
+close $summary
+puts "eco $mode: nets routed again $unrouted"
 
 # Guides again for the changed netlist, then the router routes the nets that
 # have no wires; the untouched nets keep theirs.
@@ -125,7 +148,7 @@ puts "eco $mode: new cells $new_cells, changed cells $changed_cells, nets routed
 # through the 59 passes left (about 70 minutes), while the full detailed route
 # of the same layout reached no markers in eight passes.
 set eco_route_end_iteration 24
-if {$rerouted > 0} {
+if {$unrouted > 0} {
   global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_repaired_$mode.rpt
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -157,7 +180,7 @@ if {![design_is_routed]} {
 # the markers that the reroute left, for the record; the stage goes on with
 # them, and the sign-off's routing, DRC and LVS checks judge the layout
 set markers "no reroute"
-if {$rerouted > 0} {
+if {$unrouted > 0} {
   if {[catch {
     set report [open $out_dir/route_drc_$mode.rpt]
     set markers [regexp -all {violation type:} [read $report]]

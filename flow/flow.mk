@@ -54,7 +54,7 @@ REPAIR_SHIFT_INPUTS := $(FLOW_DIR)/cts/gen4/$(DESIGN).odb flow/repair.tcl $(FLOW
 CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl $(FLOW_COMMON) $(MODE_SDC) \
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py $(FLOW_COMMON) $(MODE_SDC) \
   $(FLOW_DIR)/eco_modes.txt
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
@@ -198,22 +198,28 @@ $(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
 	  || { tail -40 $(@D)/detail_route.log; rm -f $@; exit 1; }
 	@grep "Total number of violations\|violations" $(@D)/detail_route.log | tail -3; cat $(@D)/time.txt
 
-# the ECO: each mode of ECO_MODES in turn repairs the extracted timing of the
-# database before it and routes the nets it touched again
+# the ECO: each mode of ECO_MODES in turn repairs the timing of the database
+# before it, on the routed database's parasitics less the nets that an earlier
+# mode changed, and the last mode routes every changed net again
 $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)
 	@input=$(FLOW_DIR)/route/$(DESIGN).odb; \
+	$(FLOW_ENV) INPUT_DB=$$input SPEF=$(@D)/routed.spef \
+	  $(OPENROAD_RUN) flow/eco_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -40 $(@D)/extract.log; rm -f $@; exit 1; }; \
+	touched=""; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(@D)/$$mode; \
 	  echo "eco $$mode"; \
-	  $(FLOW_ENV) INPUT_DB=$$input SPEF=$(@D)/$$mode/routed.spef \
-	    $(OPENROAD_RUN) flow/eco_extract.tcl > $(@D)/$$mode/extract.log 2>&1 \
-	    || { tail -40 $(@D)/$$mode/extract.log; rm -f $@; exit 1; }; \
+	  reroute=0; if [ $$mode = $(lastword $(ECO_MODES)) ]; then reroute=1; fi; \
+	  python3 flow/spef_drop.py $(@D)/routed.spef $(@D)/$$mode/routed.spef $$touched \
+	    || { rm -f $@; exit 1; }; \
 	  $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) OUT_DIR=$(@D)/$$mode INPUT_DB=$$input MODE=$$mode \
-	    SPEF=$(@D)/$$mode/routed.spef \
+	    SPEF=$(@D)/$$mode/routed.spef REROUTE=$$reroute \
 	    $(STAGE_TIME) $(@D)/$$mode/time.txt $(OPENROAD_RUN_ECO) flow/eco.tcl > $(@D)/$$mode/eco.log 2>&1 \
 	    || { tail -40 $(@D)/$$mode/eco.log; rm -f $@; exit 1; }; \
 	  cat $(@D)/$$mode/eco_$$mode.txt $(@D)/$$mode/slack_$$mode.rpt $(@D)/$$mode/time.txt; \
+	  touched="$$touched $(@D)/$$mode/touched_$$mode.txt"; \
 	  input=$(@D)/$$mode/$(DESIGN).odb; \
 	done; \
 	cp $$input $@.partial && mv $@.partial $@

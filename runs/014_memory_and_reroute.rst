@@ -71,6 +71,8 @@ Changes made during the run
      - run 13's reroute held 1,047 markers through its last 59 of 64 passes, about 70 minutes
    * - The ECO runs at ``ECO_THREADS`` (6) (983f51a)
      - the kill at 10 threads above
+   * - The ECO repairs each mode of ``ECO_MODES`` in turn and routes once, after the last mode; a later mode reads the routed database's SPEF less the nets that an earlier mode took the wires off (``flow/spef_drop.py``), so those keep their placement estimates
+     - one extraction and one reroute instead of two of each, which at this run's pace saves about an hour. On this run's routed database at 3 threads, the gen4 repair gave the same result as the run's own (265 new and 693 changed cells, 2,008 nets) in 675 s; the shift session then started from hold -56.9 ps (TNS -0.94 ns) and ended with setup and hold met, 315 new and 870 changed cells and 1,887 nets, in 273 s. The database it wrote has 3,856 nets without wires, the union of the two lists. The reroute itself was not run
    * - Tree stage: a buffer beside every macro clock pin, a buffer halfway to a register hung more than 40 um from its clock buffer, and split gate copies of more than four registers as ICGx5 (d5f582c)
      - the tree stage run again from this run's placed database: no register or macro clock pin over 60 ps at TT (14 before, worst 138.2 ps at ``u_store.u_frame_buffer.g_slice[0].write_pending``, with a fresh global route); clk_core 569.1 ps and 113.3 ps at SS in gen4 (571.3 ps and 115.5 ps before, placement estimates); clk_host 361.5 ps and 30.8 ps (377.0 ps and 52.1 ps before); 29 more clock buffers. Not yet in a whole run
 
