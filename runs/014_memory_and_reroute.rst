@@ -55,7 +55,16 @@ At 10 threads the reroute was killed by the kernel 20% into its first pass, at 4
    eco gen4: wires of _027494_ removed for u_store.buffer_write_data\[34\]$_DFF_P_/SI
    eco gen4: wires of _020904_ removed for u_arrival.u_open_lines.queue_data\[1\]\[1639\]$_DFF_P_/SI
 
-The first pass took 27 minutes and the second 29. DRT-1231 came in the third pass, on the scan inputs of two flops whose nets the ECO had not touched, when the router ripped them up to clear a marker. The command then ends without writing its routes back, so the ECO's retry, which takes the wires off those two nets and routes again, starts again from pin access and loses every pass before it. In run 13 the same error came twice before the first pass. The retry was in its first pass again when this record was written.
+The first pass took 27 minutes and the second 29. DRT-1231 came in the third pass, on the scan inputs of two flops whose nets the ECO had not touched, when the router ripped them up to clear a marker. The command then ends without writing its routes back, so the ECO's retry, which takes the wires off those two nets and routes again, starts again from pin access and loses every pass before it. In run 13 the same error came twice before the first pass. The retry went 9,462 and 875 markers in its first two passes (about 55 minutes), and stopped again 80% into its third pass, this time at a D pin:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9462.
+   [INFO DRT-0199]   Number of violations = 875.
+       Completing 80% with 668 violations.
+   [ERROR DRT-1231] Pin u_arrival.u_open_lines.queue_data\[0\]\[2609\]$_DFF_P_/D does not have access point
+
+Each time the error falls on a pin of an untouched net in the third pass, so it comes from the access points that the router keeps for cells it did not place again, not from the nets that the repair changed. Taking the wires off the named nets only moves the error to another pin, at the cost of a whole reroute each time. The third and last attempt was starting when this record was written.
 
 Changes made during the run
 ---------------------------
@@ -80,5 +89,5 @@ Not run or not finished
 -----------------------
 
 - The ECO in gen4 and shift, the final database, GDS, views, the sign-off command and the own checks on the final layout did not run to the end in this run. The figures in ``signoff/pending`` and the README are still those of run 13, except where a row names this run.
-- The ECO's retry after DRT-1231 loses the work of every pass before the error. Computing the access points of every pin before the reroute (``pin_access``), or taking the wires off only the blocked pins' nets and keeping the rest, has not been tried.
+- The ECO's retry after DRT-1231 loses the work of every pass before the error, and in this run a second attempt met the error at another pin. Computing the access points of every pin again before the reroute (``pin_access``) has not been tried.
 - The reroute's memory needs the swap file on a 48 GB machine, at 6 threads as at 10. The machine setting is not part of the project.

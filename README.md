@@ -79,7 +79,7 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 ## Open items
 
 - Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build. When its record was written, its sign-off command was still in its last six checks and its own steps were still to come; the own checks were run beside it with the same commands on the same files, and their figures are above. The machine that held its build was replaced before the command ended, so its verdict and `runs/signoff.csv` were never seen.
-- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. The ECO's reroute needs more memory than the full detailed route (killed at 49.0 GB at 10 threads, peaks of 47.5 GB at 6 threads with a swap file), and its first pass alone takes about 27 minutes at 6 threads because the router visits the whole die. When the router stops on DRT-1231 the command writes nothing back, so the retry starts the reroute again from pin access. With two ECO modes, each with its own extraction and reroute, the whole run takes about six and a half hours. The ECO now repairs gen4 and then shift and routes once, which on run 14's routed database left 3,856 nets for that one reroute with setup and hold met on estimates; the reroute itself has not been run.
+- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. The ECO's reroute needs more memory than the full detailed route (killed at 49.0 GB at 10 threads, peaks of 47.5 GB at 6 threads with a swap file), and its first pass alone takes about 27 minutes at 6 threads because the router visits the whole die. When the router stops on DRT-1231 the command writes nothing back, so the retry starts the reroute again from pin access, and in run 14 the retry met the error again at another untouched pin in its third pass, so the ECO cannot yet finish on this layout. With two ECO modes, each with its own extraction and reroute, the whole run takes about six and a half hours. The ECO now repairs gen4 and then shift and routes once, which on run 14's routed database left 3,856 nets for that one reroute with setup and hold met on estimates; the reroute itself has not been run.
 - The ECO of run 13 left 1,047 router markers, 569 of them shorts, which fail routing, LVS and DRC. Its reroute stalled from the fifth pass on, after the DRT-1231 retry had taken all wires off three scan enable branch nets for one SE pin each. The ECO stage does not yet stop on remaining markers.
 - The power grid of runs 12 and 13 drops far more than 3% (32.9% on VDD on run 12's layout). The grid in `flow/grid.tcl` is now denser on M7 to M9 and gives 2.46% in a trial analysis on run 12's database, and has not been through a whole run.
 - gen4 misses setup at SS at the enables of split clock gate copies, whose shared enable crosses the die through buffers and reaches an ICG that is clocked early (-51.6 ps, 684 endpoints, on run 13's layout). Hold at FF misses by up to 5.0 ps in gen4 and gen3 at `tl_data[43]` and by 28.9 ps in shift, which the ECO did not repair. The ECO now repairs every violating endpoint on placement estimates, which closed setup in a trial on run 12's routed database, and runs in shift after gen4 for the shift hold miss of run 12. Neither has been through a whole run.
