@@ -1,8 +1,9 @@
 # ECO on the routed database: the timing that the extracted wires give is
-# repaired in one mode, and only the nets that the repair touched are routed
-# again. MODE is gen4 or gen3 (setup and hold) or shift (hold only). With
-# REROUTE 0 the touched nets only lose their wires and are listed, so that the
-# next mode repairs on top and one reroute serves every mode.
+# repaired in one mode. MODE is gen4 or gen3 (setup and hold) or shift (hold
+# only). The nets that the repair touched lose their wires and are listed, so
+# that the next mode repairs on top of it with those nets' parasitics
+# estimated; eco_route.tcl and the route stage's detail_route.tcl then route
+# the repaired design again.
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $thread_count
@@ -75,9 +76,13 @@ if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# every violating endpoint, not only the worst
+# Every violating endpoint, not only the worst, with a margin for the new
+# routes: eco_route.tcl routes every net again, so each repaired path gets new
+# wires. From global route to detailed route the gen4 worst slack of run 14
+# moved by 8.8 ps (-87.1 to -95.9 ps); the margin is set above that.
+set eco_setup_margin 10
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $eco_setup_passes -skip_last_gasp
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
@@ -120,79 +125,4 @@ puts $summary "new cells $new_cells, changed cells $changed_cells, nets touched 
 close $summary
 puts "eco $mode: new cells $new_cells, changed cells $changed_cells, nets touched $rerouted"
 
-if {!$::env(REROUTE)} {
-  write_db $out_dir/$design.odb
-  exit
-}
-
-# the nets without wires, from this mode and the ones before it
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-set summary [open $out_dir/eco_$mode.txt a]
-puts $summary "nets routed again $unrouted"
-close $summary
-puts "eco $mode: nets routed again $unrouted"
-
-# Guides again for the changed netlist, then the router routes the nets that
-# have no wires; the untouched nets keep theirs.
-# The router can stop with DRT-1231 on a pin of a net that was not touched,
-# whose old wires block the pin's access. Those nets lose their wires too and
-# the route is run again.
-# The reroute ends after eco_route_end_iteration passes: run 13's went from
-# 4,417 markers after its first pass to 1,047 after its fifth and held 1,047
-# through the 59 passes left (about 70 minutes), while the full detailed route
-# of the same layout reached no markers in eight passes.
-set eco_route_end_iteration 24
-if {$unrouted > 0} {
-  global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_repaired_$mode.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $out_dir/route_drc_$mode.rpt \
-        -droute_end_iter $eco_route_end_iteration -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || $blocked eq "" || $attempt == 3} {
-      error "detailed_route: $message"
-    }
-    foreach {line pin_name} $blocked {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-        error "DRT-1231 on $pin_name, which names no connected pin"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco $mode: wires of [$net getName] removed for $pin_name"
-    }
-  }
-}
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-# the markers that the reroute left, for the record; the stage goes on with
-# them, and the sign-off's routing, DRC and LVS checks judge the layout
-set markers "no reroute"
-if {$unrouted > 0} {
-  if {[catch {
-    set report [open $out_dir/route_drc_$mode.rpt]
-    set markers [regexp -all {violation type:} [read $report]]
-    close $report
-  }]} {
-    set markers "unknown (route_drc_$mode.rpt not read)"
-  }
-}
-set summary [open $out_dir/eco_$mode.txt a]
-puts $summary "markers after the reroute: $markers"
-close $summary
-puts "eco $mode: markers after the reroute: $markers"
-filler_placement [concat $filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
-global_connect
 write_db $out_dir/$design.odb

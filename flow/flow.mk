@@ -5,9 +5,6 @@ FLOW_THREADS := 8
 # detailed routing's memory grows with its threads (31 GB at 8 in run 6, 40 GB
 # at 10 in run 9, both with glibc's allocator, before the first pass ended)
 ROUTE_THREADS := $(FLOW_THREADS)
-# the ECO's reroute was killed at 49.0 GB at 10 threads in run 14, 20% into its
-# first pass, while the full detailed route of the same layout peaked at 45.2 GB
-ECO_THREADS := 6
 # the routing stages run with jemalloc where it is installed (package libjemalloc2),
 # whose arenas hold less freed memory than glibc's per-thread ones
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
@@ -17,7 +14,6 @@ ECO_MODES := gen4 shift
 
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_RUN_ROUTE := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) )openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
-OPENROAD_RUN_ECO := $(if $(JEMALLOC),env LD_PRELOAD=$(JEMALLOC) )openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_init -no_splash
 PYTHON_EXE ?= python3
 STAGE_TIME := /usr/bin/time -f "%e s, %M kB" -o
@@ -54,8 +50,8 @@ REPAIR_SHIFT_INPUTS := $(FLOW_DIR)/cts/gen4/$(DESIGN).odb flow/repair.tcl $(FLOW
 CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py $(FLOW_COMMON) $(MODE_SDC) \
-  $(FLOW_DIR)/eco_modes.txt
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py \
+  flow/eco_route.tcl flow/detail_route.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
@@ -200,7 +196,8 @@ $(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
 
 # the ECO: each mode of ECO_MODES in turn repairs the timing of the database
 # before it, on the routed database's parasitics less the nets that an earlier
-# mode changed, and the last mode routes every changed net again
+# mode changed; then every signal net is routed again, global route in
+# eco_route.tcl and detailed route with the route stage's script
 $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)
 	@input=$(FLOW_DIR)/route/$(DESIGN).odb; \
@@ -211,18 +208,25 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(@D)/$$mode; \
 	  echo "eco $$mode"; \
-	  reroute=0; if [ $$mode = $(lastword $(ECO_MODES)) ]; then reroute=1; fi; \
 	  python3 flow/spef_drop.py $(@D)/routed.spef $(@D)/$$mode/routed.spef $$touched \
 	    || { rm -f $@; exit 1; }; \
-	  $(FLOW_ENV) FLOW_THREADS=$(ECO_THREADS) OUT_DIR=$(@D)/$$mode INPUT_DB=$$input MODE=$$mode \
-	    SPEF=$(@D)/$$mode/routed.spef REROUTE=$$reroute \
-	    $(STAGE_TIME) $(@D)/$$mode/time.txt $(OPENROAD_RUN_ECO) flow/eco.tcl > $(@D)/$$mode/eco.log 2>&1 \
+	  $(FLOW_ENV) OUT_DIR=$(@D)/$$mode INPUT_DB=$$input MODE=$$mode SPEF=$(@D)/$$mode/routed.spef \
+	    $(STAGE_TIME) $(@D)/$$mode/time.txt $(OPENROAD_RUN) flow/eco.tcl > $(@D)/$$mode/eco.log 2>&1 \
 	    || { tail -40 $(@D)/$$mode/eco.log; rm -f $@; exit 1; }; \
 	  cat $(@D)/$$mode/eco_$$mode.txt $(@D)/$$mode/slack_$$mode.rpt $(@D)/$$mode/time.txt; \
 	  touched="$$touched $(@D)/$$mode/touched_$$mode.txt"; \
 	  input=$(@D)/$$mode/$(DESIGN).odb; \
 	done; \
-	cp $$input $@.partial && mv $@.partial $@
+	mkdir -p $(@D)/route; \
+	$(FLOW_ENV) OUT_DIR=$(@D)/route INPUT_DB=$$input \
+	  $(STAGE_TIME) $(@D)/route/time_grt.txt $(OPENROAD_RUN) flow/eco_route.tcl > $(@D)/route/global_route.log 2>&1 \
+	  || { tail -40 $(@D)/route/global_route.log; rm -f $@; exit 1; }; \
+	grep -A12 "Final congestion report" $(@D)/route/global_route.log | tail -12; cat $(@D)/route/time_grt.txt; \
+	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) OUT_DIR=$(@D)/route INPUT_DB=$(@D)/route/$(DESIGN)_grt.odb \
+	  $(STAGE_TIME) $(@D)/route/time.txt $(OPENROAD_RUN_ROUTE) flow/detail_route.tcl > $(@D)/route/detail_route.log 2>&1 \
+	  || { tail -40 $(@D)/route/detail_route.log; rm -f $@; exit 1; }; \
+	grep "Number of violations" $(@D)/route/detail_route.log | tail -3; cat $(@D)/route/time.txt; \
+	cp $(@D)/route/$(DESIGN).odb $@.partial && mv $@.partial $@
 
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
