@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command); a failing own check whose item stands in `signoff/pending` counts as open |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn, then one reroute of the nets that they touched), and the final database with GDS, LEF, netlist and SPEF |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route), and the final database with GDS, LEF, netlist and SPEF |
 | `make views` | Liberty for each mode and corner and the SDC as read, beside the final stage's files in `build/flow/views/` |
 | `make check_layout` | the floorplan check on the final layout, with the chains and the SLVT share |
 | `make check_clocks`, `check_ports` | insertion delay and skew of each tree, and port timing with the partners' insertion delay (`TIMING_DB`, `TIMING_SPEF`); `*_bad` runs each on its bad input |
@@ -74,12 +74,12 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make model`, `proof` | the Murphi protocol models, and the proof that the write crossing's flush never sees a write half done (outside CI) |
 | `make picture` | the layout picture above, from the placed database |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of detailed routing and `ECO_THREADS` (6) those of the ECO, whose memory grows with them (run 14: detailed route 45.2 GB at 10 threads, the ECO killed at 49.0 GB at 10 threads) (40.0 GB at 10 threads, 80% into the first pass, run 9). The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose memory grows with them (45.2 GB at 10 threads in run 14; 40.0 GB at 10 threads, 80% into the first pass, in run 9). The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
 
 ## Open items
 
 - Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build. When its record was written, its sign-off command was still in its last six checks and its own steps were still to come; the own checks were run beside it with the same commands on the same files, and their figures are above. The machine that held its build was replaced before the command ended, so its verdict and `runs/signoff.csv` were never seen.
-- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. The ECO's reroute needs more memory than the full detailed route (killed at 49.0 GB at 10 threads, peaks of 47.5 GB at 6 threads with a swap file), and its first pass alone takes about 27 minutes at 6 threads because the router visits the whole die. When the router stops on DRT-1231 the command writes nothing back, so the retry starts the reroute again from pin access, and in run 14 the retry met the error again at another untouched pin in its third pass, so the ECO cannot yet finish on this layout. With two ECO modes, each with its own extraction and reroute, the whole run takes about six and a half hours. The ECO now repairs gen4 and then shift and routes once, which on run 14's routed database left 3,856 nets for that one reroute with setup and hold met on estimates; the reroute itself has not been run.
+- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. Its reroute of only the nets that the repairs touched needed more memory than the full detailed route (killed at 49.0 GB at 10 threads, 47.5 GB at 6 threads with a swap file), its first pass took 82% of the CPU time of the full route's first pass, and twice it stopped on DRT-1231 at pins of untouched nets in its third pass. The ECO now repairs gen4 and then shift, takes the wires off every signal net and routes the design again with the route stage's script, which reached no markers on run 14's layout; the repairs keep 10 ps of setup margin for the new wires, and the ECO does not repair the timing of the new routes again.
 - The ECO of run 13 left 1,047 router markers, 569 of them shorts, which fail routing, LVS and DRC. Its reroute stalled from the fifth pass on, after the DRT-1231 retry had taken all wires off three scan enable branch nets for one SE pin each. The ECO stage does not yet stop on remaining markers.
 - The power grid of runs 12 and 13 drops far more than 3% (32.9% on VDD on run 12's layout). The grid in `flow/grid.tcl` is now denser on M7 to M9 and gives 2.46% in a trial analysis on run 12's database, and has not been through a whole run.
 - gen4 misses setup at SS at the enables of split clock gate copies, whose shared enable crosses the die through buffers and reaches an ICG that is clocked early (-51.6 ps, 684 endpoints, on run 13's layout). Hold at FF misses by up to 5.0 ps in gen4 and gen3 at `tl_data[43]` and by 28.9 ps in shift, which the ECO did not repair. The ECO now repairs every violating endpoint on placement estimates, which closed setup in a trial on run 12's routed database, and runs in shift after gen4 for the shift hold miss of run 12. Neither has been through a whole run.
