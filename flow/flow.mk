@@ -51,7 +51,7 @@ CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py \
-  flow/eco_route.tcl flow/detail_route.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
+  flow/eco_route.tcl flow/detail_route.tcl flow/eco_vt.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
@@ -197,7 +197,9 @@ $(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
 # the ECO: each mode of ECO_MODES in turn repairs the timing of the database
 # before it, on the routed database's parasitics less the nets that an earlier
 # mode changed; then every signal net is routed again, global route in
-# eco_route.tcl and detailed route with the route stage's script
+# eco_route.tcl and detailed route with the route stage's script, and gen4
+# setup on the new routes' extracted parasitics is repaired by threshold
+# voltage swaps that keep every wire (eco_vt.tcl)
 $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)
 	@input=$(FLOW_DIR)/route/$(DESIGN).odb; \
@@ -226,7 +228,15 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	  $(STAGE_TIME) $(@D)/route/time.txt $(OPENROAD_RUN_ROUTE) flow/detail_route.tcl > $(@D)/route/detail_route.log 2>&1 \
 	  || { tail -40 $(@D)/route/detail_route.log; rm -f $@; exit 1; }; \
 	grep "Number of violations" $(@D)/route/detail_route.log | tail -3; cat $(@D)/route/time.txt; \
-	cp $(@D)/route/$(DESIGN).odb $@.partial && mv $@.partial $@
+	$(FLOW_ENV) INPUT_DB=$(@D)/route/$(DESIGN).odb SPEF=$(@D)/route/routed.spef \
+	  $(OPENROAD_RUN) flow/eco_extract.tcl > $(@D)/route/extract.log 2>&1 \
+	  || { tail -40 $(@D)/route/extract.log; rm -f $@; exit 1; }; \
+	mkdir -p $(@D)/vt; \
+	$(FLOW_ENV) OUT_DIR=$(@D)/vt INPUT_DB=$(@D)/route/$(DESIGN).odb SPEF=$(@D)/route/routed.spef \
+	  $(STAGE_TIME) $(@D)/vt/time.txt $(OPENROAD_RUN) flow/eco_vt.tcl > $(@D)/vt/eco_vt.log 2>&1 \
+	  || { tail -40 $(@D)/vt/eco_vt.log; rm -f $@; exit 1; }; \
+	cat $(@D)/vt/eco_vt.txt $(@D)/vt/time.txt; \
+	cp $(@D)/vt/$(DESIGN).odb $@.partial && mv $@.partial $@
 
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command); a failing own check whose item stands in `signoff/pending` counts as open |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route), and the final database with GDS, LEF, netlist and SPEF |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire, in `flow/eco_vt.tcl`), and the final database with GDS, LEF, netlist and SPEF |
 | `make views` | Liberty for each mode and corner and the SDC as read, beside the final stage's files in `build/flow/views/` |
 | `make check_layout` | the floorplan check on the final layout, with the chains and the SLVT share |
 | `make check_clocks`, `check_ports` | insertion delay and skew of each tree, and port timing with the partners' insertion delay (`TIMING_DB`, `TIMING_SPEF`); `*_bad` runs each on its bad input |
@@ -79,7 +79,7 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 ## Open items
 
 - Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build. When its record was written, its sign-off command was still in its last six checks and its own steps were still to come; the own checks were run beside it with the same commands on the same files, and their figures are above. The machine that held its build was replaced before the command ended, so its verdict and `runs/signoff.csv` were never seen.
-- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. Its reroute of only the nets that the repairs touched needed more memory than the full detailed route (killed at 49.0 GB at 10 threads, 47.5 GB at 6 threads with a swap file), its first pass took 82% of the CPU time of the full route's first pass, and twice it stopped on DRT-1231 at pins of untouched nets in its third pass. The ECO now repairs gen4 and then shift, takes the wires off every signal net and routes the design again with the route stage's script, which reached no markers on run 14's layout; the repairs keep 10 ps of setup margin for the new wires, and the ECO does not repair the timing of the new routes again.
+- Run 14 stopped in the ECO, so no `make signoff` has yet run to the end. Its reroute of only the nets that the repairs touched needed more memory than the full detailed route (killed at 49.0 GB at 10 threads, 47.5 GB at 6 threads with a swap file), its first pass took 82% of the CPU time of the full route's first pass, and twice it stopped on DRT-1231 at pins of untouched nets in its third pass. The ECO now repairs gen4 and then shift, takes the wires off every signal net and routes the design again with the route stage's script, which reached no markers on run 14's layout; the repairs keep 10 ps of setup margin for the new wires. On the new routes only threshold voltage swaps repair setup, since the kit's L, R and SL cells of one function and size share their outline and pins; on run 14's routed database (before any ECO) 190 swaps to SLVT took gen4 from -95.9 ps to met, with hold unchanged at -5.5 ps, in 425 s. Hold on the new routes is not repaired again.
 - The ECO of run 13 left 1,047 router markers, 569 of them shorts, which fail routing, LVS and DRC. Its reroute stalled from the fifth pass on, after the DRT-1231 retry had taken all wires off three scan enable branch nets for one SE pin each. The ECO stage does not yet stop on remaining markers.
 - The power grid of runs 12 and 13 drops far more than 3% (32.9% on VDD on run 12's layout). The grid in `flow/grid.tcl` is now denser on M7 to M9 and gives 2.46% in a trial analysis on run 12's database, and has not been through a whole run.
 - gen4 misses setup at SS at the enables of split clock gate copies, whose shared enable crosses the die through buffers and reaches an ICG that is clocked early (-51.6 ps, 684 endpoints, on run 13's layout). Hold at FF misses by up to 5.0 ps in gen4 and gen3 at `tl_data[43]` and by 28.9 ps in shift, which the ECO did not repair. The ECO now repairs every violating endpoint on placement estimates, which closed setup in a trial on run 12's routed database, and runs in shift after gen4 for the shift hold miss of run 12. Neither has been through a whole run.
