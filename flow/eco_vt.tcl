@@ -5,6 +5,11 @@
 # every wire and nothing is routed again. SLVT cells, which the other stages
 # do not use, are allowed here, within slvt_share_max percent of the cells.
 # Hold is reported after the swaps in gen4; the final stage times every mode.
+# This session only chooses the swaps and lists them in swaps.txt: in it the
+# repair takes the wires off the nets of every swapped cell (run 15 wrote
+# such a database, and sign-off's LVS found 216 open nets on it), so
+# eco_vt_apply.tcl makes the same swaps on the routed database in a session
+# of its own, with no repair or router running.
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $thread_count
@@ -87,11 +92,18 @@ if {$share > $slvt_share_max} {
   error [format "eco vt: SLVT share %.2f%% over %s%%" $share $slvt_share_max]
 }
 
+set swaps [open $out_dir/swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $before [$inst getName]] ne $master} {
+    puts $swaps "[$inst getName] $master"
+  }
+}
+close $swaps
+
 set summary [open $out_dir/eco_vt.txt w]
 puts $summary "before (setup wns, tns, hold wns, tns): $slack_before"
 puts $summary "after (setup wns, tns, hold wns, tns): $slack_after"
-puts $summary [format "swapped %d cells; SLVT %d of %d cells (%.2f%%)" $swapped $slvt $cells $share]
+puts $summary [format "swaps chosen %d; SLVT %d of %d cells (%.2f%%)" $swapped $slvt $cells $share]
 close $summary
-puts "eco vt: swapped $swapped cells, SLVT $slvt of $cells"
-
-write_db $out_dir/$design.odb
+puts "eco vt: swaps chosen $swapped, SLVT $slvt of $cells"

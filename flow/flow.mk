@@ -51,7 +51,7 @@ CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py \
-  flow/eco_route.tcl flow/detail_route.tcl flow/eco_vt.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
+  flow/eco_route.tcl flow/detail_route.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
@@ -199,7 +199,8 @@ $(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
 # mode changed; then every signal net is routed again, global route in
 # eco_route.tcl and detailed route with the route stage's script, and gen4
 # setup on the new routes' extracted parasitics is repaired by threshold
-# voltage swaps that keep every wire (eco_vt.tcl)
+# voltage swaps that keep every wire (chosen in eco_vt.tcl, made on the routed
+# database in eco_vt_apply.tcl)
 $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)
 	@input=$(FLOW_DIR)/route/$(DESIGN).odb; \
@@ -235,6 +236,9 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	$(FLOW_ENV) OUT_DIR=$(@D)/vt INPUT_DB=$(@D)/route/$(DESIGN).odb SPEF=$(@D)/route/routed.spef \
 	  $(STAGE_TIME) $(@D)/vt/time.txt $(OPENROAD_RUN) flow/eco_vt.tcl > $(@D)/vt/eco_vt.log 2>&1 \
 	  || { tail -40 $(@D)/vt/eco_vt.log; rm -f $@; exit 1; }; \
+	$(FLOW_ENV) OUT_DIR=$(@D)/vt INPUT_DB=$(@D)/route/$(DESIGN).odb SWAPS=$(@D)/vt/swaps.txt \
+	  $(OPENROAD_RUN) flow/eco_vt_apply.tcl > $(@D)/vt/apply.log 2>&1 \
+	  || { tail -40 $(@D)/vt/apply.log; rm -f $@; exit 1; }; \
 	cat $(@D)/vt/eco_vt.txt $(@D)/vt/time.txt; \
 	cp $(@D)/vt/$(DESIGN).odb $@.partial && mv $@.partial $@
 
