@@ -4,6 +4,18 @@ set_thread_count $thread_count
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(INPUT_DB)
+# Every signal net with more than one pin must have wires: run 15's ECO wrote
+# a database with 216 nets without any, and this stage passed it to the GDS.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] signal nets have no wires: [lrange $unrouted 0 4]"
+}
 global_connect
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
