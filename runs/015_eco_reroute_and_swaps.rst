@@ -152,6 +152,8 @@ Changes made during the run
      - on run 14's routed database 190 swaps took gen4 from -95.9 ps to met, hold unchanged, in 425 s
    * - The swaps are chosen in ``flow/eco_vt.tcl`` and made in ``flow/eco_vt_apply.tcl`` on the routed database, which fails on any net without wires (5437f8e)
      - the 216 open nets above; shown on this run's databases as described there
+   * - After the run: the final stage fails on any signal net with more than one pin and no wires (5a03197)
+     - it stopped on this run's ECO database (216 nets) and went on with the database whose nets are all routed
 
 Not run or not finished
 -----------------------

@@ -80,7 +80,7 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 
 - Run 13 (`runs/013_clean_signoff.rst`) ran `make signoff` from an empty build, but the machine that held its build was replaced before its sign-off command ended, so its verdict was never seen. Run 15 is the first whose verdict and own steps came in; it began at the tree stage, with synthesis to placement taken from run 14's build (same input hashes), so no `make signoff` from an empty build has yet been seen to its end.
 - Run 14 stopped in the ECO: its reroute of only the nets that the repairs touched needed more memory than the full detailed route (killed at 49.0 GB at 10 threads), its first pass took 82% of the CPU time of the full route's first pass, and twice it stopped on DRT-1231 at pins of untouched nets. The ECO now takes the wires off every signal net after its repairs and routes the design again with the route stage's script, which reached no markers in run 15 (4,843 s, 47.7 GB at 10 threads), and repairs setup on the new routes by threshold voltage swaps alone. Hold on the new routes is not repaired again, and the 10 ps setup margin of the repairs did not hold for one path (-59.0 ps on the new wires).
-- In run 15 the ECO's swap step made its swaps inside the repair session, which took the wires off the 216 nets of the 69 swapped cells; the final stage does not check for unrouted nets, and sign-off's LVS and parasitics checks failed on them. Since 5437f8e the swaps are made on the routed database in a session of their own, which fails if a net has no wires; on run 15's rerouted database it made the same 69 swaps with every net routed, and LVS passed on the result (`signoff run --only lvs`). No whole run has used it yet.
+- In run 15 the ECO's swap step made its swaps inside the repair session, which took the wires off the 216 nets of the 69 swapped cells; the final stage did not check for unrouted nets, and sign-off's LVS and parasitics checks failed on them. The final stage now fails on any signal net without wires (5a03197). Since 5437f8e the swaps are made on the routed database in a session of their own, which fails if a net has no wires; on run 15's rerouted database it made the same 69 swaps with every net routed, and LVS passed on the result (`signoff run --only lvs`). No whole run has used it yet.
 - The power grid of `flow/grid.tcl` gives 2.48% on VDD and 2.29% on VSS on run 15's layout, but its vertical M7 straps are 1.568 um wide against M7's maximum width of 640 nm, and DRC finds 126 markers of that rule in the windows it runs on. The M7 straps need to be split into straps of at most 640 nm, with the IR drop measured again.
 - Hold misses by up to 4.8 ps at FF at `dl_data[70]` to `u_store.fill_size[6]` (4 endpoints, every mode), an input path that the ECO's hold repair met before its reroute. Setup is met at SS in every mode on run 15's layout.
 - Slew is over 0.32 ns at 6 pins at SS on run 15's layout (worst `beat_addr[11]` SI, 0.345 ns), against 563 on run 13's before the test enable buffer trees. The clock port buffers and the tree stage's sink buffers passed sign-off's clocks check.
