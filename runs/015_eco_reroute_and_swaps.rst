@@ -38,7 +38,7 @@ Stages
      - hold -28.0 ps (TNS -0.44 ns) to met; 145 new and 1,142 changed cells, 2,082 nets touched
      - 198 s
    * - ECO, routes
-     - wires taken off 106,279 nets; global route without overflow (185 s); detailed route 37,454, 4,655, 3,140 markers after the first three passes, then to 0
+     - wires taken off 106,279 nets; global route without overflow (185 s); detailed route 37,454 markers after the first pass, then 4,655, 3,140, 112, 1, 1 and 0; 1,005,050 um of wire, 1,346,077 vias
      - 4,843 s, 47.7 GB peak
    * - ECO, threshold voltage swaps
      - on the new routes' extracted parasitics gen4 setup -59.0 ps (TNS -0.29 ns) and hold -2.0 ps; 69 swaps to SLVT, then setup met and hold unchanged; SLVT 69 of 108,661 cells (0.06%)
