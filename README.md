@@ -4,7 +4,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Final layout of run 15: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/final_015.png)
 
-The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Run 15 (`runs/015_eco_reroute_and_swaps.rst`) is the first `make signoff` whose sign-off command and own steps ran to the end: the tree stage to the final database, GDS and views, then `signoff run --record` and the own checks, with synthesis to placement taken from run 14's build, whose inputs hash the same. On its layout setup is met at SS in every mode, the static IR drop is 2.48% on VDD and 2.29% on VSS against 3%, and exceptions, sdc, crossings, equivalence, the bench on the final netlist (the rate switch included), power, corners and macros pass. Every item of ir, clocks and constrained passes; the three failed only on their pending rows from earlier runs, which are now removed. The verdict was `SIGNOFF FAIL` (19 passed; failed: ir, drc, lvs, parasitics, clocks, constrained; open: routing, slack, electrical), and its figures are in `runs/signoff.csv`. Hold at FF misses by up to 4.8 ps at one input path (`dl_data[70]`), slew is over the limit at 6 pins, and DRC finds the power grid's M7 straps over M7's maximum width; these are open in `signoff/pending`, with the clock tree's insertion delay and skew, port timing against the partner, the chain length and the cell count. Its LVS and parasitics checks failed on 216 nets that the ECO's last step had left without wires, which the flow no longer does (5437f8e): on the same layout with those nets routed, LVS passes and hold misses by up to 3.8 ps. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
+The design is not signed off. The RTL is frozen at commit 9c27a9b (see `doc/specification.rst`), and the outline with it. The testbench, protocol models, constraints and every flow stage to GDS and the hand-off views are in place, and `make signoff` runs them all with the sign-off command and the project's own checks. Run 15 (`runs/015_eco_reroute_and_swaps.rst`) is the first `make signoff` whose sign-off command and own steps ran to the end: the tree stage to the final database, GDS and views, then `signoff run --record` and the own checks, with synthesis to placement taken from run 14's build, whose inputs hash the same. On its layout setup is met at SS in every mode, the static IR drop is 2.48% on VDD and 2.29% on VSS against 3%, and exceptions, sdc, crossings, equivalence, the bench on the final netlist (the rate switch included), power, corners and macros pass. Every item of ir, clocks and constrained passes; the three failed only on their pending rows from earlier runs, which are now removed. The verdict was `SIGNOFF FAIL` (19 passed; failed: ir, drc, lvs, parasitics, clocks, constrained; open: routing, slack, electrical), and its figures are in `runs/signoff.csv`. Hold at FF misses by up to 4.8 ps at one input path (`dl_data[70]`), slew is over the limit at 6 pins, and DRC finds the power grid's M7 straps over M7's maximum width; these are listed in `signoff/pending`, with the clock tree's insertion delay and skew, port timing against the partner, the chain length and the cell count. Its LVS and parasitics checks failed, and its routing check stayed open, on 216 nets that the ECO's last step had left without wires, which the flow no longer does (5437f8e): on the same layout with those nets routed, LVS passes and hold misses by up to 3.8 ps. Each figure names the run or commit that gave it, and the runs are recorded in `runs/`.
 
 Run 15 routed the design twice: the route stage to no markers, then, after the ECO's repairs on the extracted parasitics (gen4 setup -85.0 ps and hold -25.4 ps before them), the whole design again to no markers, and last 69 threshold voltage swaps to SLVT cleared the -59.0 ps that the new wires gave in gen4. Since run 15 the swaps are chosen in one session and made on the routed database in another (`flow/eco_vt_apply.tcl`), which fails if a net loses its wires; that commit has not been through a whole `make signoff`.
 
