@@ -17,11 +17,7 @@ proc microns {value} {
   return [expr {$value / double($dbu)}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
-# outline from the synthesized area
+# fixed outline; the cell area is only reported
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,15 +31,10 @@ foreach inst [$block getInsts] {
 }
 
 set site_width 0.054
-set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set core_height [expr {sqrt($core_target * $aspect_height / $aspect_width)}]
-# the height steps by three rows, so that the width at 4:3 is a whole number of sites
-set core_height [snap $core_height [expr {$row_height * $aspect_height}]]
-set core_width [expr {$core_height * $aspect_width / $aspect_height}]
+lassign $die_size die_width die_height
 lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -291,17 +291,21 @@ congestion: $(FLOW_DIR)/place/$(DESIGN).odb
 	@cat $(FLOW_DIR)/place/aligner_congestion.rpt
 
 FLOORPLAN_CHECK := $(OPENROAD_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
-  --platform $(PLATFORM_DIR)
+  --platform $(PLATFORM_DIR) --spec doc/specification.rst
 
 check_floorplan: $(FLOW_DIR)/place/$(DESIGN).odb
 	$(FLOORPLAN_CHECK) --odb $< --size $(FLOW_DIR)/floorplan/size.txt \
 	  --off-chain $(FLOW_DIR)/scan/off_chain.txt
 
-# The bad floorplan must fail, and for each of the faults it was made with.
+# The bad floorplan must fail, and for each of the faults it was made with
+# (its settings differ only in a planned size of three cells).
 check_floorplan_bad:
 	@mkdir -p $(FLOW_DIR)/tests
-	@if $(FLOORPLAN_CHECK) --def tests/cases/bad_floorplan.def --size tests/cases/bad_floorplan_size.txt \
-	  --off-chain tests/cases/bad_floorplan_off_chain.txt > $(FLOW_DIR)/tests/bad_floorplan.log 2>&1; then \
+	@sed 's/^set planned_cells .*/set planned_cells 3/' flow/settings.tcl > $(FLOW_DIR)/tests/bad_settings.tcl
+	@if $(FLOORPLAN_CHECK) --settings $(FLOW_DIR)/tests/bad_settings.tcl \
+	  --def tests/cases/bad_floorplan.def --size tests/cases/bad_floorplan_size.txt \
+	  --off-chain tests/cases/bad_floorplan_off_chain.txt --chains tests/cases/bad_floorplan_chains.txt \
+	  > $(FLOW_DIR)/tests/bad_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@grep "^check_floorplan:" $(FLOW_DIR)/tests/bad_floorplan.log

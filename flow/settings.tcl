@@ -1,6 +1,8 @@
 # design
 set design murrelet_rse
 set open_lines 2
+# the specification's planned size of the final netlist, macros included
+set planned_cells 110000
 set thread_count $::env(FLOW_THREADS)
 
 # libraries
@@ -10,12 +12,12 @@ set slvt_share_max 28
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFLQN* SDFL* *_SL}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# outline
-set core_utilization 56
+# outline, fixed at RTL freeze (the specification's outline table)
+set die_size {270.00 202.50}
+set core_margin {4.32 3.24}
 set utilization_band {54 68}
 set aspect_width 4
 set aspect_height 3
-set core_margin {4.32 3.24}
 set site asap7sc7p5t
 
 # macros
@@ -41,7 +43,9 @@ set min_clock_layer M4
 # scan chains, by the test mux that roots each domain
 set scan_domain_roots {clk_core u_clock_mux.u_core_test_mux clk_host u_clock_mux.u_host_test_mux pclk u_clock_mux.u_pclk_test_mux}
 set scan_chains_per_domain {clk_core 6 clk_host 1 pclk 1}
-set scan_chain_max 1600
+# longest over shortest clk_core chain, in percent of the longest
+set scan_chain_balance 1.0
+set scan_shift_period 10.0
 
 # placement
 set place_density 0.68

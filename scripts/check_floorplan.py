@@ -14,6 +14,7 @@ except ImportError:
 
 
 ASPECT_TOLERANCE = 0.01
+OUTLINE_TOLERANCE = 0.005
 
 failures = []
 
@@ -90,7 +91,30 @@ def load_block(args, settings):
     return db, chip.getBlock()
 
 
-def check_outline(block, settings, size):
+def read_outline(path):
+    """The die and core rows of the specification's outline table, in um."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    start = next((number for number, line in enumerate(lines) if line.startswith(".. list-table:: Outline")), None)
+    if start is None:
+        raise ValueError(f"{path}: no outline table")
+    outline = {}
+    for number in range(start, len(lines) - 2):
+        match = re.fullmatch(r"\s*\* - (die|core)", lines[number])
+        if match:
+            cells = [re.fullmatch(r"\s*- ([0-9.]+)", lines[number + offset]) for offset in (1, 2)]
+            if None in cells:
+                raise ValueError(f"{path}:{number + 1}: cannot read the {match.group(1)} row")
+            outline[match.group(1)] = tuple(float(cell.group(1)) for cell in cells)
+        elif lines[number] and not lines[number].startswith(" ") and number > start:
+            break
+    for name in ("die", "core"):
+        if name not in outline:
+            raise ValueError(f"{path}: the outline table has no {name} row")
+    return outline
+
+
+def check_outline(block, settings, size, outline):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -101,6 +125,11 @@ def check_outline(block, settings, size):
     aspect = float(settings["aspect_width"]) / float(settings["aspect_height"])
     if abs(die_width / die_height / aspect - 1.0) > ASPECT_TOLERANCE:
         fail(f"die aspect {die_width / die_height:.4f}, not {aspect:.4f} within 1%")
+    for name, box in (("die", die), ("core", core)):
+        width, height = outline[name]
+        if abs(box.dx() / dbu - width) > OUTLINE_TOLERANCE or abs(box.dy() / dbu - height) > OUTLINE_TOLERANCE:
+            fail(f"{name} {box.dx() / dbu:.3f} x {box.dy() / dbu:.3f} um is not the specification's "
+                 f"{width:.2f} x {height:.2f} um")
 
     core_area = core.dx() * core.dy()
     used = 0
@@ -114,14 +143,9 @@ def check_outline(block, settings, size):
     if not low <= utilization <= high:
         fail(f"placed utilization {utilization:.1f}% is outside {low:g} to {high:g}%")
     print(f"die {die_width:.3f} x {die_height:.3f} um, core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, "
-          f"utilization {utilization:.1f}%")
-
-    start = size["utilization_pct"]
-    target = float(settings["core_utilization"])
-    if abs(start - target) > 1.0:
-        fail(f"starting utilization {start:.2f}% is not {target:g}%")
+          f"utilization {utilization:.1f}%, {size['utilization_pct']:.2f}% at the floorplan")
     if abs(size["core_width_um"] - core.dx() / dbu) > 0.01 or abs(size["core_height_um"] - core.dy() / dbu) > 0.01:
-        fail("the core is not the size that the floorplan stage computed")
+        fail("the core is not the size that the floorplan stage wrote")
 
 
 def pin_edge(box, die):
@@ -265,10 +289,10 @@ def read_chains(path):
 def check_chains(block, settings, chains):
     planned = dict(zip(settings["scan_chains_per_domain"][0::2], settings["scan_chains_per_domain"][1::2]))
     counted = {}
+    lengths = {}
     for chain, domain, scan_in, scan_out, flops in chains:
         counted[domain] = counted.get(domain, 0) + 1
-        if flops > int(settings["scan_chain_max"]):
-            fail(f"chain {chain} in {domain} has {flops} flops, over {settings['scan_chain_max']}")
+        lengths.setdefault(domain, []).append(flops)
         for port in (scan_in, scan_out):
             if block.findBTerm(port) is None:
                 fail(f"chain {chain} names {port}, which is not a port")
@@ -278,16 +302,32 @@ def check_chains(block, settings, chains):
     for domain in counted:
         if domain not in planned:
             fail(f"chains in {domain}, which the settings do not plan")
-    print(f"{len(chains)} chains, longest {max(entry[4] for entry in chains)} flops")
+
+    # the core chains are balanced; the host and APB chains are one each
+    core = lengths.get("clk_core", [])
+    if core:
+        spread = 100.0 * (max(core) - min(core)) / max(core)
+        if spread > float(settings["scan_chain_balance"]):
+            fail(f"clk_core chains hold {min(core)} to {max(core)} flops, {spread:.2f}% apart, "
+                 f"over {settings['scan_chain_balance']}%")
+        print(f"clk_core chains {min(core)} to {max(core)} flops, {spread:.2f}% apart")
+    longest = max(entry[4] for entry in chains)
+    shift = longest * float(settings["scan_shift_period"]) / 1000.0
+    print(f"{len(chains)} chains, longest {longest} flops, {shift:.2f} us to shift at "
+          f"{settings['scan_shift_period']} ns")
 
 
 def check_vt_share(block, settings):
     cells = 0
     slvt = 0
+    macros = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         kind = master.getType()
-        if master.isBlock() or not kind.startswith("CORE") or kind in ("CORE_SPACER", "CORE_WELLTAP"):
+        if master.isBlock():
+            macros += 1
+            continue
+        if not kind.startswith("CORE") or kind in ("CORE_SPACER", "CORE_WELLTAP"):
             continue
         if master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
@@ -297,10 +337,12 @@ def check_vt_share(block, settings):
     if cells == 0:
         fail("no standard cells in the design")
         return
+    if cells + macros > int(settings["planned_cells"]):
+        fail(f"{cells + macros} cells, over the planned {settings['planned_cells']}")
     share = 100.0 * slvt / cells
     if share > float(settings["slvt_share_max"]):
         fail(f"SLVT share {share:.1f}% of {cells} cells is over {settings['slvt_share_max']}%")
-    print(f"SLVT share {share:.1f}% of {cells} cells")
+    print(f"{cells + macros} cells with {macros} macros, SLVT share {share:.1f}% of {cells} cells")
 
 
 def main():
@@ -312,12 +354,14 @@ def main():
     parser.add_argument("--size", required=True, help="size.txt of the floorplan stage")
     parser.add_argument("--off-chain", required=True, help="off_chain.txt of the scan stage")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--spec", required=True, help="the specification, for its outline table")
     parser.add_argument("--chains", help="chains.txt of the stitch stage, for a stitched layout")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
         size = read_pairs(args.size)
+        outline = read_outline(args.spec)
         off_chain = read_off_chain(args.off_chain)
         chains = read_chains(args.chains) if args.chains else None
         db, block = load_block(args, settings)
@@ -326,7 +370,7 @@ def main():
         return 1
 
     try:
-        check_outline(block, settings, size)
+        check_outline(block, settings, size, outline)
         check_pins(block, settings)
         check_macros(block, settings)
         check_routing_layers(block, settings)

@@ -8,26 +8,35 @@ open_database
 read_mode_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Budgets of each interface: clock, outside delay in ps, and the insertion
-# delay of the partner's tree. The partner's registers are clocked that late,
-# so its launch is later and its capture is later by the same amount.
+# Budgets of each interface: clock, outside delay in ps, and the tree whose
+# insertion the partner's clock arrives at. The partner's registers are
+# clocked that late, so its launch is later and its capture is later by the
+# same amount. The insertions come from check_timing.py, scaled at FF.
+set partner $::env(PARTNER_INSERTION)
+foreach tree {clk_core clk_host pclk} {
+  if {![dict exists $partner $tree] || ![string is double -strict [dict get $partner $tree]]} {
+    error "no partner insertion for $tree in '$partner'"
+  }
+}
+puts "partner insertion: $partner"
 set core_clock [dict get {gen4 clk_g4 gen3 clk_g3} $mode]
 set core_period [get_property [get_clocks $core_clock] period]
 set interfaces [list \
-  transport $core_clock [expr {0.35 * $core_period}] 380 {tl_valid tl_last tl_data*} {tl_ready rate_ack} \
-  descriptor $core_clock [expr {0.40 * $core_period}] 380 {dl_valid dl_data*} {dl_ready} \
-  completion $core_clock [expr {0.40 * $core_period}] 380 {cl_ready} {cl_valid cl_data*} \
-  axi clk_host 650 350 {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid} \
+  transport $core_clock [expr {0.35 * $core_period}] clk_core {tl_valid tl_last tl_data*} {tl_ready rate_ack} \
+  descriptor $core_clock [expr {0.40 * $core_period}] clk_core {dl_valid dl_data*} {dl_ready} \
+  completion $core_clock [expr {0.40 * $core_period}] clk_core {cl_ready} {cl_valid cl_data*} \
+  axi clk_host 650 clk_host {axi_awready axi_wready axi_bid* axi_bresp* axi_bvalid} \
     {axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awcache* axi_awprot* axi_awvalid
      axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_bready} \
-  apb pclk 4000 350 {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} {apb_prdata* apb_pready apb_pslverr}]
+  apb pclk 4000 pclk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} {apb_prdata* apb_pready apb_pslverr}]
 
 # clocks, asynchronous inputs and scan ports have no port budget here
 set exempt {clk_g4 clk_g3 clk_host pclk scan_clk rate_sel clk_rst_n core_rst_n host_rst_n presetn
   test_mode scan_en scan_in* scan_out*}
 
 set assigned {}
-foreach {interface clock outside insertion inputs outputs} $interfaces {
+foreach {interface clock outside tree inputs outputs} $interfaces {
+  set insertion [dict get $partner $tree]
   set input_ports [get_ports $inputs]
   set output_ports [get_ports $outputs]
   set_input_delay -clock $clock -max [expr {$insertion + $outside}] $input_ports
@@ -130,7 +139,7 @@ close $result
 # worst path of each interface and direction, for the record
 set report [file rootname $result_file].rpt
 file delete $report
-foreach {interface clock outside insertion inputs outputs} $interfaces {
+foreach {interface clock outside tree inputs outputs} $interfaces {
   foreach {direction ports} [list input [get_ports $inputs] output [get_ports $outputs]] {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set delays [expr {$corner eq "SS" ? {max min} : {min}}]

@@ -25,8 +25,9 @@ class CheckError(Exception):
     pass
 
 
-def run_session(script, mode, corner, result, args):
+def run_session(script, mode, corner, result, args, extra=None):
     environment = dict(os.environ)
+    environment.update(extra or {})
     environment.update({
         "PLATFORM_DIR": args.platform,
         "DATABASE": str(Path(args.database).resolve()),
@@ -51,8 +52,8 @@ def run_session(script, mode, corner, result, args):
     return None
 
 
-def run_sessions(script, sessions, prefix, args):
-    if args.only:
+def run_sessions(script, sessions, prefix, args, extra=None, only=True):
+    if args.only and only:
         sessions = [session for session in sessions if f"{session[0]}:{session[1]}" in args.only]
         if not sessions:
             raise CheckError(f"no {prefix} session matches {', '.join(args.only)}")
@@ -60,7 +61,8 @@ def run_sessions(script, sessions, prefix, args):
     out.mkdir(parents=True, exist_ok=True)
     results = {session: out / f"{prefix}_{session[0]}_{session[1]}.tsv" for session in sessions}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_session, script, *session, results[session], args): session
+        futures = {pool.submit(run_session, script, *session, results[session], args,
+                               (extra or {}).get(session)): session
                    for session in sessions}
         failures = [future.result() for future in futures]
     failures = [failure for failure in failures if failure]
@@ -79,8 +81,7 @@ def number(text, where):
     return value
 
 
-def check_clocks(args):
-    results = run_sessions("check_clocks.tcl", CLOCK_SESSIONS, "clocks", args)
+def read_clocks(results):
     rows = []
     parasitics = set()
     for (mode, corner), path in results.items():
@@ -108,6 +109,12 @@ def check_clocks(args):
             })
         if sorted(found) != sorted(TREES):
             raise CheckError(f"{path}: expected one line for each of {', '.join(TREES)}, found {found}")
+    return rows, parasitics
+
+
+def check_clocks(args):
+    results = run_sessions("check_clocks.tcl", CLOCK_SESSIONS, "clocks", args)
+    rows, parasitics = read_clocks(results)
 
     print(f"check_clocks: {args.database}, parasitics {', '.join(sorted(parasitics))}")
     if args.override:
@@ -134,8 +141,43 @@ def check_clocks(args):
     return not over
 
 
+# The partner's tree is built to the same target on the same die, so its clock
+# arrives at the target at SS and, at FF, at the target scaled by the block's
+# own FF to SS insertion ratio, tree by tree.
+def partner_insertions(args):
+    sessions = PORT_SESSIONS
+    if args.only:
+        sessions = [session for session in sessions if f"{session[0]}:{session[1]}" in args.only]
+        if not sessions:
+            raise CheckError(f"no ports session matches {', '.join(args.only)}")
+    partner = {}
+    fast_modes = sorted({mode for mode, corner in sessions if corner == "FF"})
+    if fast_modes:
+        needed = [(mode, corner) for mode in fast_modes for corner in ("SS", "FF")]
+        clock_out = argparse.Namespace(**vars(args))
+        clock_out.out = str(Path(args.out) / "partner")
+        results = run_sessions("check_clocks.tcl", needed, "clocks", clock_out, only=False)
+        rows, _ = read_clocks(results)
+        insertion = {(row["mode"], row["corner"], row["tree"]): row["insertion"] for row in rows}
+    for mode, corner in sessions:
+        values = {}
+        for tree, target in INSERTION_LIMIT.items():
+            if corner == "SS":
+                values[tree] = target
+            else:
+                slow = insertion[(mode, "SS", tree)]
+                if slow <= 0:
+                    raise CheckError(f"{mode} SS: {tree} insertion {slow:.1f} ps, no ratio")
+                values[tree] = target * insertion[(mode, "FF", tree)] / slow
+        partner[(mode, corner)] = values
+    return partner
+
+
 def check_ports(args):
-    results = run_sessions("check_ports.tcl", PORT_SESSIONS, "ports", args)
+    partner = partner_insertions(args)
+    extra = {session: {"PARTNER_INSERTION": " ".join(f"{tree} {value:.1f}" for tree, value in values.items())}
+             for session, values in partner.items()}
+    results = run_sessions("check_ports.tcl", PORT_SESSIONS, "ports", args, extra)
     failures = []
     groups = {}
     parasitics = set()
@@ -178,6 +220,9 @@ def check_ports(args):
         compare_report(path.with_suffix(".rpt"), mode, corner, groups)
 
     print(f"check_ports: {args.database}, parasitics {', '.join(sorted(parasitics))}")
+    for (mode, corner), values in partner.items():
+        print(f"check_ports: partner insertion {mode} {corner}: "
+              + ", ".join(f"{tree} {value:.1f} ps" for tree, value in values.items()))
     if args.override:
         print(f"check_ports: override {args.override}")
     header = ["mode", "corner", "interface", "direction", "ports", "unused",

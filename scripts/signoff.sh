@@ -64,7 +64,7 @@ own_checks() {
   step rate_pulse - python3 scripts/rate_pulse.py
   step scan_shift - python3 scripts/scan_shift.py --netlist build/flow/final/murrelet_rse.v \
     --chains build/flow/stitch/chains.txt --build build/scan_shift_final
-  step check_layout scan_chain_length make check_layout
+  step check_layout layout make check_layout
   step check_clocks clock_tree final_timing check_clocks
   step check_ports port_timing_partner final_timing check_ports
 }

@@ -99,3 +99,8 @@ fakeram7_128x64 = 1.0
 [[goal]]
 figure = "bench_packet_cycles"
 max = 17.0
+
+# outline fixed at RTL freeze: die 270.00 um x 202.50 um, 4:3, long side west to east
+[[goal]]
+figure = "die_area_um2"
+max = 54675.0
