@@ -7,7 +7,7 @@ CONFIG := signoff/murrelet_rse.toml
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: lock bench ci signoff xcheck picture bumps check_layout
+.PHONY: lock bench ci signoff xcheck picture bumps check_layout check_chains
 
 lock:
 	$(SIGNOFF) lock
@@ -37,6 +37,11 @@ bumps: build/flow/final/murrelet_rse.gds
 # the floorplan and scan targets, the chains and the SLVT share on the final layout
 check_layout: build/flow/final/murrelet_rse.gds
 	$(FLOORPLAN_CHECK) --odb build/flow/final/murrelet_rse.odb --size build/flow/floorplan/size.txt \
+	  --off-chain build/flow/scan/off_chain.txt --chains build/flow/stitch/chains.txt
+
+# the chains of the stitched design against the scan targets, in CI
+check_chains: build/flow/stitch/murrelet_rse.odb
+	$(FLOORPLAN_CHECK) --odb $< --size build/flow/floorplan/size.txt \
 	  --off-chain build/flow/scan/off_chain.txt --chains build/flow/stitch/chains.txt
 
 .PHONY: rate_pulse scan_shift

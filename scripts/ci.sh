@@ -1,82 +1,170 @@
 #!/usr/bin/env bash
-# each step runs even when an earlier one failed; the run fails if any did
+# Independent steps run side by side in three lanes: the function checks, the
+# small checks and the flow. Every step runs unless a step it needs failed, and
+# then it counts as failed. A failing own check whose key stands in
+# signoff/pending is open; any other failure fails the run.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# Threads for the 15-core machine that CI has to itself. Placement is mostly
+# one thread (the timing-driven repairs inside global placement), and the
+# function checks end within its first minutes, so the two share the cores
+# once. The early run has the cores of the placement after it.
+flow_threads=${CI_FLOW_THREADS:-11}
+function_jobs=${CI_FUNCTION_JOBS:-4}
+early_jobs=${CI_EARLY_JOBS:-6}
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL"
-  fi
+log_dir=build/ci
+results=$log_dir/results.txt
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+started=$SECONDS
+
+pending_key() {
+  grep -Eq "^$1[[:space:]]" signoff/pending
 }
 
-signoff_step() {
+# step NAME PENDING_KEY COMMAND...: PENDING_KEY is "-" for a step with no
+# listed miss; the output goes to build/ci/NAME.log
+step() {
+  local name=$1
+  local key=$2
+  shift 2
+  local start=$SECONDS
+  local verdict=FAIL
+  echo "=== $name started at $((start - started)) s"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    verdict=pass
+  elif [ "$key" != "-" ] && pending_key "$key"; then
+    verdict=open
+  fi
+  echo "$verdict $name $((start - started)) $((SECONDS - started))" >> "$results"
+  echo "=== $name: $verdict, $((SECONDS - start)) s"
+  [ "$verdict" != FAIL ]
+}
+
+not_run() {
+  local reason=$1
+  shift
+  for name in "$@"; do
+    echo "not run: $reason" > "$log_dir/$name.log"
+    echo "FAIL $name $((SECONDS - started)) $((SECONDS - started))" >> "$results"
+    echo "=== $name: FAIL, not run: $reason"
+  done
+}
+
+# signoff run LOG ARGUMENTS...: the verdict line must be the log's last
+signoff_run() {
   local log=$1
   shift
-  signoff run "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  signoff run "$@" || return 1
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks() {
+  signoff_run "$log_dir/function.log" signoff/murrelet_rse.toml -j "$function_jobs" \
+    --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
+}
+
+early() {
+  signoff_run "$log_dir/early.log" signoff/murrelet_rse.toml -j "$early_jobs" \
+    --early build/flow/place/murrelet_rse.odb
+}
+
+# bad_input PATTERN COMMAND...: the command must fail, and say why
+bad_input() {
+  local pattern=$1
+  shift
+  local output
+  local status=0
+  output=$("$@" 2>&1) || status=$?
+  echo "$output"
+  [ "$status" -ne 0 ] && grep -q -- "$pattern" <<< "$output"
 }
 
 # the swapped synchronizer has lost its reset, so rate_ack must be reported unknown
 xcheck_bad() {
-  local output
-  local status
-  output=$(XCHECK_SWAP=tests/cases/xcheck_sync_no_reset.sv scripts/xcheck.sh 2>&1)
-  status=$?
-  echo "$output" | tail -n 3
-  [ "$status" -ne 0 ] && echo "$output" | grep -q "rate_ack is x"
+  XCHECK_SWAP=tests/cases/xcheck_sync_no_reset.sv bad_input "rate_ack is x" scripts/xcheck.sh
 }
 
 # the broken clock mux must give a short clk_core pulse
 rate_pulse_bad() {
-  local output
-  local status
-  output=$(python3 scripts/rate_pulse.py --mux tests/cases/bad_clock_mux.sv --build build/rate_pulse_bad 2>&1)
-  status=$?
-  echo "$output" | tail -n 3
-  [ "$status" -ne 0 ] && echo "$output" | grep -q "shorter than 0.5 ns"
+  bad_input "shorter than 0.5 ns" python3 scripts/rate_pulse.py --mux tests/cases/bad_clock_mux.sv --build build/rate_pulse_bad
 }
 
 # two SI connections swapped between chains 0 and 1 must break both
 scan_shift_bad() {
-  local output
-  local status
-  output=$(python3 scripts/scan_shift.py --swap-test --build build/scan_shift_bad 2>&1)
-  status=$?
-  echo "$output" | tail -n 3
-  [ "$status" -ne 0 ] && echo "$output" | grep -q "FAIL chains 0 1"
+  bad_input "FAIL chains 0 1" python3 scripts/scan_shift.py --swap-test --build build/scan_shift_bad
 }
 
-mkdir -p build/ci
+# lanes
+function_lane() {
+  step function - function_checks
+}
 
-step function signoff_step build/ci/function.log signoff/murrelet_rse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
-step xcheck scripts/xcheck.sh
-step xcheck_bad_input xcheck_bad
-step rate_pulse python3 scripts/rate_pulse.py
-step rate_pulse_bad_input rate_pulse_bad
-step placement make place
-step early signoff_step build/ci/early.log signoff/murrelet_rse.toml --early build/flow/place/murrelet_rse.odb
-step floorplan make check_floorplan
-step floorplan_bad_input make check_floorplan_bad
-step constraints_bad_input make check_constraints_bad
-step stitch make stitch
-step scan_shift python3 scripts/scan_shift.py
-step scan_shift_bad_input scan_shift_bad
+small_lane() {
+  step xcheck - scripts/xcheck.sh
+  step xcheck_bad_input - xcheck_bad
+  step rate_pulse - python3 scripts/rate_pulse.py
+  step rate_pulse_bad_input - rate_pulse_bad
+  step floorplan_bad_input - make check_floorplan_bad
+}
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+# the chains are stitched along the clock tree's leaves, so the chain checks
+# wait for the tree
+stitch_lane() {
+  if ! step stitch - make stitch FLOW_THREADS="$flow_threads"; then
+    not_run "stitch failed" chains scan_shift scan_shift_bad_input
+    return
+  fi
+  step chains scan_chain_length make check_chains &
+  step scan_shift - python3 scripts/scan_shift.py &
+  step scan_shift_bad_input - scan_shift_bad &
+  wait
+}
+
+flow_lane() {
+  if ! step placement - make place FLOW_THREADS="$flow_threads"; then
+    not_run "placement failed" early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input
+    return
+  fi
+  step early - early &
+  step floorplan - make check_floorplan &
+  step constraints_bad_input - make check_constraints_bad &
+  stitch_lane &
+  wait
+}
+
+function_lane &
+small_lane &
+flow_lane &
+wait
+
+# a step that left no verdict has failed
+for name in function xcheck xcheck_bad_input rate_pulse rate_pulse_bad_input floorplan_bad_input \
+    placement early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input; do
+  if ! grep -q "^[a-zA-Z]* $name " "$results"; then
+    touch "$log_dir/$name.log"
+    echo "FAIL $name 0 $((SECONDS - started))" >> "$results"
+  fi
 done
-echo "$passed passed, $failed failed"
+
+# summary, with the log tail of each failed step
+echo "=== ci"
+while read -r verdict name start end; do
+  printf '%-5s %-22s %5d s to %5d s\n' "$verdict" "$name" "$start" "$end"
+done < "$results"
+while read -r verdict name _; do
+  if [ "$verdict" = FAIL ]; then
+    echo "=== $name: last lines of $log_dir/$name.log"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+done < "$results"
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+while read -r verdict name _; do
+  [ "$verdict" = open ] && echo "open: $name (listed in signoff/pending)"
+done < "$results"
+echo "ci: $((SECONDS - started)) s"
+echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
