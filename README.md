@@ -60,7 +60,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run`: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the rate-switch pulse check, the flow through placement, the clock tree and scan stitching, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation, and the bad input of each of the project's own checks |
+| `make ci` | the test command, run by `.ci/run` once it has installed what is missing of the Debian packages and the `klayout` Python module that CI uses: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the rate-switch pulse check, the flow through placement, `signoff run --early` and the floorplan check on the placed database, the clock tree and scan stitching with the chain check (`make check_chains`) and the scan shift simulation, and the bad input of each of the project's own checks |
 | `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command); a failing own check whose item stands in `signoff/pending` counts as open |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
@@ -75,6 +75,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make picture` | the layout picture above, from the placed database |
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
+
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. Placement sets the length of CI, so CI misses its 20-minute aim. Most of the stage is the first timing-driven repair inside global placement, on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads, 1.1 cores on average over the stage), so more threads hardly shorten it.
 
 ## Open items
 
@@ -92,3 +94,4 @@ Each flow stage runs again when the content of one of its inputs changes, not it
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - The line limit can discard a ring with buffers under a long fabric stall once one of its entries has found no buffer, and also a ring of back-to-back 13-byte frames at the reset limit with the fabric at full speed (`doc/design_review.rst`, row T1). No bench case sends either.
 - Mutants that survive in the last run (a1ba530), each without a test that catches it, and why none can be written from the interface: the aligner's byte enable 32 of a spilled line stuck at 1 (writes only a byte that a later byte overwrites or that gets no strobe); `tables_ready` stuck at 1 in `rse_arrival` (raises `tl_ready` one cycle earlier within the interface's 300 cycles); a drain readiness bit stuck at 1 (the request check cancels the extra pick, so it costs only cycles, and hand-made cases gave the same cycle counts); `!in_write` in the write crossing's flush (shown unable to reach the ports by `make proof`); the streaming term of `head_new` in `rse_ingress` (a configuration access then waits for a gap in traffic, which the interface does not bound); and the shadow clear on a ring's enable inverted in `rse_store` (by reasoning, not proof: the stray count is overwritten before it is read).
+- CI took 49 min 34 s on a clean clone of 6c5eeec (mean load 15 with other work on the machine) against its 20-minute aim. Placement alone takes 27 to 34 minutes, most of it the first timing-driven repair inside global placement on one thread.
