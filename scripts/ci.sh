@@ -117,7 +117,7 @@ stitch_lane() {
     not_run "stitch failed" chains scan_shift scan_shift_bad_input
     return
   fi
-  step chains scan_chain_length make check_chains &
+  step chains layout make check_chains &
   step scan_shift - python3 scripts/scan_shift.py &
   step scan_shift_bad_input - scan_shift_bad &
   wait
