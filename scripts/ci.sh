@@ -114,18 +114,21 @@ small_lane() {
 # wait for the tree
 stitch_lane() {
   if ! step stitch - make stitch FLOW_THREADS="$flow_threads"; then
-    not_run "stitch failed" chains scan_shift scan_shift_bad_input
+    not_run "stitch failed" chains scan_shift scan_shift_bad_input clocks_bad_input ports_bad_input
     return
   fi
   step chains layout make check_chains &
   step scan_shift - python3 scripts/scan_shift.py &
   step scan_shift_bad_input - scan_shift_bad &
+  step clocks_bad_input - make check_clocks_bad TIMING_DB=build/flow/stitch/murrelet_rse.odb &
+  step ports_bad_input - make check_ports_bad TIMING_DB=build/flow/stitch/murrelet_rse.odb &
   wait
 }
 
 flow_lane() {
   if ! step placement - make place FLOW_THREADS="$flow_threads"; then
-    not_run "placement failed" early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input
+    not_run "placement failed" early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input \
+      clocks_bad_input ports_bad_input
     return
   fi
   step early - early &
@@ -142,7 +145,8 @@ wait
 
 # a step that left no verdict has failed
 for name in function xcheck xcheck_bad_input rate_pulse rate_pulse_bad_input floorplan_bad_input \
-    placement early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input; do
+    placement early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input \
+    clocks_bad_input ports_bad_input; do
   if ! grep -q "^[a-zA-Z]* $name " "$results"; then
     touch "$log_dir/$name.log"
     echo "FAIL $name 0 $((SECONDS - started))" >> "$results"
