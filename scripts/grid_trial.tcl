@@ -2,10 +2,10 @@
 # database, takes off its signal wires and its supply grid, builds the core
 # and macro grids of flow/grid.tcl again with the vertical M7 straps given by
 # STRAP_WIDTH and STRAP_PITCH (um), feeds the net NET only at the points of
-# signoff/bumps.toml (1.6 um squares on M9), and solves its static drop with
-# the instance powers of POWERS, a Tcl file that sets the dict `watts`
-# (instance name -> W), at the supply VOLTS (default 0.7 V, the typical
-# corner; 0.63 V at SS). The grid commands are read from flow/grid.tcl.
+# signoff/bumps.toml (squares on M9 as wide as the strap), and solves its
+# static drop with the instance powers of POWERS, a Tcl file that sets the
+# dict `watts` (instance name -> W), at the supply VOLTS (default 0.7 V, the
+# typical corner; 0.63 V at SS). The grid commands are read from flow/grid.tcl.
 #
 #   DB=build/flow/final/murrelet_rse.odb POWERS=watts.tcl NET=VDD \
 #   STRAP_WIDTH=0.544 STRAP_PITCH=1.6 openroad -no_init -exit scripts/grid_trial.tcl
@@ -14,13 +14,16 @@ foreach name {DB POWERS NET STRAP_WIDTH STRAP_PITCH} {
 }
 set netname $::env(NET)
 set here [file dirname [file dirname [file normalize [info script]]]]
+# BUMPS names another feed point file, such as one that scripts/bump_sources.py
+# wrote from a trial grid saved with SAVE_DB
+set bumps [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS) : "$here/signoff/bumps.toml"}]
 set sources [exec python3 -c {
 import sys, tomllib
 d = tomllib.load(open(sys.argv[1], 'rb'))['power']
 key = 'sources.' + sys.argv[2]
 pts = d[key] if key in d else d['sources'][sys.argv[2]]
 print(' '.join(f'{x} {y}' for layer, x, y in pts))
-} $here/signoff/bumps.toml $netname]
+} $bumps $netname]
 if {[llength $sources] == 0} { error "grid_trial: no feed points for $netname" }
 
 if {![info exists ::env(FLOW_THREADS)]} { set ::env(FLOW_THREADS) 1 }
@@ -71,15 +74,32 @@ if {[info exists ::env(GRID_SUBST)]} {
 regsub -all -line {^set_layer_rc .*$} $grid_text {} grid_text
 eval $grid_text
 
-# the net's pins become the feed points
+if {[info exists ::env(SAVE_DB)]} { write_db $::env(SAVE_DB) }
+
+# The net's pins become the feed points: squares as wide as the M9 strap under
+# each point, kept inside the strap, as the sign-off command sizes its sources.
 set net [$block findNet $netname]
 foreach bt [$net getBTerms] { foreach p [$bt getBPins] { odb::dbBPin_destroy $p } }
 set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
-set half [expr {round(0.8 * $dbu)}]
 foreach {x y} $sources {
   set cx [expr {round($x * $dbu)}]
   set cy [expr {round($y * $dbu)}]
-  odb::dbBox_create $pin [$tech findLayer M9] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+  set strap {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      if {[$box xMin] <= $cx && $cx <= [$box xMax] && [$box yMin] <= $cy && $cy <= [$box yMax]} {
+        set strap $box
+        break
+      }
+    }
+    if {$strap ne ""} break
+  }
+  if {$strap eq ""} { error "grid_trial: the feed point $x $y lies on no M9 strap of $netname" }
+  set width [expr {min([$strap getDX], [$strap getDY])}]
+  set left [expr {min(max($cx - $width / 2, [$strap xMin]), [$strap xMax] - $width)}]
+  set low [expr {min(max($cy - $width / 2, [$strap yMin]), [$strap yMax] - $width)}]
+  odb::dbBox_create $pin [$tech findLayer M9] $left $low [expr {$left + $width}] [expr {$low + $width}]
 }
 $pin setPlacementStatus FIRM
 
@@ -102,4 +122,8 @@ foreach inst [$block getInsts] {
 }
 if {$powered == 0} { error "grid_trial: no instance of POWERS is in the database" }
 puts "grid_trial: $powered instances powered, M7 straps $strap_width um at $strap_pitch um, [expr {[llength $sources] / 2}] feed points"
-analyze_power_grid -net $netname
+# VOLTAGE_FILE and CURRENT_FILE keep each node's voltage and each segment's current
+set outputs {}
+if {[info exists ::env(VOLTAGE_FILE)]} { lappend outputs -voltage_file $::env(VOLTAGE_FILE) }
+if {[info exists ::env(CURRENT_FILE)]} { lappend outputs -enable_em -em_outfile $::env(CURRENT_FILE) }
+analyze_power_grid -net $netname {*}$outputs
