@@ -76,7 +76,6 @@
     "plusargs": [
       "+test=workload",
       "+test=interleave",
-      "+test=interleave +seed=2",
       "+test=errors",
       "+test=credits",
       "+test=limit",
@@ -85,7 +84,8 @@
       "+test=reset_lengths",
       "+test=rate",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,9 @@ RESET_APB = 8
 # a ring that no case enables, for packets and descriptors that must be discarded
 SPARE_RING = 62
 
+# from a header to the descriptor command behind it, in the limit case
+LATE_DESCRIPTOR_NS = 25
+
 
 class Codes:
     """PDF values that a ring uses for start, end, whole frame and middle."""
@@ -346,6 +349,16 @@ def case_interleave(folder):
     case.wait()
     case.check_counters()
     case.emit("freecheck")
+
+    case.comment("both parts again under another draw of the host and completion-link stalls")
+    case.emit("seed %d" % case.random.getrandbits(31))
+    case.random_frames(rings, 80, largest_frame=1500, open_frames=12, gap_percent=10)
+    case.wait()
+    case.check_counters()
+    case.random_frames(rings, 100, largest_frame=300, largest_packet=40, open_frames=16)
+    case.wait()
+    case.check_counters()
+    case.emit("freecheck")
     return case.finish(folder)
 
 
@@ -585,7 +598,7 @@ def case_limit(folder):
     case.wait()
     case.check_counters()
 
-    case.comment("entries stored without a buffer keep a late descriptor from the packets behind them")
+    case.comment("a late descriptor takes the entries stored before it, and the next frame waits for the next one")
     case.set_limit(5, 1)
     case.buffer_lines[5] = 2
     case.packet(5, 64, PDF_WHOLE)
@@ -664,6 +677,42 @@ def case_limit(folder):
     case.emit("idle 400")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.release_drain()
+    case.wait()
+    case.check_counters()
+
+    # The first line is stored about 13 cycles after the header and the descriptor arrives 3 cycles
+    # after its command, so the fill comes 10 to 20 cycles after that line.
+    case.comment("with awready low and the drain stopped behind ring 0, ring 3's descriptor arrives after its first line")
+    case.axi(0, 100, 16)
+    case.post(0, 64)
+    for index in range(12):
+        case.packet(0, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+    case.buffer_lines[3] = 1024
+    case.packet(3, 256, PDF_START)
+    case.emit("idle %d" % LATE_DESCRIPTOR_NS)
+    case.post(3)
+    for _ in range(40):
+        case.packet(3, 256, PDF_MIDDLE)
+    case.emit("idle 700")
+    case.held_lines(3, 65, 512)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.axi(100, 100, 16)
+    case.packet(3, 256, PDF_END)
+    case.wait()
+    case.check_counters()
+    return case.finish(folder)
+
+
+def case_backlog(folder):
+    case = Case("backlog", 12, 100000)
+    case.axi(100, 100, 16)
+    case.enable(2, buffer_lines=1)
+    case.wait()
+    case.comment("one ring of back-to-back 13-byte whole frames at the reset limit")
+    for _ in range(1000):
+        case.post(2)
+        case.packet(2, 13, PDF_WHOLE)
     case.wait()
     case.check_counters()
     return case.finish(folder)
@@ -1319,7 +1368,7 @@ def case_review(folder):
 
 CASES = [
     case_workload, case_interleave, case_errors, case_credits, case_limit, case_forward,
-    case_resets, case_reset_lengths, case_rate, case_registers, case_review,
+    case_resets, case_reset_lengths, case_rate, case_registers, case_review, case_backlog,
 ]
 
 

@@ -159,6 +159,12 @@ class _End:
         self.eof = eof
 
 
+# whether the engine holds the head of a ring's stream as its claim, which the next descriptor takes
+CLAIM_NONE = 0
+CLAIM_CERTAIN = 1
+CLAIM_POSSIBLE = 2
+
+
 class Ring:
     def __init__(self, number):
         self.number = number
@@ -181,13 +187,15 @@ class Ring:
         self.frame_fill = 0
         self.placed_low = 0
         self.placed_high = 0
+        self.claim = CLAIM_NONE
+        self.closed_frame = False
 
     def uncovered_lines(self):
         """Uncovered entries of the ring, as (low, high).
 
         Entries still in the stream found no buffer when they were stored. Entries that the model
-        has already placed count as long as the engine may still hold them, which is certain only
-        while the drain is held.
+        has placed from a backlog that the engine counts until it has sent them count as long as the
+        engine may still hold them, which is certain only while the drain is held.
         """
         low, high = entries(self.stream)
         return low + self.placed_low, high + self.placed_high
@@ -300,6 +308,7 @@ class Engine:
         ring.stream.clear()
         ring.placed_low = 0
         ring.placed_high = 0
+        ring.claim = CLAIM_NONE
 
     def set_masks(self, number, sof_mask, eof_mask):
         ring = self.rings[number]
@@ -326,12 +335,18 @@ class Engine:
             return False
         ring.cached.append(descriptor)
         before_low, before_high = entries(ring.stream)
+        ring.closed_frame = False
         self._drain(ring)
         after_low, after_high = entries(ring.stream)
-        # entries placed from the backlog stay uncovered until the engine has sent them
-        ring.placed_high += before_high - after_high
-        if self.drain_held:
+        # The engine gives the descriptor to its claim, whose entries leave the count. Entries placed
+        # from any other backlog stay uncovered until the engine has sent them.
+        if ring.claim != CLAIM_CERTAIN:
+            ring.placed_high += before_high - after_high
+        if ring.claim == CLAIM_NONE and self.drain_held:
             ring.placed_low += before_low - after_low
+        # a claim ends with its frame, and the entries stored behind it stay in the backlog
+        if not ring.stream or ring.closed_frame:
+            ring.claim = CLAIM_NONE
         return True
 
     # transport link
@@ -399,7 +414,8 @@ class Engine:
                 ring.frame_fill = (ring.frame_fill + item.length) % 64
             else:
                 ring.frame_fill = 0
-        backlog = not ring.stream and ring.placed_high > 0
+        empty = not ring.stream
+        backlog = empty and ring.placed_high > 0
         ring.stream.extend(items)
         self._drain(ring)
         if backlog:
@@ -408,6 +424,15 @@ class Engine:
             ring.placed_high += total_high - fill_high - stream_high
             if ring.placed_low > 0:
                 ring.placed_low += total_low - fill_low - stream_low
+        # the first entry that finds no buffer opens the engine's claim, unless the engine still
+        # counts earlier entries, which is certain only while the drain is held
+        if empty and ring.stream:
+            if ring.placed_high == 0:
+                ring.claim = CLAIM_CERTAIN
+            elif ring.placed_low > 0:
+                ring.claim = CLAIM_NONE
+            else:
+                ring.claim = CLAIM_POSSIBLE
 
     def _ends_buffer(self, ring, count):
         """True when count more bytes of the open frame end exactly at a buffer end."""
@@ -456,6 +481,7 @@ class Engine:
             flags |= FLAG_BYTES_AT_MOST | FLAG_HOST_ERROR_ALLOWED
             self.count("HOST_ERRORS")
         self.completions.append(Completion(descriptor, status, frame_end, byte_count, flags))
+        ring.closed_frame = bool(frame_end)
         self.count("BUFFERS")
         if frame_end and status == STATUS_GOOD:
             self.count("FRAMES")
