@@ -624,13 +624,18 @@ def case_limit(folder):
     case.post(5)
     case.post(14)
     case.emit("idle 200")
+    # each header must see the count that the packets ahead of it leave
     for _ in range(3):
         case.packet(5, 64, PDF_START)
+        case.emit("idle 100")
         case.packet(14, 64, PDF_START)
-    case.emit("idle 200")
+        case.emit("idle 100")
+    case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.held_lines(5, 1, 1)
-    case.held_lines(14, 1, 2)
+    # ring 5: its whole frame, the line of its next frame and the limit marker of that frame;
+    # ring 14: its first line, the truncation marker in that buffer, the next line and its limit marker
+    case.held_lines(5, 3, 3)
+    case.held_lines(14, 4, 4)
 
     case.comment("ring 15 continues its frame in the buffer in use, with no descriptor cached")
     for _ in range(3):
@@ -699,6 +704,29 @@ def case_limit(folder):
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.axi(100, 100, 16)
     case.packet(3, 256, PDF_END)
+    case.wait()
+    case.check_counters()
+
+    case.comment("ring 7's frame outgrows two 64-byte buffers that arrive after its first lines, with the drain stopped")
+    case.axi(0, 100, 16)
+    case.post(0, 64)
+    for index in range(12):
+        case.packet(0, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+    case.set_limit(7, 5)
+    case.buffer_lines[7] = 1
+    case.packet(7, 256, PDF_START)
+    case.emit("idle %d" % LATE_DESCRIPTOR_NS)
+    case.post(7)
+    case.post(7)
+    case.emit("idle 200")
+    for _ in range(4):
+        case.packet(7, 64, PDF_MIDDLE)
+        case.emit("idle 100")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.axi(100, 100, 16)
+    for _ in range(8):
+        case.post(7)
     case.wait()
     case.check_counters()
     return case.finish(folder)

@@ -201,6 +201,16 @@ class Ring:
         return low + self.placed_low, high + self.placed_high
 
 
+def behind_frame_end(items):
+    """True when an item follows the first frame end of a run of stream items."""
+    ended = False
+    for item in items:
+        if ended:
+            return True
+        ended = isinstance(item, _End)
+    return False
+
+
 def entries(items):
     """Frame-buffer entries of a run of stream items, as (low, high).
 
@@ -339,12 +349,12 @@ class Engine:
         self._drain(ring)
         after_low, after_high = entries(ring.stream)
         # The engine gives the descriptor to its claim, whose entries leave the count. Entries placed
-        # from any other backlog stay uncovered until the engine has sent them.
+        # from a backlog without a claim stay uncovered until the engine has sent them.
         if ring.claim != CLAIM_CERTAIN:
             ring.placed_high += before_high - after_high
         if ring.claim == CLAIM_NONE and self.drain_held:
             ring.placed_low += before_low - after_low
-        # a claim ends with its frame, and the entries stored behind it stay in the backlog
+        # the descriptor takes the whole claim, or the claim's first lines when its buffer fills
         if not ring.stream or ring.closed_frame:
             ring.claim = CLAIM_NONE
         return True
@@ -424,8 +434,9 @@ class Engine:
             ring.placed_high += total_high - fill_high - stream_high
             if ring.placed_low > 0:
                 ring.placed_low += total_low - fill_low - stream_low
-        # the first entry that finds no buffer opens the engine's claim, unless the engine still
-        # counts earlier entries, which is certain only while the drain is held
+        # The first entry that finds no buffer opens the engine's claim, unless the engine still
+        # counts earlier entries, which is certain only while the drain is held. An entry stored
+        # behind the end of the claim's frame gives the claim up.
         if empty and ring.stream:
             if ring.placed_high == 0:
                 ring.claim = CLAIM_CERTAIN
@@ -433,6 +444,8 @@ class Engine:
                 ring.claim = CLAIM_NONE
             else:
                 ring.claim = CLAIM_POSSIBLE
+        if ring.claim != CLAIM_NONE and behind_frame_end(ring.stream):
+            ring.claim = CLAIM_NONE
 
     def _ends_buffer(self, ring, count):
         """True when count more bytes of the open frame end exactly at a buffer end."""

@@ -115,7 +115,6 @@ module rse_drain (
   logic [16:0] d2_bytes;
   logic        d2_lower;
   logic        d2_upper;
-  logic        d2_uncovered;
 
   logic        d2_release;
   logic        beat_load;
@@ -333,7 +332,6 @@ module rse_drain (
       d2_empty     <= entry[21];
       d2_end       <= entry[22];
       d2_status    <= entry[25:23];
-      d2_uncovered <= (d1_operation == OP_LINE) && entry[26];
       d2_address      <= source_address;
       d2_address_low_next <= source_descriptor ? descriptor_address_next : context_address_next;
       d2_address_wrap     <= &source_address[31:0];
@@ -421,8 +419,8 @@ module rse_drain (
   // a zero-byte completion that took its own descriptor waits for that credit
   assign record_credit = d2_new_buffer && d2_empty;
 
-  // an entry counted uncovered leaves, with the ring's buffer state after it
-  assign release_valid  = d2_fresh && d2_uncovered;
+  // an entry leaves, with the ring's buffer state after it
+  assign release_valid  = d2_fresh && (d2_operation == OP_LINE);
   assign release_select = d2_select;
   assign release_buffer = (d2_operation == OP_LINE) && !d2_drop && !finish;
   assign release_room   = line_complete ? d2_room_less : d2_room;

@@ -44,7 +44,7 @@ module rse_lists (
   output logic [5:0]       append_last,
   output logic             append_empty,
   output logic             append_end,
-  input  logic             append_uncovered
+  input  logic [63:0]      append_hold
 );
 
   localparam int SPARES = 4;
@@ -154,10 +154,10 @@ module rse_lists (
   // a pending enable takes the spare line first, so an arrival waits one cycle
   assign enable_alloc = init_done && tail_choice_valid && alloc_possible;
 
-  // An entry of the ring whose entry is being written in this cycle waits one cycle. The store then
-  // places every entry from state that a write of the same ring can no longer change, which lets it
-  // look the placement up a cycle ahead.
-  assign repeat_ring = list_write_valid && |(list_write_select & held_select[0]);
+  // An entry of the ring whose entry is being written in this cycle waits one cycle, and so does one
+  // that the store holds back. The store then places every entry from state that a write of the same
+  // ring can no longer change, which lets it look the placement up a cycle ahead.
+  assign repeat_ring = |((list_write_select | append_hold) & held_select[0]);
 
   assign take       = held_valid[0] && init_done
                    && (discard || ((store_final || (store_line && alloc_possible && !enable_alloc)) && !repeat_ring));
@@ -273,7 +273,7 @@ module rse_lists (
       end else if (port_arrival[bank]) begin
         write_enable = 1'b1;
         address      = list_write_row;
-        write_data   = {5'd0, append_uncovered, list_write_entry};
+        write_data   = {6'd0, list_write_entry};
       end else if (port_drain[bank]) begin
         address      = drain_read_line[7:0];
       end else if (port_spill[bank]) begin

@@ -104,7 +104,7 @@ module rse_store (
   logic [5:0]       append_last;
   logic             append_empty;
   logic             append_end;
-  logic             append_uncovered;
+  logic [63:0]      append_hold;
   logic [63:0]      ring_oldest;
   logic [1279:0]    slot_size;
   logic             fill_write;
@@ -155,7 +155,7 @@ module rse_store (
     .append_last        (append_last),
     .append_empty       (append_empty),
     .append_end         (append_end),
-    .append_uncovered   (append_uncovered)
+    .append_hold        (append_hold)
   );
 
   rse_frame_buffer u_frame_buffer (
@@ -293,6 +293,14 @@ module rse_store (
   logic [9:0]  shadow_room [64];
   logic [1:0]  shadow_claimed [64];
 
+  // The claim is a ring's counted entries while they all wait for one descriptor. It gathers entries
+  // until its frame ends, and the next descriptor that arrives is given to it. An entry counted behind
+  // a claim whose frame has ended gives the claim up, so a ring's counted entries are then counted
+  // until they have left. tail marks a claim whose last entry completed a line.
+  logic [63:0] claim_valid;
+  logic [63:0] claim_open;
+  logic [63:0] claim_tail;
+
   // per-ring view of the entry being written
   logic [63:0]  ring_counted;
   logic [63:0]  ring_placed;
@@ -301,6 +309,7 @@ module rse_store (
   logic [63:0]  ring_restart;
   logic [63:0]  ring_second;
   logic [63:0]  ring_unclaimed;
+  logic [63:0]  ring_empty;
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_append
     logic live;
@@ -311,21 +320,45 @@ module rse_store (
     assign needs  = !shadow_buffer[ring];
     assign found  = ring_cached[2*ring +: 2] > shadow_claimed[ring];
 
+    assign ring_empty[ring]   = ring_lines[10*ring +: 10] == 10'd0;
     assign ring_backlog[ring] = uncovered[ring] != 10'd0;
     assign ring_counted[ring] = live && (ring_backlog[ring] || (needs && !found));
     assign ring_placed[ring]  = live && !ring_counted[ring];
     assign ring_claims[ring]  = ring_placed[ring] && needs;
 
-    assign ring_restart[ring]   = (uncovered[ring] == 10'd1) && !ring_counted[ring];
+    // an entry that leaves is the ring's last, and counted, when the line count, which has already
+    // dropped for it, is zero and the count is one
+    assign ring_restart[ring]   = (uncovered[ring] == 10'd1) && ring_empty[ring] && !ring_counted[ring];
     assign ring_second[ring]    = ring_oldest[ring] ^ shadow_claimed[ring][0];
     assign ring_unclaimed[ring] = shadow_claimed[ring] == 2'd0;
   end
 
-  assign append_uncovered = |ring_counted;
+  // a descriptor is given to its ring's claim in the cycle after its fill
+  logic [63:0] grant_select;
+  logic [9:0]  grant_size;
+  logic [63:0] grant_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_select <= '0;
+    end else begin
+      grant_select <= fill_write ? 64'd1 << fill_index[6:1] : '0;
+    end
+    grant_size <= fill_size;
+  end
+
+  assign grant_now = grant_select & claim_valid;
+
+  // An entry of a ring with a claim waits while a fill or grant of that ring is under way, so that
+  // a grant never meets an entry of its ring and the lookahead never misses one.
+  logic [63:0] fill_hold;
+
+  assign fill_hold   = fill_busy ? (64'd1 << fill_index[6:1]) & claim_valid : '0;
+  assign append_hold = fill_hold | grant_now;
 
   // Placement of the next entry is looked up a cycle ahead, on the ring at the head of the list
-  // manager's input. That ring has no entry written in this cycle, so only a restart, a clear, a take
-  // or a fill can change its state before the entry is written, and each is folded in here.
+  // manager's input. That ring has no entry written in this cycle and no grant, so only a restart, a
+  // clear, a take or a fill can change its state before the entry is written, and each is folded in here.
   logic            head_buffer;
   logic            head_oldest;
   logic            head_second;
@@ -411,14 +444,18 @@ module rse_store (
 
   logic [9:0] append_count;
   logic [9:0] release_count;
+  logic [9:0] release_lines;
+  logic       release_counted;
   logic [9:0] release_count_next;
 
   always_comb begin
     append_count  = 10'd0;
     release_count = 10'd0;
+    release_lines = 10'd0;
     for (int ring = 0; ring < 64; ring++) begin
       append_count  = append_count | (append_select[ring] ? uncovered[ring] : 10'd0);
       release_count = release_count | (release_select[ring] ? uncovered[ring] : 10'd0);
+      release_lines = release_lines | (release_select[ring] ? ring_lines[10*ring +: 10] : 10'd0);
     end
   end
 
@@ -427,14 +464,61 @@ module rse_store (
   assign append_room_next   = append_line ? append_room_less : append_room;
   assign append_count_next  = append_count + 10'd1;
 
-  // drain side
+  // Counted entries are always the newest that a ring holds, so the entry that leaves was counted
+  // when every entry held, this one included, is counted.
+  assign release_counted    = release_valid && (release_count == release_lines + 10'd1);
   assign release_count_next = release_count - 10'd1;
+
+  // shared next values for the granted ring
+  logic [9:0] grant_count;
+  logic       grant_tail;
+  logic       grant_open;
+  logic       grant_release;
+
+  always_comb begin
+    grant_count = 10'd0;
+    grant_tail  = 1'b0;
+    grant_open  = 1'b0;
+    for (int ring = 0; ring < 64; ring++) begin
+      grant_count = grant_count | (grant_select[ring] ? uncovered[ring] : 10'd0);
+      grant_tail  = grant_tail | (grant_select[ring] && claim_tail[ring]);
+      grant_open  = grant_open | (grant_select[ring] && claim_open[ring]);
+    end
+  end
+
+  // a counted entry that leaves in the same cycle belongs to the claim
+  assign grant_release = release_counted && |(release_select & grant_select);
+
+  // Every entry of the claim but its last completes a line, unless a line was written in pieces, so
+  // the claim takes as many lines as it has entries, at most. It fits the buffer when those leave room
+  // for its last entry, and the count drops to zero. A claim that does not fit gives the buffer its
+  // first lines, and one entry for each of them leaves the count; the drain takes off the pieces that
+  // the buffer holds beyond those as they leave. A 64 KB buffer has 1024 lines, one more than the
+  // count can hold.
+  logic        grant_fit;
+  logic [10:0] grant_lines;
+  logic [9:0]  grant_less;
+  logic [9:0]  grant_less_one;
+  logic [9:0]  grant_count_next;
+  logic        grant_buffer_next;
+  logic [10:0] grant_room_next;
+
+  assign grant_lines       = 11'(grant_size) + 11'd1;
+  assign grant_fit         = 11'(grant_count) <= grant_lines;
+  assign grant_buffer_next = grant_open && !(grant_tail && (11'(grant_count) == grant_lines));
+  assign grant_room_next   = grant_lines - 11'(grant_count) - 11'(grant_tail);
+
+  // both differences are formed and the late release only selects one
+  assign grant_less       = grant_count - grant_lines[9:0];
+  assign grant_less_one   = grant_count + ~grant_lines[9:0];
+  assign grant_count_next = grant_release ? grant_less_one : grant_less;
 
   // once the last uncovered entry has left, the ring holds nothing, so the shadow restarts from the
   // drain's own state with every cached descriptor unclaimed
   always_ff @(posedge clk) begin
     if (rst) begin
       shadow_buffer <= '0;
+      claim_valid   <= '0;
       for (int ring = 0; ring < 64; ring++) begin
         uncovered[ring]      <= 10'd0;
         shadow_claimed[ring] <= 2'd0;
@@ -442,28 +526,60 @@ module rse_store (
     end else begin
       for (int ring = 0; ring < 64; ring++) begin
         logic released;
-        logic release_last;
+        logic restarts;
         logic taken;
         logic cleared;
-        released     = release_valid && release_select[ring];
-        release_last = ring_restart[ring];
+        logic opens;
+        logic joins;
+        released     = release_counted && release_select[ring];
+        restarts     = release_valid && release_select[ring] && ring_restart[ring];
         taken        = take_valid && take_select[ring] && (shadow_claimed[ring] != 2'd0);
         cleared      = (ring_enable_valid && (ring_enable_ring == 6'(ring)))
                     || (ring_disable_valid && (ring_disable_ring == 6'(ring)));
+        opens        = ring_counted[ring] && !ring_backlog[ring];
+        joins        = ring_counted[ring] && claim_valid[ring];
 
-        if (ring_counted[ring] && !released) begin
+        // A disable drops every entry of the ring, and the marker that it queues is not counted, so
+        // the count restarts at once rather than as the drops leave.
+        if (cleared || (grant_now[ring] && grant_fit)) begin
+          uncovered[ring] <= 10'd0;
+        end else if (grant_now[ring]) begin
+          uncovered[ring] <= grant_count_next;
+        end else if (ring_counted[ring] && !released) begin
           uncovered[ring] <= append_count_next;
         end else if (released && !ring_counted[ring]) begin
           uncovered[ring] <= release_count_next;
         end
 
+        // A claim with a line written in pieces takes fewer lines than its count, so a grant can
+        // leave it open with entries that the buffer holds after all. The drain lets those go, and
+        // the restart after the last one ends the claim.
+        if (cleared || restarts) begin
+          claim_valid[ring] <= 1'b0;
+        end else if (grant_now[ring]) begin
+          claim_valid[ring] <= !grant_fit;
+        end else if (opens || joins) begin
+          claim_valid[ring] <= opens || claim_open[ring];
+          claim_open[ring]  <= !append_end;
+          claim_tail[ring]  <= append_line;
+        end
+
+        // placement
         if (cleared) begin
           shadow_buffer[ring]  <= 1'b0;
           shadow_claimed[ring] <= 2'd0;
-        end else if (released && release_last) begin
+        end else if (restarts) begin
           shadow_buffer[ring]  <= release_buffer;
           shadow_room[ring]    <= release_room;
           shadow_claimed[ring] <= 2'd0;
+        end else if (grant_now[ring]) begin
+          // a take on the granted ring in the same cycle, which can be of the descriptor just
+          // granted, is folded in here
+          shadow_claimed[ring] <= shadow_claimed[ring] + 2'd1 - 2'(take_valid && take_select[ring]);
+          if (grant_fit) begin
+            shadow_buffer[ring] <= grant_buffer_next;
+            shadow_room[ring]   <= grant_room_next[9:0];
+          end
         end else begin
           // a take on the appending ring in the same cycle is folded in here
           if (ring_placed[ring]) begin
@@ -483,12 +599,14 @@ module rse_store (
   end
 
   // count checks
-  logic [63:0] ring_empty;
   logic [63:0] claimed_none;
+  logic [63:0] count_over;
+  logic [63:0] claim_cached;
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_check
-    assign ring_empty[ring]   = ring_lines[10*ring +: 10] == 10'd0;
     assign claimed_none[ring] = shadow_claimed[ring] == 2'd0;
+    assign count_over[ring]   = uncovered[ring] > ring_lines[10*ring +: 10] + 10'd1;
+    assign claim_cached[ring] = ring_cached[2*ring +: 2] == shadow_claimed[ring];
   end
 
   // the lookahead matches the state it was taken from
@@ -506,14 +624,21 @@ module rse_store (
   assert property (@(posedge clk) disable iff (rst)
     (ring_placed == '0) || ((place_needs == !(|(append_select & shadow_buffer))) && (append_room == state_room)));
 
-  // never below zero
-  assert property (@(posedge clk) disable iff (rst) !(release_valid && (release_count == 10'd0)));
+  // never more counted entries than held ones, the one leaving included
+  assert property (@(posedge clk) disable iff (rst) count_over == '0);
 
   // zero when the ring is empty; the drain commits a cycle after the list count drops
-  assert property (@(posedge clk) disable iff (rst) (ring_backlog & ring_empty & $past(ring_empty)) == '0);
+  assert property (@(posedge clk) disable iff (rst) ((ring_backlog | claim_valid) & ring_empty & $past(ring_empty)) == '0);
 
   // without a backlog, every buffer the drain starts was claimed at append
   assert property (@(posedge clk) disable iff (rst)
     !(take_valid && ((take_select & ~ring_dropping & ~ring_backlog & claimed_none) != '0)));
+
+  // a claim holds at least one counted entry, and every cached descriptor is claimed ahead of it
+  assert property (@(posedge clk) disable iff (rst) (claim_valid & ~ring_backlog) == '0);
+  assert property (@(posedge clk) disable iff (rst) (claim_valid & ~grant_select & ~claim_cached) == '0);
+
+  // a grant never meets an entry of its ring
+  assert property (@(posedge clk) disable iff (rst) (grant_now & append_select) == '0);
 
 endmodule
