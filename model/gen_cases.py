@@ -735,12 +735,17 @@ def case_limit(folder):
 def case_backlog(folder):
     case = Case("backlog", 12, 100000)
     case.axi(100, 100, 16)
-    case.enable(2, buffer_lines=1)
+    # Each frame takes a descriptor, and the drain takes one of them every 5.5 cycles, so the ring's
+    # entries without a known buffer pass 128 and the reset limit would discard its packets, as its
+    # rule requires. At 512 the link stalls at the reserve instead and no packet is lost.
+    case.enable(2, limit=512, buffer_lines=1)
     case.wait()
-    case.comment("one ring of back-to-back 13-byte whole frames at the reset limit")
+    case.comment("one ring of back-to-back 13-byte whole frames, which outruns its descriptors")
     for _ in range(1000):
         case.post(2)
         case.packet(2, 13, PDF_WHOLE)
+    case.emit("idle 800")
+    case.held_lines(2, 129, 512)
     case.wait()
     case.check_counters()
     return case.finish(folder)
