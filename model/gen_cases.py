@@ -644,6 +644,12 @@ def case_limit(folder):
     case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
 
+    case.comment("ring 15's next frame finds no buffer, since its frame end gave up the rest of the one it had")
+    for index in range(3):
+        case.packet(15, 64, PDF_START if index == 0 else PDF_MIDDLE)
+        case.emit("idle 100")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+
     case.comment("every whole frame of ring 13 takes a fresh 4 KB buffer")
     for _ in range(2 + 64 // 4):
         case.packet(13, 256, PDF_WHOLE)
@@ -727,6 +733,36 @@ def case_limit(folder):
     case.axi(100, 100, 16)
     for _ in range(8):
         case.post(7)
+    case.wait()
+    case.check_counters()
+
+    # Whole-line packets leave no partial line open, so the rings do not evict each other's lines.
+    case.comment("each spare ring's second descriptor arrives while its frame still fills the first, which came late")
+    case.axi(0, 100, 16)
+    case.post(0, 64)
+    for index in range(12):
+        case.packet(0, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+    # the link takes a 64-byte packet in 5 cycles, and each round of packets is waited out
+    round_ns = 5 * len(spare) + 100
+    for ring in spare:
+        case.buffer_lines[ring] = 4
+        case.packet(ring, 64, PDF_START)
+    case.emit("idle %d" % round_ns)
+    for ring in spare:
+        case.post(ring)
+    case.emit("idle %d" % round_ns)
+    for ring in spare:
+        case.post(ring)
+    case.emit("idle %d" % round_ns)
+    for _ in range(6):
+        for ring in spare:
+            case.packet(ring, 64, PDF_MIDDLE)
+    case.emit("idle %d" % (6 * round_ns))
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.axi(100, 100, 16)
+    for ring in spare:
+        case.packet(ring, 64, PDF_END)
     case.wait()
     case.check_counters()
     return case.finish(folder)
