@@ -160,7 +160,11 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
 5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
 
-The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring until the ring holds no uncovered entry. An uncovered entry counts until the drain takes it from the frame buffer. A descriptor that arrives meanwhile is left to the uncovered entries ahead of it. A ring whose placed entries all found a buffer is therefore not discarded at its limit, however slowly the host accepts writes, and the free-line reserve stalls the link instead. Note that once one entry has found no buffer, the ring's later entries count as uncovered until it holds no entry, even where descriptors have arrived since, so a ring with buffers can still reach its limit during a long fabric stall. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring while the ring holds an uncovered entry. An uncovered entry counts until a descriptor takes it or the drain takes it from the frame buffer.
+
+The uncovered entries of a ring form its claim while they wait for one descriptor: from the first uncovered entry up to the entry that ends its frame. The next descriptor that the ring accepts is given to the claim. A claim of n entries fits a buffer of S lines when n <= S. If it fits, none of the ring's entries is uncovered any more, and later entries are placed after the claim as the drain will place them, in that buffer while it has room and the frame goes on. Otherwise the buffer takes the claim's first S lines, S entries stop counting, and the rest of the claim waits for the next descriptor. An entry that becomes uncovered behind a claim whose frame has ended gives the claim up: the ring's uncovered entries then count until the drain has taken them all, and descriptors that arrive meanwhile are given to none of them. A ring whose entries all have buffers that the engine knows of is therefore not discarded at its limit, however slowly the host accepts writes, as long as at most one of its frames waits for a descriptor, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+
+Note that the limit counts entries, not frames or bytes. A ring whose frames are each shorter than a line takes a descriptor for every frame, and the engine returns a credit for each only as it starts the buffer, so with back-to-back frames such a ring can hold its limit of uncovered entries while descriptors keep arriving. Its packets are then discarded. Two frames of a ring that wait for descriptors at the same time, as after a second SOF whose descriptor is also late, count until the ring's uncovered entries have left, even where descriptors have arrived for them. A claim with a line written in two or more pieces (a line that the open-line store evicted while partial) is still taken to need one line for each of its entries. It can then be found not to fit a buffer that does take it, and its remaining entries count until the drain has taken them, so the count can be higher than the rule above gives, but never lower.
 
 Frames
 ------
@@ -445,6 +449,8 @@ Ordering where requests meet
      - the write goes first and the read waits a cycle
    * - the arrival and drain sides on one ring's list
      - the arrival side writes only the tail and the drain side reads only the head; a line becomes visible to the drain only after its list entry is written
+   * - a descriptor accepted for a ring while an entry of that ring is stored
+     - the entry is covered if the descriptor's buffer takes it, whichever comes first
    * - a credit and a completion ready in one cycle
      - the completion is sent first, then the credit, except that a zero-byte completion follows the credit of the descriptor that it takes
    * - an APB counter clear and a counted event in one cycle

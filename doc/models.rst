@@ -38,7 +38,9 @@ The model checks the following:
 * credits: the ring manager never holds more than two for a ring,
 * deadlock (a liveness property): from every reachable state, a state can be reached in which the link accepts packets and every ring that still has buffers has drained.
 
-The line limit takes one of four forms, chosen by three constants. With ``LIMIT_UNCOVERED`` true it applies to the uncovered lines. ``COVER_BY_PLACEMENT`` true, the committed setting, counts as covered only the entries that the drain can place in the ring's buffers as they stand, so a frame end gives up the rest of its buffer and an end marker without a buffer in use takes a whole descriptor. This is the rule of the specification. With ``COVER_BY_PLACEMENT`` false, the uncovered lines are the entries held less the free lines of the buffer in use and of the cached descriptors, floored at zero. With ``LIMIT_UNCOVERED`` false the limit applies to every entry held, and ``LIMIT_WITH_BUFFER`` true then restricts it to rings without buffers.
+The line limit takes one of several forms, chosen by five constants. With ``LIMIT_UNCOVERED`` true it applies to the uncovered lines. ``COUNT_AT_STORE`` true, the committed setting, keeps the count as the engine does. Each entry is marked when it is stored: placed, when the ring has no counted entry and the drain can place it in the ring's buffers as they stand; in the claim, when it opens the claim or joins it while the claim's frame is open; and waiting otherwise, which also turns the claim's entries to waiting. A descriptor that fills is given to the claim, whose entries that its buffer takes become placed. ``GRANT_TO_CLAIM`` false gives it to none, the rule before review row T1. With ``COUNT_AT_STORE`` false the count is formed afresh at each check: ``COVER_BY_PLACEMENT`` true counts as covered only the entries that the drain can place in the ring's buffers as they stand, so a frame end gives up the rest of its buffer and an end marker without a buffer in use takes a whole descriptor, and ``COVER_BY_PLACEMENT`` false takes the entries held less the free lines of the buffer in use and of the cached descriptors, floored at zero. With ``LIMIT_UNCOVERED`` false the limit applies to every entry held, and ``LIMIT_WITH_BUFFER`` true then restricts it to rings without buffers.
+
+Three invariants check the count kept at store against a placement of every held entry afresh: the count is never below the entries that the placement leaves without a buffer, it equals them while no entry is waiting, and counted entries are always the newest that a ring holds. The engine relies on the last one to tell from its count alone whether an entry that leaves was counted. Every payload entry of the model fills one line, so the claim's lines are exactly its entries, as the engine takes them.
 
 Partial lines, evictions from the open-line store, packets longer than one line, host write errors and resets are not modelled. Ring 0 has two host buffers, so it holds at most four free host lines. With three, the runs of the uncovered-lines limit did not finish in 300 s, as the table of runs shows.
 
@@ -55,7 +57,7 @@ Rules taken from the models
 Each of these rules was needed to write a model that passes, and the specification states all of them:
 
 1. A zero-byte end marker takes one frame-buffer entry until the drain reaches it. A header beat can release the truncation marker of the frame that it closes as well as its own lines, and the last beat of a packet with too many beats releases a length marker, so the reserve counts both markers.
-2. The line limit applies to the ring's uncovered lines. Free host lines cover an entry only where the drain will put it. The free lines of the buffer in use cover only the frame open in it, a frame end gives up the rest of its buffer, the next frame starts in a fresh descriptor, and an end marker that finds no buffer in use takes a whole descriptor for zero bytes. The floored difference between entries and free lines that the specification gives counts lines that no held entry can use, and the model fails with it. With 64 KB buffers and one-line frames, one cached descriptor would cover 1024 entries, more than the frame buffer holds. A ring then holds at most its limit less one plus the lines of one packet plus two markers beyond what its buffers take, and a ring without buffers blocks no other ring as long as these figures, summed over the enabled rings, leave at least the reserve free.
+2. The line limit applies to the ring's uncovered lines. Free host lines cover an entry only where the drain will put it. A descriptor that arrives after the entries that need it must be given to them, or the count stays above the entries that no buffer takes, which under a long fabric stall discards a ring whose buffers take everything it holds. The free lines of the buffer in use cover only the frame open in it, a frame end gives up the rest of its buffer, the next frame starts in a fresh descriptor, and an end marker that finds no buffer in use takes a whole descriptor for zero bytes. The floored difference between entries and free lines that the specification gives counts lines that no held entry can use, and the model fails with it. With 64 KB buffers and one-line frames, one cached descriptor would cover 1024 entries, more than the frame buffer holds. A ring then holds at most its limit less one plus the lines of one packet plus two markers beyond what its buffers take, and a ring without buffers blocks no other ring as long as these figures, summed over the enabled rings, leave at least the reserve free.
 3. On a disable, every entry of the ring that is still in the frame buffer is dropped, end markers included. A zero-byte completion that was waiting for a descriptor is dropped with them, and status 5 takes its place.
 4. RING_STATUS.idle rises only after the ring's last completion has been transferred on the completion link.
 5. The ring manager writes the disable only after its last descriptor to that ring has been transferred on the descriptor link, and sends none to the ring until it enables it again, because a descriptor for a disabled ring is discarded without a completion.
@@ -99,6 +101,9 @@ Counterexamples and testbench cases
    * - ``DROP_MARKERS_ON_DISABLE`` false (the disable drops lines but keeps end markers)
      - ring 0 has an error end waiting for a descriptor when it is disabled; descriptors for the ring are no longer sent, so the marker and the disable behind it never complete and the ring never becomes idle
      - ring 5 without descriptors, whose open frame filled its last buffer, receives an SOF packet and is then disabled before a descriptor arrives; expect no status 1 completion, RING_STATUS.idle within 10,000 cycles, and a clean start after the ring is enabled again
+   * - ``GRANT_TO_CLAIM`` false (a descriptor that arrives is given to no counted entry)
+     - ring 0 is enabled and posts a one-line descriptor, which waits on the descriptor link; an SOF packet arrives first and its line is counted; the descriptor fills and the line stays counted although the buffer takes it
+     - the limit run's ring 3, limit 64, with ``axi_awready`` low and the drain stopped behind ring 0's frame: a 256-byte SOF packet, its one 64 KB descriptor filled 12 cycles after the first line, then 40 continuation packets; expect no discard with more than 64 lines held, and every byte written once ``axi_awready`` rises. Ring 7, limit 5, 64-byte buffers, sends a frame longer than its two late descriptors under the same stall; expect one discard after three more one-line packets. Every spare ring, limit 1, 4-line buffers, gets its first descriptor after its first line and its second one later; expect no discard through seven lines. On the RTL before the grant ring 3 was closed at the limit after 17 packets and ring 7 after one
    * - ``IDLE_AFTER_LINK`` false (idle after the B responses alone)
      - ring 0 has one cached descriptor and is disabled; its zero-byte status 5 completion waits on the completion link while idle rises, and the ring is enabled again with that buffer still outstanding
      - ring 5 with one cached descriptor is disabled while ``cl_ready`` is held low; RING_STATUS.idle must stay 0 until the status 5 completion has been transferred
@@ -106,7 +111,7 @@ Counterexamples and testbench cases
 Runs
 ----
 
-Times are for four threads, except those of the pipeline model, which are for two. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
+Times are for four threads, except those of the pipeline model, which are for two, and those of the count kept at store, which are for three. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +122,19 @@ Times are for four threads, except those of the pipeline model, which are for tw
      - Time
      - Result
    * - messages
-     - as committed (``COVER_BY_PLACEMENT`` true)
+     - as committed (``COUNT_AT_STORE`` true)
+     - 2,264,684
+     - 169 s
+     - no error
+   * - messages
+     - ``GRANT_TO_CLAIM`` false
+     - 68
+     - below 1 s
+     - count above the unplaced entries with none waiting
+   * - messages
+     - ``COUNT_AT_STORE`` false (``COVER_BY_PLACEMENT`` true)
      - 2,160,524
-     - 65 s
+     - 59 s
      - no error
    * - messages
      - ``COVER_BY_PLACEMENT`` false
@@ -202,7 +217,7 @@ Times are for four threads, except those of the pipeline model, which are for tw
      - below 1 s
      - offset missed
 
-The RTL keeps the count incrementally, as each entry is appended, and does not credit a descriptor that arrives while the ring holds uncovered entries until that backlog has drained. Its count is therefore never lower than the model's, so it discards no later than the model does. The model walks the held entries at each check instead.
+The RTL keeps the count incrementally, as the committed model does. Where a line is written in pieces, which the model leaves out, it takes the claim to need a line for each entry, so its count can be higher than the model's but never lower, and it discards no later than the model does.
 
 Write FIFO flush proof
 ----------------------

@@ -25,6 +25,16 @@ const
   -- ring's buffers as they stand
   COVER_BY_PLACEMENT: true;
 
+  -- keep the count as the engine does: each entry is placed or counted
+  -- when it is stored, and a descriptor that arrives goes to the claim,
+  -- the oldest counted entries up to their frame end; false places every
+  -- held entry afresh at each check
+  COUNT_AT_STORE: true;
+
+  -- false gives an arriving descriptor to no counted entry until the
+  -- ring's counted entries have all left, the rule before the claim
+  GRANT_TO_CLAIM: true;
+
 type
   ring_t: 0..RINGS-1;
   tag_t: 0..BUFFERS-1;
@@ -32,6 +42,7 @@ type
   seq_t: 0..FRAME_LINES;
   count_t: 0..LINES;
   status_t: enum { GOOD, TRUNCATED, LENGTH, LIMITED, DISABLED };
+  mark_t: enum { PLACED, CLAIM, WAITING };
   kind_t: enum { START, FINISH, WHOLE };
   error_t: enum { NONE, SHORT, LONG };
 
@@ -40,6 +51,7 @@ type
     seq: seq_t;
     last: boolean;
     status: status_t;
+    mark: mark_t;
   end;
 
   descriptor_t: record
@@ -208,8 +220,41 @@ begin
   return total;
 end;
 
+function counted_entries(r: ring_t): count_t;
+var total: count_t;
+begin
+  total := 0;
+  for i := 0 to LINES-1 do
+    if i < drain[r].count & drain[r].list[i].mark != PLACED then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function has_mark(r: ring_t; mark: mark_t): boolean;
+begin
+  return exists i: 0..LINES-1 do i < drain[r].count & drain[r].list[i].mark = mark end;
+end;
+
+-- the claim gathers entries until one ends its frame
+function claim_open(r: ring_t): boolean;
+var open: boolean;
+begin
+  open := false;
+  for i := 0 to LINES-1 do
+    if i < drain[r].count & drain[r].list[i].mark = CLAIM then
+      open := !drain[r].list[i].last;
+    end;
+  end;
+  return open;
+end;
+
 function uncovered_lines(r: ring_t): count_t;
 begin
+  if COUNT_AT_STORE then
+    return counted_entries(r);
+  end;
   if COVER_BY_PLACEMENT then
     return drain[r].count - placed_entries(r);
   end;
@@ -229,9 +274,30 @@ end;
 
 -- frame buffer lists
 
+-- An entry is counted behind counted entries of its ring. It joins the
+-- claim while the claim's frame is open, and otherwise gives the claim up,
+-- so that every counted entry of the ring waits until it leaves. Else it
+-- is placed, or opens the claim when the ring's buffers cannot take it.
+-- Entries of a ring being disabled are neither.
 procedure push_entry(r: ring_t; empty: boolean; seq: seq_t; last: boolean; status: status_t);
+var mark: mark_t;
 begin
   assert used_lines() < LINES "frame buffer overflow";
+  mark := PLACED;
+  if COUNT_AT_STORE & !drain[r].disabling then
+    if counted_entries(r) > 0 then
+      if has_mark(r, CLAIM) & claim_open(r) then
+        mark := CLAIM;
+      else
+        mark := WAITING;
+        for i := 0 to LINES-1 do
+          if i < drain[r].count & drain[r].list[i].mark = CLAIM then
+            drain[r].list[i].mark := WAITING;
+          end;
+        end;
+      end;
+    end;
+  end;
   alias e: drain[r].list[drain[r].count] do
     e.empty := empty;
     if empty then
@@ -241,8 +307,32 @@ begin
     end;
     e.last := last;
     e.status := status;
+    e.mark := mark;
   end;
   drain[r].count := drain[r].count + 1;
+  if COUNT_AT_STORE & !drain[r].disabling & mark = PLACED & placed_entries(r) < drain[r].count then
+    drain[r].list[drain[r].count - 1].mark := CLAIM;
+  end;
+end;
+
+-- the claim's entries that a fresh buffer of the given size takes
+procedure grant_claim(r: ring_t; size: size_t);
+var open: boolean;
+var room: 0..2;
+begin
+  open := true;
+  room := size;
+  for i := 0 to LINES-1 do
+    if i < drain[r].count & drain[r].list[i].mark = CLAIM & open then
+      drain[r].list[i].mark := PLACED;
+      if drain[r].list[i].empty then
+        open := false;
+      else
+        room := room - 1;
+        open := room > 0 & !drain[r].list[i].last;
+      end;
+    end;
+  end;
 end;
 
 procedure pop_entry(r: ring_t);
@@ -572,6 +662,12 @@ ruleset r: ring_t do
         end;
       end;
     end;
+    -- the count restarts, since the entries left are all dropped
+    for i := 0 to LINES-1 do
+      if i < drain[r].count then
+        drain[r].list[i].mark := PLACED;
+      end;
+    end;
     drain[r].disabling := true;
     push_entry(r, true, 0, true, DISABLED);
   end;
@@ -654,6 +750,9 @@ begin
     assert drain[r].cached < CREDITS "descriptor beyond the ring's credits";
     drain[r].cache[drain[r].cached] := fill.descriptor;
     drain[r].cached := drain[r].cached + 1;
+    if COUNT_AT_STORE & GRANT_TO_CLAIM then
+      grant_claim(r, fill.descriptor.size);
+    end;
   end;
   fill_count := 0;
   undefine fill;
@@ -784,6 +883,31 @@ begin
   end;
   pop_axi();
 end;
+
+-- the count is never below the entries that no buffer takes, and equals
+-- them while no entry waits; a ring being disabled counts nothing
+invariant "count covers the unplaced entries"
+  forall r: ring_t do
+    !COUNT_AT_STORE | drain[r].disabling | counted_entries(r) >= drain[r].count - placed_entries(r)
+  end;
+
+-- the engine finds whether an entry that leaves was counted from the count
+-- alone, which holds because counted entries are the newest a ring holds
+invariant "counted entries last"
+  forall r: ring_t do
+    forall i: 0..LINES-1 do
+      forall j: 0..LINES-1 do
+        !COUNT_AT_STORE | i >= j | j >= drain[r].count
+        | drain[r].list[i].mark = PLACED | drain[r].list[j].mark != PLACED
+      end
+    end
+  end;
+
+invariant "count exact without waiting entries"
+  forall r: ring_t do
+    !COUNT_AT_STORE | drain[r].disabling | has_mark(r, WAITING)
+    | counted_entries(r) = drain[r].count - placed_entries(r)
+  end;
 
 -- a ring that runs out of buffers holds its lines for good, while the
 -- link and every other ring must keep moving
