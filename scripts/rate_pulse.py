@@ -24,9 +24,16 @@ result_patterns = {
     "low": re.compile(r"rate_pulse: shortest low ([\d.e+]+) ns at ([\d.]+) ns"),
     "end": re.compile(r"rate_pulse end: (\d+) errors"),
 }
-known_lines = [
-    re.compile(r"rate_pulse: links ready at [\d.]+ ns"),
+report_lines = [
     re.compile(r"rate_pulse: switch to Gen[34] with \d+ of \d+ completions outstanding, \d+ AXI writes unanswered"),
+    re.compile(r"rate_pulse: at the switch \d+ beats sent, \d+ W beats written"),
+    re.compile(r"rate_pulse: rate_ack followed rate_sel to [01] after [\d.]+ ns"),
+    re.compile(r"rate_pulse: from rate_sel to 10 ns after the links moved, shortest high [\d.e+]+ ns, "
+               r"shortest low [\d.e+]+ ns"),
+    re.compile(r"rate_pulse: beats sent \d+, W beats written \d+, host bytes written \d+ of \d+"),
+]
+known_lines = report_lines + [
+    re.compile(r"rate_pulse: links ready at [\d.]+ ns"),
     re.compile(r"rate_pulse: short (high|low) pulse of [\d.]+ ns ending at [\d.]+ ns"),
     re.compile(r"rate_pulse: clock net is \S+ at [\d.]+ ns"),
     re.compile(r"rate_pulse: FAIL .*"),
@@ -42,6 +49,46 @@ def clock_net(netlist_text):
     if not candidates:
         raise SimulationError("no net named clk_core in the netlist")
     return candidates[0]
+
+
+def rewire(netlist_path, changes_path):
+    """Reconnect pins of the netlist copy, one "instance pin net" a line."""
+    if not os.path.isfile(changes_path):
+        raise SimulationError(f"no file {changes_path}")
+    changes = []
+    with open(changes_path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                raise SimulationError(f"{changes_path}:{number}: expected instance, pin and net")
+            changes.append(fields)
+    if not changes:
+        raise SimulationError(f"no changes in {changes_path}")
+    with open(netlist_path) as handle:
+        text = handle.read()
+    spans = {name: (pins, span) for _, name, pins, span in netlist_sim.instances(text)}
+    for instance, pin, net in changes:
+        if instance not in spans:
+            raise SimulationError(f"no instance {instance} in the netlist")
+        if pin not in spans[instance][0]:
+            raise SimulationError(f"instance {instance} has no pin {pin}")
+        declared = netlist_sim.escaped(net).strip()
+        if not re.search(rf"^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s*)?{re.escape(declared)}\s*;", text, re.M):
+            raise SimulationError(f"no net {net} in the netlist")
+
+    # from the end of the file back, so that the spans still ahead stay valid
+    for instance, pin, net in sorted(changes, key=lambda change: spans[change[0]][1][0], reverse=True):
+        pins, (start, end) = spans[instance]
+        body, count = re.subn(rf"\.{pin}\s*\(\s*(?:\\\S+|[^()\s]*)\s*\)", f".{pin}({netlist_sim.escaped(net)})",
+                              text[start:end])
+        if count != 1:
+            raise SimulationError(f"cannot reconnect {instance}/{pin}")
+        text = text[:start] + body + text[end:]
+        print(f"{TAG}: {instance}/{pin} moved from {pins[pin]} to {net}")
+    with open(netlist_path, "w") as out:
+        out.write(text)
 
 
 def judge(phase, lines):
@@ -61,6 +108,8 @@ def judge(phase, lines):
         if line.startswith("rate_pulse: FAIL") or line.startswith("rate_pulse: short ") \
                 or line.startswith("rate_pulse: clock net is"):
             print(line)
+        elif any(pattern.fullmatch(line) for pattern in report_lines):
+            print(f"{TAG}: clk_g3 offset {phase} ns: {line[len(TAG) + 2:]}")
     missing = [key for key in result_patterns if key not in found]
     if missing:
         return problems + [f"no {', '.join(missing)} line in the log"]
@@ -92,6 +141,7 @@ def main():
     parser = argparse.ArgumentParser(description="clk_core pulse widths through a Gen4, Gen3, Gen4 rate switch")
     parser.add_argument("--netlist", help="gate netlist to simulate instead of the RTL")
     parser.add_argument("--mux", help="file that replaces rtl/rse_clock_mux.sv (RTL only)")
+    parser.add_argument("--rewire", help="pins to reconnect in the netlist, one \"instance pin net\" a line")
     parser.add_argument("--phases", default="0.311,0.711", help="clk_g3 start offsets in ns, one run each")
     parser.add_argument("--build", default="build/rate_pulse")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -106,11 +156,15 @@ def main():
         if options.mux:
             raise SimulationError("--mux applies to the RTL only")
         text, design = netlist_sim.wrap_netlist(options.netlist, options.build, plain=True)
+        if options.rewire:
+            rewire(design[0], options.rewire)
         net = clock_net(text)
         with open(header, "w") as out:
             out.write(f"`define CLOCK_NET dut.u_netlist.{netlist_sim.escaped(net)}\n")
         print(f"{TAG}: netlist {options.netlist}, clock net {net}")
     else:
+        if options.rewire:
+            raise SimulationError("--rewire applies to a netlist only")
         design = sorted(glob.glob("rtl/*.sv"))
         if not design:
             raise SimulationError("no RTL in rtl/")

@@ -55,6 +55,17 @@ bumps_current() {
     "$log_dir/bumps.toml" && cmp "$log_dir/bumps.toml" signoff/bumps.toml
 }
 
+# the g3 gate of the mux rewired to rate_sel must give a short clk_core pulse on the netlist too
+rate_pulse_final_bad() {
+  local output
+  local status
+  output=$(python3 scripts/rate_pulse.py --netlist build/flow/final/murrelet_rse.v \
+    --rewire tests/cases/bad_netlist_mux.txt --phases 0.311 --build build/rate_pulse_final_bad 2>&1)
+  status=$?
+  echo "$output" | tail -n 3
+  [ "$status" -ne 0 ] && echo "$output" | grep -q "shorter than 0.5 ns"
+}
+
 final_timing() {
   make "$1" TIMING_DB=build/flow/final/murrelet_rse.odb TIMING_SPEF=build/flow/final/murrelet_rse.spef
 }
@@ -62,6 +73,9 @@ final_timing() {
 own_checks() {
   step xcheck - scripts/xcheck.sh
   step rate_pulse - python3 scripts/rate_pulse.py
+  step rate_pulse_final - python3 scripts/rate_pulse.py --netlist build/flow/final/murrelet_rse.v \
+    --build build/rate_pulse_final
+  step rate_pulse_final_bad_input - rate_pulse_final_bad
   step scan_shift - python3 scripts/scan_shift.py --netlist build/flow/final/murrelet_rse.v \
     --chains build/flow/stitch/chains.txt --build build/scan_shift_final
   step check_layout layout make check_layout

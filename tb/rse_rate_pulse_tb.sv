@@ -129,6 +129,7 @@ module rse_rate_pulse_tb;
   int packets_queued = 0;
   int packet = 0;
   int beat = 0;
+  int beats_sent = 0;
   bit in_packet = 1'b0;
 
   function automatic logic [127:0] beat_word(input int number, input int index);
@@ -154,6 +155,7 @@ module rse_rate_pulse_tb;
     tl_data = tl_valid ? beat_word(packet, beat) : '0;
     tl_last = tl_valid && beat == 16;
     if (tl_valid && tl_ready === 1'b1) begin
+      beats_sent++;
       in_packet = !tl_last;
       if (tl_last) begin
         packet++;
@@ -235,6 +237,14 @@ module rse_rate_pulse_tb;
       end
     end
   endtask
+
+  function automatic int bytes_written();
+    int count;
+    count = 0;
+    for (int offset = 0; offset < MEMORY_BYTES; offset++)
+      count += int'(written[offset]);
+    return count;
+  endfunction
 
   // W beats may come before their address, so writes are paired in order once both are in
   task automatic pair_writes();
@@ -324,6 +334,17 @@ module rse_rate_pulse_tb;
 
   // rate switch with the links idle and host writes in flight
   int switches = 0;
+  realtime rate_sel_at = 0;
+  realtime rate_ack_at = 0;
+  bit in_switch = 1'b0;
+  realtime switch_high = 1.0e9;
+  realtime switch_low = 1.0e9;
+
+  always @(rate_sel)
+    rate_sel_at = $realtime;
+
+  always @(rate_ack)
+    rate_ack_at = $realtime;
 
   task automatic switch_rate(input bit rate);
     realtime start;
@@ -336,23 +357,32 @@ module rse_rate_pulse_tb;
     #3.7;
     $display("rate_pulse: switch to %s with %0d of %0d completions outstanding, %0d AXI writes unanswered",
              rate ? "Gen3" : "Gen4", packets_queued - completions, packets_queued, writes_issued - responses_sent);
+    $display("rate_pulse: at the switch %0d beats sent, %0d W beats written", beats_sent, beats_taken);
     if (packets_queued == completions)
       report("no host writes in flight at the rate switch");
     $fflush;
+    switch_high = 1.0e9;
+    switch_low = 1.0e9;
+    in_switch = 1'b1;
     rate_sel = rate;
     start = $realtime;
     while (rate_ack !== rate && $realtime - start < 2000)
       #1;
     if (rate_ack !== rate)
       report($sformatf("rate_ack did not follow rate_sel to %0d", rate));
-    else
+    else begin
       switches++;
+      $display("rate_pulse: rate_ack followed rate_sel to %0d after %0.3f ns", rate, rate_ack_at - rate_sel_at);
+    end
     // move the links to the new clock while both sources are low, so that no false edge appears
     while (clk_g4 !== 1'b0 || clk_g3 !== 1'b0)
       #0.01;
     gen3 = rate;
     #10;
     hold_links = 1'b0;
+    in_switch = 1'b0;
+    $display("rate_pulse: from rate_sel to 10 ns after the links moved, shortest high %0.3f ns, shortest low %0.3f ns",
+             switch_high, switch_low);
   endtask
 
   // clock pulse measurement on the mux output
@@ -392,6 +422,11 @@ module rse_rate_pulse_tb;
             shortest_low = width;
             shortest_low_at = $realtime;
           end
+          // report only: the pulses around each switch
+          if (in_switch && watched === 1'b0 && width < switch_high)
+            switch_high = width;
+          else if (in_switch && watched === 1'b1 && width < switch_low)
+            switch_low = width;
           if (width < 0.5) begin
             short_pulses++;
             if (short_pulses <= PRINT_LIMIT && watched === 1'b0)
@@ -473,6 +508,8 @@ module rse_rate_pulse_tb;
 
     $display("rate_pulse: packets %0d, completions %0d, credits %0d, AXI writes %0d, switches %0d", packet,
              completions, credit_messages, writes_issued, switches);
+    $display("rate_pulse: beats sent %0d, W beats written %0d, host bytes written %0d of %0d", beats_sent,
+             beats_taken, bytes_written(), MEMORY_BYTES);
     $display("rate_pulse: edges %0d, unknown %0d, high pulses over 0.9 ns %0d", edges, unknown, long_high_pulses);
     $display("rate_pulse: shortest high %0.3f ns at %0.3f ns", shortest_high, shortest_high_at);
     $display("rate_pulse: shortest low %0.3f ns at %0.3f ns", shortest_low, shortest_low_at);
