@@ -265,23 +265,30 @@ $(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/lib/copied
 	mv $(@D)/$(DESIGN).partial.gds $@
 	$(call flow_reports,$(@D),$(@D)/$(DESIGN).spef) || { rm -f $@; exit 1; }
 
-# hand-off views: Liberty for each mode and corner, the SDC as read, with the
-# final stage's GDS, LEF, netlist and SPEF beside them
-VIEW_INPUTS := $(FLOW_DIR)/final/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON) $(MODE_SDC)
+# Liberty and SDC of each mode at SS and FF, one session a corner, from the
+# final stage's database and parasitics; FINAL_DIR may name another run's
+# final folder, which then is not rebuilt
+FINAL_DIR ?= $(FLOW_DIR)/final
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEW_MODES := gen4 gen3 shift
+VIEW_CORNERS := SS FF
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_INPUTS := $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON) $(MODE_SDC)
 $(eval $(call flow_inputs,views,$(VIEW_INPUTS)))
 
-views: $(FLOW_DIR)/views/done
-$(FLOW_DIR)/views/done: $(FLOW_DIR)/views.inputs
+views: $(VIEW_LIBS)
+
+# the SDC as closed first, then the Liberty from its copy without port drivers
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/views.inputs
 	@mkdir -p $(@D)
-	for mode in gen4 gen3 shift; do for corner in slow fast; do \
-	  $(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/final/$(DESIGN).odb SPEF=$(FLOW_DIR)/final/$(DESIGN).spef \
-	    MODE=$$mode CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(@D)/views_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/views_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	cp $(FLOW_DIR)/final/$(DESIGN).gds $(FLOW_DIR)/final/$(DESIGN).lef $(FLOW_DIR)/final/$(DESIGN).v \
-	  $(FLOW_DIR)/final/$(DESIGN).spef $(@D)/
-	@ls $(@D)
-	@touch $@
+	@rm -f $@
+	for step in sdc liberty; do \
+	  $(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(if $(filter %_SS,$*),slow,fast) STEP=$$step \
+	    $(OPENROAD_RUN) flow/views.tcl > $(@D)/views_$*_$$step.log 2>&1 \
+	    || { tail -20 $(@D)/views_$*_$$step.log; rm -f $@; exit 1; }; \
+	  grep "^views:" $(@D)/views_$*_$$step.log; \
+	done
 
 # global route of the placed design, for the congestion around the aligner
 congestion: $(FLOW_DIR)/place/$(DESIGN).odb

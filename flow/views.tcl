@@ -4,6 +4,7 @@ set_thread_count $thread_count
 set out_dir $::env(OUT_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set step $::env(STEP)
 
 # one corner a session: with both loaded, the fast view takes the slow clock-to-output
 set tag [dict get {slow SS fast FF} $corner]
@@ -21,13 +22,56 @@ foreach master $macro_masters {
 }
 
 read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 read_spef $::env(SPEF)
 
-# The integrator's own drivers replace the SDC's at the ports; left in, the
-# driving cell would count in every arc of the view.
-set_drive 0 [all_inputs]
+set name ${design}_${mode}_$tag
 
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out_dir/${design}_${mode}_$corner.lib
-write_sdc -no_timestamp $out_dir/${design}_$mode.sdc
+# SDC as closed
+# Read after the parasitics, as sign-off reads it, because the port delays
+# refer to the register whose clock arrival is nearest the mean at this corner.
+if {$step eq "sdc"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $out_dir/$name.sdc
+
+  # The model leaves out every set_driving_cell: write_timing_model counts the
+  # driver into the arcs (run 16, gen4 at SS: 7.8 ps on clk_g4, 27 ps on
+  # clk_host, 6 to 7 ps on input constraints), and the chip times its own
+  # driver into the pin's capacitance.
+  set source [open $out_dir/$name.sdc]
+  set model [open $out_dir/${name}_model.sdc w]
+  set dropped 0
+  foreach line [split [read $source] "\n"] {
+    if {[string match "set_driving_cell *" $line]} {
+      incr dropped
+      continue
+    }
+    puts $model $line
+  }
+  close $source
+  close $model
+  puts "views: $name.sdc written, $dropped driving cells left out of ${name}_model.sdc"
+  exit
+}
+
+# Liberty
+read_sdc $out_dir/${name}_model.sdc
+
+# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift
+# every register behind a clock gate, six of the eight chain ends among them,
+# would be missing from the view. The constant moves from scan_en to the SE
+# pins of the scan flops, which keeps every flop on SI and lets the clock gates
+# pass scan_clk.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] != [llength $scan_flops]} {
+    error "[llength $scan_flops] scan flops, [llength $scan_enables] SE pins"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "views: scan_en constant moved to [llength $scan_enables] scan flop SE pins"
+}
+
+write_timing_model -library_name $name -cell_name $design $out_dir/$name.lib
+puts "views: $name.lib written"
