@@ -9,13 +9,30 @@ set step $::env(STEP)
 # one corner a session: with both loaded, the fast view takes the slow clock-to-output
 set tag [dict get {slow SS fast FF} $corner]
 suppress_message STA 1212
+file mkdir $out_dir/lib
 foreach vt [concat $primary_vt $extra_vt] {
   set vt_name [dict get {L LVT R RVT SL SLVT} $vt]
   foreach pattern [list AO_${vt_name}_${tag}_nldm_211120.lib.gz INVBUF_${vt_name}_${tag}_nldm_220122.lib.gz \
-      OA_${vt_name}_${tag}_nldm_211120.lib.gz SIMPLE_${vt_name}_${tag}_nldm_211120.lib.gz \
-      SEQ_${vt_name}_${tag}_nldm_220123.lib] {
+      OA_${vt_name}_${tag}_nldm_211120.lib.gz SIMPLE_${vt_name}_${tag}_nldm_211120.lib.gz] {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$pattern
   }
+
+  # The ICG arcs' when condition passes no clock edge once SE is held at 1,
+  # which left every gated register out of the shift view. A run-time copy
+  # without it times the gates as sign-off does, in every mode.
+  set seq asap7sc7p5t_SEQ_${vt_name}_${tag}_nldm_220123.lib
+  set source [open $platform/lib/NLDM/$seq]
+  set text [read $source]
+  close $source
+  set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$removed != 40} {
+    error "$seq: $removed clock gate conditions, expected 40"
+  }
+  set copy [open $out_dir/lib/$seq.[pid] w]
+  puts -nonewline $copy $text
+  close $copy
+  file rename -force $out_dir/lib/$seq.[pid] $out_dir/lib/$seq
+  read_liberty $out_dir/lib/$seq
 }
 foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib
@@ -56,22 +73,6 @@ if {$step eq "sdc"} {
 
 # Liberty
 read_sdc $out_dir/${name}_model.sdc
-
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift
-# every register behind a clock gate, six of the eight chain ends among them,
-# would be missing from the view. The constant moves from scan_en to the SE
-# pins of the scan flops, which keeps every flop on SI and lets the clock gates
-# pass scan_clk.
-if {$mode eq "shift"} {
-  set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
-  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  if {[llength $scan_enables] != [llength $scan_flops]} {
-    error "[llength $scan_flops] scan flops, [llength $scan_enables] SE pins"
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts "views: scan_en constant moved to [llength $scan_enables] scan flop SE pins"
-}
 
 write_timing_model -library_name $name -cell_name $design $out_dir/$name.lib
 puts "views: $name.lib written"
