@@ -290,6 +290,22 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/views.inputs
 	  grep "^views:" $(@D)/views_$*_$$step.log; \
 	done
 
+# the hand-off folder: GDS, abstract LEF, netlist, SPEF of each extraction
+# corner, the views above, each read back once by its consumer, and a manifest
+# with the run and commit of the layout
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?=
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+SIGNOFF_BUILD ?= build/signoff/$(DESIGN)
+# readback sessions at once, of one thread and about 2.5 GB each
+HANDOFF_JOBS ?= 2
+
+.PHONY: handoff
+handoff: views
+	$(PYTHON_EXE) scripts/handoff.py --final $(FINAL_DIR) --views $(VIEWS_DIR) --out $(HANDOFF_DIR) \
+	  --platform $(PLATFORM_DIR) --signoff $(SIGNOFF_BUILD) \
+	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --jobs $(HANDOFF_JOBS)
+
 # global route of the placed design, for the congestion around the aligner
 congestion: $(FLOW_DIR)/place/$(DESIGN).odb
 	$(FLOW_ENV) OUT_DIR=$(FLOW_DIR)/place INPUT_DB=$< QT_QPA_PLATFORM=offscreen \

@@ -97,6 +97,8 @@ if ! wait "$own_pid"; then
   echo "FAIL  own checks (the chain stopped)" >> "$results"
 fi
 cat "$log_dir/own.out"
+# the hand-off views are compared with sign-off's parasitics and SDC, so they come last
+step handoff - make handoff HANDOFF_JOBS="$jobs"
 
 echo "=== make signoff"
 cat "$results"
