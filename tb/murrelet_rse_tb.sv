@@ -392,6 +392,24 @@ module murrelet_rse_tb;
     end
   endtask
 
+  // report only: when rate_sel and rate_ack last changed
+  realtime rate_sel_at = 0;
+  realtime rate_ack_at = 0;
+
+  always @(posedge rate_sel or negedge rate_sel)
+    rate_sel_at = $realtime;
+
+  always @(posedge rate_ack or negedge rate_ack)
+    rate_ack_at = $realtime;
+
+  function automatic int completions_expected();
+    int count;
+    count = 0;
+    for (int ring = 0; ring < 64; ring++)
+      count += u_scoreboard.expected[ring].size();
+    return count;
+  endfunction
+
   task automatic switch_rate(input int rate);
     realtime start;
     hold_links = 1'b1;
@@ -404,6 +422,9 @@ module murrelet_rse_tb;
       end
     end
     #5;
+    note($sformatf("switch to %s: %0d beats sent, %0d host beats written, %0d AXI writes open, %0d completions due",
+                   rate ? "Gen3" : "Gen4", u_transport.beats_sent, u_scoreboard.writes_checked,
+                   u_axi.commands.size() + u_axi.responses.size(), completions_expected()));
     rate_sel = rate[0];
     start = $realtime;
     while (rate_ack !== rate[0]) begin
@@ -417,6 +438,7 @@ module murrelet_rse_tb;
     #10;
     hold_links = 1'b0;
     note($sformatf("rate now %s", rate ? "Gen3" : "Gen4"));
+    note($sformatf("rate_ack followed rate_sel after %0.3f ns", rate_ack_at - rate_sel_at));
   endtask
 
   int free_reference = -1;
@@ -750,6 +772,7 @@ module murrelet_rse_tb;
       wait (0);
     note($sformatf("%0d completions and %0d host beats checked", u_scoreboard.completions_checked,
                    u_scoreboard.writes_checked));
+    note($sformatf("%0d packets and %0d beats sent", u_transport.packets_sent, u_transport.beats_sent));
     if (!u_scoreboard.quiet()) begin
       fail("completions still expected at the end of the case");
       u_scoreboard.report_pending();

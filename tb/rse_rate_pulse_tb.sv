@@ -340,10 +340,10 @@ module rse_rate_pulse_tb;
   realtime switch_high = 1.0e9;
   realtime switch_low = 1.0e9;
 
-  always @(rate_sel)
+  always @(posedge rate_sel or negedge rate_sel)
     rate_sel_at = $realtime;
 
-  always @(rate_ack)
+  always @(posedge rate_ack or negedge rate_ack)
     rate_ack_at = $realtime;
 
   task automatic switch_rate(input bit rate);
