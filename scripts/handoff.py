@@ -171,8 +171,9 @@ def read_lef(lef, tech_lef, odb_path, pins_path):
         print(f"problem {problem}")
     print(f"die {width:.3f} {height:.3f}")
     placed = ", ".join(f"{count} {edge} on {layer}" for (edge, layer), count in sorted(edges.items()))
-    print(f"lef OpenROAD's LEF reader: macro {DESIGN} of {width:.3f} x {height:.3f} um, {len(signal_ports & set(pins))} "
-          f"signal pins, each with the direction and shapes of the final database's pin; {placed}")
+    print(f"lef OpenROAD's LEF reader: macro {DESIGN} of {width:.3f} x {height:.3f} um, "
+          f"{len(signal_ports & set(pins))} signal pins, each with the direction and shapes of the final database's "
+          f"pin; {placed}")
 
 
 def lef_readback(options, out_dir, log_dir):
@@ -198,7 +199,9 @@ set block [ord::get_db_block]
 set ports [open {{{os.path.join(log_dir, 'netlist_ports.txt')}}} w]
 foreach bterm [$block getBTerms] {{ puts $ports [$bterm getName] }}
 close $ports
-puts "netlist OpenROAD: read_verilog and link_design against the kit's LEFs, [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+set instances [llength [$block getInsts]]
+set port_count [llength [$block getBTerms]]
+puts "netlist OpenROAD: read_verilog and link_design against the kit's LEFs, $instances instances, $port_count ports"
 """
     lines = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"], log, script)
     return result(lines, "netlist", log)
@@ -250,9 +253,9 @@ def clock_insertion(path):
         match = re.search(rf'pin\("{clock}"\) \{{(.*?)\n    \}}', text, re.S)
         if not match:
             raise HandoffError(f"{path} has no pin {clock}")
-        values = {kind: float(value) for kind, value in
-                  re.findall(r"timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([-\d.]+)\"",
-                             match.group(1))}
+        arcs = re.findall(r"timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([-\d.]+)\"",
+                          match.group(1))
+        values = {kind: float(value) for kind, value in arcs}
         if values:
             found[clock] = (values.get("min", float("nan")), values.get("max", float("nan")))
     return found
@@ -476,7 +479,8 @@ def main():
     # The SS and FF SPEF are read with the SDC of each mode, so their own line names the first of those.
     for corner in CORNERS:
         readback[f"{DESIGN}_{corner}.spef"] = f"read with each mode's SDC at {corner}, see those rows"
-    readback[f"{DESIGN}_pins.tsv"] = "written from the final database and compared with the LEF's pins and the netlist's ports"
+    readback[f"{DESIGN}_pins.tsv"] = ("written from the final database and compared with the LEF's pins and the "
+                                      "netlist's ports")
 
     # manifest
     manifest = os.path.join(out_dir, "manifest.tsv")
