@@ -1053,7 +1053,7 @@ def case_reset_lengths(folder):
 
 def case_rate(folder):
     case = Case("rate", 9, 300000)
-    case.axi(40, 40, 30)
+    case.axi(40, 40, 120)
     rings = [1, 2, 3]
     for ring in rings:
         case.enable(ring, buffer_lines=4)
@@ -1061,7 +1061,24 @@ def case_rate(folder):
     case.emit("freeref")
     for rate in (1, 0, 1, 0):
         traffic(case, rings, 12)
+
+        # one frame per ring left open across the switch
+        rest = []
+        for ring in rings:
+            sizes = [case.random.randint(1, 256) for _ in range(3)]
+            for _ in range(case.buffers_for(ring, sum(sizes))):
+                case.post(ring)
+            packets = case.frame_packets(ring, sum(sizes), sizes=sizes)
+            case.packet(ring, *packets[0])
+            rest.extend((ring, size, pdf) for size, pdf in packets[1:])
+
+        # The switch waits for the link to send its queue but not for the host. The B latency of
+        # 150 ns and the stall of AW and W keep writes open, and beats in the write FIFO, across it.
+        case.emit("wait_sent 1")
+        case.emit("stall 40")
         case.emit("rate %d" % rate)
+        for ring, size, pdf in rest:
+            case.packet(ring, size, pdf)
         traffic(case, rings, 12)
         case.wait()
         case.apb_read(REG_STATUS, rate, 0x1)

@@ -661,6 +661,27 @@ module murrelet_rse_tb;
         end
         "wait":
           wait_quiet($sformatf("line %0d", line_number));
+        "wait_sent": begin
+          int least;
+          int open;
+          realtime start;
+          void'($sscanf(line, "%s %d", command, least));
+          start = $realtime;
+          while (!u_transport.idle()) begin
+            #1;
+            if ($realtime - start > QUIET_TIMEOUT_NS) begin
+              fail($sformatf("line %0d: %0d transport entries still queued after %0.0f ns", line_number,
+                             u_transport.queue.size(), QUIET_TIMEOUT_NS));
+              stop_run();
+              break;
+            end
+          end
+          open = u_axi.commands.size() + u_axi.responses.size();
+          note($sformatf("transport queue sent: %0d beats sent, %0d AXI writes open", u_transport.beats_sent, open));
+          if (open < least)
+            fail($sformatf("line %0d: %0d AXI writes open once the transport queue was sent, expected at least %0d",
+                           line_number, open, least));
+        end
         "idle": begin
           real time_ns;
           void'($sscanf(line, "%s %f", command, time_ns));
