@@ -50,18 +50,28 @@ module rse_axi_writer (
   logic         blank;
   logic         stage_valid;
   logic         stage_blank;
-  logic [1:0]   queue_count;
-  logic [255:0] queue_data [2];
-  logic [31:0]  queue_strobe [2];
-  logic         queue_last [2];
+  logic [1:0]   skid_count;
+  logic         skid_read;
+  logic         skid_write;
+  logic [255:0] skid_data [2];
+  logic [31:0]  skid_strobe [2];
+  logic         skid_last [2];
   logic [255:0] incoming_data;
   logic [31:0]  incoming_strobe;
   logic         incoming_last;
   logic         data_valid;
-  logic         data_free;
   logic         data_load;
-  logic         queue_pop;
-  logic         queue_push;
+  logic         next_available;
+  logic [1:0]   count_taken;
+  logic [1:0]   count_held;
+  logic         read_taken;
+  logic         write_taken;
+  logic         write_held;
+  logic         load_stalled;
+  logic         valid_stalled;
+  logic [1:0]   count_stalled;
+  logic         read_stalled;
+  logic         write_stalled;
   logic         response_ready;
   logic         response_accept;
 
@@ -99,9 +109,9 @@ module rse_axi_writer (
   // sent for an address that will not be issued. When flushing, a beat that the core never
   // pushed goes out with zero strobes; it can only be the second beat of the last write.
   assign fetch = read_available && beats_owed != '0
-                 && {1'b0, data_valid} + {1'b0, stage_valid} + queue_count <= 2'd2;
+                 && {1'b0, data_valid} + {1'b0, stage_valid} + skid_count <= 2'd2;
   assign blank = flush_settled && !read_available && beats_owed != '0
-                 && {1'b0, data_valid} + {1'b0, stage_valid} + queue_count <= 2'd2;
+                 && {1'b0, data_valid} + {1'b0, stage_valid} + skid_count <= 2'd2;
   assign read_request = fetch;
 
   always_ff @(posedge clk) begin
@@ -121,28 +131,50 @@ module rse_axi_writer (
   assign incoming_strobe = stage_blank ? 32'd0 : read_strobe;
   assign incoming_last = stage_blank || read_last;
 
-  // write data: output register and two queued beats
-  assign data_free = !data_valid || axi_wready;
-  assign queue_pop = data_free && queue_count != 2'd0;
-  assign data_load = data_free && (queue_count != 2'd0 || stage_valid);
-  assign queue_push = stage_valid && !(data_free && queue_count == 2'd0);
+  // write data: output register and a two-entry skid
+  // axi_wready only selects between next states computed from flops, to keep the port's load small.
+  // The output register therefore loads whenever axi_wready is high, also with no beat to load
+  // (data_valid then falls), and every fetched beat is written into the free skid entry, where it
+  // counts only if the output register did not take it.
+  assign next_available = skid_count != 2'd0 || stage_valid;
+  assign count_held = skid_count + {1'b0, stage_valid};
+  assign count_taken = skid_count == 2'd0 ? 2'd0 : count_held - 2'd1;
+  assign read_taken = skid_read ^ (skid_count != 2'd0);
+  assign write_held = skid_write ^ stage_valid;
+  assign write_taken = skid_write ^ (stage_valid && skid_count != 2'd0);
+
+  assign load_stalled = !data_valid && next_available;
+  assign valid_stalled = data_valid || next_available;
+  assign count_stalled = data_valid ? count_held : count_taken;
+  assign read_stalled = data_valid ? skid_read : read_taken;
+  assign write_stalled = data_valid ? write_held : write_taken;
+
+  assign data_load = axi_wready || load_stalled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid <= 1'b0;
-      queue_count <= '0;
+      skid_count <= '0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
     end else begin
-      data_valid <= data_load || (data_valid && !axi_wready);
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      data_valid <= axi_wready ? next_available : valid_stalled;
+      skid_count <= axi_wready ? count_taken : count_stalled;
+      skid_read <= axi_wready ? read_taken : read_stalled;
+      skid_write <= axi_wready ? write_taken : write_stalled;
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_load) begin
-      if (queue_count != 2'd0) begin
-        axi_wdata <= queue_data[0];
-        axi_wstrb <= queue_strobe[0];
-        axi_wlast <= queue_last[0];
+      if (skid_count != 2'd0 && skid_read) begin
+        axi_wdata <= skid_data[1];
+        axi_wstrb <= skid_strobe[1];
+        axi_wlast <= skid_last[1];
+      end else if (skid_count != 2'd0) begin
+        axi_wdata <= skid_data[0];
+        axi_wstrb <= skid_strobe[0];
+        axi_wlast <= skid_last[0];
       end else begin
         axi_wdata <= incoming_data;
         axi_wstrb <= incoming_strobe;
@@ -152,21 +184,15 @@ module rse_axi_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_data[0] <= queue_data[1];
-      queue_strobe[0] <= queue_strobe[1];
-      queue_last[0] <= queue_last[1];
+    if (stage_valid && !skid_write) begin
+      skid_data[0] <= incoming_data;
+      skid_strobe[0] <= incoming_strobe;
+      skid_last[0] <= incoming_last;
     end
-    if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue_data[0] <= incoming_data;
-        queue_strobe[0] <= incoming_strobe;
-        queue_last[0] <= incoming_last;
-      end else begin
-        queue_data[1] <= incoming_data;
-        queue_strobe[1] <= incoming_strobe;
-        queue_last[1] <= incoming_last;
-      end
+    if (stage_valid && skid_write) begin
+      skid_data[1] <= incoming_data;
+      skid_strobe[1] <= incoming_strobe;
+      skid_last[1] <= incoming_last;
     end
   end
 
@@ -190,7 +216,7 @@ module rse_axi_writer (
 
   assign axi_bready = response_ready && !rst;
 
-  assign writer_idle = !address_valid && beats_owed == '0 && !stage_valid && queue_count == '0
+  assign writer_idle = !address_valid && beats_owed == '0 && !stage_valid && skid_count == '0
                        && !data_valid && responses_owed == '0;
 
 endmodule
