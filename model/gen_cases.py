@@ -549,6 +549,8 @@ def case_limit(folder):
             case.emit("idle 700")
             case.held_lines(3, 65, 512)
         case.wait()
+        # the stall fills the write FIFO, which then drains at one beat per clk_host cycle
+        case.emit("wrun 64")
         case.ring_status(3, 0)
         case.check_counters()
 

@@ -706,6 +706,14 @@ module murrelet_rse_tb;
           void'($sscanf(line, "%s %f", command, time_ns));
           u_axi.stall_until = $realtime + time_ns;
         end
+        "wrun": begin
+          int least;
+          void'($sscanf(line, "%s %d", command, least));
+          note($sformatf("longest run of back-to-back W beats %0d", u_axi.w_longest));
+          if (u_axi.w_longest < least)
+            fail($sformatf("W channel carried at most %0d beats back to back, at least %0d expected", u_axi.w_longest, least));
+          u_axi.w_longest = 0;
+        end
         "berr": begin
           logic [63:0] address;
           void'($sscanf(line, "%s %h", command, address));

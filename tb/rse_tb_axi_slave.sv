@@ -72,6 +72,10 @@ module rse_tb_axi_slave (
   int      w_bursts_started = 0;
   bit      w_in_burst = 1'b0;
 
+  // longest run of W beats in consecutive cycles, since the case last read it
+  int      w_run = 0;
+  int      w_longest = 0;
+
   initial begin
     axi_awready = 1'b0;
     axi_wready = 1'b0;
@@ -199,6 +203,9 @@ module rse_tb_axi_slave (
     aw_fire = axi_awvalid && axi_awready;
     w_fire = axi_wvalid && axi_wready;
     b_fire = axi_bvalid && axi_bready;
+    w_run = w_fire ? w_run + 1 : 0;
+    if (w_run > w_longest)
+      w_longest = w_run;
     aw_address = axi_awaddr;
     aw_length = axi_awlen;
     aw_issued = aw_first_seen;
@@ -218,6 +225,7 @@ module rse_tb_axi_slave (
       aw_fire = 1'b0;
       w_fire = 1'b0;
       b_fire = 1'b0;
+      w_run = 0;
       aw_was_valid = 1'b0;
       // ready high through the reset and the first cycle after it
       axi_awready = 1'b1;
