@@ -42,9 +42,18 @@ module rse_axi_writer (
   logic         address_valid;
   logic [63:0]  address;
   logic         address_two;
-  logic         address_accept;
+  logic         address_free;
+  logic         address_next;
+  logic         address_load;
+  logic         address_loaded;
+  logic         address_taken;
+  logic         spare_valid;
+  logic [63:0]  spare_address;
+  logic         spare_two;
   logic [6:0]   beats_owed;
+  logic [6:0]   beats_due;
   logic [7:0]   responses_owed;
+  logic [7:0]   responses_due;
 
   logic         fetch;
   logic         blank;
@@ -74,25 +83,43 @@ module rse_axi_writer (
   logic         write_stalled;
   logic         response_ready;
   logic         response_accept;
+  logic         response_taken;
 
-  // write address
-  assign address_accept = address_valid && axi_awready && !rst;
-  assign command_pop = command_valid && !flush && (!address_valid || axi_awready);
+  // write address: output register and one spare entry
+  // A command is popped whenever the spare is empty and waits there while the output register
+  // is held, so command_pop does not depend on axi_awready. The output register loads whenever
+  // it is free, from the spare if that holds a command, and a flush drops the spare's command,
+  // which the FIFO's flush discards as well.
+  assign command_pop = command_valid && !flush && !spare_valid;
+  assign address_next = (spare_valid || command_pop) && !flush;
+  assign address_free = !address_valid || axi_awready;
+  assign address_load = address_free && address_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       address_valid <= 1'b0;
-    end else if (command_pop) begin
-      address_valid <= 1'b1;
-    end else if (axi_awready) begin
-      address_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      address_loaded <= 1'b0;
+      address_taken <= 1'b0;
+    end else begin
+      address_valid <= !address_free || address_next;
+      spare_valid <= !address_free && address_next;
+      address_loaded <= address_load;
+      address_taken <= address_valid && axi_awready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_free) begin
+      address <= spare_valid ? spare_address : command_address;
+      address_two <= spare_valid ? spare_two : command_len;
     end
   end
 
   always_ff @(posedge clk) begin
     if (command_pop) begin
-      address <= command_address;
-      address_two <= command_len;
+      spare_address <= command_address;
+      spare_two <= command_len;
     end
   end
 
@@ -108,9 +135,12 @@ module rse_axi_writer (
   // Beats are fetched only for writes whose address is committed, so a flush never leaves data
   // sent for an address that will not be issued. When flushing, a beat that the core never
   // pushed goes out with zero strobes; it can only be the second beat of the last write.
-  assign fetch = read_available && beats_owed != '0
+  // The beats of an address are added to the count in the cycle after it is loaded, to keep
+  // axi_awready out of the adder, and beats_due includes them.
+  assign beats_due = beats_owed + {5'd0, address_loaded && address_two, address_loaded && !address_two};
+  assign fetch = read_available && beats_due != '0
                  && {1'b0, data_valid} + {1'b0, stage_valid} + skid_count <= 2'd2;
-  assign blank = flush_settled && !read_available && beats_owed != '0
+  assign blank = flush_settled && !read_available && beats_due != '0
                  && {1'b0, data_valid} + {1'b0, stage_valid} + skid_count <= 2'd2;
   assign read_request = fetch;
 
@@ -120,8 +150,7 @@ module rse_axi_writer (
       stage_valid <= 1'b0;
       stage_blank <= 1'b0;
     end else begin
-      beats_owed <= beats_owed + (command_pop ? {6'd0, command_len} + 7'd1 : 7'd0)
-                    - {6'd0, fetch || blank};
+      beats_owed <= beats_due - {6'd0, fetch || blank};
       stage_valid <= fetch || blank;
       stage_blank <= blank;
     end
@@ -199,24 +228,28 @@ module rse_axi_writer (
   assign axi_wvalid = data_valid && !rst;
 
   // write response
-  // A flush takes every response still owed and passes none on.
+  // A flush takes every response still owed and passes none on. Accepted addresses and
+  // responses reach the count a cycle late, from flops, and responses_due includes them.
   assign response_accept = axi_bvalid && response_ready && !rst;
   assign response_push = response_accept && !flush;
   assign response_error = axi_bresp != 2'b00;
+  assign responses_due = responses_owed + {7'd0, address_taken} - {7'd0, response_taken};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       response_ready <= 1'b0;
+      response_taken <= 1'b0;
       responses_owed <= '0;
     end else begin
       response_ready <= flush || response_room;
-      responses_owed <= responses_owed + {7'd0, address_accept} - {7'd0, response_accept};
+      response_taken <= response_accept;
+      responses_owed <= responses_due;
     end
   end
 
   assign axi_bready = response_ready && !rst;
 
-  assign writer_idle = !address_valid && beats_owed == '0 && !stage_valid && skid_count == '0
-                       && !data_valid && responses_owed == '0;
+  assign writer_idle = !address_valid && beats_due == '0 && !stage_valid && skid_count == '0
+                       && !data_valid && responses_due == '0;
 
 endmodule
