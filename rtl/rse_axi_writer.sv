@@ -82,8 +82,14 @@ module rse_axi_writer (
   logic         read_stalled;
   logic         write_stalled;
   logic         response_ready;
-  logic         response_accept;
   logic         response_taken;
+  logic [1:0]   response_count;
+  logic [1:0]   count_kept;
+  logic [1:0]   count_added;
+  logic         response_read;
+  logic         response_write;
+  logic         write_added;
+  logic         response_bad [2];
 
   // write address: output register and one spare entry
   // A command is popped whenever the spare is empty and waits there while the output register
@@ -227,23 +233,42 @@ module rse_axi_writer (
 
   assign axi_wvalid = data_valid && !rst;
 
-  // write response
-  // A flush takes every response still owed and passes none on. Accepted addresses and
-  // responses reach the count a cycle late, from flops, and responses_due includes them.
-  assign response_accept = axi_bvalid && response_ready && !rst;
-  assign response_push = response_accept && !flush;
-  assign response_error = axi_bresp != 2'b00;
+  // write response: two-entry buffer in front of the FIFO
+  // Responses are pushed one cycle after they are taken at the earliest, and only while the
+  // FIFO has room, so axi_bvalid only selects between next states computed from flops. A
+  // response waits only in a cycle without room, after which axi_bready is low, so two entries
+  // are enough and the entry at response_write is free whenever axi_bready is high.
+  // A flush takes every response still owed, including those in the buffer, and passes none on.
+  assign response_push = response_count != 2'd0 && response_room && !flush && !rst;
+  assign response_error = response_bad[response_read];
+  assign count_kept = flush ? 2'd0 : response_count - {1'b0, response_push};
+  assign count_added = response_ready && !flush ? response_count + 2'd1 - {1'b0, response_push} : count_kept;
+  assign write_added = response_write ^ (response_ready && !flush);
+
+  // taken addresses and responses reach the count a cycle late, and responses_due includes them
   assign responses_due = responses_owed + {7'd0, address_taken} - {7'd0, response_taken};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       response_ready <= 1'b0;
       response_taken <= 1'b0;
+      response_count <= '0;
+      response_read <= 1'b0;
+      response_write <= 1'b0;
       responses_owed <= '0;
     end else begin
       response_ready <= flush || response_room;
-      response_taken <= response_accept;
+      response_taken <= axi_bvalid && response_ready;
+      response_count <= axi_bvalid ? count_added : count_kept;
+      response_read <= flush ? response_write : response_read ^ response_push;
+      response_write <= axi_bvalid ? write_added : response_write;
       responses_owed <= responses_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_ready) begin
+      response_bad[response_write] <= axi_bresp != 2'b00;
     end
   end
 
