@@ -60,6 +60,14 @@ proof:
 	mkdir -p build/formal
 	cd formal && sby -f --prefix ../build/formal/write_fifo write_fifo.sby
 
+.PHONY: proof_writer
+
+# the AXI writer against its version before the AW spare entry and the B buffer, outside CI;
+# the unflushed task must fail
+proof_writer:
+	mkdir -p build/formal
+	cd formal && sby -f --prefix ../build/formal/axi_writer axi_writer.sby
+
 # clock tree and port timing checks, on the database after the clock tree
 TIMING_DB ?= $(FLOW_DIR)/cts/$(DESIGN).odb
 TIMING_SPEF ?=

@@ -223,3 +223,26 @@ Write FIFO flush proof
 ----------------------
 
 ``make proof`` runs a SymbiYosys proof of ``rse_write_fifo`` on its own (``formal/write_fifo.sby``, smtbmc with z3, k-induction at depth 12, outside CI), with both clocks and both resets free and the beat macros replaced by a stub, because the data plays no part in the flush. It proves that once the flush for a host reset has settled for two core cycles (``core_settle`` at 2 or more), no two-beat write is half taken (``in_write`` is 0). The ``!in_write`` term of ``core_flush_complete`` therefore never changes the flush, and a mutant that removes it cannot be seen at the ports. The proof assumes what the drain guarantees: the upper beat of a two-beat write is presented, without a start flag, from the cycle after the lower beat is taken. Without that assumption the property fails at step 7, and the file's second task, which removes it, passes only when that failure is found. Both tasks take a few seconds.
+
+AXI writer proof
+----------------
+
+``make proof_writer`` runs a SymbiYosys proof (``formal/axi_writer.sby``, abc pdr, outside CI) of ``rse_axi_writer`` against its version before the spare address register and the B buffer (``formal/axi_writer_reference.sv``). Both writers read one command queue of four entries through their own pointers, and every other input is free. The queue is emptied while reset or flush is high, because the write FIFO shows no command during a flush and is empty after it.
+
+.. list-table:: Tasks of the AXI writer proof
+   :header-rows: 1
+
+   * - Task
+     - Assumption
+     - Proved
+   * - ``room``
+     - the return path always has room
+     - ``axi_aw*`` and ``axi_w*`` (fields and data while valid), ``read_request``, ``axi_bready`` and ``writer_idle`` equal in every cycle, and each response pushed one cycle after the reference pushes it, with its error bit, unless a flush or reset has started
+   * - ``free``
+     - none
+     - AW, W and ``read_request`` equal in every cycle, at most two responses held, each pushed in order with its error bit in the first cycle with room and no flush or reset
+   * - ``unflushed``
+     - the queue is not emptied by a flush
+     - must fail: the spare register's command is dropped while the reference still finds it in the queue
+
+``room`` takes about five minutes and the other two tasks about two. ``command_pop`` is not compared, since the writer now pops a command while its address waits at the port.
