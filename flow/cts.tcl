@@ -13,6 +13,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
 # the clock mux's cells in the primary Vt, since they sit ahead of the whole tree
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -25,8 +30,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+proc free_point {x y} {
+  global macro_boxes macro_halo core_x0 core_y0 core_x1 core_y1
+  if {$x < $core_x0 + 2.0 || $x > $core_x1 - 2.0 || $y < $core_y0 + 1.0 || $y > $core_y1 - 1.0} {
+    return 0
+  }
+  set clearance [expr {$macro_halo + 1.0}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc put_centre {inst x y} {
+  global dbu
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
 # Clock inputs that fan out inside the mux get a buffer at the pin before the
 # tree is built. clk_host and pclk each reach one test mux input and keep none.
+set source_nets {}
 foreach port {clk_g4 clk_g3 scan_clk} {
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -41,13 +82,15 @@ foreach port {clk_g4 clk_g3 scan_clk} {
   }
   insert_buffer -net $port -buffer_cell $clock_root_buffer \
     -buffer_name ${port}_input_buffer -net_name ${port}_buffered \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {[lindex $nearest 1] / double($dbu)}]]
+    -location [list [microns $pin_x] [microns [lindex $nearest 1]]]
   set port_net [[$block findBTerm $port] getNet]
   if {[llength [$port_net getITerms]] != 1} {
     error "$port reaches [llength [$port_net getITerms]] pins after its buffer"
   }
   set buffer [[lindex [$port_net getITerms] 0] getInst]
-  [[$buffer findITerm Y] getNet] setSigType [$port_net getSigType]
+  set source_net [[$buffer findITerm Y] getNet]
+  $source_net setSigType [$port_net getSigType]
+  lappend source_nets $source_net
   $buffer setPlacementStatus PLACED
 }
 
@@ -58,22 +101,64 @@ foreach port {clk_g4 clk_g3 scan_clk} {
 # arrival of the tree. Copies of more than four registers are ICGx5. Every
 # size loads the tree with the same CLK pin, and smaller gates left groups of
 # 8 to 16 registers close to 60 ps of slew at TT.
+#
+# Under clk_core a copy takes twelve registers at most, and its size follows
+# its register count (ICGx5 above eight, ICGx3, ICGx2 and ICGx1 below), so
+# that every copy delays the edge by about the same 30 to 40 ps at SS. Copies
+# of 13 to 16 registers took 45 to 52 ps, and ICGx2 with one register 20.
 set gate_span 20.0
 set gate_sinks 16
+set core_gate_sinks 12
+set core_root [[[$block findInst u_clock_mux.u_core_test_mux] findITerm Y] getNet]
 
-proc split_sinks {sinks} {
+proc gate_size {count core} {
+  if {!$core} {
+    return [expr {$count <= 4 ? 2 : 5}]
+  } elseif {$count <= 2} {
+    return 1
+  } elseif {$count <= 5} {
+    return 2
+  } elseif {$count <= 8} {
+    return 3
+  }
+  return 5
+}
+
+proc split_sinks {sinks {limit 0}} {
   global gate_span gate_sinks dbu
+  if {!$limit} {
+    set limit $gate_sinks
+  }
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
   set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
   set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  if {max($width, $height) <= $gate_span && [llength $sinks] <= $gate_sinks} {
+  if {max($width, $height) <= $gate_span && [llength $sinks] <= $limit} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc sink_list {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
+proc group_centre {group} {
+  set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+  return [list $x $y]
 }
 
 # split and size the clock gates
@@ -82,20 +167,13 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clock_mux.* [$gate getName]]} continue
   set output [$gate findITerm GCLK]
   set gated_net [$output getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {$iterm eq $output} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend sinks [list $iterm $x $y]
-  }
+  set sinks [sink_list $gated_net]
   if {![llength $sinks]} continue
 
+  set core [expr {[[$gate findITerm CLK] getNet] eq $core_root}]
   set index 0
-  foreach group [split_sinks $sinks] {
-    set size [expr {[llength $group] <= 4 ? 2 : 5}]
+  foreach group [split_sinks $sinks [expr {$core ? $core_gate_sinks : $gate_sinks}]] {
+    set size [gate_size [llength $group] $core]
     set master [$db findMaster ICGx${size}_ASAP7_75t_$primary_vt]
     if {$index == 0} {
       set part $gate
@@ -120,15 +198,54 @@ foreach gate [$block getInsts] {
         $iterm connect $net
       }
     }
-    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-    $part setLocation $x $y
+    $part setLocation {*}[group_centre $group]
     $part setPlacementStatus PLACED
     lappend gated_nets [$net getName]
     incr index
   }
 }
 puts "clock gates after splitting: [llength $gated_nets]"
+
+# Leaf cells of clk_core. Its registers outside the clock gates are grouped
+# in the same way behind a buffer each, BUFx5 for eight registers or more,
+# BUFx3 for four to seven and BUFx2 below, whose delays follow the gates'
+# over the same loads, and each macro clock pin gets a BUFx12f beside it.
+# Every register and macro is then one leaf cell below the tree, and the
+# taps see leaf cells alone.
+set registers {}
+set macro_pins {}
+foreach sink [sink_list $core_root] {
+  set iterm [lindex $sink 0]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend macro_pins $sink
+  } elseif {![string match ICG* [$master getName]]} {
+    lappend registers $sink
+  }
+}
+set index 0
+foreach group [split_sinks $registers $core_gate_sinks] {
+  lassign [group_centre $group] x y
+  set pins [lmap sink $group {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
+  set size [expr {[llength $group] >= 8 ? 5 : ([llength $group] >= 4 ? 3 : 2)}]
+  insert_buffer -buffer_cell BUFx${size}_ASAP7_75t_$primary_vt -load_pins $pins \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
+  incr index
+}
+set macro_buffer BUFx12f_ASAP7_75t_$primary_vt
+foreach sink $macro_pins {
+  lassign $sink iterm x y
+  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_macro_buffer_ -net_name clock_macro_net_
+}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[regexp {^BUFx(2|3|5|12f)_} [[$inst getMaster] getName]]} {
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+  }
+}
+puts "clk_core leaf cells: [expr {[llength [$core_root getITerms]] - 1}] ($index register groups, [llength $macro_pins] macro pins)"
 
 # The copies of a split gate share its enable and test enable, so these nets
 # reach across the die. Each gets a buffer tree of its own, eight loads to a
@@ -178,8 +295,7 @@ proc buffer_loads {net prefix} {
         $iterm disconnect
         $iterm connect $branch
       }
-      set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-      set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      lassign [group_centre $group] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend next [list [$buffer findITerm A] $x $y]
@@ -211,7 +327,199 @@ dict for {name net} $test_enable_nets {
   buffer_loads $net test_enable
 }
 puts "enable buffers: [dict get $tree_buffers enable], test enable buffers: [dict get $tree_buffers test_enable]"
-set_cts_config -skip_nets $gated_nets
+
+# Taps. The leaf cells of clk_core are halved by count across the longer
+# side of their spread, and each half again, which gives four groups of
+# equal count; three such levels give 64 taps of about 66 leaf cells each.
+# Every branch of the tree then carries the same load, and the builder gives
+# every tap the same depth, where taps on a regular grid held 4 to 146 leaf
+# cells and spread by 30 ps at the tap buffers alone.
+proc halve {cells} {
+  set xs [lsort -real [lmap cell $cells {lindex $cell 1}]]
+  set ys [lsort -real [lmap cell $cells {lindex $cell 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $cells]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc quarter {cells} {
+  set quarters {}
+  foreach half [halve $cells] {
+    lappend quarters {*}[halve $half]
+  }
+  return $quarters
+}
+
+# The trunk point of a node is where the paths to its four branches, each
+# with the length below its own point, come closest to equal, among free
+# sites on a 1 um grid. A point on a macro is not free, so in the macro row
+# every point is in a lane.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc merge_point {branches} {
+  set xs [lsort -real [lmap branch $branches {lindex $branch 0}]]
+  set ys [lsort -real [lmap branch $branches {lindex $branch 1}]]
+  set best {}
+  for {set x [expr {floor([lindex $xs 0])}]} {$x <= [lindex $xs end] + 1.0} {set x [expr {$x + 1.0}]} {
+    for {set y [expr {floor([lindex $ys 0])}]} {$y <= [lindex $ys end] + 1.0} {set y [expr {$y + 1.0}]} {
+      if {![free_point $x $y]} continue
+      set lengths [lmap branch $branches {expr {[distance [list $x $y] $branch] + [lindex $branch 2]}}]
+      set longest [tcl::mathfunc::max {*}$lengths]
+      set cost [list [expr {$longest - [tcl::mathfunc::min {*}$lengths]}] $longest]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0] - 1e-6
+          || (abs([lindex $cost 0] - [lindex $best 0 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 0 1])} {
+        set best [list $cost $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free trunk point among $branches"
+  }
+  return [list [lindex $best 1] [lindex $best 2] [lindex $best 0 1]]
+}
+
+proc cell_centre {cells} {
+  set xs [lsort -real [lmap cell $cells {microns [lindex $cell 1]}]]
+  set ys [lsort -real [lmap cell $cells {microns [lindex $cell 2]}]]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}] 0.0]
+}
+
+set quadrants {}
+foreach quadrant_cells [quarter [sink_list $core_root]] {
+  set groups {}
+  foreach group_cells [quarter $quadrant_cells] {
+    set group_taps [lmap tap_cells [quarter $group_cells] {list [cell_centre $tap_cells] $tap_cells}]
+    set point [merge_point [lmap tap $group_taps {lindex $tap 0}]]
+    lappend groups [list $point $group_taps]
+  }
+  set point [merge_point [lmap group $groups {lindex $group 0}]]
+  lappend quadrants [list $point $groups]
+}
+set root_point [merge_point [lmap quadrant $quadrants {lindex $quadrant 0}]]
+lassign $root_point root_x root_y root_length
+puts [format "trunk root at (%.1f, %.1f) um, %.1f um of path to the farthest tap point" $root_x $root_y $root_length]
+
+# The clock mux's clk_core path (both gates, their control flops, the OR and
+# the test mux) is placed as one group just west of the root buffer, and the
+# clock pins on the south edge reach it through their input buffers. The
+# test muxes of clk_host and pclk stay by the pins, under their own trees,
+# and so does the rate_ack synchronizer, a register on a leaf of clk_core.
+set path_cells {u_clock_mux.u_gate_g4.u_icg u_clock_mux.u_gate_g3.u_icg u_clock_mux.u_core_or u_clock_mux.u_core_test_mux}
+set group {}
+foreach name $path_cells {
+  lappend group [$block findInst $name]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_clock_mux.* $name] || $name in $path_cells} continue
+  if {$name in {u_clock_mux.u_host_test_mux u_clock_mux.u_pclk_test_mux u_clock_mux.u_test_invert}} continue
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [$clock getNet] ni $source_nets} continue
+  lappend group $inst
+}
+if {"NULL" in $group} {
+  error "a cell of the clock mux path is missing"
+}
+set row_height 0.270
+set group_width 6.0
+set group_east [expr {$root_x - 2.0}]
+set x [expr {$group_east - $group_width}]
+set row 0
+foreach inst $group {
+  set width [microns [[$inst getMaster] getWidth]]
+  if {$x + $width > $group_east} {
+    incr row
+    set x [expr {$group_east - $group_width}]
+  }
+  set offset [expr {($row % 2 ? 1 : -1) * (($row + 1) / 2) * $row_height}]
+  put_centre $inst [expr {$x + $width / 2.0}] [expr {$root_y + $offset}]
+  set x [expr {$x + $width + 0.108}]
+}
+puts [format "clock mux group of %d cells at (%.2f, %.2f) um" [llength $group] $root_x $root_y]
+
+# Trunk of clk_core: a BUFx24 at the root beside the mux and at each
+# quadrant's trunk point, and at each group's point a BUFx10 for each of its
+# four taps, which drives that tap net.
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_$primary_vt]
+set tap_master [$db findMaster BUFx10_ASAP7_75t_$primary_vt]
+set trunk_cells {}
+set trunk_nets $source_nets
+set trunk_points {}
+set taps {}
+
+proc trunk_buffer {name master input x y} {
+  global block trunk_cells trunk_nets trunk_points
+  dict set trunk_points $name [list $x $y]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  put_centre $inst $x $y
+  lappend trunk_cells $inst
+  lappend trunk_nets $net
+  return $net
+}
+
+set root_buffer [odb::dbInst_create $block $trunk_master clock_trunk_root]
+set root_net [odb::dbNet_create $block clock_trunk_root]
+$root_net setSigType CLOCK
+[$root_buffer findITerm Y] connect $root_net
+put_centre $root_buffer $root_x $root_y
+lappend trunk_cells $root_buffer
+lappend trunk_nets $core_root $root_net
+set summary [open $out_dir/taps.txt w]
+puts $summary "# tap x y leaf_cells group_x group_y quadrant_x quadrant_y"
+set quadrant_index 0
+foreach quadrant $quadrants {
+  lassign $quadrant quadrant_point groups
+  lassign $quadrant_point quadrant_x quadrant_y
+  set quadrant_net [trunk_buffer clock_trunk_$quadrant_index $trunk_master $root_net $quadrant_x $quadrant_y]
+  set group_index 0
+  foreach group $groups {
+    lassign $group group_point group_taps
+    lassign $group_point group_x group_y
+    set tap_index 0
+    foreach tap $group_taps {
+      lassign $tap tap_point tap_cells
+      set name clock_tap_${quadrant_index}${group_index}${tap_index}
+      set tap_net [trunk_buffer $name $tap_master $quadrant_net $group_x $group_y]
+      dict set taps $name $tap_net
+      foreach cell $tap_cells {
+        set iterm [lindex $cell 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      puts $summary [format "%s %.1f %.1f %d %.1f %.1f %.1f %.1f" $name {*}[lrange $tap_point 0 1] [llength $tap_cells] \
+        $group_x $group_y $quadrant_x $quadrant_y]
+      incr tap_index
+    }
+    incr group_index
+  }
+  incr quadrant_index
+}
+close $summary
+[$root_buffer findITerm A] connect $core_root
+if {[llength [$core_root getITerms]] != 2} {
+  error "clk_core's root net keeps [expr {[llength [$core_root getITerms]] - 2}] loads besides the trunk"
+}
+puts "taps: [dict size $taps]"
+
+# Trunk wires at twice the width and spacing on the clock layers, so that
+# their resistance is half and their coupling less.
+create_ndr -name clock_trunk -width [list $min_clock_layer:$max_routing_layer *2] \
+  -spacing [list $min_clock_layer:$max_routing_layer *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The timer keeps the clock network that it found before these edits, and
+# repair_design buffers any net that it does not know as a clock, so the
+# constraints are read again.
+read_sdc constraints/tree.sdc
 detailed_placement
 
 # the trunks above those trees, and the rest of the design
@@ -227,21 +535,54 @@ set_max_fanout 10 [current_design]
 # Gates and macros are grouped eight to a leaf within 30 um (the default
 # groups of four span up to 176 um). The builder ignores the macros as
 # obstructions, because branch points moved off the line macros left the
-# registers in the macro channels on leaf wires of up to 130 um.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# registers in the macro channels on leaf wires of up to 130 um. It builds
+# the tap nets, clk_host and pclk, and no gated net.
+set host_root [[[$block findInst u_clock_mux.u_host_test_mux] findITerm Y] getNet]
+set pclk_root [[[$block findInst u_clock_mux.u_pclk_test_mux] findITerm Y] getNet]
+set tree_nets [concat [lmap net [dict values $taps] {$net getName}] [$host_root getName] [$pclk_root getName]]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
 
+# The builder's root buffer on a tap net only repeats the tap buffer beside
+# it, so it is taken out and the tap buffer drives the clusters.
+set tap_roots {}
+dict for {key net} $taps {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      lappend tap_roots [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $tap_roots]} {
+  remove_buffers {*}$tap_roots
+}
+puts "tap root buffers taken out: [llength $tap_roots] of [dict size $taps]"
+
+# The builder also moves the driver of each tap net to the centre of its
+# sinks, which would turn the trunk's last level into one net to every
+# tap point. The tap buffers go back to their trunk points.
+foreach inst $trunk_cells {
+  set name [$inst getName]
+  if {[dict exists $trunk_points $name]} {
+    put_centre $inst {*}[dict get $trunk_points $name]
+  }
+  set net [[$inst findITerm Y] getNet]
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # The builder groups macro pins by count alone, and two SRAM clock pins of
 # 25 fF each on one BUFx8 leaf reached 112 ps of slew at TT in run 14, so
-# every macro clock pin gets a buffer of its own beside it. A register that
-# the builder hangs on a branch buffer far from its leaves (88 um of wire in
-# run 14) gets one halfway along the wire.
+# every macro clock pin gets a buffer of its own beside it (those of clk_core
+# have theirs already). A register that the builder hangs on a branch buffer
+# far from its leaves (88 um of wire in run 14) gets one halfway along the
+# wire. The source nets of the mux's control flops are left as they are.
 set sink_buffer BUFx8_ASAP7_75t_$primary_vt
 set far_sink 40.0
 set buffered_sinks {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getSigType] ne "CLOCK" || $net in $source_nets} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -250,7 +591,9 @@ foreach net [$block getNets] {
     set cell [[$iterm getInst] getMaster]
     lassign [$iterm getAvgXY] found x y
     if {[$cell isBlock]} {
-      lappend buffered_sinks [list $iterm $x $y]
+      if {![string match clock_macro_buffer* [[$driver getInst] getName]]} {
+        lappend buffered_sinks [list $iterm $x $y]
+      }
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$cell getName]]
               && (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_sink} {
       lappend buffered_sinks [list $iterm [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
@@ -268,13 +611,19 @@ foreach sink $buffered_sinks {
 }
 detailed_placement
 
-# The builder moves each test mux to the centre of its tree, which stretches
-# the test mode select and the source clocks' last nets before the muxes.
-# The fanout limit that shaped the leaf clusters is lifted for this repair.
+# The source clocks' last nets before the mux and the test mode select reach
+# from the south edge to the group at the root. The fanout limit that shaped
+# the leaf clusters is lifted for this repair.
+read_sdc constraints/tree.sdc
 set_max_fanout 100000 [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# the trunk stays where it is through the later repairs
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 write_db $out_dir/$design.odb
