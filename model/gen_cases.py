@@ -770,6 +770,171 @@ def case_limit(folder):
     return case.finish(folder)
 
 
+def fill_write_fifo(case, ring=0):
+    """Ring 0 fills the write FIFO with awready and wready low, so the drain stops behind it."""
+    case.hold_drain()
+    case.post(ring, 64)
+    for index in range(12):
+        case.packet(ring, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+
+
+def settled_packets(case, ring, pdfs, length=256, settle_ns=100):
+    for pdf in pdfs:
+        case.packet(ring, length, pdf)
+        case.emit("idle %d" % settle_ns)
+
+
+def limit_claim_rows(case):
+    """Claims and grants of the line limit: disable, pieces, ended claims, two frames, over-credit
+    fills and back-to-back fills."""
+    case.axi(100, 100, 16)
+    case.enable(0, buffer_lines=64)
+    case.wait()
+
+    case.comment("a disabled ring that holds its limit and never had a descriptor gives all its lines back")
+    case.emit("freeref")
+    case.enable(20)
+    case.wait()
+    settled_packets(case, 20, [PDF_START] + [PDF_MIDDLE] * 32)
+    case.wait()
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.held_lines(20, 129, 129)
+    case.disable(20)
+    case.emit("poll %03x 1 1 10000" % ring_register(20, RING_STATUS))
+    case.emit("freecheck")
+    case.check_counters()
+
+    # Three rings through two open lines evict each other's partial line at every packet, so
+    # ring 21's lines are written in pieces, about four entries to a line.
+    case.comment("a claim written in pieces fits its buffer by host lines, with the drain stopped")
+    case.enable(21, limit=32, buffer_lines=16)
+    case.enable(22, limit=512, buffer_lines=16)
+    case.enable(23, limit=512, buffer_lines=16)
+    case.wait()
+    fill_write_fifo(case)
+    rings = [21, 22, 23]
+    for step in range(48):
+        if step == 16:
+            case.emit("idle 300")
+            case.post(21)
+            case.emit("idle 100")
+        for ring in rings:
+            pdf = PDF_START if step == 0 else PDF_END if step == 47 else PDF_MIDDLE
+            case.packet(ring, 20, pdf)
+    case.emit("idle 400")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    case.post(22)
+    case.post(23)
+    case.wait()
+    case.check_counters()
+
+    case.comment("a descriptor given to a claim whose frame has ended leaves the next frame without a buffer")
+    case.enable(24, limit=16, buffer_lines=64)
+    case.wait()
+    fill_write_fifo(case)
+    settled_packets(case, 24, [PDF_START, PDF_END], length=96)
+    case.post(24)
+    case.emit("idle 200")
+    settled_packets(case, 24, [PDF_START] + [PDF_MIDDLE] * 9)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    case.post(24)
+    case.wait()
+    case.check_counters()
+
+    case.comment("a fill over the credit, while both cached descriptors are claimed and a claim is open, is not granted")
+    case.enable(25, limit=8, buffer_lines=1)
+    case.wait()
+    fill_write_fifo(case)
+    case.post(25)
+    case.post(25)
+    case.emit("idle 100")
+    settled_packets(case, 25, [PDF_START, PDF_MIDDLE, PDF_MIDDLE], length=64)
+    extra = Descriptor(25, case.allocate(64), 1, case.next_tag, case.random.getrandbits(38))
+    case.next_tag += 1
+    case.emit("xdesc %032x" % extra.word())
+    case.engine.count("DESCRIPTOR_DISCARDS")
+    case.emit("idle 100")
+    settled_packets(case, 25, [PDF_MIDDLE] * 8, length=64)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.apb_read(COUNTER_ADDRESS["DESCRIPTOR_DISCARDS"], case.engine.counters["DESCRIPTOR_DISCARDS"])
+    case.release_drain()
+    for _ in range(11):
+        case.post(25)
+    case.wait()
+    case.check_counters()
+
+    case.comment("two fills of one ring in consecutive cycles: the second grant sees the first")
+    case.enable(26, limit=40, buffer_lines=16)
+    case.wait()
+    fill_write_fifo(case)
+    settled_packets(case, 26, [PDF_START] + [PDF_MIDDLE] * 6)
+    case.post(26)
+    case.post(26)
+    case.emit("idle 200")
+    settled_packets(case, 26, [PDF_MIDDLE] * 12)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    for _ in range(4):
+        case.post(26)
+    case.wait()
+    case.check_counters()
+
+    case.comment("two frames wait for descriptors at once: the claim is given up and the descriptors credit none")
+    case.enable(27, limit=24, buffer_lines=8)
+    case.wait()
+    fill_write_fifo(case)
+    settled_packets(case, 27, [PDF_START, PDF_END])
+    settled_packets(case, 27, [PDF_START], length=64)
+    case.post(27)
+    case.post(27)
+    case.emit("idle 200")
+    settled_packets(case, 27, [PDF_MIDDLE] * 6)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    for _ in range(4):
+        case.post(27)
+    case.wait()
+    case.check_counters()
+
+    # Were the buffer in use closed at the reset, the frame's later lines would find no buffer and
+    # reach the limit of 8 while the drain is stopped.
+    case.comment("a host reset in mid-frame leaves the buffer in use, and the lines after it stay covered")
+    case.enable(29, limit=8, buffer_lines=128)
+    case.wait()
+    case.hold_drain(latency=20)
+    case.post(29)
+    for index in range(8):
+        case.packet(29, 256, PDF_START if index == 0 else PDF_MIDDLE)
+    case.emit("idle 800")
+    case.reset(RESET_HOST)
+    for index in range(24):
+        case.packet(29, 256, PDF_END if index == 23 else PDF_MIDDLE)
+    case.emit("idle 800")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.held_lines(29, 37, 96)
+    case.release_drain(latency=20)
+    case.wait()
+    case.clear_counters(["HOST_ERRORS", "FRAMES"])
+    case.check_counters()
+
+    case.comment("a frame across buffers of 3 and 5 lines")
+    case.enable(28, limit=8)
+    case.wait()
+    case.post(28, 3)
+    case.post(28, 5)
+    case.packet(28, 256, PDF_START)
+    case.packet(28, 256, PDF_END)
+    case.post(28, 5)
+    case.post(28, 3)
+    for size, pdf in case.frame_packets(28, 500, sizes=[200, 100, 200]):
+        case.packet(28, size, pdf)
+    case.wait()
+    case.check_counters()
+
+
 def case_backlog(folder):
     case = Case("backlog", 12, 100000)
     case.axi(100, 100, 16)
@@ -786,6 +951,7 @@ def case_backlog(folder):
     case.held_lines(2, 129, 512)
     case.wait()
     case.check_counters()
+    limit_claim_rows(case)
     return case.finish(folder)
 
 
