@@ -296,10 +296,12 @@ module rse_store (
   // The claim is a ring's counted entries while they all wait for one descriptor. It gathers entries
   // until its frame ends, and the next descriptor that arrives is given to it. An entry counted behind
   // a claim whose frame has ended gives the claim up, so a ring's counted entries are then counted
-  // until they have left. tail marks a claim whose last entry completed a line.
+  // until they have left. tail marks a claim whose last entry completed a line, and need is the
+  // number of host lines that its entries touch.
   logic [63:0] claim_valid;
   logic [63:0] claim_open;
   logic [63:0] claim_tail;
+  logic [9:0]  claim_need [64];
 
   // per-ring view of the entry being written
   logic [63:0]  ring_counted;
@@ -443,6 +445,9 @@ module rse_store (
   assign append_room_zero = place_needs ? place_slot_zero[place_second] : place_shadow_zero;
 
   logic [9:0] append_count;
+  logic [9:0] append_need;
+  logic       append_tail;
+  logic [9:0] append_need_next;
   logic [9:0] release_count;
   logic [9:0] release_lines;
   logic       release_counted;
@@ -450,10 +455,14 @@ module rse_store (
 
   always_comb begin
     append_count  = 10'd0;
+    append_need   = 10'd0;
+    append_tail   = 1'b0;
     release_count = 10'd0;
     release_lines = 10'd0;
     for (int ring = 0; ring < 64; ring++) begin
       append_count  = append_count | (append_select[ring] ? uncovered[ring] : 10'd0);
+      append_need   = append_need | (append_select[ring] ? claim_need[ring] : 10'd0);
+      append_tail   = append_tail | (append_select[ring] && claim_tail[ring]);
       release_count = release_count | (release_select[ring] ? uncovered[ring] : 10'd0);
       release_lines = release_lines | (release_select[ring] ? ring_lines[10*ring +: 10] : 10'd0);
     end
@@ -464,6 +473,9 @@ module rse_store (
   assign append_room_next   = append_line ? append_room_less : append_room;
   assign append_count_next  = append_count + 10'd1;
 
+  // an entry that joins a claim starts a host line when the entry before it completed one
+  assign append_need_next   = append_need + 10'(append_tail);
+
   // Counted entries are always the newest that a ring holds, so the entry that leaves was counted
   // when every entry held, this one included, is counted.
   assign release_counted    = release_valid && (release_count == release_lines + 10'd1);
@@ -471,16 +483,19 @@ module rse_store (
 
   // shared next values for the granted ring
   logic [9:0] grant_count;
+  logic [9:0] grant_need;
   logic       grant_tail;
   logic       grant_open;
   logic       grant_release;
 
   always_comb begin
     grant_count = 10'd0;
+    grant_need  = 10'd0;
     grant_tail  = 1'b0;
     grant_open  = 1'b0;
     for (int ring = 0; ring < 64; ring++) begin
       grant_count = grant_count | (grant_select[ring] ? uncovered[ring] : 10'd0);
+      grant_need  = grant_need | (grant_select[ring] ? claim_need[ring] : 10'd0);
       grant_tail  = grant_tail | (grant_select[ring] && claim_tail[ring]);
       grant_open  = grant_open | (grant_select[ring] && claim_open[ring]);
     end
@@ -489,24 +504,24 @@ module rse_store (
   // a counted entry that leaves in the same cycle belongs to the claim
   assign grant_release = release_counted && |(release_select & grant_select);
 
-  // Every entry of the claim but its last completes a line, unless a line was written in pieces, so
-  // the claim takes as many lines as it has entries, at most. It fits the buffer when those leave room
-  // for its last entry, and the count drops to zero. A claim that does not fit gives the buffer its
-  // first lines, and one entry for each of them leaves the count; the drain takes off the pieces that
-  // the buffer holds beyond those as they leave. A 64 KB buffer has 1024 lines, one more than the
-  // count can hold.
+  // The claim fits the buffer when the host lines that its entries touch are no more than the
+  // buffer's, and the count drops to zero. A claim that does not fit gives the buffer its first lines,
+  // and one entry for each of them leaves the count; the drain takes off the pieces that the buffer
+  // holds beyond those as they leave. A 64 KB buffer has 1024 lines, one more than the count can hold.
   logic        grant_fit;
   logic [10:0] grant_lines;
   logic [9:0]  grant_less;
   logic [9:0]  grant_less_one;
   logic [9:0]  grant_count_next;
+  logic [9:0]  grant_need_next;
   logic        grant_buffer_next;
   logic [10:0] grant_room_next;
 
   assign grant_lines       = 11'(grant_size) + 11'd1;
-  assign grant_fit         = 11'(grant_count) <= grant_lines;
-  assign grant_buffer_next = grant_open && !(grant_tail && (11'(grant_count) == grant_lines));
-  assign grant_room_next   = grant_lines - 11'(grant_count) - 11'(grant_tail);
+  assign grant_fit         = 11'(grant_need) <= grant_lines;
+  assign grant_buffer_next = grant_open && !(grant_tail && (11'(grant_need) == grant_lines));
+  assign grant_room_next   = grant_lines - 11'(grant_need) - 11'(grant_tail);
+  assign grant_need_next   = grant_need - grant_lines[9:0];
 
   // both differences are formed and the late release only selects one
   assign grant_less       = grant_count - grant_lines[9:0];
@@ -551,17 +566,19 @@ module rse_store (
           uncovered[ring] <= release_count_next;
         end
 
-        // A claim with a line written in pieces takes fewer lines than its count, so a grant can
-        // leave it open with entries that the buffer holds after all. The drain lets those go, and
-        // the restart after the last one ends the claim.
+        // A grant that does not fit takes one entry off the count for each line of the buffer, which
+        // can hold more entries than that when lines were written in pieces. The drain lets those go,
+        // and the restart after the last one ends the claim.
         if (cleared || restarts) begin
           claim_valid[ring] <= 1'b0;
         end else if (grant_now[ring]) begin
           claim_valid[ring] <= !grant_fit;
+          claim_need[ring]  <= grant_need_next;
         end else if (opens || joins) begin
           claim_valid[ring] <= opens || claim_open[ring];
           claim_open[ring]  <= !append_end;
           claim_tail[ring]  <= append_line;
+          claim_need[ring]  <= opens ? 10'd1 : append_need_next;
         end
 
         // placement
@@ -603,7 +620,10 @@ module rse_store (
   logic [63:0] count_over;
   logic [63:0] claim_cached;
 
+  logic [63:0] need_over;
+
   for (genvar ring = 0; ring < 64; ring++) begin : g_check
+    assign need_over[ring]    = claim_valid[ring] && (claim_need[ring] > uncovered[ring]);
     assign claimed_none[ring] = shadow_claimed[ring] == 2'd0;
     assign count_over[ring]   = uncovered[ring] > ring_lines[10*ring +: 10] + 10'd1;
     assign claim_cached[ring] = ring_cached[2*ring +: 2] == shadow_claimed[ring];
@@ -637,6 +657,9 @@ module rse_store (
   // a claim holds at least one counted entry, and every cached descriptor is claimed ahead of it
   assert property (@(posedge clk) disable iff (rst) (claim_valid & ~ring_backlog) == '0);
   assert property (@(posedge clk) disable iff (rst) (claim_valid & ~grant_select & ~claim_cached) == '0);
+
+  // every host line of a claim holds at least one of its counted entries
+  assert property (@(posedge clk) disable iff (rst) need_over == '0);
 
   // a grant never meets an entry of its ring
   assert property (@(posedge clk) disable iff (rst) (grant_now & append_select) == '0);
