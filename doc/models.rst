@@ -6,7 +6,7 @@ Two Murphi models check the ring protocol of Murrelet-RSE ahead of its RTL. ``mo
 Message model
 -------------
 
-The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF packet, a whole frame, an SOF inside an open frame (the case of a lost EOF), a continuation outside a frame, and packets with too few or too many beats. Its descriptors name buffers of one or two lines, and it can be disabled, re-enabled, or run out of buffers for good. Ring 1 carries whole one-line frames into one-line buffers and loads the shared resources. Each packet carries one line of payload, and frames are at most two lines long.
+The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF packet, a whole frame, an SOF inside an open frame (the case of a lost EOF), a continuation outside a frame, and packets with too few or too many beats. Its descriptors name buffers of one or two lines, and it can be disabled, re-enabled, or run out of buffers for good. Ring 1 carries whole one-line frames into one-line buffers and loads the shared resources. Each packet carries one line of payload, and frames are at most two lines long. An SOF packet of ring 0 outside a frame may store its line as two entries, a piece that the open-line store evicted and the rest of the line, so a claim can hold a line written in pieces.
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +38,11 @@ The model checks the following:
 * credits: the ring manager never holds more than two for a ring,
 * deadlock (a liveness property): from every reachable state, a state can be reached in which the link accepts packets and every ring that still has buffers has drained.
 
-The line limit takes one of several forms, chosen by five constants. With ``LIMIT_UNCOVERED`` true it applies to the uncovered lines. ``COUNT_AT_STORE`` true, the committed setting, keeps the count as the engine does. Each entry is marked when it is stored: placed, when the ring has no counted entry and the drain can place it in the ring's buffers as they stand; in the claim, when it opens the claim or joins it while the claim's frame is open; and waiting otherwise, which also turns the claim's entries to waiting. A descriptor that fills is given to the claim, whose entries that its buffer takes become placed. ``GRANT_TO_CLAIM`` false gives it to none, the rule before review row T1. With ``COUNT_AT_STORE`` false the count is formed afresh at each check: ``COVER_BY_PLACEMENT`` true counts as covered only the entries that the drain can place in the ring's buffers as they stand, so a frame end gives up the rest of its buffer and an end marker without a buffer in use takes a whole descriptor, and ``COVER_BY_PLACEMENT`` false takes the entries held less the free lines of the buffer in use and of the cached descriptors, floored at zero. With ``LIMIT_UNCOVERED`` false the limit applies to every entry held, and ``LIMIT_WITH_BUFFER`` true then restricts it to rings without buffers.
+The line limit takes one of several forms, chosen by five constants. With ``LIMIT_UNCOVERED`` true it applies to the uncovered lines. ``COUNT_AT_STORE`` true, the committed setting, keeps the count as the engine does. Each entry is marked when it is stored: placed, when the ring has no counted entry and the drain can place it in the ring's buffers as they stand; in the claim, when it opens the claim or joins it while the claim's frame is open; and waiting otherwise, which also turns the claim's entries to waiting. A descriptor that fills is given to the claim, whose entries that its buffer takes become placed. ``GRANT_TO_CLAIM`` false gives it to none, the rule before review row T1. ``NEED_IN_LINES`` true judges the claim by the host lines that its entries touch, so the two pieces of a line take one line of the buffer, and false takes one line for each entry, the rule before review row U2. With ``COUNT_AT_STORE`` false the count is formed afresh at each check: ``COVER_BY_PLACEMENT`` true counts as covered only the entries that the drain can place in the ring's buffers as they stand, so a frame end gives up the rest of its buffer and an end marker without a buffer in use takes a whole descriptor, and ``COVER_BY_PLACEMENT`` false takes the entries held less the free lines of the buffer in use and of the cached descriptors, floored at zero. With ``LIMIT_UNCOVERED`` false the limit applies to every entry held, and ``LIMIT_WITH_BUFFER`` true then restricts it to rings without buffers.
 
-Three invariants check the count kept at store against a placement of every held entry afresh: the count is never below the entries that the placement leaves without a buffer, it equals them while no entry is waiting, and counted entries are always the newest that a ring holds. The engine relies on the last one to tell from its count alone whether an entry that leaves was counted. Every payload entry of the model fills one line, so the claim's lines are exactly its entries, as the engine takes them.
+Three invariants check the count kept at store against a placement of every held entry afresh: the count is never below the entries that the placement leaves without a buffer, it equals them while no entry is waiting, and counted entries are always the newest that a ring holds. The engine relies on the last one to tell from its count alone whether an entry that leaves was counted.
 
-Partial lines, evictions from the open-line store, packets longer than one line, host write errors and resets are not modelled. Ring 0 has two host buffers, so it holds at most four free host lines. With three, the runs of the uncovered-lines limit did not finish in 300 s, as the table of runs shows.
+Partial lines other than the split first line, packets longer than one line, host write errors and resets are not modelled. Ring 0 has two host buffers, so it holds at most four free host lines. With three, the runs of the uncovered-lines limit did not finish in 300 s, as the table of runs shows.
 
 Pipeline model
 --------------
@@ -66,6 +66,7 @@ Each of these rules was needed to write a model that passes, and the specificati
 8. With the write-back registered and the old word read on a same-cycle collision, a read issued at A1 misses the updates of the three packets ahead of it. A3 therefore compares against the results at A4, A5 and A6, newest first.
 9. Nothing past A1 waits, so the queue must hold the lines of every operation that can still reach A6 after the last cycle with room. With ``tl_ready`` registered behind that room these are eight operations, and the queue with its output register needs 3 + 16 = 19 places. With 18 places, or with room up to 4 lines, the model finds an overflow.
 10. A configuration access may take A1 only ahead of a beat that has not yet waited. Otherwise two accesses two cycles apart hold one beat at A1 twice.
+11. A claim must be judged by the host lines that its entries touch. Taken as one line for each entry, a claim with a line written in pieces is found too big for a buffer that takes it whole, and its entries stay counted.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -104,6 +105,9 @@ Counterexamples and testbench cases
    * - ``GRANT_TO_CLAIM`` false (a descriptor that arrives is given to no counted entry)
      - ring 0 is enabled and posts a one-line descriptor, which waits on the descriptor link; an SOF packet arrives first and its line is counted; the descriptor fills and the line stays counted although the buffer takes it
      - the limit run's ring 3, limit 64, with ``axi_awready`` low and the drain stopped behind ring 0's frame: a 256-byte SOF packet, its one 64 KB descriptor filled 12 cycles after the first line, then 40 continuation packets; expect no discard with more than 64 lines held, and every byte written once ``axi_awready`` rises. Ring 7, limit 5, 64-byte buffers, sends a frame longer than its two late descriptors under the same stall; expect one discard after three more one-line packets. Every spare ring, limit 1, 4-line buffers, gets its first descriptor after its first line and its second one later; expect no discard through seven lines. On the RTL before the grant ring 3 was closed at the limit after 17 packets and ring 7 after one
+   * - ``NEED_IN_LINES`` false (a claim needs a line for each entry)
+     - ring 0's SOF packet stores its line as an evicted piece and the rest of the line, both counted in the claim; a one-line descriptor fills, and by entries the claim needs two lines, so the buffer is given the piece alone and the rest of the line stays counted although the buffer takes it
+     - the backlog run's rings 21, 22 and 23, with ``OPEN_LINES`` 2, send 20-byte packets in turn with the drain stopped, so ring 21's lines are written in about four pieces each; ring 21, limit 32, gets one 16-line descriptor after 16 of its 48 packets; expect its 15-line frame written whole with no discard. On the RTL before the need, ring 21's frame was closed at the limit with 800 of its 960 bytes
    * - ``IDLE_AFTER_LINK`` false (idle after the B responses alone)
      - ring 0 has one cached descriptor and is disabled; its zero-byte status 5 completion waits on the completion link while idle rises, and the ring is enabled again with that buffer still outstanding
      - ring 5 with one cached descriptor is disabled while ``cl_ready`` is held low; RING_STATUS.idle must stay 0 until the status 5 completion has been transferred
@@ -111,7 +115,7 @@ Counterexamples and testbench cases
 Runs
 ----
 
-Times are for four threads, except those of the pipeline model, which are for two, and those of the count kept at store, which are for three. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
+Times are for four threads, except those of the pipeline model, which are for two, and those of the count kept at store and of the split first line, which are for three. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +126,17 @@ Times are for four threads, except those of the pipeline model, which are for tw
      - Time
      - Result
    * - messages
-     - as committed (``COUNT_AT_STORE`` true)
+     - as committed (``NEED_IN_LINES`` true, split first line)
+     - 3,301,132
+     - 222 s
+     - no error
+   * - messages
+     - ``NEED_IN_LINES`` false
+     - 117
+     - below 1 s
+     - count above the unplaced entries with none waiting
+   * - messages
+     - ``COUNT_AT_STORE`` true, before the split first line
      - 2,264,684
      - 169 s
      - no error
@@ -217,7 +231,7 @@ Times are for four threads, except those of the pipeline model, which are for tw
      - below 1 s
      - offset missed
 
-The RTL keeps the count incrementally, as the committed model does. Where a line is written in pieces, which the model leaves out, it takes the claim to need a line for each entry, so its count can be higher than the model's but never lower, and it discards no later than the model does.
+The RTL keeps the count incrementally, as the committed model does, and keeps the claim's need in host lines. After a grant that does not fit, the model marks every entry of the buffer's lines placed, while the RTL takes one entry off its count for each of those lines and the rest as the drain takes them. Where those lines were written in pieces the RTL's count is then higher than the model's, never lower, and it discards no later than the model does.
 
 Write FIFO flush proof
 ----------------------

@@ -35,6 +35,10 @@ const
   -- ring's counted entries have all left, the rule before the claim
   GRANT_TO_CLAIM: true;
 
+  -- a grant judges the claim by the host lines that its entries touch;
+  -- false takes one line for each entry, as before the claim's need
+  NEED_IN_LINES: true;
+
 type
   ring_t: 0..RINGS-1;
   tag_t: 0..BUFFERS-1;
@@ -48,6 +52,7 @@ type
 
   entry_t: record
     empty: boolean;
+    piece: boolean;
     seq: seq_t;
     last: boolean;
     status: status_t;
@@ -61,6 +66,7 @@ type
 
   axi_t: record
     complete: boolean;
+    piece: boolean;
     ring: ring_t;
     tag: tag_t;
     seq: seq_t;
@@ -211,7 +217,7 @@ begin
       total := total + 1;
       if drain[r].list[i].empty then
         open := false;
-      else
+      elsif !drain[r].list[i].piece then
         room := room - 1;
         open := room > 0 & !drain[r].list[i].last;
       end;
@@ -279,7 +285,7 @@ end;
 -- so that every counted entry of the ring waits until it leaves. Else it
 -- is placed, or opens the claim when the ring's buffers cannot take it.
 -- Entries of a ring being disabled are neither.
-procedure push_entry(r: ring_t; empty: boolean; seq: seq_t; last: boolean; status: status_t);
+procedure push_entry(r: ring_t; empty: boolean; piece: boolean; seq: seq_t; last: boolean; status: status_t);
 var mark: mark_t;
 begin
   assert used_lines() < LINES "frame buffer overflow";
@@ -300,6 +306,7 @@ begin
   end;
   alias e: drain[r].list[drain[r].count] do
     e.empty := empty;
+    e.piece := piece;
     if empty then
       undefine e.seq;
     else
@@ -327,7 +334,7 @@ begin
       drain[r].list[i].mark := PLACED;
       if drain[r].list[i].empty then
         open := false;
-      else
+      elsif !drain[r].list[i].piece | !NEED_IN_LINES then
         room := room - 1;
         open := room > 0 & !drain[r].list[i].last;
       end;
@@ -411,11 +418,12 @@ end;
 
 -- axi write queue, a completion waits behind the writes before it
 
-procedure push_write(r: ring_t; tag: tag_t; seq: seq_t);
+procedure push_write(r: ring_t; tag: tag_t; seq: seq_t; piece: boolean);
 begin
   assert axi_count < AXI_DEPTH "axi queue overflow";
   alias w: axi[axi_count] do
     w.complete := false;
+    w.piece := piece;
     w.ring := r;
     w.tag := tag;
     w.seq := seq;
@@ -431,6 +439,7 @@ begin
   assert axi_count < AXI_DEPTH "axi queue overflow";
   alias w: axi[axi_count] do
     w.complete := true;
+    w.piece := false;
     w.ring := r;
     w.tag := tag;
     undefine w.seq;
@@ -456,12 +465,12 @@ end;
 
 procedure close_frame(r: ring_t; status: status_t);
 begin
-  push_entry(r, true, 0, true, status);
+  push_entry(r, true, false, 0, true, status);
   arrival[r].inside := false;
   undefine arrival[r].seq;
 end;
 
-procedure accept_packet(r: ring_t; kind: kind_t; fault: error_t);
+procedure accept_packet(r: ring_t; kind: kind_t; fault: error_t; split: boolean);
 var start: boolean;
 var finish: boolean;
 var seq: seq_t;
@@ -494,19 +503,22 @@ begin
 
   -- payload line
   seq := arrival[r].seq;
+  if split then
+    push_entry(r, false, true, seq, false, GOOD);
+  end;
   if fault = SHORT then
-    push_entry(r, false, seq, true, LENGTH);
+    push_entry(r, false, false, seq, true, LENGTH);
     arrival[r].inside := false;
   elsif fault = LONG then
-    push_entry(r, false, seq, false, GOOD);
+    push_entry(r, false, false, seq, false, GOOD);
     arrival[r].seq := seq + 1;
     tail_count := 1;
     tail_ring := r;
   elsif finish then
-    push_entry(r, false, seq, true, GOOD);
+    push_entry(r, false, false, seq, true, GOOD);
     arrival[r].inside := false;
   else
-    push_entry(r, false, seq, false, GOOD);
+    push_entry(r, false, false, seq, false, GOOD);
     arrival[r].seq := seq + 1;
   end;
   if !arrival[r].inside then
@@ -562,15 +574,20 @@ end;
 -- run out of buffers, while ring 1 carries whole one-line frames into
 -- one-line buffers to load the shared frame buffer, axi queue and link
 
-ruleset r: ring_t; kind: kind_t; fault: error_t do
+-- A split SOF packet of ring 0 stores its line as two entries, the piece
+-- that the open-line store evicted and the rest of the line, which is how
+-- a line comes to be written in pieces. It has no truncation marker, so
+-- it adds two entries at most, as every other packet does.
+ruleset r: ring_t; kind: kind_t; fault: error_t; split: boolean do
   rule "packet"
     link_open() & tail_count = 0
     & (r = 0 | kind = WHOLE & fault = NONE)
     & (kind = START | kind = WHOLE | isundefined(arrival[r].seq) | arrival[r].seq < FRAME_LINES)
     & (fault = NONE | kind != START)
+    & (!split | r = 0 & kind = START & fault = NONE & !arrival[r].inside)
   ==>
   begin
-    accept_packet(r, kind, fault);
+    accept_packet(r, kind, fault, split);
   end;
 end;
 
@@ -669,7 +686,7 @@ ruleset r: ring_t do
       end;
     end;
     drain[r].disabling := true;
-    push_entry(r, true, 0, true, DISABLED);
+    push_entry(r, true, false, 0, true, DISABLED);
   end;
 
   rule "enable ring"
@@ -762,7 +779,9 @@ end;
 
 function writes_needed(r: ring_t): 1..2;
 begin
-  if drain[r].list[0].last then
+  if drain[r].list[0].piece then
+    return 1;
+  elsif drain[r].list[0].last then
     return 2;
   elsif drain[r].in_use & drain[r].offset + 1 = drain[r].current.size then
     return 2;
@@ -786,9 +805,11 @@ ruleset r: ring_t do
       take_descriptor(r);
       send_credit(r);
     end;
-    push_write(r, drain[r].current.tag, e.seq);
-    drain[r].offset := drain[r].offset + 1;
-    if e.last | drain[r].offset = drain[r].current.size then
+    push_write(r, drain[r].current.tag, e.seq, e.piece);
+    if !e.piece then
+      drain[r].offset := drain[r].offset + 1;
+    end;
+    if !e.piece & (e.last | drain[r].offset = drain[r].current.size) then
       push_completion(r, drain[r].current.tag, drain[r].offset, e.status, e.last);
       release_buffer(r);
     end;
@@ -876,9 +897,12 @@ begin
       else
         assert manager[r].next = w.seq "line out of order in its buffer";
       end;
-      b.written := b.written + 1;
-      manager[r].next := w.seq + 1;
-      manager[r].open := false;
+      -- the rest of a line written in pieces follows at the same place
+      if !w.piece then
+        b.written := b.written + 1;
+        manager[r].next := w.seq + 1;
+        manager[r].open := false;
+      end;
     end;
   end;
   pop_axi();
