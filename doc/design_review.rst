@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan, T1 to T3 from the review of the later changes to the line limit, the stall and the open-line store).
+Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan, T1 to T3 from the review of the later changes to the line limit, the stall and the open-line store, U1 to U10 from the review of the line-limit claim).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,53 @@ Each row is a fault found by working a concrete case through the design before i
      - low
      - The interface says that the reset value suits two such rings.
      - none: a rule for software
+   * - U1
+     - Ring 5 (RING_LIMIT 128) never gets a descriptor and holds 156 counted entries when it is disabled, which queues its status 5 marker behind them. Read as written, the drain scheduler considers only rings with a buffer in use or a cached descriptor, so the ring is never drained, its lines are never freed and RING_STATUS.idle never rises. Three such rings hold 474 lines, above the 430 left by the tails and the reserve, and the link stalls for every ring.
+     - critical
+     - None in the RTL: the drain's readiness already takes a ring with lines while its disable is under way, drops its lines without a buffer and takes its marker with no descriptor. The specification's scheduler rule and pick stage now name the disable, and the interface says that a ring without buffers gives its lines back.
+     - backlog (ring 20 holds 129 entries at the reset limit without a descriptor and is disabled; idle must rise within 10,000 ns and the free lines return to their value before the enable); passes on the RTL before and after U2
+   * - U2
+     - ``OPEN_LINES`` 2 and rings r, a and b sending 20-byte packets in turn, so r's lines are evicted while partial and written in about four pieces each. With the drain stopped, r's one buffer arrives when r holds 25 host lines in about 100 entries. The grant took the claim to need a line for each entry, found the buffer too small, took off as many entries as the buffer has lines and left the claim open, so r's later entries were counted and its frame, which the buffer takes whole, was closed at the limit.
+     - serious
+     - The store keeps each claim's need, the host lines that its entries touch, and a grant fits when the need is at most the buffer's lines. The need costs 10 flops a ring and is selected beside the count, from flops, on the append and the grant paths. An assertion checks that a claim never needs more lines than it has counted entries. ``make synth``: 92,771 cells (28,677 flops) against 90,546 (28,037) before.
+     - backlog (rings 21 to 23, ring 21 at limit 32 with one 16-line buffer after 16 of its 48 packets: on the RTL of commit 6051639, BENCH FAIL 16445.000 ns: ring 21 tag 1002: status 3 end 1, expected status 0 end 1, 800 bytes of 960; passes on bf72e17); message model (``NEED_IN_LINES`` false fails its exact-count invariant after 117 states)
+   * - U3
+     - Events of one ring in one cycle: (a) the drain takes the ring's last counted entry while the list manager writes the next entry, which could be neither counted nor placed; (b) the line count and the counted entries rising on different edges, so the drain decrements for an entry it did not take; (c) a grant in the cycle that the drain takes a counted entry, which could take the count below zero to 1023; (d) two consecutive entries of one ring, the second placed from a lookahead that misses the first.
+     - serious
+     - None in the RTL. (a) The entry written in that cycle is counted, since the count is still one, and the restart waits for it to leave. (b) Both counts rise on the edge that ends the list write. (c) The grant folds in the take, and a claim that does not fit has a need above the buffer's lines, so the count stays at zero or above. (d) An entry waits a cycle behind a list write of its own ring, so two entries of one ring are at least two cycles apart. The specification now states all four.
+     - assertions in ``rse_store``, checked in every bench run: count at most the entries held plus the one leaving, need at most the count, lookahead equal to the state at the list write, no grant meeting an entry of its ring; no directed case, because the bench cannot place two events of one ring in a chosen cycle
+   * - U4
+     - Ring r's 256-line buffer is in use with 10 lines pushed and unanswered and no other descriptor when a host reset arrives. If the buffer closed at the reset, the placement would still hold 246 of its lines as free, and the frame's next 246 lines would be neither counted nor covered.
+     - serious
+     - None in the RTL: a host reset does not close the buffer in use. The drain goes on filling it, and it completes with status 4 when it fills or its frame ends, so the placement stays right. The specification and the interface say so.
+     - backlog (ring 29, limit 8, one 128-line buffer, the drain stopped, a host reset after 32 lines and 96 more lines held after it; no discard); resets
+   * - U5
+     - A claim of 3 entries whose frame has ended is given a 64-line buffer. Read literally, the placement continues in that buffer, so the next frame's first 61 lines are placed in a buffer that the drain closed at the frame end and are neither counted nor covered.
+     - medium
+     - None in the RTL: a grant to a claim whose frame has ended leaves the ring without a buffer. The specification and the interface now say so.
+     - backlog (ring 24, limit 16: a 3-line frame, then a 64-line buffer, then a 40-line frame with no descriptor, which is closed at the limit)
+   * - U6
+     - With 100-line buffers, limit 128 and the drain stopped, a 100-line frame and the first line of the next arrive before any descriptor, so the claim is given up with 101 entries counted. Two descriptors then arrive, and the second frame is closed at the limit near its line 28 although the second buffer takes it. The interface's definition of uncovered lines said that such entries stop counting.
+     - medium
+     - None in the RTL: giving descriptors to the oldest counted frame would need a claim for each frame of a ring. The count errs towards discarding, which keeps the other rings running. The interface's definition of uncovered lines now says that a descriptor arriving for a ring without a claim takes no counted entry.
+     - backlog (ring 27, limit 24, 8-line buffers: an 8-line frame and the first line of the next before any descriptor, then two descriptors; the second frame is closed at the limit after 16 more lines, as the reference model gives)
+   * - U7
+     - The specification named the list manager's line counts as the input of the line limit, which compares the uncovered count. One cached 256-line buffer, a 200-line frame, limit 128 and the fabric stalled: with the line count the frame is cut at line 128.
+     - medium
+     - None in the RTL, which compares ``ring_uncovered``. The specification now says so.
+     - limit (ring 3 holds more than 64 lines at limit 64 in two large buffers while the host stalls, with no discard)
+   * - U8
+     - The Frames section put a line at the frame's line index modulo the buffer size, which fails for buffers of different sizes: with buffers of 3 and 5 lines, line 3 of an 8-line frame would go to place 3 of the second buffer.
+     - medium
+     - None in the RTL, whose drain places each line at the next line of the buffer in use. The sentence is replaced.
+     - backlog (ring 28, frames across buffers of 3 and 5 lines and of 5 and 3 lines, host addresses checked)
+   * - U9
+     - A descriptor over the credit, which is written nowhere, could still be given to an open claim if the grant followed the fill handshake, so a claim would be covered by a buffer that does not exist.
+     - low
+     - None in the RTL: the grant follows the cache write (``fill_accept``). The specification and the interface say that only a descriptor written into the cache is given to a claim.
+     - backlog (ring 25, both cached descriptors claimed and a claim open: a descriptor over the credit is discarded and the ring is closed at its limit of 8 as counted without it)
+   * - U10
+     - Two fills of one ring in consecutive cycles: if the second grant read the count and flags from before the first, a claim of 100 entries and two 64-line buffers could end at 36, or below zero.
+     - medium
+     - None in the RTL: each grant is registered a cycle after its fill, so the second reads the state that the first leaves. The specification states it.
+     - backlog (ring 26, limit 40: a 28-line claim, two 16-line buffers sent back to back, then 48 more lines; discarded exactly where the model puts the limit)

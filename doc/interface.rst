@@ -160,11 +160,11 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
 5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
 
-The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring while the ring holds an uncovered entry. An uncovered entry counts until a descriptor takes it or the drain takes it from the frame buffer.
+The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring while the ring holds an uncovered entry. An uncovered entry counts until a descriptor given to its claim takes it, as below, or the drain takes it from the frame buffer. A descriptor that arrives for a ring without a claim takes no counted entry, even one that it will hold.
 
-The uncovered entries of a ring form its claim while they wait for one descriptor: from the first uncovered entry up to the entry that ends its frame. The next descriptor that the ring accepts is given to the claim. A claim of n entries fits a buffer of S lines when n <= S. If it fits, none of the ring's entries is uncovered any more, and later entries are placed after the claim as the drain will place them, in that buffer while it has room and the frame goes on. Otherwise the buffer takes the claim's first S lines, S entries stop counting, and the rest of the claim waits for the next descriptor. An entry that becomes uncovered behind a claim whose frame has ended gives the claim up: the ring's uncovered entries then count until the drain has taken them all, and descriptors that arrive meanwhile are given to none of them. A ring whose entries all have buffers that the engine knows of is therefore not discarded at its limit, however slowly the host accepts writes, as long as at most one of its frames waits for a descriptor, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+The uncovered entries of a ring form its claim while they wait for one descriptor: from the first uncovered entry up to the entry that ends its frame. The next descriptor that the ring accepts into its cache is given to the claim, and a descriptor discarded as over the credit is given to none. The need of a claim is the number of host lines that its entries touch, so a line written in two or more pieces (a line that the open-line store evicted while partial) is one line of the need. A claim fits a buffer of S lines when its need is at most S. If it fits, none of the ring's entries is uncovered any more. While the claim's frame goes on, later entries are placed after the claim as the drain will place them, in that buffer while it has room. A claim whose frame has ended gives up the rest of the buffer, so the ring's next frame needs another descriptor. If the claim does not fit, the buffer takes the claim's first S lines, S entries stop counting, and the rest of the claim waits for the next descriptor. Two descriptors accepted for a ring one after the other are given in that order, the second to what the first leaves of the claim. An entry that becomes uncovered behind a claim whose frame has ended gives the claim up: the ring's uncovered entries then count until the drain has taken them all, and descriptors that arrive meanwhile are given to none of them. A ring whose entries all have buffers that the engine knows of is therefore not discarded at its limit, however slowly the host accepts writes, as long as at most one of its frames waits for a descriptor, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
 
-Note that the limit counts entries, not frames or bytes. A ring whose frames are each shorter than a line takes a descriptor for every frame, and the engine returns a credit for each only as it starts the buffer, so with back-to-back frames such a ring can hold its limit of uncovered entries while descriptors keep arriving. Its packets are then discarded. Two frames of a ring that wait for descriptors at the same time, as after a second SOF whose descriptor is also late, count until the ring's uncovered entries have left, even where descriptors have arrived for them. A claim with a line written in two or more pieces (a line that the open-line store evicted while partial) is still taken to need one line for each of its entries. It can then be found not to fit a buffer that does take it, and its remaining entries count until the drain has taken them, so the count can be higher than the rule above gives, but never lower.
+Note that the limit counts entries, not frames or bytes. A ring whose frames are each shorter than a line takes a descriptor for every frame, and the engine returns a credit for each only as it starts the buffer, so with back-to-back frames such a ring can hold its limit of uncovered entries while descriptors keep arriving. Its packets are then discarded. Two frames of a ring that wait for descriptors at the same time, as after a second SOF whose descriptor is also late, count until the ring's uncovered entries have left, even where descriptors have arrived for them. When a claim that does not fit has lines written in pieces, its first S lines hold more than S entries, and the entries beyond S count until the drain takes them. The count can therefore be higher than the uncovered entries, but never lower.
 
 Frames
 ------
@@ -394,7 +394,7 @@ Enabling and disabling a ring
 
 A ring is enabled by writing 1 to RING_CONTROL.enable while RING_STATUS.idle is 1. The ring then starts outside a frame with two free descriptor slots, and idle falls. A write of 1 while idle is 0 is ignored and ends with ``apb_pslverr``. The masks and line limit may be written at any time.
 
-Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once the ring's entries have left the frame buffer, every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued.
+Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written, also when the ring has no buffer in use and no cached descriptor. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once the ring's entries have left the frame buffer, every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued.
 
 The ring manager writes the disable only after its last descriptor for the ring has been transferred, and sends the ring no descriptor until it enables it again, because a descriptor for a disabled ring is discarded without a completion. A frame whose last buffer completed before the disable gets no further completion, so the ring manager takes a disable as the end of every open frame of the ring.
 
@@ -424,7 +424,7 @@ Each reset input asserts asynchronously, is active low and is released synchrono
      - resets the core domain: every ring disabled and idle, frames, lines, descriptors and pending completions dropped, counters cleared
    * - ``host_rst_n``
      - 20 ns
-     - resets the host domain: AXI writes in flight are abandoned and their buffers complete with status 4
+     - resets the host domain: AXI writes in flight are abandoned and their buffers complete with status 4; the buffer in use stays in use and completes, with status 4, when it fills or its frame ends
    * - ``presetn``
      - 40 ns
      - resets the APB bridge alone; an access in flight is dropped, and registers keep their values
