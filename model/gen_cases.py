@@ -899,6 +899,24 @@ def limit_claim_rows(case):
     case.wait()
     case.check_counters()
 
+    # Ring 45's second frame gives the claim up, and its later entries must not revive it, or the
+    # descriptor that follows would be granted to them and the count would drop.
+    case.comment("a claim given up stays given up through the later entries of the frame behind it")
+    case.enable(45, limit=24, buffer_lines=8)
+    case.wait()
+    fill_write_fifo(case)
+    settled_packets(case, 45, [PDF_START, PDF_END])
+    settled_packets(case, 45, [PDF_START, PDF_MIDDLE, PDF_MIDDLE], length=64)
+    case.post(45)
+    case.emit("idle 200")
+    settled_packets(case, 45, [PDF_MIDDLE] * 6)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    for _ in range(4):
+        case.post(45)
+    case.wait()
+    case.check_counters()
+
     # Were the buffer in use closed at the reset, the frame's later lines would find no buffer and
     # reach the limit of 8 while the drain is stopped.
     case.comment("a host reset in mid-frame leaves the buffer in use, and the lines after it stay covered")
