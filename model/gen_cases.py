@@ -370,6 +370,7 @@ def case_errors(folder):
     case.enable(2, buffer_lines=4)
     case.enable(3, buffer_lines=4)
     case.enable(4, alternate, buffer_lines=2)
+    case.enable(5, buffer_lines=1)
     case.wait()
 
     case.comment("wrong HEC inside a frame and outside")
@@ -436,6 +437,13 @@ def case_errors(folder):
     case.packet(4, 200, alternate.whole)
     case.frame(4, 120, sizes=[120])
     case.wait()
+    case.check_counters()
+
+    case.comment("error responses to two writes in a row, each a buffer of its own, then a good one")
+    for host_error in (True, True, False):
+        case.post(5, host_error=host_error)
+        case.packet(5, 64, PDF_WHOLE)
+        case.wait()
     case.check_counters()
 
     case.comment("descriptor for a disabled ring")
