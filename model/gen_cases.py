@@ -1206,6 +1206,19 @@ def case_resets(folder):
     case.apb_read(ring_register(2, RING_LIMIT), 77, 0x3FF)
     case.wait()
     case.check_counters()
+
+    # With awready mostly low, the writer's spare register often holds a command and a B
+    # response is often in its buffer when the flush for the reset begins.
+    case.comment("core_rst_n swept over mid-traffic with awready low most of the time")
+    for step in range(12):
+        case.axi(25, 100, 20)
+        for _ in range(3):
+            case.frame(1, 512, sizes=[256, 256])
+            case.frame(2, 256, sizes=[256])
+        case.emit("idle %.3f" % (200 + 3.37 * step))
+        case.reset(RESET_CORE)
+        case.axi(100, 100, 20)
+        recover(case, [1, 2], 2)
     return case.finish(folder)
 
 

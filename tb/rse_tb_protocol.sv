@@ -68,6 +68,9 @@ module rse_tb_protocol (
   bit           core_reset_seen = 1'b0;
   bit           host_reset_seen = 1'b0;
 
+  // clk_host cycles since a core reset asserted, until tl_ready rises again, else -1
+  int           core_flush_cycles = -1;
+
   // write shapes: awlen per address, strobes per data burst
   int           aw_lengths[$];
   logic [31:0]  burst_strobes[$][$];
@@ -75,6 +78,7 @@ module rse_tb_protocol (
 
   always @(negedge clk_rst_n or negedge core_rst_n) begin
     core_reset_seen = 1'b1;
+    core_flush_cycles = 0;
     #0.001;
     if (tl_ready || dl_ready || cl_valid)
       fail("tl_ready, dl_ready or cl_valid high after a core reset asserted");
@@ -199,6 +203,15 @@ module rse_tb_protocol (
         fail("bench B response changed before bready took it");
       host_reset_seen = 1'b0;
 
+      // The flush request reaches the writer three clk_host edges after the reset asserts, and
+      // from then on it issues no new address. Three more edges are allowed as margin.
+      if (core_flush_cycles >= 0) begin
+        core_flush_cycles++;
+        if (core_flush_cycles > 6 && axi_awvalid && !aw_held)
+          fail($sformatf("new AXI address %h %0d clk_host cycles after a core reset asserted", axi_awaddr,
+                         core_flush_cycles));
+      end
+
       if (axi_awvalid && axi_awready) begin
         if (axi_awid != 0 || axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awcache != 4'b0011 ||
             axi_awprot != 3'b000)
@@ -228,6 +241,9 @@ module rse_tb_protocol (
       b_held_value = {axi_bid, axi_bresp};
     end
   end
+
+  always @(posedge tl_ready)
+    core_flush_cycles = -1;
 
   // output changes against the rising edges of their clocks
   realtime g4_rise = -1.0;
