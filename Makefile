@@ -62,7 +62,7 @@ proof:
 
 .PHONY: proof_writer
 
-# the AXI writer against its version before the AW spare entry and the B buffer, outside CI;
+# the AXI writer against its version before the W skid, the AW spare entry and the B buffer, outside CI;
 # the unflushed task must fail
 proof_writer:
 	mkdir -p build/formal

@@ -241,7 +241,7 @@ Write FIFO flush proof
 AXI writer proof
 ----------------
 
-``make proof_writer`` runs a SymbiYosys proof (``formal/axi_writer.sby``, abc pdr, outside CI) of ``rse_axi_writer`` against its version before the spare address register and the B buffer (``formal/axi_writer_reference.sv``). Both writers read one command queue of four entries through their own pointers, and every other input is free. The queue is emptied while reset or flush is high, because the write FIFO shows no command during a flush and is empty after it.
+``make proof_writer`` runs a SymbiYosys proof (``formal/axi_writer.sby``, abc pdr, outside CI) of ``rse_axi_writer`` against its version before the W skid buffer, the spare address register and the B buffer (``formal/axi_writer_reference.sv``). Both writers read one command queue of four entries through their own pointers, and every other input is free. The queue is emptied while reset or flush is high, because the write FIFO shows no command during a flush and is empty after it.
 
 .. list-table:: Tasks of the AXI writer proof
    :header-rows: 1

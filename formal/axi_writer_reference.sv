@@ -1,4 +1,4 @@
-// rse_axi_writer as of cc60883, before the AW spare entry and the B buffer, kept as the reference of axi_writer.sby
+// rse_axi_writer as of cc60883, before the W skid buffer, the AW spare entry and the B buffer, kept as the reference of axi_writer.sby
 module rse_axi_writer_reference (
   input  logic         clk,
   input  logic         rst,
