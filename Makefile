@@ -53,6 +53,13 @@ rate_pulse:
 scan_shift:
 	python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST))
 
+.PHONY: backlog_reset_limit
+
+# the backlog run's frames at the reset limit, on the sign-off bench built alone; it fails,
+# as signoff/pending lists under line_limit_frames
+backlog_reset_limit:
+	python3 scripts/bench_case.py backlog_reset_limit
+
 .PHONY: proof
 
 # the flush proof of the write FIFO, outside CI; the unassumed task must fail

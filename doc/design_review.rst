@@ -91,7 +91,7 @@ Each row is a fault found by working a concrete case through the design before i
      - Ring 3 (limit 64, 64 KB buffers) stores its first entry a few cycles before its first descriptor arrives, so that entry and every later one count as uncovered until the ring holds nothing. The fabric then holds ``axi_awready`` low, the ring never empties, and about 0.41 us later its packets are discarded at the limit although one cached buffer has about 1,000 free lines. The same follows whenever a frame starts while both cached descriptors are claimed and a refill is on its way. It also follows with no stall at all: one ring sending back-to-back 13-byte whole frames at the reset limit of 128, with ``axi_awready`` always high and a B latency of 16 cycles, has packets discarded at the limit after about 2 us (the bench sees host bytes missing), because the drain and the descriptor refills fall behind the link and the backlog reaches the limit. The same case passes at limit 512. The reference model does not predict discards, so no bench case sends it.
      - serious
      - The counted entries of a ring are its claim while they wait for one descriptor, and the next descriptor that fills is given to it a cycle later: if the claim's entries fit, the count drops to zero, and otherwise the buffer's lines leave it. A second frame counted behind the claim gives it up, and the count then stays until the ring's counted entries have left. This takes three flops a ring; the drain tells a counted entry from the count alone, since counted entries are always the newest, and the list entries lose their mark. Before the change (commit 21dec6a) the limit run closed ring 3 at the limit after 17 packets with 69 lines counted beside a cached 64 KB descriptor. The 13-byte frames are not a fault of the count: each takes a descriptor, the drain takes one every 5.5 cycles, two per descriptor round trip, so at limit 128 the ring holds 128 entries with two descriptors known after about 0.45 us, and the rule must discard it to keep review row R6's guarantee. The specification states this bound.
-     - limit (ring 3 with its descriptor 12 cycles after its first line under a stall, ring 7 with a frame longer than its two late 64-byte buffers, and every spare ring with a second descriptor after a late first); message model (``GRANT_TO_CLAIM`` false fails its exact-count invariant); backlog (the 13-byte frames at limit 512, more than 128 entries held and every frame written)
+     - limit (ring 3 with its descriptor 12 cycles after its first line under a stall, ring 7 with a frame longer than its two late 64-byte buffers, and every spare ring with a second descriptor after a late first); message model (``GRANT_TO_CLAIM`` false fails its exact-count invariant); backlog (the 13-byte frames at limit 512, more than 128 entries held and every frame written); ``make backlog_reset_limit`` (the same frames at the reset limit, expecting every frame written, which fails as listed in ``signoff/pending``)
    * - T2
      - With ``OPEN_LINES`` at 2, four rings at offset 56 send one-beat continuation packets in turn, each releasing two lines. The queue fills in about four beats and the stall holds beats already past A1, which then reach the open-line store 7 or 8 cycles after the port.
      - medium

@@ -961,6 +961,13 @@ def limit_claim_rows(case):
     case.check_counters()
 
 
+def thirteen_byte_frames(case):
+    case.comment("one ring of back-to-back 13-byte whole frames, which outruns its descriptors")
+    for _ in range(1000):
+        case.post(2)
+        case.packet(2, 13, PDF_WHOLE)
+
+
 def case_backlog(folder):
     case = Case("backlog", 12, 100000)
     case.axi(100, 100, 16)
@@ -969,15 +976,24 @@ def case_backlog(folder):
     # rule requires. At 512 the link stalls at the reserve instead and no packet is lost.
     case.enable(2, limit=512, buffer_lines=1)
     case.wait()
-    case.comment("one ring of back-to-back 13-byte whole frames, which outruns its descriptors")
-    for _ in range(1000):
-        case.post(2)
-        case.packet(2, 13, PDF_WHOLE)
+    thirteen_byte_frames(case)
     case.emit("idle 800")
     case.held_lines(2, 129, 512)
     case.wait()
     case.check_counters()
     limit_claim_rows(case)
+    return case.finish(folder)
+
+
+def case_backlog_reset_limit(folder):
+    """The backlog run's frames at the reset limit, where the RTL discards them (signoff/pending)."""
+    case = Case("backlog_reset_limit", 12, 100000)
+    case.axi(100, 100, 16)
+    case.enable(2, buffer_lines=1)
+    case.wait()
+    thirteen_byte_frames(case)
+    case.wait()
+    case.check_counters()
     return case.finish(folder)
 
 
@@ -1662,6 +1678,7 @@ def case_review(folder):
 CASES = [
     case_workload, case_interleave, case_errors, case_credits, case_limit, case_forward,
     case_resets, case_reset_lengths, case_rate, case_registers, case_review, case_backlog,
+    case_backlog_reset_limit,
 ]
 
 

@@ -79,6 +79,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make rate_pulse`, `scan_shift` | the clk_core pulse check through a rate switch, and the scan shift simulation (`NETLIST` names a gate netlist) |
 | `make bumps` | the supply feed points under the bumps, from the final database |
 | `make xcheck` | the four-state reset check in Icarus |
+| `make backlog_reset_limit` | the backlog run's frames at the reset limit of 128 on the sign-off bench, built alone with the sign-off command's Verilator flags; it fails, as `signoff/pending` lists (`line_limit_frames`) |
 | `make model`, `proof` | the Murphi protocol models, and the proof that the write crossing's flush never sees a write half done (outside CI) |
 | `make picture` | the layout picture above, from the placed database |
 
@@ -99,6 +100,6 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim (three flops a ring) and its need in host lines (ten flops a ring) raise the synthesized count from 87,070 (run 16) to 93,405 at 54cf9f3, under the 100,000 ceiling, so the next final netlist may pass the planned size; `make check_layout` fails it if not.
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
-- One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard (`line_limit_frames` in `signoff/pending`). The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
+- One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - Mutants that survive on 54cf9f3 (27 of 30 and 18 of 20 caught): `claim_tail` at a clear or restart in `rse_store` (by reasoning equivalent, since `claim_tail` is read only while a claim is valid and every new claim rewrites it; not proved), the aligner's byte enable 32 of a spilled line stuck at 1 (writes only a byte that a later byte overwrites or that gets no strobe), `tables_ready` stuck at 1 in `rse_arrival` (raises `tl_ready` one cycle earlier within the interface's 300 cycles), `!in_write` in the write crossing's flush (shown unable to reach the ports by `make proof`), and the streaming term of `head_new` in `rse_ingress` (a configuration access then waits for a gap in traffic, which the interface does not bound). Only the fourth has a proof.
 - CI took 49 min 34 s on a clean clone of 6c5eeec (mean load 15 with other work on the machine) against its 20-minute aim. Placement alone takes 27 to 34 minutes, most of it the first timing-driven repair inside global placement on one thread.
