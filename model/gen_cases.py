@@ -775,6 +775,40 @@ def case_limit(folder):
         case.packet(ring, 64, PDF_END)
     case.wait()
     case.check_counters()
+
+    # Ring 38's claim ends on the first piece of a line that the open-line store evicts, so the
+    # claim's last entry completes no line. Its late 128-byte buffer then takes exactly the frame,
+    # and the next frame exactly the second buffer, at limit 1 with the drain stopped.
+    case.comment("ring 38's late buffer takes a claim that ends on an evicted piece of a line")
+    case.axi(0, 100, 16)
+    case.post(0, 64)
+    for index in range(12):
+        case.packet(0, 256, PDF_START if index == 0 else PDF_END if index == 11 else PDF_MIDDLE)
+    case.emit("idle 800")
+    case.buffer_lines[38] = 2
+    for ring in (39, 40):
+        case.post(ring)
+    case.packet(38, 40, PDF_START)
+    case.packet(39, 20, PDF_START)
+    case.packet(40, 20, PDF_START)
+    case.emit("idle 100")
+    case.post(38)
+    case.emit("idle 100")
+    case.packet(38, 24, PDF_MIDDLE)
+    case.packet(38, 64, PDF_END)
+    case.emit("idle 100")
+    case.post(38)
+    case.emit("idle 100")
+    case.packet(38, 64, PDF_START)
+    case.emit("idle 100")
+    case.packet(38, 64, PDF_END)
+    case.emit("idle 100")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.axi(100, 100, 16)
+    for ring in (39, 40):
+        case.packet(ring, 20, PDF_END)
+    case.wait()
+    case.check_counters()
     return case.finish(folder)
 
 
