@@ -74,13 +74,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
 | `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire: chosen in `flow/eco_vt.tcl` and made on the routed database in `flow/eco_vt_apply.tcl`), and the final database with GDS, LEF, netlist and SPEF |
 | `make views` | Liberty for each mode and corner and the SDC as read, beside the final stage's files in `build/flow/views/` |
+| `make handoff` | the hand-off folder `build/handoff/`: GDS, abstract LEF, netlist, SPEF of each corner, Liberty and SDC of each mode at SS and FF, the pin table, and a manifest with each file's checksum and origin, every view read back once by the tool that consumes it |
 | `make check_layout` | the floorplan check on the final layout, with the chains and the SLVT share |
 | `make check_clocks`, `check_ports` | insertion delay and skew of each tree, and port timing with the partners' insertion delay (`TIMING_DB`, `TIMING_SPEF`); `*_bad` runs each on its bad input |
 | `make rate_pulse`, `scan_shift` | the clk_core pulse check through a rate switch, and the scan shift simulation (`NETLIST` names a gate netlist) |
 | `make bumps` | the supply feed points under the bumps, from the final database |
 | `make xcheck` | the four-state reset check in Icarus |
 | `make backlog_reset_limit` | the backlog run's frames at the reset limit of 128 on the sign-off bench, built alone with the sign-off command's Verilator flags; it fails, as `signoff/pending` lists (`line_limit_frames`) |
-| `make model`, `proof` | the Murphi protocol models, and the proof that the write crossing's flush never sees a write half done (outside CI) |
+| `make model`, `proof`, `proof_writer` | the Murphi protocol models, the proof that the write crossing's flush never sees a write half done, and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them (outside CI) |
 | `make picture` | the layout picture above, from the placed database |
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
