@@ -1,7 +1,8 @@
-# The threshold voltage swaps that eco_vt.tcl chose (swaps.txt), made on the
-# routed database in a session with no repair or router, so that every wire
-# stays. The stage fails if a signal net loses its wires, if a swap names an
-# unknown cell or master, or if a swap changes more than the threshold voltage.
+# The threshold voltage swaps that eco_vt.tcl or eco_swap.tcl chose (SWAPS),
+# made on the routed database in a session with no repair or router, so that
+# every wire stays. The stage fails if a signal net loses its wires, if a swap
+# names an unknown cell or master, or if a swap changes more than the
+# threshold voltage.
 source flow/settings.tcl
 source flow/common.tcl
 set out_dir $::env(OUT_DIR)
@@ -59,7 +60,11 @@ set unrouted_after [unrouted_nets $block]
 if {$unrouted_after != 0} {
   error "eco vt apply: $unrouted_after signal nets lost their wires in the swaps"
 }
-set summary [open $out_dir/eco_vt.txt a]
+set summary_file $out_dir/eco_vt.txt
+if {[info exists ::env(SUMMARY)]} {
+  set summary_file $::env(SUMMARY)
+}
+set summary [open $summary_file a]
 puts $summary "swaps made on the routed database $applied; signal nets without wires 0"
 close $summary
 puts "eco vt apply: $applied swaps, no signal net without wires"

@@ -52,7 +52,9 @@ GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tc
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py \
   flow/eco_route.tcl flow/detail_route.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
-FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
+ECO_SWAP_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb $(FLOW_DIR)/eco/route/routed.spef flow/eco_swap.tcl \
+  flow/eco_swap_scene.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC)
+FINAL_INPUTS := $(FLOW_DIR)/eco_swap/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
 $(eval $(call flow_inputs,floorplan,$(FLOORPLAN_INPUTS)))
@@ -70,9 +72,10 @@ $(eval $(call flow_inputs,eco,$(ECO_INPUTS)))
 $(FLOW_DIR)/eco_modes.txt: flow-force
 	@mkdir -p $(@D)
 	@echo "$(ECO_MODES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call flow_inputs,eco_swap,$(ECO_SWAP_INPUTS)))
 $(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
 
-.PHONY: synth floorplan grid scan place stitch cts grt route eco final views congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
+.PHONY: synth floorplan grid scan place stitch cts grt route eco eco_swap final views congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
 flow-force:
 
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
@@ -85,6 +88,7 @@ cts: $(FLOW_DIR)/cts/$(DESIGN).odb
 grt: $(FLOW_DIR)/grt/$(DESIGN).odb
 route: $(FLOW_DIR)/route/$(DESIGN).odb
 eco: $(FLOW_DIR)/eco/$(DESIGN).odb
+eco_swap: $(FLOW_DIR)/eco_swap/$(DESIGN).odb
 final: $(FLOW_DIR)/final/$(DESIGN).gds
 
 $(FLOW_DIR)/lib/copied: $(FLOW_KIT_LIBS) $(FLOW_MACRO_LIBS)
@@ -242,6 +246,42 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	cat $(@D)/vt/eco_vt.txt $(@D)/vt/time.txt; \
 	cp $(@D)/vt/$(DESIGN).odb $@.partial && mv $@.partial $@
 
+# the slow and fast views for the repair on the final wires; the SEQ views
+# lose the condition on the clock arc of the ICG cells, as eco_swap_scene.tcl
+# explains
+CORNER_LIB_DIR := $(FLOW_DIR)/lib/corners
+CORNER_KIT_LIBS := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(CORNER_LIB_DIR)/copied: $(CORNER_KIT_LIBS)
+	@mkdir -p $(@D)
+	@for lib in $^; do \
+	  case $$lib in \
+	    *.gz) zcat $$lib > $(@D)/$$(basename $$lib .gz) ;; \
+	    *) awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { sub(/when.*/, "") } \
+	         { print; previous = $$0 }' $$lib > $(@D)/$$(basename $$lib); \
+	       if cmp -s $$lib $(@D)/$$(basename $$lib); then echo "no ICG clock arc condition in $$lib"; exit 1; fi ;; \
+	  esac; \
+	done
+	@touch $@
+
+# The repair on the final wires: hold and slew after the ECO's second route,
+# by threshold voltage swaps chosen in eco_swap.tcl against every mode at SS
+# and FF (six sessions of eco_swap_scene.tcl at once, one thread each) and
+# made on the routed database by eco_vt_apply.tcl. The swaps keep every wire,
+# so the routed database's parasitics serve unchanged.
+$(FLOW_DIR)/eco_swap/$(DESIGN).odb: $(FLOW_DIR)/eco_swap.inputs $(FLOW_DIR)/lib/copied $(CORNER_LIB_DIR)/copied
+	@mkdir -p $(@D)
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/eco/$(DESIGN).odb SPEF=$(FLOW_DIR)/eco/route/routed.spef \
+	  CORNER_LIB_DIR=$(CORNER_LIB_DIR) $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/eco_swap.tcl > $(@D)/eco_swap.log 2>&1 \
+	  || { tail -40 $(@D)/eco_swap.log; rm -f $@; exit 1; }
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/eco/$(DESIGN).odb SWAPS=$(@D)/swaps.txt SUMMARY=$(@D)/eco_swap.txt \
+	  $(OPENROAD_RUN) flow/eco_vt_apply.tcl > $(@D)/apply.log 2>&1 \
+	  || { tail -40 $(@D)/apply.log; rm -f $@; exit 1; }
+	@cat $(@D)/eco_swap.txt $(@D)/unfixed.txt $(@D)/time.txt
+
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -252,7 +292,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 # The fakeram macros have no layout, so their cells stay empty in the GDS.
 $(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)
-	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/eco/$(DESIGN).odb \
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/eco_swap/$(DESIGN).odb \
 	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -40 $(@D)/final.log; rm -f $@; exit 1; }
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(@D)/klayout_tech.lef
