@@ -12,6 +12,7 @@ Since run 16 the design changed in ways that no whole run has yet seen, each jud
 - The power grid (M8 and M9 straps 2.0 um wide, M8 aligned to the bump rows, M6 at 3.6 um pitch): 2.55% on VDD and 2.19% on VSS at SS by `scripts/grid_trial.tcl` on run 16's layout and powers.
 - An own clk_core trunk (64 equal-count taps, mux cells grouped at the root, wide-wire rule): 548.9 ps and 80.6 ps at the tree stage on run 16's placement, against 555.9 ps and 103.9 ps for run 16's tree there, with 4,163 and 1,556 hold buffers in gen4 and shift against 4,451 and 2,158.
 - The own checks: the outline is fixed from the specification's table, the clk_core chains must be balanced within 1%, the final netlist must stay within the planned 110,000 cells, and the partner's clock sits at its target at SS and at the target scaled by the block's own FF/SS insertion ratio at FF.
+- A repair on the final wires (`make eco_swap`, threshold voltage swaps only, every wire kept) after the ECO's second route: on run 16's routed database hold at FF from -7.14 ps (40 endpoints in gen4) to -1.22 ps (7), slew over the limit at SS from 37 pins to 13, setup unchanged, in single-corner sessions that reproduce sign-off's figures.
 - `make handoff`, the rate switch on the final netlist in `make signoff` (`runs/rate_switch.rst`), the bench's rate case with host writes in flight at every switch, and CI in parallel lanes.
 
 Every miss stands in `signoff/pending` with its figure. Each figure below names the run or commit that gave it, and the runs are recorded in `runs/`.
