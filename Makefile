@@ -62,10 +62,38 @@ backlog_reset_limit:
 
 .PHONY: proof
 
-# the flush proof of the write FIFO, outside CI; the unassumed task must fail
-proof:
+# The aligner change of a surviving mutant (enable_b[32] stuck at 1) and a planted fault
+# (enable_a[32] stuck at 1) are applied to copies in build/formal, and each copy must differ
+# from rtl/rse_aligner.sv in its module name and the one line.
+ALIGNER_LINE_B = enable_b\[p\] = 7'(p + 64) < a5_end_position;
+ALIGNER_LINE_A = enable_a\[p\] = 7'(p) >= {1'b0, a5_offset} \&\& 7'(p) < a5_end_position;
+
+build/formal/aligner_mutation.sv: rtl/rse_aligner.sv
 	mkdir -p build/formal
+	sed -e 's/^module rse_aligner (/module rse_aligner_mutant (/' \
+	  -e "s/^\(      \)$(ALIGNER_LINE_B)/\1enable_b[p] = p == 32 || 7'(p + 64) < a5_end_position;/" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2 || { echo "proof: the change did not apply to $<"; exit 1; }
+	mv $@.new $@
+
+build/formal/aligner_planted.sv: rtl/rse_aligner.sv
+	mkdir -p build/formal
+	sed -e 's/^module rse_aligner (/module rse_aligner_mutant (/' \
+	  -e "s/^\(      \)$(ALIGNER_LINE_A)/\1enable_a[p] = p == 32 || 7'(p) >= {1'b0, a5_offset} \&\& 7'(p) < a5_end_position;/" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2 || { echo "proof: the fault did not apply to $<"; exit 1; }
+	mv $@.new $@
+
+CONE_ALLOW = --allow 'a6_enable_b[32:32]' --allow 'u_open_lines\.entry_data\[[01]\][256:263]' \
+  --allow 'u_open_lines\.queue_data\[[01]\][256:263]%512' --allow 'line_data[256:263]'
+
+# the flush proof of the write FIFO and the aligner's byte 32, outside CI; the unassumed and
+# planted tasks must fail, and so must the cone of enable_a[32]
+proof: build/formal/aligner_mutation.sv build/formal/aligner_planted.sv
 	cd formal && sby -f --prefix ../build/formal/write_fifo write_fifo.sby
+	yosys -q -l build/formal/merge_cone.log -s formal/merge_cone.ys
+	python3 formal/cone.py build/formal/merge_cone.json --start 'g_aligner.u_aligner.enable_b[32]' $(CONE_ALLOW)
+	if python3 formal/cone.py build/formal/merge_cone.json --start 'g_aligner.u_aligner.enable_a[32]' \
+	  $(CONE_ALLOW); then echo "proof: the cone check passed enable_a[32]"; exit 1; fi
+	cd formal && sby -f --prefix ../build/formal/merge merge.sby
 
 .PHONY: proof_writer
 

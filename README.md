@@ -82,7 +82,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make bumps` | the supply feed points under the bumps, from the final database |
 | `make xcheck` | the four-state reset check in Icarus |
 | `make backlog_reset_limit` | the backlog run's frames at the reset limit of 128 on the sign-off bench, built alone with the sign-off command's Verilator flags; it fails, as `signoff/pending` lists (`line_limit_frames`) |
-| `make model`, `proof`, `proof_writer` | the Murphi protocol models, the proof that the write crossing's flush never sees a write half done, and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them (outside CI) |
+| `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | the layout picture above, from the placed database |
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
@@ -103,5 +103,5 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
-- Mutants that survive on 54cf9f3 (27 of 30 and 18 of 20 caught): `claim_tail` at a clear or restart in `rse_store` (by reasoning equivalent, since `claim_tail` is read only while a claim is valid and every new claim rewrites it; not proved), the aligner's byte enable 32 of a spilled line stuck at 1 (writes only a byte that a later byte overwrites or that gets no strobe), `tables_ready` stuck at 1 in `rse_arrival` (raises `tl_ready` one cycle earlier within the interface's 300 cycles), `!in_write` in the write crossing's flush (shown unable to reach the ports by `make proof`), and the streaming term of `head_new` in `rse_ingress` (a configuration access then waits for a gap in traffic, which the interface does not bound). Only the fourth has a proof.
+- Mutants that survive on 54cf9f3 (27 of 30 and 18 of 20 caught), and why no test at the ports catches them. `claim_tail` at a claim's grant in `rse_store` (survivor 4): by reasoning equivalent, since `claim_tail` is read only while a claim is valid and every new claim rewrites it; not proved, and the limit run's ring 38 section of 0700c41, which catches a neighbouring mutation, has not been run against it. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
 - CI took 49 min 34 s on a clean clone of 6c5eeec (mean load 15 with other work on the machine) against its 20-minute aim. Placement alone takes 27 to 34 minutes, most of it the first timing-driven repair inside global placement on one thread.
