@@ -15,7 +15,7 @@ Since run 16 the design changed in ways that no whole run has yet seen, each jud
 - A repair on the final wires (`make eco_swap`, threshold voltage swaps only, every wire kept) after the ECO's second route: on run 16's routed database hold at FF from -7.14 ps (40 endpoints in gen4) to -1.22 ps (7), slew over the limit at SS from 37 pins to 13, setup unchanged, in single-corner sessions that reproduce sign-off's figures.
 - `make handoff`, the rate switch on the final netlist in `make signoff` (`runs/rate_switch.rst`), the bench's rate case with host writes in flight at every switch, and CI in parallel lanes.
 
-Every miss stands in `signoff/pending` with its figure. Each figure below names the run or commit that gave it, and the runs are recorded in `runs/`.
+The line limit's new count logic misses gen4 setup by 332.8 ps at placement (TNS -188.9 ns, on 54cf9f3 in a CI rehearsal, against -46.0 ps in run 16), from `u_store.release_select` through the count-equals-held test and a ripple adder to `ring_uncovered`; it must be pipelined before the next whole run. Every miss stands in `signoff/pending` with its figure. Each figure below names the run or commit that gave it, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Protocol models | no error, under 5 minutes each | message model 3,301,132 states in 222 s (with a claim's line written in pieces; the old grant rule fails after 117 states), pipeline model 598,145 states | `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps (TNS -2.99 ns) on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement | run 16 |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps (TNS -2.99 ns) on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement ; at placement of 54cf9f3 -332.8 ps (TNS -188.9 ns) from `u_store.release_select` through the line limit's count-equals-held test and a ripple adder to `ring_uncovered`, logic of the line limit's claim that must be pipelined | run 16; 54cf9f3 at placement in a CI rehearsal |
 | Setup at SS, gen3 | slack 0 | met on the final layout | run 16 |
 | Hold at FF | slack 0 | -7.1 ps in gen4, gen3 and shift at `u_store.u_drain.returning[48]` to the SI pin of `u_store.release_select[48]`, 40 endpoints in gen4 (82.2 ps in all), 33 in gen3 and in shift, on the final layout; met at SS and TT; 4,451 hold buffers in gen4 and 2,158 in shift at the tree stage, then the ECO's repairs in gen4 and shift (360 and 182 new cells) before its second route | run 16 |
 | Shift mode | slack 0 | setup met; hold -7.1 ps at FF, met at SS and TT | run 16 |
