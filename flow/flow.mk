@@ -272,6 +272,10 @@ $(CORNER_LIB_DIR)/copied: $(CORNER_KIT_LIBS)
 # and FF (six sessions of eco_swap_scene.tcl at once, one thread each) and
 # made on the routed database by eco_vt_apply.tcl. The swaps keep every wire,
 # so the routed database's parasitics serve unchanged.
+# the ECO stage writes its routed SPEF beside its database
+$(FLOW_DIR)/eco/route/routed.spef: $(FLOW_DIR)/eco/$(DESIGN).odb
+	@test -f $@ || { echo "missing $@"; exit 1; }
+
 $(FLOW_DIR)/eco_swap/$(DESIGN).odb: $(FLOW_DIR)/eco_swap.inputs $(FLOW_DIR)/lib/copied $(CORNER_LIB_DIR)/copied
 	@mkdir -p $(@D)
 	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/eco/$(DESIGN).odb SPEF=$(FLOW_DIR)/eco/route/routed.spef \
