@@ -454,7 +454,7 @@ proc trunk_buffer {name master input x y} {
   global block trunk_cells trunk_nets trunk_points
   dict set trunk_points $name [list $x $y]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -465,7 +465,7 @@ proc trunk_buffer {name master input x y} {
 }
 
 set root_buffer [odb::dbInst_create $block $trunk_master clock_trunk_root]
-set root_net [odb::dbNet_create $block clock_trunk_root]
+set root_net [odb::dbNet_create $block clock_trunk_root_net]
 $root_net setSigType CLOCK
 [$root_buffer findITerm Y] connect $root_net
 put_centre $root_buffer $root_x $root_y

@@ -41,7 +41,7 @@ The line limit's new count logic misses gen4 setup by 332.8 ps at placement (TNS
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains, none across a domain, stitched along the tree's leaves; the six clk_core chains hold 4,420 to 4,441 flops (0.47% apart), the longest shifting in 44.4 us at the scan_clk period; all 8 shift intact on the final netlist (4,641 cycles) | run 16, `scripts/check_floorplan.py`, `scripts/scan_shift.py` |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route without overflow, detailed route to no markers (1,009,246 um, 1,342,025 vias), and the ECO's route of the whole design to no markers again (1,013,226 um, 1,352,992 vias); sign-off's routing check finds no open net, and LVS passes | run 16 |
 | Static IR drop | within 3% per rail, at SS (0.63 V) like every target | 3.39% on VDD (21.4 mV, at the north-west line macro) and 2.82% on VSS on run 16's layout (`signoff run --only power,ir` with `power.corner` SS); the grid of 955db8b gives 2.55% and 2.19% on the same layout and powers (`scripts/grid_trial.tcl`, which reproduces the sign-off figures of the old grid), not yet in a whole run | run 16; 955db8b by trial |
-| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 93,405 synthesized at 54cf9f3 (28,749 flops, 886 clock gates) with the line limit's claim and its need in host lines | run 16; 54cf9f3 in CI |
+| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 93,405 synthesized at 54cf9f3 (28,749 flops, 886 clock gates) with the line limit's claim and its need in host lines, and 113,289 cells at its stitched database (CI rehearsal), over the planned 110,000 before any repair | run 16; 54cf9f3 in CI |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passed on run 16's final netlist in sign-off's gatesim, with no write open at its switches; the rate case of 45f4817 switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low through both switches with 17 and 9 writes open, on the RTL and on run 16's final netlist (`runs/rate_switch.rst`) | run 16; 45f4817 on the RTL |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
@@ -99,7 +99,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - Slew is over 0.32 ns at 37 pins at SS on run 16's layout (worst `place12179/A`, 0.384 ns), 23 at TT and 42 at FF (test enable pins of `u_arrival.u_ingress.spare_data`, 0.342 ns), against 6 at SS in run 15. The clock port buffers and the tree stage's sink buffers pass sign-off's clocks check.
 - In gen4 and gen3 the eight chain heads' SI paths from `scan_in` keep a bound of one scan_clk period, and sign-off's constrained check passes on run 16's layout.
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew at SS (517.7 ps and 102.5 ps, run 16). The own trunk of 9621bfe brings the skew to 80.6 ps at the tree stage but the insertion only to 548.9 ps there; most of the insertion lies in the mux, the trunk and the gate levels, and it has not been through a whole run.
-- The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim (three flops a ring) and its need in host lines (ten flops a ring) raise the synthesized count from 87,070 (run 16) to 93,405 at 54cf9f3, under the 100,000 ceiling, so the next final netlist may pass the planned size; `make check_layout` fails it if not.
+- The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim (three flops a ring) and its need in host lines (ten flops a ring) raise the synthesized count from 87,070 (run 16) to 93,405 at 54cf9f3, under the 100,000 ceiling, and its stitched database already holds 113,289 cells, so the planned size is missed (`layout` in `signoff/pending`).
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
