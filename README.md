@@ -87,7 +87,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. Placement sets the length of CI, so CI misses its 20-minute aim. Most of the stage is the first timing-driven repair inside global placement, on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads, 1.1 cores on average over the stage), so more threads hardly shorten it.
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). Placement sets the length of CI, so CI misses its 20-minute aim. Most of the stage is the first timing-driven repair inside global placement, on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads, 1.1 cores on average over the stage), so more threads hardly shorten it.
 
 ## Open items
 
