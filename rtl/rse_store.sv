@@ -312,6 +312,7 @@ module rse_store (
   logic [63:0]  ring_second;
   logic [63:0]  ring_unclaimed;
   logic [63:0]  ring_empty;
+  logic [63:0]  ring_all_counted;
 
   for (genvar ring = 0; ring < 64; ring++) begin : g_append
     logic live;
@@ -331,6 +332,11 @@ module rse_store (
     // an entry that leaves is the ring's last, and counted, when the line count, which has already
     // dropped for it, is zero and the count is one
     assign ring_restart[ring]   = (uncovered[ring] == 10'd1) && ring_empty[ring] && !ring_counted[ring];
+
+    // Counted entries are always the newest that a ring holds, so an entry that leaves was counted
+    // when every entry held, this one included, is counted. The test is made for every ring beside
+    // the drain's select, from registers only, so that the select does not pass a compare in series.
+    assign ring_all_counted[ring] = uncovered[ring] == ring_lines[10*ring +: 10] + 10'd1;
     assign ring_second[ring]    = ring_oldest[ring] ^ shadow_claimed[ring][0];
     assign ring_unclaimed[ring] = shadow_claimed[ring] == 2'd0;
   end
@@ -449,7 +455,6 @@ module rse_store (
   logic       append_tail;
   logic [9:0] append_need_next;
   logic [9:0] release_count;
-  logic [9:0] release_lines;
   logic       release_counted;
   logic [9:0] release_count_next;
 
@@ -458,13 +463,11 @@ module rse_store (
     append_need   = 10'd0;
     append_tail   = 1'b0;
     release_count = 10'd0;
-    release_lines = 10'd0;
     for (int ring = 0; ring < 64; ring++) begin
       append_count  = append_count | (append_select[ring] ? uncovered[ring] : 10'd0);
       append_need   = append_need | (append_select[ring] ? claim_need[ring] : 10'd0);
       append_tail   = append_tail | (append_select[ring] && claim_tail[ring]);
       release_count = release_count | (release_select[ring] ? uncovered[ring] : 10'd0);
-      release_lines = release_lines | (release_select[ring] ? ring_lines[10*ring +: 10] : 10'd0);
     end
   end
 
@@ -476,9 +479,8 @@ module rse_store (
   // an entry that joins a claim starts a host line when the entry before it completed one
   assign append_need_next   = append_need + 10'(append_tail);
 
-  // Counted entries are always the newest that a ring holds, so the entry that leaves was counted
-  // when every entry held, this one included, is counted.
-  assign release_counted    = release_valid && (release_count == release_lines + 10'd1);
+  // the drain releases one ring at a time, so the select picks one ring's test
+  assign release_counted    = release_valid && |(release_select & ring_all_counted);
   assign release_count_next = release_count - 10'd1;
 
   // shared next values for the granted ring
@@ -523,10 +525,12 @@ module rse_store (
   assign grant_room_next   = grant_lines - 11'(grant_need) - 11'(grant_tail);
   assign grant_need_next   = grant_need - grant_lines[9:0];
 
-  // both differences are formed and the late release only selects one
+  // Both differences are formed and the late release only selects one. The select is written as
+  // gates, since synthesis shares the two subtractors of a multiplexer into one with a selected
+  // operand, which puts the release ahead of the carry chain.
   assign grant_less       = grant_count - grant_lines[9:0];
   assign grant_less_one   = grant_count + ~grant_lines[9:0];
-  assign grant_count_next = grant_release ? grant_less_one : grant_less;
+  assign grant_count_next = ({10{grant_release}} & grant_less_one) | ({10{!grant_release}} & grant_less);
 
   // once the last uncovered entry has left, the ring holds nothing, so the shadow restarts from the
   // drain's own state with every cached descriptor unclaimed
@@ -663,5 +667,9 @@ module rse_store (
 
   // a grant never meets an entry of its ring
   assert property (@(posedge clk) disable iff (rst) (grant_now & append_select) == '0);
+
+  // a release names one ring, so its select picks one ring's test of counted entries
+  assert property (@(posedge clk) disable iff (rst) !release_valid
+    || ((release_select != '0) && ((release_select & (release_select - 64'd1)) == '0)));
 
 endmodule
