@@ -49,7 +49,7 @@ proc buffer_tree {net sizes prefix} {
     foreach group [group_loads $loads $size] {
       set name ${prefix}_[llength $buffers]
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
       foreach load $group {
