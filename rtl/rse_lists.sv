@@ -210,7 +210,9 @@ module rse_lists (
       held_status[0] <= held_valid[1] ? held_status[1] : line_status;
     end
 
-    if (push && (held_valid[1] || !advance)) begin
+    // The second entry loads on every push, since it is read only while valid. Its enable then
+    // comes from flops, not through the late take to 600 gated flops across the store.
+    if (push) begin
       held_select[1] <= decode(line_ring);
       held_data[1]   <= line_data;
       held_first[1]  <= line_first;
