@@ -343,7 +343,7 @@ module rse_store (
 
   // a descriptor is given to its ring's claim in the cycle after its fill
   logic [63:0] grant_select;
-  logic [9:0]  grant_size;
+  logic [10:0] grant_lines;
   logic [63:0] grant_now;
 
   always_ff @(posedge clk) begin
@@ -352,7 +352,7 @@ module rse_store (
     end else begin
       grant_select <= fill_write ? 64'd1 << fill_index[6:1] : '0;
     end
-    grant_size <= fill_size;
+    grant_lines <= 11'(fill_size) + 11'd1;
   end
 
   assign grant_now = grant_select & claim_valid;
@@ -510,8 +510,7 @@ module rse_store (
   // buffer's, and the count drops to zero. A claim that does not fit gives the buffer its first lines,
   // and one entry for each of them leaves the count; the drain takes off the pieces that the buffer
   // holds beyond those as they leave. A 64 KB buffer has 1024 lines, one more than the count can hold.
-  logic        grant_fit;
-  logic [10:0] grant_lines;
+  logic [63:0] ring_fit;
   logic [9:0]  grant_less;
   logic [9:0]  grant_less_one;
   logic [9:0]  grant_count_next;
@@ -519,8 +518,11 @@ module rse_store (
   logic        grant_buffer_next;
   logic [10:0] grant_room_next;
 
-  assign grant_lines       = 11'(grant_size) + 11'd1;
-  assign grant_fit         = 11'(grant_need) <= grant_lines;
+  // each ring tests its own claim against the granted buffer, so the fit needs no select
+  for (genvar ring = 0; ring < 64; ring++) begin : g_fit
+    assign ring_fit[ring] = 11'(claim_need[ring]) <= grant_lines;
+  end
+
   assign grant_buffer_next = grant_open && !(grant_tail && (11'(grant_need) == grant_lines));
   assign grant_room_next   = grant_lines - 11'(grant_need) - 11'(grant_tail);
   assign grant_need_next   = grant_need - grant_lines[9:0];
@@ -560,7 +562,7 @@ module rse_store (
 
         // A disable drops every entry of the ring, and the marker that it queues is not counted, so
         // the count restarts at once rather than as the drops leave.
-        if (cleared || (grant_now[ring] && grant_fit)) begin
+        if (cleared || (grant_now[ring] && ring_fit[ring])) begin
           uncovered[ring] <= 10'd0;
         end else if (grant_now[ring]) begin
           uncovered[ring] <= grant_count_next;
@@ -576,7 +578,7 @@ module rse_store (
         if (cleared || restarts) begin
           claim_valid[ring] <= 1'b0;
         end else if (grant_now[ring]) begin
-          claim_valid[ring] <= !grant_fit;
+          claim_valid[ring] <= !ring_fit[ring];
           claim_need[ring]  <= grant_need_next;
         end else if (opens || joins) begin
           claim_valid[ring] <= opens || claim_open[ring];
@@ -597,7 +599,7 @@ module rse_store (
           // a take on the granted ring in the same cycle, which can be of the descriptor just
           // granted, is folded in here
           shadow_claimed[ring] <= shadow_claimed[ring] + 2'd1 - 2'(take_valid && take_select[ring]);
-          if (grant_fit) begin
+          if (ring_fit[ring]) begin
             shadow_buffer[ring] <= grant_buffer_next;
             shadow_room[ring]   <= grant_room_next[9:0];
           end
@@ -667,6 +669,9 @@ module rse_store (
 
   // a grant never meets an entry of its ring
   assert property (@(posedge clk) disable iff (rst) (grant_now & append_select) == '0);
+
+  // a grant names one ring at most, so each ring's own fit stands for the grant's
+  assert property (@(posedge clk) disable iff (rst) (grant_select & (grant_select - 64'd1)) == '0);
 
   // a release names one ring, so its select picks one ring's test of counted entries
   assert property (@(posedge clk) disable iff (rst) !release_valid
