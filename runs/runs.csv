@@ -15,3 +15,4 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 14,2026-12-27,9c27a9b,make signoff from an empty build: synthesis to detailed route; ECO in gen4 not finished (flow report at global route),2,87070,107493,261.36 x 196.02,62,-87.1,-33.76,0.0,-13.3,0,0 router markers after detailed route; ECO reroute not finished,runs/014_memory_and_reroute.rst
 15,2026-12-27,9c27a9b,"make signoff from the tree stage (synthesis to placement from run 14, same inputs): ECO with repairs, a route of the whole design and threshold voltage swaps; final; views; sign-off",2,87070,109383,261.36 x 196.02,66,0.0,0.0,0.0,-4.8,0,"0 router markers after both detailed routes; sign-off drc fails M7.W.2 (126, power straps); lvs 216 open nets from the swap step",runs/015_eco_reroute_and_swaps.rst
 16,2026-12-27,9c27a9b,"make signoff from an empty build on 273ae2c (M7 straps 0.544 um at 1.6 um): synthesis to GDS, views and sign-off to its verdict",2,87070,109351,261.36 x 196.02,66,0.0,0.0,0.0,-7.1,0,"0 router markers after both detailed routes; sign-off drc and lvs pass (114 of 567 windows), routing no open net",runs/016_clean_signoff.rst
+17,2026-12-28,b06d165,"make signoff from an empty build on b06d165 (RTL after the freeze, new grid, own clk_core trunk, scan_en tree): synthesis to global route, stopped in the second pass of detailed route",2,94803,117985,261.36 x 196.02,64,-231.1,-417.9,0.0,-35.2,0,"51,199 router markers after the first pass; stopped at 37,853 in the second; no ECO, final or sign-off",runs/017_store_timing_at_route.rst
