@@ -4,31 +4,34 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Final layout of run 16: line macros along the north edge, arrival logic (blue) between them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple)](runs/final_016.png)
 
-The design is not signed off. Run 16 (`runs/016_clean_signoff.rst`) is the last `make signoff` from a clean checkout (273ae2c, empty build, 3 h 59 min at `FLOW_THREADS=14 ROUTE_THREADS=14 SIGNOFF_JOBS=13`): its verdict was `SIGNOFF FAIL` (24 passed; slack and electrical open), with setup met at every corner in every mode, hold at FF 7.1 ps short (40 endpoints in gen4), slew over the limit at 37 pins at SS, and a static IR drop at SS of 3.39% on VDD. Its figures are in `runs/signoff.csv`.
+The design is not signed off. Run 16 (`runs/016_clean_signoff.rst`) is the last `make signoff` seen to its verdict (273ae2c, empty build, 3 h 59 min at `FLOW_THREADS=14 ROUTE_THREADS=14 SIGNOFF_JOBS=13`): `SIGNOFF FAIL` (24 passed; slack and electrical open), with setup met at every corner in every mode, hold at FF 7.1 ps short (40 endpoints in gen4), slew over the limit at 37 pins at SS, and a static IR drop at SS of 3.39% on VDD. Its figures are in `runs/signoff.csv`.
 
-Since run 16 the design changed in ways that no whole run has yet seen, each judged at the stage that shows it:
+Run 17 (`runs/017_store_timing_at_route.rst`, `make signoff` from an empty build on b06d165) is the first whole run of the RTL changed after its freeze, the new grid and the own clk_core trunk. It was stopped in detailed route: at global route gen4 setup missed by 231.1 ps (TNS -417.9 ns) at 4,579 endpoints, half of them clock gate enables behind the list manager's late take and the rest mostly the line limit's counts behind the grant's fit compare. 1d29bb7 and d185d2d take both off those paths without changing any output, and b615d98 names the scan_en tree's nets apart from their buffers. A trial of d185d2d through global route gives -290.7 ps before the stage's repair and -315.8 ps after its hold buffers and second route: the design needs 24% more global-route wire than run 16 on the same outline, the trunk leaves about 55 ps of skew against gated registers, and the stage does not repair the nets that its second route loads. No whole run has these changes yet.
 
-- RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), and register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner).
+Since run 16 the design changed in ways that no whole run has seen to its verdict, each judged at the stage that shows it:
+
+- RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner), and the timing changes of the store and list manager above (4559dab, 1d29bb7, d185d2d).
 - The power grid (M8 and M9 straps 2.0 um wide, M8 aligned to the bump rows, M6 at 3.6 um pitch): 2.55% on VDD and 2.19% on VSS at SS by `scripts/grid_trial.tcl` on run 16's layout and powers.
-- An own clk_core trunk (64 equal-count taps, mux cells grouped at the root, wide-wire rule): 548.9 ps and 80.6 ps at the tree stage on run 16's placement, against 555.9 ps and 103.9 ps for run 16's tree there, with 4,163 and 1,556 hold buffers in gen4 and shift against 4,451 and 2,158.
+- An own clk_core trunk (64 equal-count taps, mux cells grouped at the root, wide-wire rule): 548.9 ps and 80.6 ps at the tree stage on run 16's placement, against 555.9 ps and 103.9 ps for run 16's tree there. On run 17's global routes two taps on one path differ by 58.7 ps, so the trunk is not balanced on real wires.
+- The scan_en tree around the timing-driven placement (fb57d86, b615d98): placement in 1,178 s at 12 threads in run 17 (1,588 s at 14 in run 16).
 - The own checks: the outline is fixed from the specification's table, the clk_core chains must be balanced within 1%, the final netlist must stay within the planned 110,000 cells, and the partner's clock sits at its target at SS and at the target scaled by the block's own FF/SS insertion ratio at FF.
 - A repair on the final wires (`make eco_swap`, threshold voltage swaps only, every wire kept) after the ECO's second route: on run 16's routed database hold at FF from -7.14 ps (40 endpoints in gen4) to -1.22 ps (7), slew over the limit at SS from 37 pins to 13, setup unchanged, in single-corner sessions that reproduce sign-off's figures.
 - `make handoff`, the rate switch on the final netlist in `make signoff` (`runs/rate_switch.rst`), the bench's rate case with host writes in flight at every switch, and CI in parallel lanes.
 
-The line limit's new count logic misses gen4 setup by 332.8 ps at placement (TNS -188.9 ns, on 54cf9f3 in a CI rehearsal, against -46.0 ps in run 16), from `u_store.release_select` through the count-equals-held test and a ripple adder to `ring_uncovered`; it must be pipelined before the next whole run. Every miss stands in `signoff/pending` with its figure. Each figure below names the run or commit that gave it, and the runs are recorded in `runs/`.
+Every miss stands in `signoff/pending` with its figure. Each figure below names the run or commit that gave it, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs (19 items) pass, with the latency assertion of `rse_arrival` and the line limit's assertions on and every output checked against the rising edge of its own clock; the two cases of review row T1 failed on the frozen RTL (the limit run at ring 3, and the backlog run at limit 128, which stays a listed miss) | `signoff --only lock,design,bench,coverage,mutants -j 4` on 54cf9f3 in a CI rehearsal |
+| Function | every bench run passes | 12 of 12 runs (19 items) pass, with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock; the two cases of review row T1 failed on the frozen RTL (the limit run at ring 3, and the backlog run at limit 128, which stays a listed miss) | `signoff --only lock,design,bench,coverage,mutants -j 4` on d185d2d in a CI rehearsal |
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits; the W channel moves one beat per clk_host cycle after each host stall (`wrun 64`) | 54cf9f3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%) and 18 of 20 (90%) caught; survivors in Open items | 54cf9f3 |
-| Coverage | 90% of lines and branches | 99.4% of lines (1,658 of 1,668), 99.0% of branches (698 of 705), nothing excluded | 54cf9f3, and in CI |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught; survivors in Open items | d185d2d |
+| Coverage | 90% of lines and branches | 99.4% of lines (1,655 of 1,665), 99.0% of branches (696 of 703), nothing excluded | d185d2d, and in CI |
 | Protocol models | no error, under 5 minutes each | message model 3,301,132 states in 222 s (with a claim's line written in pieces; the old grant rule fails after 117 states), pipeline model 598,145 states | `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps (TNS -2.99 ns) on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement ; at placement of 54cf9f3 -332.8 ps (TNS -188.9 ns) from `u_store.release_select` through the line limit's count-equals-held test and a ripple adder to `ring_uncovered`, logic of the line limit's claim that must be pipelined | run 16; 54cf9f3 at placement in a CI rehearsal |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial) | run 16; run 17; d185d2d by trial |
 | Setup at SS, gen3 | slack 0 | met on the final layout | run 16 |
 | Hold at FF | slack 0 | -7.1 ps in gen4, gen3 and shift at `u_store.u_drain.returning[48]` to the SI pin of `u_store.release_select[48]`, 40 endpoints in gen4 (82.2 ps in all), 33 in gen3 and in shift, on the final layout; met at SS and TT; 4,451 hold buffers in gen4 and 2,158 in shift at the tree stage, then the ECO's repairs in gen4 and shift (360 and 182 new cells) before its second route | run 16 |
 | Shift mode | slack 0 | setup met; hold -7.1 ps at FF, met at SS and TT | run 16 |
@@ -41,7 +44,7 @@ The line limit's new count logic misses gen4 setup by 332.8 ps at placement (TNS
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains, none across a domain, stitched along the tree's leaves; the six clk_core chains hold 4,420 to 4,441 flops (0.47% apart), the longest shifting in 44.4 us at the scan_clk period; all 8 shift intact on the final netlist (4,641 cycles) | run 16, `scripts/check_floorplan.py`, `scripts/scan_shift.py` |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route without overflow, detailed route to no markers (1,009,246 um, 1,342,025 vias), and the ECO's route of the whole design to no markers again (1,013,226 um, 1,352,992 vias); sign-off's routing check finds no open net, and LVS passes | run 16 |
 | Static IR drop | within 3% per rail, at SS (0.63 V) like every target | 3.39% on VDD (21.4 mV, at the north-west line macro) and 2.82% on VSS on run 16's layout (`signoff run --only power,ir` with `power.corner` SS); the grid of 955db8b gives 2.55% and 2.19% on the same layout and powers (`scripts/grid_trial.tcl`, which reproduces the sign-off figures of the old grid), not yet in a whole run | run 16; 955db8b by trial |
-| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 93,405 synthesized at 54cf9f3 (28,749 flops, 886 clock gates) with the line limit's claim and its need in host lines, and 113,289 cells at its stitched database (CI rehearsal), over the planned 110,000 before any repair | run 16; 54cf9f3 in CI |
+| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 95,924 synthesized at d185d2d (28,750 flops, 886 clock gates) with the line limit's claim, its need in host lines and the per-ring tests of 4559dab and d185d2d, 112,378 cells at its stitched database (CI rehearsal) and 117,985 at run 17's global route, over the planned 110,000 before any repair | run 16; run 17; d185d2d in CI |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passed on run 16's final netlist in sign-off's gatesim, with no write open at its switches; the rate case of 45f4817 switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low through both switches with 17 and 9 writes open, on the RTL and on run 16's final netlist (`runs/rate_switch.rst`) | run 16; 45f4817 on the RTL |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
@@ -87,11 +90,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). Placement sets the length of CI, so CI misses its 20-minute aim. Most of the stage is the first timing-driven repair inside global placement, on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads, 1.1 cores on average over the stage), so more threads hardly shorten it.
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). A clean clone of d185d2d with an empty HOME ran CI in 1,892 s (31 min 32 s), with a flow trial at 4 threads on the machine: 15 passed and the chain check is open on the planned size (112,378 cells at the stitched database); synthesis to placement took 1,308 s (placement 947 s of it with the scan_en tree of fb57d86), the function checks 843 s beside it, `signoff run --early` 456 s and the scan shift simulations 386 s after the 197 s stitch. CI still misses its 20-minute aim. Before the scan_en tree, most of the stage was the first timing-driven repair inside global placement on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads).
 
 ## Open items
 
 - Run 16 is the first `make signoff` seen to its end from an empty build on one commit (273ae2c). Runs 13 to 15 each fell short of that: run 13's machine was replaced before its verdict, run 14 stopped in the ECO, and run 15 began at the tree stage with its checkout moved after the route stage.
+- No whole run has reached its verdict on the changed RTL. Run 17 was stopped in detailed route (51,199 markers after the first pass, against 37,438 in run 16), so the new grid's IR drop, the trunk's insertion and skew and the AXI slices' port timing are unmeasured on a routed layout.
+- Global route misses gen4 setup by about 300 ps on d185d2d (trial). The line limit's per-ring state and its broadcast values need 24% more global-route wire than run 16 on the fixed outline, the trunk's taps differ by up to about 60 ps on global-route wires, and the global-route stage reports after a second route without repairing the nets that it loaded. Each needs its own change, judged at global route, before the next whole run.
+- A repair stage with new cells on the routed database (hold cells at FF endpoints, `repair_design` on the slew misses, an incremental route of only the touched nets) was tried and is not in the flow: on run 16's database it chose 7 hold cells and 2 buffers, and its detailed route of 18 nets used far more than 14 GB, the limit it was tried under, and was stopped before it ended.
 - The ECO takes the wires off every signal net after its repairs and routes the whole design again with the route stage's script (run 14's reroute of only the touched nets ran out of memory and stopped twice on DRT-1231), then repairs gen4 setup on the new routes by threshold voltage swaps alone. Hold and slew on the new routes are not repaired again, and the 10 ps setup margin of the repairs does not hold on the new wires (-65.7 ps in run 16, -59.0 ps in run 15, both cleared by the swaps).
 - The swaps are made on the routed database in a session of their own (5437f8e), which fails if a net has no wires, and the final stage fails on any signal net without wires (5a03197); in run 16 both held, every net kept its wires and LVS passes. In run 15 the swaps had taken the wires off 216 nets.
 - The static IR drop at SS, 0.63 V, misses the 3% limit on VDD: 3.39% (21.4 mV) at the north-west line macro `u_arrival.u_context.u_ram_masks`, 2.82% on VSS, on run 16's layout (`signoff run --only power,ir` with `power.corner` SS). Run 16's own sign-off ran the drop analysis at the typical corner, the command's default (2.80%, a pass); the targets are all at SS, so the configuration now sets the corner, and at 0.63 V the locked SRAM powers draw more current. The grid's vertical M7 straps are 0.544 um at 1.6 um pitch since 273ae2c (1.568 um at 4.0 um broke M7.W.2 in run 15), which raised the drop at the typical corner from 2.48% to 2.80%. `scripts/grid_trial.tcl` rebuilds the grid on a final database with other M7 straps and gives the drop at the same feed points (2.80% for this grid on run 15's layout at the typical corner). The grid needs more metal or vias on the path to the corner macros.
@@ -103,5 +109,5 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
-- Mutants that survive on 54cf9f3 (27 of 30 and 18 of 20 caught), and why no test at the ports catches them. `claim_tail` at a claim's grant in `rse_store` (survivor 4): by reasoning equivalent, since `claim_tail` is read only while a claim is valid and every new claim rewrites it; not proved, and the limit run's ring 38 section of 0700c41, which catches a neighbouring mutation, has not been run against it. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
-- CI took 49 min 34 s on a clean clone of 6c5eeec (mean load 15 with other work on the machine) against its 20-minute aim. Placement alone takes 27 to 34 minutes, most of it the first timing-driven repair inside global placement on one thread.
+- Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
+- CI took 1,892 s (31 min 32 s) on a clean clone of d185d2d with an empty HOME, against its 20-minute aim: synthesis to placement 1,308 s, then `signoff run --early` 456 s and, after the 197 s stitch, the scan shift simulation 374 s. Placement and the early run set its length.
