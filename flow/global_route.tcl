@@ -39,6 +39,16 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_repaired.rpt
 
+# The second route loads the nets beside the hold buffers anew (a flop output
+# was left at 38 fF on d185d2d), so slew and setup are repaired once more on
+# its own parasitics, and only the changed nets are routed again.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $route_setup_passes -skip_last_gasp
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
+
 check_placement -verbose
 
 global_connect
