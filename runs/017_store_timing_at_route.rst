@@ -114,6 +114,8 @@ The trial's global route shows that the two changes remove their own paths from 
    1641.73  v _156528_/ENA (ICGx5_ASAP7_75t_L)
    -315.77  slack (VIOLATED)
 
+1363ed9 adds that repair to the global-route stage: after the second route, ``repair_design`` and the setup repair on its own parasitics, ``detailed_placement`` and an incremental route of the changed nets. The stage run again on the trial's tree database at 12 threads reports gen4 setup -146.8 ps (TNS -148.5 ns, worst again ``release_select[13]`` to split gate enables) against -315.8 ps, after 211 buffers for 133 slew misses; hold is -19.8 ps in gen4 and shift and -29.9 ps in gen3, and the stage took 2,980 s.
+
 Not run
 -------
 

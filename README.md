@@ -6,7 +6,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 The design is not signed off. Run 16 (`runs/016_clean_signoff.rst`) is the last `make signoff` seen to its verdict (273ae2c, empty build, 3 h 59 min at `FLOW_THREADS=14 ROUTE_THREADS=14 SIGNOFF_JOBS=13`): `SIGNOFF FAIL` (24 passed; slack and electrical open), with setup met at every corner in every mode, hold at FF 7.1 ps short (40 endpoints in gen4), slew over the limit at 37 pins at SS, and a static IR drop at SS of 3.39% on VDD. Its figures are in `runs/signoff.csv`.
 
-Run 17 (`runs/017_store_timing_at_route.rst`, `make signoff` from an empty build on b06d165) is the first whole run of the RTL changed after its freeze, the new grid and the own clk_core trunk. It was stopped in detailed route: at global route gen4 setup missed by 231.1 ps (TNS -417.9 ns) at 4,579 endpoints, half of them clock gate enables behind the list manager's late take and the rest mostly the line limit's counts behind the grant's fit compare. 1d29bb7 and d185d2d take both off those paths without changing any output, and b615d98 names the scan_en tree's nets apart from their buffers. A trial of d185d2d through global route gives -290.7 ps before the stage's repair and -315.8 ps after its hold buffers and second route: the design needs 24% more global-route wire than run 16 on the same outline, the trunk leaves about 55 ps of skew against gated registers, and the stage does not repair the nets that its second route loads. No whole run has these changes yet.
+Run 17 (`runs/017_store_timing_at_route.rst`, `make signoff` from an empty build on b06d165) is the first whole run of the RTL changed after its freeze, the new grid and the own clk_core trunk. It was stopped in detailed route: at global route gen4 setup missed by 231.1 ps (TNS -417.9 ns) at 4,579 endpoints, half of them clock gate enables behind the list manager's late take and the rest mostly the line limit's counts behind the grant's fit compare. 1d29bb7 and d185d2d take both off those paths without changing any output, and b615d98 names the scan_en tree's nets apart from their buffers. A trial of d185d2d through global route gives -290.7 ps before the stage's repair and -315.8 ps after its hold buffers and second route: the design needs 24% more global-route wire than run 16 on the same outline, the trunk leaves about 55 ps of skew against gated registers, and the stage did not repair the nets that its second route loads; with that repair (1363ed9) the same trial reports -146.8 ps (TNS -148.5 ns). No whole run has these changes yet.
 
 Since run 16 the design changed in ways that no whole run has seen to its verdict, each judged at the stage that shows it:
 
@@ -31,7 +31,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Protocol models | no error, under 5 minutes each | message model 3,301,132 states in 222 s (with a claim's line written in pieces; the old grant rule fails after 117 states), pipeline model 598,145 states | `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial) | run 16; run 17; d185d2d by trial |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial), -146.8 ps (TNS -148.5 ns) with the stage's last repair of 1363ed9 | run 16; run 17; d185d2d by trial |
 | Setup at SS, gen3 | slack 0 | met on the final layout | run 16 |
 | Hold at FF | slack 0 | -7.1 ps in gen4, gen3 and shift at `u_store.u_drain.returning[48]` to the SI pin of `u_store.release_select[48]`, 40 endpoints in gen4 (82.2 ps in all), 33 in gen3 and in shift, on the final layout; met at SS and TT; 4,451 hold buffers in gen4 and 2,158 in shift at the tree stage, then the ECO's repairs in gen4 and shift (360 and 182 new cells) before its second route | run 16 |
 | Shift mode | slack 0 | setup met; hold -7.1 ps at FF, met at SS and TT | run 16 |
@@ -96,7 +96,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 
 - Run 16 is the first `make signoff` seen to its end from an empty build on one commit (273ae2c). Runs 13 to 15 each fell short of that: run 13's machine was replaced before its verdict, run 14 stopped in the ECO, and run 15 began at the tree stage with its checkout moved after the route stage.
 - No whole run has reached its verdict on the changed RTL. Run 17 was stopped in detailed route (51,199 markers after the first pass, against 37,438 in run 16), so the new grid's IR drop, the trunk's insertion and skew and the AXI slices' port timing are unmeasured on a routed layout.
-- Global route misses gen4 setup by about 300 ps on d185d2d (trial). The line limit's per-ring state and its broadcast values need 24% more global-route wire than run 16 on the fixed outline, the trunk's taps differ by up to about 60 ps on global-route wires, and the global-route stage reports after a second route without repairing the nets that it loaded. Each needs its own change, judged at global route, before the next whole run.
+- Global route misses gen4 setup by about 300 ps on d185d2d (trial). The line limit's per-ring state and its broadcast values need 24% more global-route wire than run 16 on the fixed outline, the trunk's taps differ by up to about 60 ps on global-route wires, and the global-route stage reported after a second route without repairing the nets that it loaded (repaired since 1363ed9: -146.8 ps on the trial of d185d2d). The first two need their own changes, judged at global route, before the next whole run.
 - A repair stage with new cells on the routed database (hold cells at FF endpoints, `repair_design` on the slew misses, an incremental route of only the touched nets) was tried and is not in the flow: on run 16's database it chose 7 hold cells and 2 buffers, and its detailed route of 18 nets used far more than 14 GB, the limit it was tried under, and was stopped before it ended.
 - The ECO takes the wires off every signal net after its repairs and routes the whole design again with the route stage's script (run 14's reroute of only the touched nets ran out of memory and stopped twice on DRT-1231), then repairs gen4 setup on the new routes by threshold voltage swaps alone. Hold and slew on the new routes are not repaired again, and the 10 ps setup margin of the repairs does not hold on the new wires (-65.7 ps in run 16, -59.0 ps in run 15, both cleared by the swaps).
 - The swaps are made on the routed database in a session of their own (5437f8e), which fails if a net has no wires, and the final stage fails on any signal net without wires (5a03197); in run 16 both held, every net kept its wires and LVS passes. In run 15 the swaps had taken the wires off 216 nets.
