@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). A clean clone of d185d2d with an empty HOME ran CI in 1,892 s (31 min 32 s), with a flow trial at 4 threads on the machine: 15 passed and the chain check is open on the planned size (112,378 cells at the stitched database); synthesis to placement took 1,308 s (placement 947 s of it with the scan_en tree of fb57d86), the function checks 843 s beside it, `signoff run --early` 456 s and the scan shift simulations 386 s after the 197 s stitch. CI still misses its 20-minute aim. Before the scan_en tree, most of the stage was the first timing-driven repair inside global placement on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads).
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). A clean clone of 6d2aa28 with an empty HOME ran CI in 1,763 s (29 min 23 s) with nothing else on the machine: synthesis to placement 1,272 s, the function checks 870 s beside it, `signoff run --early` 376 s and the scan shift simulations 328 s after the 162 s stitch; 15 passed and the chain check is open. Before it, a clean clone of d185d2d ran in 1,892 s (31 min 32 s) with a flow trial at 4 threads on the machine: 15 passed and the chain check is open on the planned size (112,378 cells at the stitched database); synthesis to placement took 1,308 s (placement 947 s of it with the scan_en tree of fb57d86), the function checks 843 s beside it, `signoff run --early` 456 s and the scan shift simulations 386 s after the 197 s stitch. CI still misses its 20-minute aim. Before the scan_en tree, most of the stage was the first timing-driven repair inside global placement on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads).
 
 ## Open items
 
@@ -110,4 +110,4 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
-- CI took 1,892 s (31 min 32 s) on a clean clone of d185d2d with an empty HOME, against its 20-minute aim: synthesis to placement 1,308 s, then `signoff run --early` 456 s and, after the 197 s stitch, the scan shift simulation 374 s. Placement and the early run set its length.
+- CI took 1,763 s (29 min 23 s) on a clean clone of 6d2aa28 with an empty HOME and nothing else on the machine, against its 20-minute aim: synthesis to placement 1,272 s, then `signoff run --early` 376 s. Placement and the early run set its length.
