@@ -13,7 +13,7 @@ Since run 16 the design changed in ways that no whole run has seen to its verdic
 - RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner), and the timing changes of the store and list manager above (4559dab, 1d29bb7, d185d2d).
 - The power grid (M8 and M9 straps 2.0 um wide, M8 aligned to the bump rows, M6 at 3.6 um pitch): 2.55% on VDD and 2.19% on VSS at SS by `scripts/grid_trial.tcl` on run 16's layout and powers.
 - An own clk_core trunk (64 equal-count taps, mux cells grouped at the root, wide-wire rule): 548.9 ps and 80.6 ps at the tree stage on run 16's placement, against 555.9 ps and 103.9 ps for run 16's tree there. On run 17's global routes two taps on one path differ by 58.7 ps, so the trunk is not balanced on real wires.
-- The scan_en tree around the timing-driven placement (fb57d86, b615d98): placement in 1,178 s at 12 threads in run 17 (1,588 s at 14 in run 16).
+- The scan_en tree around the timing-driven placement (b06d165, b615d98): placement in 1,178 s at 12 threads in run 17 (1,588 s at 14 in run 16).
 - The own checks: the outline is fixed from the specification's table, the clk_core chains must be balanced within 1%, the final netlist must stay within the planned 110,000 cells, and the partner's clock sits at its target at SS and at the target scaled by the block's own FF/SS insertion ratio at FF.
 - A repair on the final wires (`make eco_swap`, threshold voltage swaps only, every wire kept) after the ECO's second route: on run 16's routed database hold at FF from -7.14 ps (40 endpoints in gen4) to -1.22 ps (7), slew over the limit at SS from 37 pins to 13, setup unchanged, in single-corner sessions that reproduce sign-off's figures.
 - `make handoff`, the rate switch on the final netlist in `make signoff` (`runs/rate_switch.rst`), the bench's rate case with host writes in flight at every switch, and CI in parallel lanes.
@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage, `ROUTE_THREADS` those of both detailed routes, whose peak memory hardly changes with them (45.6 and 47.3 GB at 14 threads in run 16, 46.6 and 47.7 GB at 10 in run 15); at 14 threads they took 50 and 47 minutes in run 16, against 76 and 81 at 10 threads in run 15. The routing stages run with jemalloc where it is installed (package `libjemalloc2`); the router's memory then varied between 5 and 33 GB through its first pass, but still peaked at 40.0 GB (run 10). In run 9 at 12 threads, placement took 37 minutes, the tree, stitching and the three repairs 24 minutes, global routing with its repairs 30 minutes, and the detailed router's pin access 13 minutes. In run 10 at 10 threads, pin access took 9 minutes and the first pass 113 minutes. In run 11 at 10 threads, placement took 44 minutes, the tree, stitching and the three repairs 22 minutes, and global routing with its repairs 14 minutes.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). A clean clone of 6d2aa28 with an empty HOME ran CI in 1,763 s (29 min 23 s) with nothing else on the machine: synthesis to placement 1,272 s, the function checks 870 s beside it, `signoff run --early` 376 s and the scan shift simulations 328 s after the 162 s stitch; 15 passed and the chain check is open. Before it, a clean clone of d185d2d ran in 1,892 s (31 min 32 s) with a flow trial at 4 threads on the machine: 15 passed and the chain check is open on the planned size (112,378 cells at the stitched database); synthesis to placement took 1,308 s (placement 947 s of it with the scan_en tree of fb57d86), the function checks 843 s beside it, `signoff run --early` 456 s and the scan shift simulations 386 s after the 197 s stitch. CI still misses its 20-minute aim. Before the scan_en tree, most of the stage was the first timing-driven repair inside global placement on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads).
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 6`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of 6c5eeec with an empty HOME ran CI in 49 min 34 s, at a mean load of 15 on the 15 cores with other work on the machine: placement 2,067 s, the function checks 976 s beside it, and the tree, stitching and scan shift 515 s after it. The last run with the steps one after another (9634f3a) took 52 min 23 s, 27 min of it placement. A clean clone of 54cf9f3 with an empty HOME took 4,726 s at a load of 11 to 33 with other work on the machine (placement 4,250 s): 13 passed and 3 failed, the chain check on the planned size (now listed as `layout`) and both scan shift simulations, whose netlist had a net and an instance of one name from the new trunk; with the nets renamed (8edfd87) the tree, stitching and the scan shift simulation were run again on that clone and pass (8 chains, 4,786 shift cycles). A clean clone of 6d2aa28 with an empty HOME ran CI in 1,763 s (29 min 23 s) with nothing else on the machine: synthesis to placement 1,272 s, the function checks 870 s beside it, `signoff run --early` 376 s and the scan shift simulations 328 s after the 162 s stitch; 15 passed and the chain check is open. Before it, a clean clone of d185d2d ran in 1,892 s (31 min 32 s) with a flow trial at 4 threads on the machine: 15 passed and the chain check is open on the planned size (112,378 cells at the stitched database); synthesis to placement took 1,308 s (placement 947 s of it with the scan_en tree of b06d165), the function checks 843 s beside it, `signoff run --early` 456 s and the scan shift simulations 386 s after the 197 s stitch. CI still misses its 20-minute aim. Before the scan_en tree, most of the stage was the first timing-driven repair inside global placement on one thread (1,500 s of 2,303 s on the scan database of run 16 at 3 threads).
 
 ## Open items
 
