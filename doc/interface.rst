@@ -198,7 +198,7 @@ A descriptor names one host buffer. It arrives on the descriptor link.
    * - [127:102]
      - reserved
 
-Each ring caches at most two descriptors. The ring manager holds credits: two for each ring when it is enabled, one spent on each descriptor sent. The engine returns a credit message as soon as the drain takes a cached descriptor into use, at the start of its buffer, not when the buffer completes. A descriptor that arrives for a ring with two cached descriptors, or for a disabled ring, is accepted, discarded and counted in DESCRIPTOR_DISCARDS, so ``dl_ready`` never waits on one ring. Descriptors of one ring are used in arrival order.
+Each ring caches at most two descriptors. The ring manager holds credits: two for each ring when it is enabled, one spent on each descriptor sent. The engine returns a credit message as soon as the drain takes a cached descriptor into use, at the start of its buffer, not when the buffer completes. A descriptor that arrives for a ring with two cached descriptors, or for a disabled ring, is accepted, discarded and counted in DESCRIPTOR_DISCARDS, so ``dl_ready`` never waits on one ring's state. ``dl_ready`` can be low for a cycle or two when the drain reads the descriptor cache after a fill. Descriptors of one ring are used in arrival order.
 
 Completions
 -----------
@@ -230,7 +230,7 @@ The completion link carries two kinds of message.
      - 0
      - 0
    * - [16:0]
-     - bytes written into the buffer, 0 to 65,536
+     - bytes placed into the buffer, 0 to 65,536, those of writes lost to a host reset included
      - 0
 
 .. list-table:: Completion status
@@ -289,7 +289,9 @@ A write's W beats may be presented before, with or after its AW. W beats follow 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Ring configuration is held in the core domain, so an access waits, with ``apb_pready`` low, until the core domain answers. An access while the core domain is in reset, or until its tables are initialized after reset, ends with ``apb_pslverr`` high and read data 0. An access to an unmapped address reads 0 and ends with ``apb_pslverr`` high. Writes to read-only registers are ignored.
+Registers are 32 bits at word addresses. Ring configuration is held in the core domain, so an access waits, with ``apb_pready`` low, until the core domain answers. Global registers and counters answer without further wait. Accesses to the ring registers pass the arrival pipeline between two packets, so while the transport link is held inside a packet at the free-line reserve they wait until the host has accepted enough writes for that packet to end.
+
+An access while the core domain is in reset, or until its tables are initialized after reset, ends with ``apb_pslverr`` high and read data 0. Initialization ends two clk_core cycles before ``tl_ready`` first rises after reset, and the refusal is decided when the request reaches the core domain, so an access whose setup phase begins after ``tl_ready`` has risen is never refused for initialization. An access in flight when the core domain's reset asserts ends with the core domain's answer if the bridge has already seen that answer, and otherwise with ``apb_pslverr`` high and read data 0. An access to an unmapped address reads 0 and ends with ``apb_pslverr`` high. Writes to read-only registers are ignored and end without ``apb_pslverr``.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -308,7 +310,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - STATUS
      - RO
      - 
-     - [0] rate_ack, [25:16] free lines in the frame buffer
+     - [0] rate_ack, [25:16] free lines: 512 less the entries held and one tail line for each ring that is enabled or not yet idle
    * - 0x040 to 0x06C
      - counters
      - RO, write clears
@@ -356,7 +358,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - buffer completions sent
    * - 0x06C
      - FRAMES
-     - frames ended with status 0
+     - buffer completions with status 0 and the frame end bit, counted as they are transferred (a frame whose last buffer completes with status 4 is not counted)
 
 .. list-table:: Ring registers, ring r at 0x400 + 16 r
    :header-rows: 1
@@ -392,9 +394,9 @@ The line limit protects other rings only while the uncovered lines that all ring
 Enabling and disabling a ring
 -----------------------------
 
-A ring is enabled by writing 1 to RING_CONTROL.enable while RING_STATUS.idle is 1. The ring then starts outside a frame with two free descriptor slots, and idle falls. A write of 1 while idle is 0 is ignored and ends with ``apb_pslverr``. The masks and line limit may be written at any time.
+A ring is enabled by writing 1 to RING_CONTROL.enable while RING_STATUS.idle is 1. The ring then starts outside a frame with two free descriptor slots, and idle falls. It accepts every descriptor and packet that arrives after the APB write has ended. A write of 1 while idle is 0 is ignored and ends with ``apb_pslverr``. The masks and line limit may be written at any time.
 
-Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written, also when the ring has no buffer in use and no cached descriptor. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once the ring's entries have left the frame buffer, every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued.
+Writing 0 to RING_CONTROL.enable disables the ring. Its packets are discarded from the next header on. An open frame is closed with status 5. The ring's lines still in the frame buffer are dropped without being written, also when the ring has no buffer in use and no cached descriptor. The buffer in use, if any, completes with status 5 and the bytes written so far. Each cached descriptor is then returned in a completion with zero bytes and status 5, without a credit message. A zero-byte completion that was waiting for a descriptor is dropped, and the status 5 completions take its place. RING_STATUS.idle rises once the ring's entries have left the frame buffer, every write to the ring has its B response and its last completion has been transferred on the completion link. From then on no write to the ring's buffers is issued. A write of 0 to a ring that is already disabled has no effect.
 
 The ring manager writes the disable only after its last descriptor for the ring has been transferred, and sends the ring no descriptor until it enables it again, because a descriptor for a disabled ring is discarded without a completion. A frame whose last buffer completed before the disable gets no further completion, so the ring manager takes a disable as the end of every open frame of the ring.
 
