@@ -431,7 +431,7 @@ Each reset input asserts asynchronously, is active low and is released synchrono
      - 40 ns
      - resets the APB bridge alone; an access in flight is dropped, and registers keep their values
 
-A core reset also flushes the host side of the write crossing. The AXI writer finishes every write whose address it has issued, sending zero strobes for beats it no longer holds, issues no new address, and takes the B responses still owed without passing them on. The core domain leaves reset only after that flush, so the internal reset can last longer than the input. A host reset flushes the core side of the crossing in the same way. After the core domain leaves reset it initializes its ring tables and free lists, and ``tl_ready`` and ``dl_ready`` rise at most 300 clk_core cycles later. Frames already completed are not affected by any reset.
+A core reset also flushes the host side of the write crossing. The AXI writer finishes every write whose address it has issued, sending zero strobes for beats it no longer holds, issues no new address, and takes the B responses still owed without passing them on. The core domain leaves reset only after that flush, so the internal reset can last longer than the input. A host reset flushes the core side of the crossing in the same way. The core domain leaves reset at most one clk_host cycle and seven clk_core cycles after the later of the reset input's rise and the last B response that the flush waits for. It then initializes its ring tables and free lists, and ``tl_ready`` and ``dl_ready`` rise at most 300 clk_core cycles later. Frames already completed are not affected by any reset.
 
 Ordering where requests meet
 ----------------------------
