@@ -431,7 +431,7 @@ Each reset input asserts asynchronously, is active low and is released synchrono
      - 40 ns
      - resets the APB bridge alone; an access in flight is dropped, and registers keep their values
 
-A core reset also flushes the host side of the write crossing. The AXI writer finishes every write whose address it has issued, sending zero strobes for beats it no longer holds, issues no new address, and takes the B responses still owed without passing them on. The core domain leaves reset only after that flush, so the internal reset can last longer than the input. A host reset flushes the core side of the crossing in the same way. The core domain leaves reset at most one clk_host cycle and seven clk_core cycles after the later of the reset input's rise and the last B response that the flush waits for. It then initializes its ring tables and free lists, and ``tl_ready`` and ``dl_ready`` rise at most 300 clk_core cycles later. Frames already completed are not affected by any reset.
+A core reset also flushes the host side of the write crossing. The AXI writer finishes every write whose address it has issued, sending zero strobes for beats it no longer holds, issues no new address, and takes the B responses still owed without passing them on. The core domain leaves reset only after that flush, so the internal reset can last longer than the input. A host reset flushes the core side of the crossing in the same way. After ``core_rst_n`` rises, the core domain leaves reset at most one clk_host cycle and seven clk_core cycles after the later of that rise and the last B handshake (``axi_bvalid`` and ``axi_bready`` high) that the flush waits for, and within three clk_core cycles of the rise if the flush has already finished. After ``clk_rst_n`` rises, the first clk_core edge comes at most five clk_g4 cycles later in Gen4, or four clk_g4 and four clk_g3 cycles later in Gen3. The core domain then leaves reset at the later of six clk_core cycles after that edge and one clk_host cycle and seven clk_core cycles after the last B handshake. These bounds are for the RTL without delays, and each synchronizer can resolve a cycle later in silicon. After leaving reset the core domain initializes its ring tables and free lists, and ``tl_ready`` and ``dl_ready`` rise at most 300 clk_core cycles later. Frames already completed are not affected by any reset.
 
 Ordering where requests meet
 ----------------------------
