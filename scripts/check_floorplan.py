@@ -19,9 +19,9 @@ OUTLINE_TOLERANCE = 0.005
 failures = []
 
 
-def fail(message):
-    failures.append(message)
-    print(f"FAIL {message}")
+def fail(item, message):
+    failures.append(item)
+    print(f"FAIL {message} [{item}]")
 
 
 def read_settings(path):
@@ -121,14 +121,14 @@ def check_outline(block, settings, size, outline):
     die_width = die.dx() / dbu
     die_height = die.dy() / dbu
     if die_width <= die_height:
-        fail(f"die {die_width:.3f} x {die_height:.3f} um: the long side must run west to east")
+        fail("outline", f"die {die_width:.3f} x {die_height:.3f} um: the long side must run west to east")
     aspect = float(settings["aspect_width"]) / float(settings["aspect_height"])
     if abs(die_width / die_height / aspect - 1.0) > ASPECT_TOLERANCE:
-        fail(f"die aspect {die_width / die_height:.4f}, not {aspect:.4f} within 1%")
+        fail("outline", f"die aspect {die_width / die_height:.4f}, not {aspect:.4f} within 1%")
     for name, box in (("die", die), ("core", core)):
         width, height = outline[name]
         if abs(box.dx() / dbu - width) > OUTLINE_TOLERANCE or abs(box.dy() / dbu - height) > OUTLINE_TOLERANCE:
-            fail(f"{name} {box.dx() / dbu:.3f} x {box.dy() / dbu:.3f} um is not the specification's "
+            fail("outline", f"{name} {box.dx() / dbu:.3f} x {box.dy() / dbu:.3f} um is not the specification's "
                  f"{width:.2f} x {height:.2f} um")
 
     core_area = core.dx() * core.dy()
@@ -141,11 +141,11 @@ def check_outline(block, settings, size, outline):
     utilization = 100.0 * used / core_area
     low, high = (float(value) for value in settings["utilization_band"])
     if not low <= utilization <= high:
-        fail(f"placed utilization {utilization:.1f}% is outside {low:g} to {high:g}%")
+        fail("utilization", f"placed utilization {utilization:.1f}% is outside {low:g} to {high:g}%")
     print(f"die {die_width:.3f} x {die_height:.3f} um, core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, "
           f"utilization {utilization:.1f}%, {size['utilization_pct']:.2f}% at the floorplan")
     if abs(size["core_width_um"] - core.dx() / dbu) > 0.01 or abs(size["core_height_um"] - core.dy() / dbu) > 0.01:
-        fail("the core is not the size that the floorplan stage wrote")
+        fail("outline", "the core is not the size that the floorplan stage wrote")
 
 
 def pin_edge(box, die):
@@ -165,29 +165,29 @@ def check_pins(block, settings):
     die = block.getDieArea()
     sides = {side: settings[f"{side}_pins"] for side in ("west", "east", "south", "north")}
     if sides["north"]:
-        fail(f"the settings put pins on the north edge: {sides['north']}")
+        fail("pins", f"the settings put pins on the north edge: {sides['north']}")
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
         wanted = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
         if len(wanted) != 1:
-            fail(f"pin {name} matches {len(wanted)} edges in the settings")
+            fail("pins", f"pin {name} matches {len(wanted)} edges in the settings")
             continue
         pins = bterm.getBPins()
         if not pins:
-            fail(f"pin {name} has no shape")
+            fail("pins", f"pin {name} has no shape")
             continue
         for pin in pins:
             if pin.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
-                fail(f"pin {name} is not placed")
+                fail("pins", f"pin {name} is not placed")
                 continue
             for box in pin.getBoxes():
                 edges = pin_edge(box, die)
                 if "north" in edges:
-                    fail(f"pin {name} is on the north edge")
+                    fail("pins", f"pin {name} is on the north edge")
                 if edges != [wanted[0]]:
-                    fail(f"pin {name} is on {edges or 'no edge'}, not {wanted[0]}")
+                    fail("pins", f"pin {name} is on {edges or 'no edge'}, not {wanted[0]}")
 
 
 def check_macros(block, settings):
@@ -198,50 +198,50 @@ def check_macros(block, settings):
     allowed = settings["macro_orientations"]
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if not macros:
-        fail("no macros in the design")
+        fail("macros", "no macros in the design")
     rows = list(block.getRows())
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     for macro in macros:
         name = macro.getName()
         if macro.getOrient() not in allowed:
-            fail(f"macro {name} is {macro.getOrient()}, not one of {' '.join(allowed)}")
+            fail("macros", f"macro {name} is {macro.getOrient()}, not one of {' '.join(allowed)}")
         if macro.getPlacementStatus() not in ("FIRM", "LOCKED"):
-            fail(f"macro {name} is {macro.getPlacementStatus()}, not fixed")
+            fail("macros", f"macro {name} is {macro.getPlacementStatus()}, not fixed")
         x, y = macro.getLocation()
         if x % grid or y % grid:
-            fail(f"macro {name} at ({x}, {y}) is off the manufacturing grid")
+            fail("macros", f"macro {name} at ({x}, {y}) is off the manufacturing grid")
         box = macro.getBBox()
         keep = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
         macro_halo = macro.getHalo()
         if macro_halo is None:
-            fail(f"macro {name} has no halo")
+            fail("keep_out", f"macro {name} has no halo")
         elif min(macro_halo.xMin(), macro_halo.yMin(), macro_halo.xMax(), macro_halo.yMax()) < halo:
-            fail(f"macro {name} has a halo under {settings['macro_halo']} um")
+            fail("keep_out", f"macro {name} has a halo under {settings['macro_halo']} um")
         for row in rows:
             row_box = row.getBBox()
             if row_box.xMin() < keep[2] and row_box.xMax() > keep[0] and row_box.yMin() < keep[3] and row_box.yMax() > keep[1]:
-                fail(f"row {row.getName()} runs into the keep-out of {name}")
+                fail("keep_out", f"row {row.getName()} runs into the keep-out of {name}")
                 break
         for cell in cells:
             cell_box = cell.getBBox()
             if cell_box.xMin() < keep[2] and cell_box.xMax() > keep[0] and cell_box.yMin() < keep[3] and cell_box.yMax() > keep[1]:
-                fail(f"cell {cell.getName()} is inside the keep-out of {name}")
+                fail("keep_out", f"cell {cell.getName()} is inside the keep-out of {name}")
         for other in macros:
             if other is macro or other.getName() < name:
                 continue
             other_box = other.getBBox()
             if other_box.xMin() < box.xMax() and other_box.xMax() > box.xMin() and other_box.yMin() < box.yMax() and other_box.yMax() > box.yMin():
-                fail(f"macros {name} and {other.getName()} overlap")
+                fail("macros", f"macros {name} and {other.getName()} overlap")
 
 
 def check_routing_layers(block, settings):
     tech = block.getTech()
     if (settings["min_routing_layer"], settings["max_routing_layer"]) != ("M2", "M7"):
-        fail(f"signal layers in the settings are {settings['min_routing_layer']} to {settings['max_routing_layer']}, not M2 to M7")
+        fail("routing_layers", f"signal layers in the settings are {settings['min_routing_layer']} to {settings['max_routing_layer']}, not M2 to M7")
     low = tech.findLayer("M2").getRoutingLevel()
     high = tech.findLayer("M7").getRoutingLevel()
     if block.getMinRoutingLayer() != low or block.getMaxRoutingLayer() != high:
-        fail(f"signal layers in the database are levels {block.getMinRoutingLayer()} to {block.getMaxRoutingLayer()}, not M2 to M7")
+        fail("routing_layers", f"signal layers in the database are levels {block.getMinRoutingLayer()} to {block.getMaxRoutingLayer()}, not M2 to M7")
 
 
 def check_scan(block, settings, off_chain):
@@ -252,23 +252,23 @@ def check_scan(block, settings, off_chain):
         master = inst.getMaster().getName()
         function = master.split("_ASAP7")[0]
         if function in twins:
-            fail(f"flop {inst.getName()} is {master}, with no scan twin swapped in")
+            fail("scan_swap", f"flop {inst.getName()} is {master}, with no scan twin swapped in")
         elif function.startswith("SDFH"):
             scan_flops += 1
         elif re.match(r"(DFF|SDF|DHL|DLL)", function):
             found[inst.getName()] = master
     for name, master in sorted(found.items()):
         if not master.startswith("DFFASRHQN"):
-            fail(f"flop {name} ({master}) has neither a scan twin nor an asynchronous reset")
+            fail("scan_swap", f"flop {name} ({master}) has neither a scan twin nor an asynchronous reset")
         if name not in off_chain:
-            fail(f"flop {name} ({master}) is off the chains but not in the list")
+            fail("off_chain", f"flop {name} ({master}) is off the chains but not in the list")
     for name, master in sorted(off_chain.items()):
         if name not in found:
-            fail(f"listed off-chain flop {name} is not in the design")
+            fail("off_chain", f"listed off-chain flop {name} is not in the design")
         elif found[name] != master:
-            fail(f"listed off-chain flop {name} is {found[name]}, not {master}")
+            fail("off_chain", f"listed off-chain flop {name} is {found[name]}, not {master}")
     if scan_flops == 0:
-        fail("no scan flops in the design")
+        fail("scan_swap", "no scan flops in the design")
     print(f"{scan_flops} scan flops, {len(found)} flops off the chains")
 
 
@@ -295,20 +295,20 @@ def check_chains(block, settings, chains):
         lengths.setdefault(domain, []).append(flops)
         for port in (scan_in, scan_out):
             if block.findBTerm(port) is None:
-                fail(f"chain {chain} names {port}, which is not a port")
+                fail("chain_ports", f"chain {chain} names {port}, which is not a port")
     for domain, count in planned.items():
         if counted.get(domain, 0) != int(count):
-            fail(f"{domain} has {counted.get(domain, 0)} chains, not {count}")
+            fail("chain_count", f"{domain} has {counted.get(domain, 0)} chains, not {count}")
     for domain in counted:
         if domain not in planned:
-            fail(f"chains in {domain}, which the settings do not plan")
+            fail("chain_count", f"chains in {domain}, which the settings do not plan")
 
     # the core chains are balanced; the host and APB chains are one each
     core = lengths.get("clk_core", [])
     if core:
         spread = 100.0 * (max(core) - min(core)) / max(core)
         if spread > float(settings["scan_chain_balance"]):
-            fail(f"clk_core chains hold {min(core)} to {max(core)} flops, {spread:.2f}% apart, "
+            fail("chain_balance", f"clk_core chains hold {min(core)} to {max(core)} flops, {spread:.2f}% apart, "
                  f"over {settings['scan_chain_balance']}%")
         print(f"clk_core chains {min(core)} to {max(core)} flops, {spread:.2f}% apart")
     longest = max(entry[4] for entry in chains)
@@ -335,13 +335,13 @@ def check_vt_share(block, settings):
         if master.getName().endswith("_SL"):
             slvt += 1
     if cells == 0:
-        fail("no standard cells in the design")
+        fail("cells", "no standard cells in the design")
         return
     if cells + macros > int(settings["planned_cells"]):
-        fail(f"{cells + macros} cells, over the planned {settings['planned_cells']}")
+        fail("planned_cells", f"{cells + macros} cells, over the planned {settings['planned_cells']}")
     share = 100.0 * slvt / cells
     if share > float(settings["slvt_share_max"]):
-        fail(f"SLVT share {share:.1f}% of {cells} cells is over {settings['slvt_share_max']}%")
+        fail("slvt_share", f"SLVT share {share:.1f}% of {cells} cells is over {settings['slvt_share_max']}%")
     print(f"{cells + macros} cells with {macros} macros, SLVT share {share:.1f}% of {cells} cells")
 
 
@@ -379,10 +379,12 @@ def main():
         if chains is not None:
             check_chains(block, settings, chains)
     except (KeyError, ValueError) as error:
-        fail(f"cannot complete the check: {error}")
+        print(f"check_floorplan: cannot complete the check: {error}")
+        return 1
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
+        print(f"check_floorplan: FAIL items {' '.join(dict.fromkeys(failures))}")
         return 1
     print("check_floorplan: pass")
     return 0

@@ -127,18 +127,20 @@ def check_clocks(args):
         limit = INSERTION_LIMIT[row["tree"]]
         problems = []
         if row["insertion"] > limit:
-            problems.append(f"insertion {row['insertion']:.1f} ps at {row['latest_pin']} over {limit:.0f}")
+            problems.append(("insertion", f"insertion {row['insertion']:.1f} ps at {row['latest_pin']} "
+                                          f"over {limit:.0f}"))
         if row["skew"] > SKEW_LIMIT:
-            problems.append(f"skew {row['skew']:.1f} ps ({row['latest_pin']} to {row['earliest_pin']}) "
-                            f"over {SKEW_LIMIT:.0f}")
+            problems.append(("skew", f"skew {row['skew']:.1f} ps ({row['latest_pin']} to {row['earliest_pin']}) "
+                                     f"over {SKEW_LIMIT:.0f}"))
         table.append([row["mode"], row["corner"], row["tree"], row["clock"], row["registers"], row["macros"],
                       f"{row['insertion']:.1f}", f"{limit:.0f}", f"{row['skew']:.1f}", f"{SKEW_LIMIT:.0f}",
                       "over" if problems else "pass"])
-        over += [f"{row['mode']} {row['corner']} {row['tree']}: {problem}" for problem in problems]
+        over += [(f"{row['tree']}.{measure}.{row['corner']}",
+                  f"{row['mode']} {row['corner']} {row['tree']}: {problem}") for measure, problem in problems]
     print_table(header, table)
-    for line in over:
-        print(f"check_clocks: {line}")
-    return not over
+    for item, line in over:
+        print(f"check_clocks: {line} [{item}]")
+    return [item for item, _ in over]
 
 
 # The partner's tree is built to the same target on the same die, so its clock
@@ -199,8 +201,10 @@ def check_ports(args):
             if state in ("constant", "unloaded"):
                 group["constant"] += 1
                 continue
+            bus = re.sub(r"\[\d+\]$", "", port)
             if state != "timed":
-                failures.append((float("-inf"), f"{mode} {corner}: {port} is not timed"))
+                failures.append((float("-inf"), f"{bus}.untimed.{corner}",
+                                 f"{mode} {corner}: {port} is not timed"))
                 continue
             for kind, text in (("setup", setup), ("hold", hold)):
                 if kind == "setup" and corner != "SS":
@@ -208,13 +212,15 @@ def check_ports(args):
                         raise CheckError(f"{path}: unparsed line: {line!r}")
                     continue
                 if text == "none":
-                    failures.append((float("-inf"), f"{mode} {corner}: {port} has no {kind} path"))
+                    failures.append((float("-inf"), f"{bus}.untimed.{corner}",
+                                     f"{mode} {corner}: {port} has no {kind} path"))
                     continue
                 slack = number(text, path)
                 if group[kind] is None or slack < group[kind][0]:
                     group[kind] = (slack, port)
                 if slack < 0:
-                    failures.append((slack, f"{mode} {corner}: {kind} slack {slack:.1f} ps at {port}"))
+                    failures.append((slack, f"{bus}.{kind}.{corner}",
+                                     f"{mode} {corner}: {kind} slack {slack:.1f} ps at {port}"))
 
     for (mode, corner), path in results.items():
         compare_report(path.with_suffix(".rpt"), mode, corner, groups)
@@ -244,18 +250,17 @@ def check_ports(args):
                         negative |= group[kind][0] < 0
                 table.append(cells + ["negative" if negative else "pass"])
     print_table(header, table)
-    failures = [line for slack, line in sorted(failures)]
+    failures = [(item, f"{line} [{item}]") for slack, item, line in sorted(failures)]
     listing = Path(args.out) / "ports_failures.txt"
-    listing.write_text("".join(line + "\n" for line in failures))
-    for line in failures[:20]:
+    listing.write_text("".join(line + "\n" for _, line in failures))
+    for _, line in failures[:20]:
         print(f"check_ports: {line}")
     if len(failures) > 20:
         print(f"check_ports: {len(failures) - 20} more, in {listing}")
 
-    report_ok = True
     if not args.override and not args.only:
-        report_ok = review_report(args)
-    return not failures and report_ok
+        review_report(args)
+    return [item for item, _ in failures]
 
 
 def report_slacks(path, pattern):
@@ -300,7 +305,6 @@ def review_report(args):
     print(f"check_ports: gen4 SS setup against the mean clock arrival, in {result}")
     print_table(["port", "setup (ps)"], [[name, "no path" if slacks[name] is None else f"{slacks[name]:.1f}"]
                                          for name in REVIEW_PORTS])
-    return True
 
 
 def print_table(header, rows):
@@ -332,12 +336,15 @@ def main():
                 raise CheckError(f"missing file {path}")
         if not Path(args.platform, "setRC.tcl").is_file():
             raise CheckError(f"no ASAP7 platform at {args.platform}")
-        passed = check_clocks(args) if args.check == "clocks" else check_ports(args)
+        items = check_clocks(args) if args.check == "clocks" else check_ports(args)
     except CheckError as error:
         print(f"{name}: cannot run: {error}")
         return 1
-    print(f"{name}: {'PASS' if passed else 'FAIL'}")
-    return 0 if passed else 1
+    if items:
+        print(f"{name}: FAIL items {' '.join(sorted(set(items)))}")
+        return 1
+    print(f"{name}: PASS")
+    return 0
 
 
 if __name__ == "__main__":
