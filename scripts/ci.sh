@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Independent steps run side by side in three lanes: the function checks, the
 # small checks and the flow. Every step runs unless a step it needs failed, and
-# then it counts as failed. A failing own check whose key stands in
-# signoff/pending is open; any other failure fails the run.
+# then it counts as failed. A failing own check is open when the row of its key
+# in signoff/pending lists every item that it failed; any other failure fails
+# the run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,10 +24,6 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 started=$SECONDS
 
-pending_key() {
-  grep -Eq "^$1[[:space:]]" signoff/pending
-}
-
 # step NAME PENDING_KEY COMMAND...: PENDING_KEY is "-" for a step with no
 # listed miss; the output goes to build/ci/NAME.log
 step() {
@@ -38,7 +35,7 @@ step() {
   echo "=== $name started at $((start - started)) s"
   if "$@" > "$log_dir/$name.log" 2>&1; then
     verdict=pass
-  elif [ "$key" != "-" ] && pending_key "$key"; then
+  elif [ "$key" != "-" ] && python3 scripts/pending.py "$key" "$log_dir/$name.log" >> "$log_dir/$name.log"; then
     verdict=open
   fi
   echo "$verdict $name $((start - started)) $((SECONDS - started))" >> "$results"

@@ -2,7 +2,8 @@
 # The whole sign-off (make signoff): every flow stage to GDS and the views, the
 # sign-off command with --record, then the project's own checks on the final
 # layout. Each step runs even when an earlier one failed. A failing own check
-# whose key stands in signoff/pending is open; any other failure fails the run.
+# is open when the row of its key in signoff/pending lists every item that it
+# failed; any other failure fails the run.
 # The own checks only read the final layout, so they run one after another
 # beside the sign-off command, which takes SIGNOFF_JOBS cores.
 set -u
@@ -14,10 +15,6 @@ results=$log_dir/results.txt
 mkdir -p "$log_dir"
 rm -f "$results" "$log_dir/own.out"
 
-pending_key() {
-  grep -Eq "^$1[[:space:]]" signoff/pending
-}
-
 # step NAME PENDING_KEY COMMAND...: PENDING_KEY is "-" for a step with no listed
 # miss; the result goes into results.txt as "pass", "open" or "FAIL"
 step() {
@@ -27,7 +24,7 @@ step() {
   echo "=== $name"
   if "$@" > "$log_dir/$name.log" 2>&1; then
     echo "pass  $name" >> "$results"
-  elif [ "$key" != "-" ] && pending_key "$key"; then
+  elif [ "$key" != "-" ] && python3 scripts/pending.py "$key" "$log_dir/$name.log" >> "$log_dir/$name.log"; then
     echo "open  $name (signoff/pending: $key)" >> "$results"
   else
     echo "FAIL  $name" >> "$results"

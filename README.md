@@ -50,7 +50,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 95,924 synthesized at d185d2d (28,750 flops, 886 clock gates) with the line limit's claim, its need in host lines and the per-ring tests of 4559dab and d185d2d, 112,378 cells at its stitched database (CI rehearsal) and 117,985 at run 17's global route (118,770 at run 18's), over the planned 110,000 before any repair | run 16; run 17; run 18; d185d2d in CI |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passed on run 16's final netlist in sign-off's gatesim, with no write open at its switches; the rate case of 45f4817 switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low through both switches with 17 and 9 writes open, on the RTL and on run 16's final netlist (`runs/rate_switch.rst`) | run 16; 45f4817 on the RTL |
 
-Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
+Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. A row of an own check begins with the items that it covers in brackets, under the names that the check gives them in its last line (`[planned_cells]` under `layout`). CI and `make signoff` count a failed own check as open only when that line is in its log and the row under the step's key lists every item in it. Any other failure, a crash, a missing argument or an unparsed line among them, fails the step. The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -76,7 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run` once it has installed what is missing of the Debian packages and the `klayout` Python module that CI uses: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the rate-switch pulse check, the flow through placement, `signoff run --early` and the floorplan check on the placed database, the clock tree and scan stitching with the chain check (`make check_chains`) and the scan shift simulation, and the bad input of each of the project's own checks |
-| `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command); a failing own check whose item stands in `signoff/pending` counts as open |
+| `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command) |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
 | `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire: chosen in `flow/eco_vt.tcl` and made on the routed database in `flow/eco_vt_apply.tcl`), and the final database with GDS, LEF, netlist and SPEF |
