@@ -83,6 +83,6 @@ The three AXI inputs meet setup against the partner (229.6 ps at ``axi_wready``)
 What was not run
 ----------------
 
-- ``make signoff`` and a whole CI run on 90823f7. ``step`` of ``scripts/signoff.sh`` calls ``scripts/pending.py`` as CI's does but was not run. There is no final layout for ``make check_layout``, ``check_clocks`` or ``check_ports`` on extracted parasitics.
+- ``make signoff`` and a whole CI run on 90823f7. ``step`` of ``scripts/signoff.sh`` was called alone, with the key ``layout``, on the bad floorplan case (FAIL) and on run 20's stitched database (open). There is no final layout for ``make check_layout``, ``check_clocks`` or ``check_ports`` on extracted parasitics.
 - The row ``line_limit_frames`` lists no items and ``make backlog_reset_limit`` prints no verdict line, so that step of ``make signoff`` now reads FAIL.
 - The clk_host insertion and the hold misses at ``dl_valid``, ``cl_ready``, ``tl_valid`` and ``tl_last`` stand in no row. They are figures before routing, and a final layout decides whether they remain.
