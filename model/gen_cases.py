@@ -145,6 +145,10 @@ class Case:
         """RING_STATUS lines held, which depends on how the RTL counts markers, within a range."""
         self.emit("apbfield %03x 16 10 %d %d" % (ring_register(ring, RING_STATUS), low, high))
 
+    def answer_delay(self, ring, cycles):
+        """The ring manager sends the descriptor that answers a credit this many clk_core cycles after it."""
+        self.emit("dldelay %d %d" % (ring, cycles))
+
     def check_credits(self, ring):
         self.emit("credits %d %d" % (ring, self.engine.rings[ring].taken))
 
@@ -995,9 +999,9 @@ def limit_claim_rows(case):
     case.check_counters()
 
 
-def thirteen_byte_frames(case):
+def thirteen_byte_frames(case, frames=1000):
     case.comment("one ring of back-to-back 13-byte whole frames, which outruns its descriptors")
-    for _ in range(1000):
+    for _ in range(frames):
         case.post(2)
         case.packet(2, 13, PDF_WHOLE)
 
@@ -1020,12 +1024,13 @@ def case_backlog(folder):
 
 
 def case_backlog_reset_limit(folder):
-    """The backlog run's frames at the reset limit, where the RTL discards them (signoff/pending)."""
     case = Case("backlog_reset_limit", 12, 100000)
-    case.axi(100, 100, 16)
+    case.comment("ring 2 at the reset limit, each descriptor 4 cycles after its credit, B within 8 host cycles")
+    case.axi(100, 100, 8)
+    case.answer_delay(2, 4)
     case.enable(2, buffer_lines=1)
     case.wait()
-    thirteen_byte_frames(case)
+    thirteen_byte_frames(case, 1500)
     case.wait()
     case.check_counters()
     return case.finish(folder)

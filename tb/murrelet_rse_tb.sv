@@ -696,6 +696,22 @@ module murrelet_rse_tb;
           u_axi.w_percent = w_percent;
           u_axi.b_latency = latency;
         end
+        "dldelay": begin
+          int ring;
+          int cycles;
+          void'($sscanf(line, "%s %d %d", command, ring, cycles));
+          u_ring_manager.answer_delay[ring] = cycles;
+        end
+        "tlwait": begin
+          int least;
+          int most;
+          void'($sscanf(line, "%s %d %d", command, least, most));
+          note($sformatf("longest wait of a beat at the transport port %0d cycles", u_watchdog.tl_longest));
+          if (u_watchdog.tl_longest < least || u_watchdog.tl_longest > most)
+            fail($sformatf("line %0d: a beat waited at most %0d cycles at the transport port, expected %0d to %0d",
+                           line_number, u_watchdog.tl_longest, least, most));
+          u_watchdog.tl_longest = 0;
+        end
         "clready": begin
           int percent;
           void'($sscanf(line, "%s %d", command, percent));

@@ -23,12 +23,17 @@ module rse_tb_ring_manager (
   int  credits_received[64];
   int  credits_since_enable[64];
   int  ready_percent = 100;
+  int  answer_delay[64];
+  longint cycle = 0;
   int  next_ring = 0;
   bit  dl_fire = 1'b0;
   bit  cl_fire = 1'b0;
   int  sending_ring = 0;
   bit  sending_forced = 1'b0;
   logic [63:0] cl_message;
+
+  // cycle from which each held credit may be used, oldest first
+  longint usable[64][$];
 
   // tags taken by the engine, in order, until their credit comes back
   int  uncredited[64][$];
@@ -44,6 +49,7 @@ module rse_tb_ring_manager (
       descriptors_sent[r] = 0;
       credits_received[r] = 0;
       credits_since_enable[r] = 0;
+      answer_delay[r] = 0;
     end
   end
 
@@ -57,7 +63,10 @@ module rse_tb_ring_manager (
   task automatic ring_enabled(input int ring, input bit value);
     enabled[ring] = value;
     credits[ring] = value ? 2 : 0;
+    usable[ring].delete();
     if (value) begin
+      usable[ring].push_back(cycle);
+      usable[ring].push_back(cycle);
       uncredited[ring].delete();
       credits_since_enable[ring] = 0;
     end
@@ -67,6 +76,7 @@ module rse_tb_ring_manager (
     for (int r = 0; r < 64; r++) begin
       pending[r].delete();
       uncredited[r].delete();
+      usable[r].delete();
       credits[r] = 0;
       credits_since_enable[r] = 0;
       enabled[r] = 1'b0;
@@ -118,6 +128,8 @@ module rse_tb_ring_manager (
         if (enabled[ring]) begin
           credits_since_enable[ring]++;
           credits[ring]++;
+          // a descriptor that answers this credit goes out answer_delay cycles after its transfer
+          usable[ring].push_back(cycle + longint'(answer_delay[ring]) - 1);
           if (credits[ring] > 2)
             fail($sformatf("ring %0d returned a credit for a descriptor it never took", ring));
         end
@@ -140,7 +152,7 @@ module rse_tb_ring_manager (
     for (int k = 0; k < 64; k++) begin
       int r;
       r = (next_ring + k) % 64;
-      if (pending[r].size() > 0 && (pending[r][0][128] || credits[r] > 0))
+      if (pending[r].size() > 0 && (pending[r][0][128] || credits[r] > 0 && usable[r][0] <= cycle))
         return r;
     end
     return -1;
@@ -151,6 +163,7 @@ module rse_tb_ring_manager (
       @(negedge clk_g3);
     else
       @(negedge clk_g4);
+    cycle++;
 
     if (dl_fire) begin
       dl_valid = 1'b0;
@@ -175,8 +188,10 @@ module rse_tb_ring_manager (
       if (r >= 0) begin
         entry_t entry;
         entry = pending[r].pop_front();
-        if (!entry[128])
+        if (!entry[128]) begin
           credits[r]--;
+          void'(usable[r].pop_front());
+        end
         sending_ring = r;
         sending_forced = entry[128];
         next_ring = (r + 1) % 64;

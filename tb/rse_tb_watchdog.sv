@@ -12,6 +12,7 @@ module rse_tb_watchdog (
 
   int      tl_waiting = 0;
   int      dl_waiting = 0;
+  int      tl_longest = 0;
   realtime run_limit_ns = 2000000.0;
 
   always begin
@@ -20,6 +21,8 @@ module rse_tb_watchdog (
     if (started) begin
       tl_waiting = tl_valid && !tl_ready ? tl_waiting + 1 : 0;
       dl_waiting = dl_valid && !dl_ready ? dl_waiting + 1 : 0;
+      if (tl_waiting > tl_longest)
+        tl_longest = tl_waiting;
     end
     if (tl_waiting == STALL_LIMIT)
       fail($sformatf("tl_ready low for %0d cycles with a beat waiting", STALL_LIMIT));
