@@ -11,7 +11,7 @@ from collections import deque
 
 from rse_model import (
     COUNTERS, COUNTER_ADDRESS, DEFAULT_LIMIT, Descriptor, Engine, FLAG_BYTES_AT_MOST,
-    FLAG_HOST_ERROR_ALLOWED, ID_VALUE, REG_ID, REG_STATUS, RING_CONTROL, RING_LIMIT, RING_MASKS,
+    FLAG_HOST_ERROR_ALLOWED, ID_VALUE, LIMIT_WAIT, REG_ID, REG_STATUS, RING_CONTROL, RING_LIMIT, RING_MASKS,
     RING_STATUS, STATUS_HOST, beat_count, make_header, ring_register,
 )
 
@@ -32,6 +32,9 @@ SPARE_RING = 62
 
 # from a header to the descriptor command behind it, in the limit case
 LATE_DESCRIPTOR_NS = 25
+
+# longer than LIMIT_WAIT clk_core cycles at Gen4, from the last beat taken
+LIMIT_WAIT_NS = LIMIT_WAIT + 100
 
 
 class Codes:
@@ -90,6 +93,24 @@ class Case:
         self.emit("wait")
         self.flush()
         self.engine.settle()
+
+    def wait_out_hold(self, behind=False):
+        """A ring that holds the link at its limit with no descriptor coming is starved after the wait.
+
+        With behind set, packets queued behind the hold could only pass once it ran out, so the link's
+        coming to rest is enough.
+        """
+        if self.engine.hold is None:
+            return
+        # the write FIFO keeps its beats while the drain is held, so only the link can come to rest
+        if self.engine.drain_held:
+            self.emit("wait_sent 0")
+        else:
+            self.wait()
+        if self.engine.hold is not None:
+            if not behind:
+                self.emit("idle %d" % LIMIT_WAIT_NS)
+            self.engine.wait_out_hold()
 
     def finish(self, folder):
         self.emit("end")
@@ -218,6 +239,13 @@ class Case:
         outcome = self.engine.packet(header, beats, seq)
         self.deliver(ring & 63)
         return outcome
+
+    def link_wait(self, least, most):
+        """The longest wait of a beat at the transport port since link_start, in clk_core cycles."""
+        self.emit("tlwait %d %d" % (least, most))
+
+    def link_start(self):
+        self.emit("tlstart")
 
     def gap(self, cycles):
         self.emit("gap %d" % cycles)
@@ -485,6 +513,21 @@ def case_credits(folder):
     case.wait()
     case.ring_status(10, 0x8)
     case.check_counters()
+
+    # Ring 12 reaches its limit of 4 within a few frames, and each later frame waits at the port
+    # for the next pair of descriptors, which comes well inside the limit wait.
+    case.comment("ring 12's manager answers each credit 3,000 cycles late, and no packet of the ring is discarded")
+    case.axi(100, 100, 16)
+    case.enable(12, limit=4, buffer_lines=1)
+    case.answer_delay(12, 3000)
+    case.wait()
+    case.link_start()
+    for _ in range(10):
+        case.post(12)
+        case.packet(12, 64, PDF_WHOLE)
+    case.wait()
+    case.link_wait(2500, LIMIT_WAIT - 500)
+    case.check_counters()
     return case.finish(folder)
 
 
@@ -495,13 +538,15 @@ def case_limit(folder):
     case.enable(5, buffer_lines=4)
     case.wait()
 
-    # whole frames of ring 0 between the packets of a ring under test let its line count settle
+    # Whole frames of ring 0 between the packets of a ring under test let its line count settle, and
+    # a hold raised by the packet before them is waited out.
     def ring_zero(frames):
         for _ in range(frames):
             case.post(0)
             case.packet(0, 256, PDF_WHOLE)
+        case.wait_out_hold()
 
-    case.comment("ring 5 has no buffers; two ring 0 frames separate its packets")
+    case.comment("ring 5 has no buffers; two ring 0 frames separate its packets, and its packet at the limit holds the link")
     for _ in range(40):
         case.packet(5, 256, PDF_WHOLE)
         ring_zero(2)
@@ -509,7 +554,7 @@ def case_limit(folder):
     case.ring_status(5, 0)
     case.check_counters(skip=("FRAMES",))
     case.comment("buffers for ring 5 drain what it held")
-    for _ in range(32):
+    while case.engine.rings[5].stream:
         case.post(5)
     case.wait()
     case.check_counters()
@@ -538,10 +583,40 @@ def case_limit(folder):
         ring_zero(2)
     case.wait()
     case.ring_status(10, 0)
-    case.held_lines(10, 8, 10)
+    case.held_lines(10, 13, 15)
     case.check_counters(skip=("FRAMES",))
-    case.post(10)
-    case.post(10)
+    while case.engine.rings[10].stream:
+        case.post(10)
+    case.wait()
+    case.check_counters()
+
+    case.comment("ring 16 gets no descriptor: at its limit it holds the link for the limit wait, then ring 0's frames pass")
+    case.enable(16, limit=8, buffer_lines=4)
+    case.wait()
+    case.link_start()
+    for index in range(3):
+        case.packet(16, 256, PDF_START if index == 0 else PDF_MIDDLE)
+    for _ in range(8):
+        case.post(0)
+        case.packet(0, 256, PDF_WHOLE)
+    case.wait_out_hold(behind=True)
+    case.link_wait(LIMIT_WAIT - 64, LIMIT_WAIT + 64)
+    case.comment("ring 16 is starved, so its packets at the limit are discarded without a hold")
+    case.packet(16, 256, PDF_MIDDLE)
+    case.packet(16, 256, PDF_START)
+    ring_zero(4)
+    case.wait()
+    case.link_wait(0, 200)
+    case.check_counters(skip=("FRAMES",))
+
+    case.comment("one descriptor clears ring 16's starved flag, and its next packet at the limit holds the link again")
+    case.post(16)
+    case.emit("idle 200")
+    case.packet(16, 256, PDF_START)
+    case.emit("idle 1000")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    while case.engine.rings[16].stream:
+        case.post(16)
     case.wait()
     case.check_counters()
 
@@ -580,7 +655,7 @@ def case_limit(folder):
     ring_zero(2)
     case.wait()
     case.ring_status(11, 0)
-    case.held_lines(11, 43, 44)
+    case.held_lines(11, 48, 49)
     case.comment("ring 0 keeps the link while ring 11 holds its lines")
     ring_zero(40)
     case.wait()
@@ -603,11 +678,12 @@ def case_limit(folder):
     case.held_lines(8, 15, 13 - 1 + 4 + 2)
     ring_zero(30)
     case.packet(8, 100, PDF_START)
+    case.wait_out_hold()
     case.packet(8, 100, PDF_MIDDLE)
     ring_zero(2)
     case.wait()
     case.check_counters()
-    for _ in range(5):
+    while case.engine.rings[8].stream:
         case.post(8)
     case.wait()
     case.check_counters()
@@ -642,14 +718,18 @@ def case_limit(folder):
     for _ in range(3):
         case.packet(5, 64, PDF_START)
         case.emit("idle 100")
+        case.wait_out_hold()
         case.packet(14, 64, PDF_START)
         case.emit("idle 100")
+        case.wait_out_hold()
     case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    # ring 5: its whole frame, the line of its next frame and the limit marker of that frame;
-    # ring 14: its first line, the truncation marker in that buffer, the next line and its limit marker
-    case.held_lines(5, 3, 3)
-    case.held_lines(14, 4, 4)
+    # Each ring's second header is taken at the limit and its third is discarded after the wait.
+    # Ring 5 holds its whole frame, the next frame's line, the truncation marker and line of the
+    # second header and the limit marker; ring 14 its first line, the truncation marker in that
+    # buffer, the next line, the second header's truncation marker and line and the limit marker.
+    case.held_lines(5, 5, 5)
+    case.held_lines(14, 6, 6)
 
     case.comment("ring 15 continues its frame in the buffer in use, with no descriptor cached")
     for _ in range(3):
@@ -662,12 +742,14 @@ def case_limit(folder):
     for index in range(3):
         case.packet(15, 64, PDF_START if index == 0 else PDF_MIDDLE)
         case.emit("idle 100")
+        case.wait_out_hold()
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
 
     case.comment("every whole frame of ring 13 takes a fresh 4 KB buffer")
     for _ in range(2 + 64 // 4):
         case.packet(13, 256, PDF_WHOLE)
     case.emit("idle 400")
+    case.wait_out_hold()
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.packet(13, 256, PDF_WHOLE)
     case.emit("idle 100")
@@ -679,7 +761,7 @@ def case_limit(folder):
     ring_zero(40)
     case.wait()
     case.check_counters()
-    for _ in range(64 // 4):
+    while case.engine.rings[13].stream:
         case.post(13)
     case.wait()
     case.check_counters()
@@ -829,6 +911,7 @@ def settled_packets(case, ring, pdfs, length=256, settle_ns=100):
     for pdf in pdfs:
         case.packet(ring, length, pdf)
         case.emit("idle %d" % settle_ns)
+        case.wait_out_hold()
 
 
 def limit_claim_rows(case):
@@ -845,7 +928,7 @@ def limit_claim_rows(case):
     settled_packets(case, 20, [PDF_START] + [PDF_MIDDLE] * 32)
     case.wait()
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.held_lines(20, 129, 129)
+    case.held_lines(20, 132, 132)
     case.disable(20)
     case.emit("poll %03x 1 1 10000" % ring_register(20, RING_STATUS))
     case.emit("freecheck")
@@ -903,11 +986,11 @@ def limit_claim_rows(case):
     case.emit("xdesc %032x" % extra.word())
     case.engine.count("DESCRIPTOR_DISCARDS")
     case.emit("idle 100")
-    settled_packets(case, 25, [PDF_MIDDLE] * 8, length=64)
+    settled_packets(case, 25, [PDF_MIDDLE] * 9, length=64)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.apb_read(COUNTER_ADDRESS["DESCRIPTOR_DISCARDS"], case.engine.counters["DESCRIPTOR_DISCARDS"])
     case.release_drain()
-    for _ in range(11):
+    while case.engine.rings[25].stream:
         case.post(25)
     case.wait()
     case.check_counters()
@@ -920,10 +1003,10 @@ def limit_claim_rows(case):
     case.post(26)
     case.post(26)
     case.emit("idle 200")
-    settled_packets(case, 26, [PDF_MIDDLE] * 12)
+    settled_packets(case, 26, [PDF_MIDDLE] * 13)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.release_drain()
-    for _ in range(4):
+    while case.engine.rings[26].stream:
         case.post(26)
     case.wait()
     case.check_counters()

@@ -3,6 +3,10 @@
 Configuration, packets and descriptors are applied in the order the engine sees
 them. The model gives the expected host bytes, each ring's completions in order
 and the counters.
+
+The wait of the limit hold is the one step that depends on time. A case marks the
+point after which the held ring's wait has run out (wait_out_hold), and a packet
+whose outcome depends on whether it has is refused as Ambiguous.
 """
 
 from collections import deque
@@ -34,6 +38,9 @@ RING_MASKS = 0x4
 RING_LIMIT = 0x8
 RING_STATUS = 0xC
 DEFAULT_LIMIT = 128
+
+# clk_core cycles that a limit hold waits for a descriptor before its ring is starved
+LIMIT_WAIT = 4096
 
 STATUS_GOOD = 0
 STATUS_TRUNCATED = 1
@@ -178,6 +185,7 @@ class Ring:
         self.clear_state()
 
     def clear_state(self):
+        self.starved = False
         self.in_frame = False
         self.taken = 0
         self.cached = deque()
@@ -253,6 +261,8 @@ class Engine:
         self.completions = []
         self.segments = []
         self.drain_held = False
+        self.hold = None
+        self.hold_limit = 0
 
     # results since the last call
     def take_results(self):
@@ -281,9 +291,35 @@ class Engine:
         for ring in self.rings:
             ring.placed_low = 0
             ring.placed_high = 0
+        self._release_hold()
+
+    # limit hold
+    def _release_hold(self):
+        """The hold falls once its ring is certainly below the limit that raised it."""
+        if self.hold is None:
+            return
+        low, high = self.rings[self.hold].uncovered_lines()
+        if high < self.hold_limit:
+            self.hold = None
+
+    def wait_out_hold(self):
+        """LIMIT_WAIT cycles have passed with the link otherwise idle and no descriptor for the held ring."""
+        self._release_hold()
+        if self.hold is None:
+            return
+        ring = self.rings[self.hold]
+        low, high = ring.uncovered_lines()
+        if low < self.hold_limit:
+            raise Ambiguous("hold of ring %d may have fallen before its wait ran out" % ring.number)
+        if len(ring.cached) >= 2:
+            raise Ambiguous("ring %d holds the link with two cached descriptors, so its wait does not run"
+                            % ring.number)
+        ring.starved = True
+        self.hold = None
 
     # resets
     def reset_core(self):
+        self.hold = None
         for ring in self.rings:
             ring.reset()
         for name in self.counters:
@@ -297,12 +333,17 @@ class Engine:
             return True
         ring.enabled = True
         ring.clear_state()
+        if self.hold == number:
+            self.hold = None
         return False
 
     def disable(self, number):
         ring = self.rings[number]
         if not ring.enabled:
             return
+        ring.starved = False
+        if self.hold == number:
+            self.hold = None
         if ring.in_frame:
             ring.stream.append(_End(STATUS_DISABLED, False))
             ring.in_frame = False
@@ -344,6 +385,7 @@ class Engine:
             self.count("DESCRIPTOR_DISCARDS")
             return False
         ring.cached.append(descriptor)
+        ring.starved = False
         before_low, before_high = entries(ring.stream)
         ring.closed_frame = False
         self._drain(ring)
@@ -357,6 +399,7 @@ class Engine:
         # the descriptor takes the whole claim, or the claim's first lines when its buffer fills
         if not ring.stream or ring.closed_frame:
             ring.claim = CLAIM_NONE
+        self._release_hold()
         return True
 
     # transport link
@@ -379,15 +422,26 @@ class Engine:
         if not sof and not ring.in_frame:
             self.count("DISCARD_OUTSIDE")
             return "DISCARD_OUTSIDE"
+        self._release_hold()
         low, high = ring.uncovered_lines()
         if (low >= ring.limit) != (high >= ring.limit):
             raise Ambiguous("line limit falls on an entry of unfixed count on ring %d" % ring.number)
-        if low >= ring.limit:
+        if low >= ring.limit and ring.starved:
             self.count("DISCARD_LIMIT")
             if ring.in_frame:
                 ring.in_frame = False
                 self._store(ring, [_End(STATUS_LIMIT, False)])
             return "DISCARD_LIMIT"
+        if low >= ring.limit:
+            # Behind a hold that has not fallen, a header at its limit either passed with the beats
+            # already taken or waited for the hold to fall, and only the timing tells which.
+            if self.hold == ring.number:
+                raise Ambiguous("packet of ring %d at its limit behind its own hold" % ring.number)
+            if self.hold is not None:
+                raise Ambiguous("packet of ring %d at its limit while ring %d holds the link"
+                                % (ring.number, self.hold))
+            self.hold = ring.number
+            self.hold_limit = ring.limit
 
         self.count("PACKETS")
         items = []

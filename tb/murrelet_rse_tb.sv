@@ -702,6 +702,8 @@ module murrelet_rse_tb;
           void'($sscanf(line, "%s %d %d", command, ring, cycles));
           u_ring_manager.answer_delay[ring] = cycles;
         end
+        "tlstart":
+          u_watchdog.tl_longest = 0;
         "tlwait": begin
           int least;
           int most;
