@@ -85,7 +85,7 @@
       "+test=rate",
       "+test=registers",
       "+test=review",
-      "+test=backlog"
+      "+test=backlog_reset_limit"
     ]
   },
   "spec": "doc/specification.rst",

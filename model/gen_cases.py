@@ -1089,25 +1089,8 @@ def thirteen_byte_frames(case, frames=1000):
         case.packet(2, 13, PDF_WHOLE)
 
 
-def case_backlog(folder):
-    case = Case("backlog", 12, 100000)
-    case.axi(100, 100, 16)
-    # Each frame takes a descriptor, and the drain takes one of them every 5.5 cycles, so the ring's
-    # entries without a known buffer pass 128 and the reset limit would discard its packets, as its
-    # rule requires. At 512 the link stalls at the reserve instead and no packet is lost.
-    case.enable(2, limit=512, buffer_lines=1)
-    case.wait()
-    thirteen_byte_frames(case)
-    case.emit("idle 800")
-    case.held_lines(2, 129, 512)
-    case.wait()
-    case.check_counters()
-    limit_claim_rows(case)
-    return case.finish(folder)
-
-
 def case_backlog_reset_limit(folder):
-    case = Case("backlog_reset_limit", 12, 100000)
+    case = Case("backlog_reset_limit", 12, 200000)
     case.comment("ring 2 at the reset limit, each descriptor 4 cycles after its credit, B within 8 host cycles")
     case.axi(100, 100, 8)
     case.answer_delay(2, 4)
@@ -1116,6 +1099,18 @@ def case_backlog_reset_limit(folder):
     thirteen_byte_frames(case, 1500)
     case.wait()
     case.check_counters()
+
+    # At limit 512 the ring's entries pass 128 and the link stalls at the reserve instead.
+    case.comment("the same frames at limit 512")
+    case.axi(100, 100, 16)
+    case.answer_delay(2, 0)
+    case.set_limit(2, 512)
+    thirteen_byte_frames(case)
+    case.emit("idle 800")
+    case.held_lines(2, 129, 512)
+    case.wait()
+    case.check_counters()
+    limit_claim_rows(case)
     return case.finish(folder)
 
 
@@ -1799,8 +1794,7 @@ def case_review(folder):
 
 CASES = [
     case_workload, case_interleave, case_errors, case_credits, case_limit, case_forward,
-    case_resets, case_reset_lengths, case_rate, case_registers, case_review, case_backlog,
-    case_backlog_reset_limit,
+    case_resets, case_reset_lengths, case_rate, case_registers, case_review, case_backlog_reset_limit,
 ]
 
 
