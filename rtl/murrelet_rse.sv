@@ -102,6 +102,8 @@ module murrelet_rse #(
   logic [63:0]  ring_idle;
   logic [63:0]  ring_in_use;
   logic [127:0] ring_cached;
+  logic         fill_write;
+  logic [5:0]   fill_ring;
   logic         event_packet;
   logic         event_hec;
   logic         event_hopid;
@@ -234,6 +236,9 @@ module murrelet_rse #(
     .free_lines         (free_lines),
     .ring_uncovered     (ring_uncovered),
     .ring_idle          (ring_idle),
+    .ring_cached        (ring_cached),
+    .fill_write         (fill_write),
+    .fill_ring          (fill_ring),
     .event_packet       (event_packet),
     .event_hec          (event_hec),
     .event_hopid        (event_hopid),
@@ -281,6 +286,8 @@ module murrelet_rse #(
     .ring_idle                (ring_idle),
     .ring_in_use              (ring_in_use),
     .ring_cached              (ring_cached),
+    .fill_write               (fill_write),
+    .fill_ring                (fill_ring),
     .dl_valid                 (dl_valid),
     .dl_ready                 (store_dl_ready),
     .dl_data                  (dl_data),

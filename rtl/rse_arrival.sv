@@ -25,6 +25,9 @@ module rse_arrival #(
   input  logic [9:0]   free_lines,
   input  logic [639:0] ring_uncovered,
   input  logic [63:0]  ring_idle,
+  input  logic [127:0] ring_cached,
+  input  logic         fill_write,
+  input  logic [5:0]   fill_ring,
 
   output logic         event_packet,
   output logic         event_hec,
@@ -51,8 +54,10 @@ module rse_arrival #(
   output logic [5:0]   ring_disable_ring
 );
 
-  logic line_room;
-  logic tables_ready;
+  logic        line_room;
+  logic        tables_ready;
+  logic        limit_hold;
+  logic [63:0] ring_starved;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,6 +91,7 @@ module rse_arrival #(
     .tables_ready    (tables_ready),
     .free_lines      (free_lines),
     .line_room       (line_room),
+    .limit_hold      (limit_hold),
     .tl_valid        (tl_valid),
     .tl_ready        (tl_ready),
     .tl_data         (tl_data),
@@ -127,6 +133,9 @@ module rse_arrival #(
   logic         a4_end;
   logic [2:0]   a4_end_status;
   logic         a3_drop;
+  logic         limit_request;
+  logic [5:0]   limit_ring;
+  logic [9:0]   limit_value;
 
   rse_context u_context (
     .clk                (clk),
@@ -150,6 +159,10 @@ module rse_arrival #(
     .a2_data            (a2_data),
     .ring_uncovered     (ring_uncovered),
     .ring_idle          (ring_idle),
+    .ring_starved       (ring_starved),
+    .limit_request      (limit_request),
+    .limit_ring         (limit_ring),
+    .limit_value        (limit_value),
     .a4_valid           (a4_valid),
     .a4_ring            (a4_ring),
     .a4_data            (a4_data),
@@ -177,6 +190,25 @@ module rse_arrival #(
     .event_limit        (event_limit),
     .event_length       (event_length),
     .event_truncated    (event_truncated)
+  );
+
+  // line limit hold
+  rse_limit_hold u_limit_hold (
+    .clk                (clk),
+    .rst                (rst),
+    .request            (limit_request),
+    .request_ring       (limit_ring),
+    .request_limit      (limit_value),
+    .ring_uncovered     (ring_uncovered),
+    .ring_cached        (ring_cached),
+    .fill_write         (fill_write),
+    .fill_ring          (fill_ring),
+    .ring_enable_valid  (ring_enable_valid),
+    .ring_enable_ring   (ring_enable_ring),
+    .ring_disable_valid (ring_disable_valid),
+    .ring_disable_ring  (ring_disable_ring),
+    .limit_hold         (limit_hold),
+    .ring_starved       (ring_starved)
   );
 
   // A4 and A5

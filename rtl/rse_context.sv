@@ -23,6 +23,11 @@ module rse_context (
 
   input  logic [639:0] ring_uncovered,
   input  logic [63:0]  ring_idle,
+  input  logic [63:0]  ring_starved,
+
+  output logic         limit_request,
+  output logic [5:0]   limit_ring,
+  output logic [9:0]   limit_value,
 
   output logic         a4_valid,
   output logic [5:0]   a4_ring,
@@ -76,6 +81,7 @@ module rse_context (
   logic [5:0]      r4_ring;
   logic [WORD-1:0] r4_word;
   logic            r4_limit;
+  logic            r4_stop;
   logic            r4_sof;
   logic            r4_eof;
   logic            r5_write;
@@ -145,6 +151,7 @@ module rse_context (
   logic merge_r4;
   logic merge_r5;
   logic base_limit;
+  logic a2_starved;
 
   assign merge_r4 = r4_write && r4_ring == a2_ring;
   assign merge_r5 = r5_write && r5_ring == a2_ring;
@@ -161,6 +168,10 @@ module rse_context (
       base_limit = a2_uncovered >= ram_word[LIMIT +: 10];
     end
   end
+
+  // A starved ring is discarded at its limit. Its flag joins each compare
+  // before A3, so the loop selects the discard as it selects the compare.
+  assign a2_starved = ring_starved[a2_ring];
 
   logic [15:0] base_sof_mask;
   logic [15:0] base_eof_mask;
@@ -186,6 +197,8 @@ module rse_context (
   logic            a3_base_eof;
   logic [9:0]      a3_uncovered;
   logic            a3_base_limit;
+  logic            a3_base_stop;
+  logic            a3_starved;
   logic            a3_idle;
 
   always_ff @(posedge clk) begin
@@ -215,6 +228,8 @@ module rse_context (
     a3_base_eof <= base_eof_mask[a2_pdf];
     a3_uncovered <= a2_uncovered;
     a3_base_limit <= base_limit;
+    a3_base_stop <= base_limit && a2_starved;
+    a3_starved <= a2_starved;
     a3_idle <= ring_idle[a2_ring];
   end
 
@@ -228,6 +243,7 @@ module rse_context (
   logic            sof;
   logic            eof;
   logic            at_limit;
+  logic            stop;
 
   // The ring compare is made a cycle early, between the ops entering A3 and
   // A4, so that the loop holds only the select and not the compare.
@@ -250,9 +266,11 @@ module rse_context (
   assign sof = loop_hit ? r4_sof : a3_base_sof;
   assign eof = loop_hit ? r4_eof : a3_base_eof;
   assign at_limit = loop_hit ? r4_limit : a3_base_limit;
+  assign stop = loop_hit ? r4_stop : a3_base_stop;
 
   assert property (@(posedge clk) disable iff (rst) !a3_header || at_limit == (a3_uncovered >= state[LIMIT +: 10]));
   assert property (@(posedge clk) disable iff (rst) r4_limit == (a3_uncovered >= r4_word[LIMIT +: 10]));
+  assert property (@(posedge clk) disable iff (rst) !a3_header || stop == (at_limit && a3_starved));
   assert property (@(posedge clk) disable iff (rst) !a3_header || (sof == state[SOF + int'(a3_pdf)] && eof == state[EOF + int'(a3_pdf)]));
 
   // header decisions in discard order
@@ -270,12 +288,17 @@ module rse_context (
   assign checked = a3_header && a3_hec_ok && a3_hopid_ok;
   assign discard_disabled = checked && !enabled;
   assign discard_outside = checked && enabled && !sof && !in_frame;
-  assign discard_limit = checked && enabled && (sof || in_frame) && at_limit;
-  assign accept = checked && enabled && (sof || in_frame) && !at_limit;
+  assign discard_limit = checked && enabled && (sof || in_frame) && stop;
+  assign accept = checked && enabled && (sof || in_frame) && !stop;
   assign truncate = accept && sof && in_frame;
   assign limit_close = discard_limit && in_frame;
   assign header_end = accept && a3_last && (eof || a3_length_error);
   assign start_offset = sof ? 6'd0 : offset;
+
+  // a header accepted at its limit asks for the limit hold
+  assign limit_request = accept && at_limit;
+  assign limit_ring = a3_ring;
+  assign limit_value = state[LIMIT +: 10];
 
   // offset sums on both candidates, selected after the adders
   logic [5:0] loop_end;
@@ -446,6 +469,7 @@ module rse_context (
     r4_ring <= a3_ring;
     r4_word <= write_word;
     r4_limit <= write_limit;
+    r4_stop <= write_limit && a2_starved;
     r4_sof <= write_sof_mask[a2_pdf];
     r4_eof <= write_eof_mask[a2_pdf];
     r5_ring <= r4_ring;

@@ -4,6 +4,7 @@ module rse_ingress (
   input  logic         tables_ready,
   input  logic [9:0]   free_lines,
   input  logic         line_room,
+  input  logic         limit_hold,
 
   input  logic         tl_valid,
   output logic         tl_ready,
@@ -71,9 +72,11 @@ module rse_ingress (
       tl_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      tl_ready <= tables_ready && skid_count_next <= 2'd1 && free_lines > RESERVE && line_room;
+      tl_ready <= tables_ready && skid_count_next <= 2'd1 && free_lines > RESERVE && line_room && !limit_hold;
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) !$past(limit_hold) || !tl_ready);
 
   // the head beat was taken at the port on the last edge
   always_ff @(posedge clk) begin

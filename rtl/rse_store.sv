@@ -24,6 +24,8 @@ module rse_store (
   output logic [63:0]  ring_idle,
   output logic [63:0]  ring_in_use,
   output logic [127:0] ring_cached,
+  output logic         fill_write,
+  output logic [5:0]   fill_ring,
 
   input  logic         dl_valid,
   output logic         dl_ready,
@@ -107,7 +109,6 @@ module rse_store (
   logic [63:0]      append_hold;
   logic [63:0]      ring_oldest;
   logic [1279:0]    slot_size;
-  logic             fill_write;
   logic [6:0]       fill_index;
   logic [9:0]       fill_size;
   logic             release_valid;
@@ -196,6 +197,8 @@ module rse_store (
     .fill_size                (fill_size),
     .event_descriptor_discard (event_descriptor_discard)
   );
+
+  assign fill_ring = fill_index[6:1];
 
   rse_drain u_drain (
     .clk               (clk),
