@@ -53,6 +53,7 @@ module rse_limit_hold (
 
   assign held_uncovered = ring_uncovered[10*hold_ring +: 10];
 
+  // a ring with nothing uncovered is let go, so that a limit of 0 does not hold the link for a whole wait
   always_ff @(posedge clk) begin
     held_below <= held_uncovered < hold_limit || held_uncovered == 10'd0;
     held_short <= ring_cached[2*hold_ring +: 2] < 2'd2;
