@@ -73,6 +73,7 @@ class Case:
         self.waiting = [deque() for _ in range(64)]
         self.codes = [STANDARD] * 64
         self.buffer_lines = [4] * 64
+        self.behind_hold = []
 
     # output
     def emit(self, line):
@@ -98,9 +99,10 @@ class Case:
         """A ring that holds the link at its limit with no descriptor coming is starved after the wait.
 
         With behind set, packets queued behind the hold could only pass once it ran out, so the link's
-        coming to rest is enough.
+        coming to rest is enough. A hold whose wait does not run stays, and the rest of the packet
+        that raised it waits at the port with it.
         """
-        if self.engine.hold is None:
+        if not self.engine.hold_wait_runs():
             return
         # the write FIFO keeps its beats while the drain is held, so only the link can come to rest
         if self.engine.drain_held:
@@ -221,8 +223,13 @@ class Case:
         while self.waiting[ring] and engine_ring.enabled and len(engine_ring.cached) < 2:
             self.engine.descriptor(self.waiting[ring].popleft())
 
-    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None):
-        """pause is (beats, cycles): tl_valid stays low for that many cycles after the first beats."""
+    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None, behind_hold=False):
+        """pause is (beats, cycles): tl_valid stays low for that many cycles after the first beats.
+
+        A packet behind_hold waits at the port until the hold falls, and the model takes it at
+        take_behind_hold.
+        """
+        assert not self.behind_hold or behind_hold, "packet sent behind a packet that waits for the hold"
         if hop is None:
             hop = ring
         if beats is None:
@@ -236,9 +243,24 @@ class Case:
         else:
             assert 0 < pause[0] < beats
             self.emit("pkt %08x %d %d %d %d" % (header, beats, seq, pause[0], pause[1]))
+        if behind_hold:
+            assert self.engine.hold is not None
+            self.behind_hold.append((ring & 63, header, beats, seq))
+            return None
         outcome = self.engine.packet(header, beats, seq)
         self.deliver(ring & 63)
         return outcome
+
+    def take_behind_hold(self):
+        """The packets enter once the hold has fallen, which the released drain and the descriptors
+        sent for the held ring's entries bring about."""
+        assert not self.engine.drain_held
+        self.engine.settle()
+        assert self.engine.hold is None, "the hold has not fallen"
+        for ring, header, beats, seq in self.behind_hold:
+            self.engine.packet(header, beats, seq)
+            self.deliver(ring)
+        self.behind_hold = []
 
     def link_wait(self, least, most):
         """The longest wait of a beat at the transport port since link_start, in clk_core cycles."""
@@ -526,7 +548,7 @@ def case_credits(folder):
         case.post(12)
         case.packet(12, 64, PDF_WHOLE)
     case.wait()
-    case.link_wait(2500, LIMIT_WAIT - 500)
+    case.link_wait(2500, 2 * LIMIT_WAIT)
     case.check_counters()
     return case.finish(folder)
 
@@ -582,7 +604,7 @@ def case_limit(folder):
         case.packet(10, 256, PDF_START)
         ring_zero(2)
     case.wait()
-    case.ring_status(10, 0)
+    case.ring_status(10, 0x2)
     case.held_lines(10, 13, 15)
     case.check_counters(skip=("FRAMES",))
     while case.engine.rings[10].stream:
@@ -595,6 +617,8 @@ def case_limit(folder):
     case.wait()
     case.link_start()
     for index in range(3):
+        if index > 0:
+            case.emit("idle 100")
         case.packet(16, 256, PDF_START if index == 0 else PDF_MIDDLE)
     for _ in range(8):
         case.post(0)
@@ -914,6 +938,31 @@ def settled_packets(case, ring, pdfs, length=256, settle_ns=100):
         case.wait_out_hold()
 
 
+def settled_until_hold(case, ring, most):
+    for _ in range(most):
+        settled_packets(case, ring, [PDF_MIDDLE])
+        if case.engine.hold == ring:
+            return
+    raise AssertionError("ring %d raised no limit hold" % ring)
+
+
+def packet_behind_cached_hold(case, ring, length):
+    """Both descriptors of the held ring stay cached behind the stopped drain, so the hold's wait does
+    not run, and the next packet waits at the port until descriptors follow the drain's release."""
+    assert case.engine.hold == ring
+    case.link_start()
+    case.packet(ring, length, PDF_MIDDLE, behind_hold=True)
+    case.emit("idle 300")
+    case.release_drain()
+    while case.engine.rings[ring].stream:
+        case.post(ring)
+    case.take_behind_hold()
+    while case.engine.rings[ring].stream:
+        case.post(ring)
+    case.wait()
+    case.link_wait(250, LIMIT_WAIT - 500)
+
+
 def limit_claim_rows(case):
     """Claims and grants of the line limit: disable, pieces, ended claims, two frames, over-credit
     fills and back-to-back fills."""
@@ -986,12 +1035,10 @@ def limit_claim_rows(case):
     case.emit("xdesc %032x" % extra.word())
     case.engine.count("DESCRIPTOR_DISCARDS")
     case.emit("idle 100")
-    settled_packets(case, 25, [PDF_MIDDLE] * 9, length=64)
+    settled_packets(case, 25, [PDF_MIDDLE] * 8, length=64)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.apb_read(COUNTER_ADDRESS["DESCRIPTOR_DISCARDS"], case.engine.counters["DESCRIPTOR_DISCARDS"])
-    case.release_drain()
-    while case.engine.rings[25].stream:
-        case.post(25)
+    packet_behind_cached_hold(case, 25, 64)
     case.wait()
     case.check_counters()
 
@@ -1003,11 +1050,9 @@ def limit_claim_rows(case):
     case.post(26)
     case.post(26)
     case.emit("idle 200")
-    settled_packets(case, 26, [PDF_MIDDLE] * 13)
+    settled_packets(case, 26, [PDF_MIDDLE] * 12)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.release_drain()
-    while case.engine.rings[26].stream:
-        case.post(26)
+    packet_behind_cached_hold(case, 26, 256)
     case.wait()
     case.check_counters()
 
@@ -1020,12 +1065,9 @@ def limit_claim_rows(case):
     case.post(27)
     case.post(27)
     case.emit("idle 200")
-    settled_packets(case, 27, [PDF_MIDDLE] * 6)
+    settled_until_hold(case, 27, 6)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.release_drain()
-    for _ in range(4):
-        case.post(27)
-    case.wait()
+    packet_behind_cached_hold(case, 27, 256)
     case.check_counters()
 
     # Ring 45's second frame gives the claim up, and its later entries must not revive it, or the

@@ -186,6 +186,7 @@ class Ring:
 
     def clear_state(self):
         self.starved = False
+        self.taken_while_held = 0
         self.in_frame = False
         self.taken = 0
         self.cached = deque()
@@ -285,6 +286,7 @@ class Engine:
         self.drain_held = False
         for ring in self.rings:
             ring.placed_low = 0
+            ring.taken_while_held = 0
 
     def settle(self):
         """Every placed entry has been written, as after a quiet period with the host accepting writes."""
@@ -302,18 +304,23 @@ class Engine:
         if high < self.hold_limit:
             self.hold = None
 
+    def hold_wait_runs(self):
+        """The wait runs only while the held ring has fewer than two cached descriptors."""
+        if self.hold is None:
+            return False
+        ring = self.rings[self.hold]
+        # a drain held behind the write FIFO takes no descriptor out of the cache
+        return len(ring.cached) + ring.taken_while_held < 2
+
     def wait_out_hold(self):
         """LIMIT_WAIT cycles have passed with the link otherwise idle and no descriptor for the held ring."""
         self._release_hold()
-        if self.hold is None:
+        if not self.hold_wait_runs():
             return
         ring = self.rings[self.hold]
         low, high = ring.uncovered_lines()
         if low < self.hold_limit:
             raise Ambiguous("hold of ring %d may have fallen before its wait ran out" % ring.number)
-        if len(ring.cached) >= 2:
-            raise Ambiguous("ring %d holds the link with two cached descriptors, so its wait does not run"
-                            % ring.number)
         ring.starved = True
         self.hold = None
 
@@ -521,6 +528,8 @@ class Engine:
                 ring.current = ring.cached.popleft()
                 ring.current_bytes = 0
                 ring.taken += 1
+                if self.drain_held:
+                    ring.taken_while_held += 1
             if isinstance(item, _Data):
                 room = ring.current.capacity - ring.current_bytes
                 count = min(item.length, room)
