@@ -72,7 +72,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=interleave",

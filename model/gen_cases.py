@@ -600,9 +600,11 @@ def case_limit(folder):
     case.comment("zero-byte markers count towards the limit")
     case.enable(10, limit=9, buffer_lines=8)
     case.wait()
-    for _ in range(3):
+    # the third packet holds the link until the descriptors below, which come well inside the wait
+    for index in range(3):
         case.packet(10, 256, PDF_START)
-        ring_zero(2)
+        if index < 2:
+            ring_zero(2)
     case.wait()
     case.ring_status(10, 0x2)
     case.held_lines(10, 13, 15)
