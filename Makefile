@@ -53,13 +53,6 @@ rate_pulse:
 scan_shift:
 	python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST))
 
-.PHONY: backlog_reset_limit
-
-# the backlog run's frames at the reset limit, on the sign-off bench built alone; it fails,
-# as signoff/pending lists under line_limit_frames
-backlog_reset_limit:
-	python3 scripts/bench_case.py backlog_reset_limit
-
 .PHONY: proof
 
 # The aligner change of a surviving mutant (enable_b[32] stuck at 1) and a planted fault

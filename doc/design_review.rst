@@ -91,7 +91,7 @@ Each row is a fault found by working a concrete case through the design before i
      - Ring 3 (limit 64, 64 KB buffers) stores its first entry a few cycles before its first descriptor arrives, so that entry and every later one count as uncovered until the ring holds nothing. The fabric then holds ``axi_awready`` low, the ring never empties, and about 0.41 us later its packets are discarded at the limit although one cached buffer has about 1,000 free lines. The same follows whenever a frame starts while both cached descriptors are claimed and a refill is on its way. It also follows with no stall at all: one ring sending back-to-back 13-byte whole frames at the reset limit of 128, with ``axi_awready`` always high and a B latency of 16 cycles, has packets discarded at the limit after about 2 us (the bench sees host bytes missing), because the drain and the descriptor refills fall behind the link and the backlog reaches the limit. The same case passes at limit 512. The reference model does not predict discards, so no bench case sends it.
      - serious
      - The counted entries of a ring are its claim while they wait for one descriptor, and the next descriptor that fills is given to it a cycle later: if the claim's entries fit, the count drops to zero, and otherwise the buffer's lines leave it. A second frame counted behind the claim gives it up, and the count then stays until the ring's counted entries have left. This takes three flops a ring; the drain tells a counted entry from the count alone, since counted entries are always the newest, and the list entries lose their mark. Before the change (commit 21dec6a) the limit run closed ring 3 at the limit after 17 packets with 69 lines counted beside a cached 64 KB descriptor. The 13-byte frames are not a fault of the count: each takes a descriptor, the drain takes one every 5.5 cycles, two per descriptor round trip, so at limit 128 the ring holds 128 entries with two descriptors known after about 0.45 us, and the rule must discard it to keep review row R6's guarantee. The specification states this bound.
-     - limit (ring 3 with its descriptor 12 cycles after its first line under a stall, ring 7 with a frame longer than its two late 64-byte buffers, and every spare ring with a second descriptor after a late first); message model (``GRANT_TO_CLAIM`` false fails its exact-count invariant); backlog (the 13-byte frames at limit 512, more than 128 entries held and every frame written); ``make backlog_reset_limit`` (the same frames at the reset limit, expecting every frame written, which fails as listed in ``signoff/pending``)
+     - limit (ring 3 with its descriptor 12 cycles after its first line under a stall, ring 7 with a frame longer than its two late 64-byte buffers, and every spare ring with a second descriptor after a late first); message model (``GRANT_TO_CLAIM`` false fails its exact-count invariant); backlog_reset_limit (1,500 of the 13-byte frames at the reset limit with the limit hold, every frame written and no discard, failing on the RTL before the hold, then 1,000 more at limit 512 with more than 128 entries held)
    * - T2
      - With ``OPEN_LINES`` at 2, four rings at offset 56 send one-beat continuation packets in turn, each releasing two lines. The queue fills in about four beats and the stall holds beats already past A1, which then reach the open-line store 7 or 8 cycles after the port.
      - medium
@@ -106,12 +106,12 @@ Each row is a fault found by working a concrete case through the design before i
      - Ring 5 (RING_LIMIT 128) never gets a descriptor and holds 156 counted entries when it is disabled, which queues its status 5 marker behind them. Read as written, the drain scheduler considers only rings with a buffer in use or a cached descriptor, so the ring is never drained, its lines are never freed and RING_STATUS.idle never rises. Three such rings hold 474 lines, above the 430 left by the tails and the reserve, and the link stalls for every ring.
      - critical
      - None in the RTL: the drain's readiness already takes a ring with lines while its disable is under way, drops its lines without a buffer and takes its marker with no descriptor. The specification's scheduler rule and pick stage now name the disable, and the interface says that a ring without buffers gives its lines back.
-     - backlog (ring 20 holds 129 entries at the reset limit without a descriptor and is disabled; idle must rise within 10,000 ns and the free lines return to their value before the enable); passes on the RTL before and after U2
+     - backlog_reset_limit (ring 20 holds 132 entries at the reset limit without a descriptor, its last packet holding the link, and is disabled; idle must rise within 10,000 ns and the free lines return to their value before the enable); passes on the RTL before and after U2
    * - U2
      - ``OPEN_LINES`` 2 and rings r, a and b sending 20-byte packets in turn, so r's lines are evicted while partial and written in about four pieces each. With the drain stopped, r's one buffer arrives when r holds 25 host lines in about 100 entries. The grant took the claim to need a line for each entry, found the buffer too small, took off as many entries as the buffer has lines and left the claim open, so r's later entries were counted and its frame, which the buffer takes whole, was closed at the limit.
      - serious
      - The store keeps each claim's need, the host lines that its entries touch, and a grant fits when the need is at most the buffer's lines. The need costs 10 flops a ring and is selected beside the count, from flops, on the append and the grant paths. An assertion checks that a claim never needs more lines than it has counted entries. ``make synth``: 92,771 cells (28,677 flops) against 90,546 (28,037) before.
-     - backlog (rings 21 to 23, ring 21 at limit 32 with one 16-line buffer after 16 of its 48 packets: on the RTL of commit 6051639, BENCH FAIL 16445.000 ns: ring 21 tag 1002: status 3 end 1, expected status 0 end 1, 800 bytes of 960; passes on bf72e17); message model (``NEED_IN_LINES`` false fails its exact-count invariant after 117 states)
+     - backlog_reset_limit (rings 21 to 23, ring 21 at limit 32 with one 16-line buffer after 16 of its 48 packets: on the RTL of commit 6051639, BENCH FAIL 16445.000 ns: ring 21 tag 1002: status 3 end 1, expected status 0 end 1, 800 bytes of 960; passes on bf72e17); message model (``NEED_IN_LINES`` false fails its exact-count invariant after 117 states)
    * - U3
      - Events of one ring in one cycle: (a) the drain takes the ring's last counted entry while the list manager writes the next entry, which could be neither counted nor placed; (b) the line count and the counted entries rising on different edges, so the drain decrements for an entry it did not take; (c) a grant in the cycle that the drain takes a counted entry, which could take the count below zero to 1023; (d) two consecutive entries of one ring, the second placed from a lookahead that misses the first.
      - serious
@@ -121,17 +121,17 @@ Each row is a fault found by working a concrete case through the design before i
      - Ring r's 256-line buffer is in use with 10 lines pushed and unanswered and no other descriptor when a host reset arrives. If the buffer closed at the reset, the placement would still hold 246 of its lines as free, and the frame's next 246 lines would be neither counted nor covered.
      - serious
      - None in the RTL: a host reset does not close the buffer in use. The drain goes on filling it, and it completes with status 4 when it fills or its frame ends, so the placement stays right. The specification and the interface say so.
-     - backlog (ring 29, limit 8, one 128-line buffer, the drain stopped, a host reset after 32 lines and 96 more lines held after it; no discard); resets
+     - backlog_reset_limit (ring 29, limit 8, one 128-line buffer, the drain stopped, a host reset after 32 lines and 96 more lines held after it; no discard); resets
    * - U5
      - A claim of 3 entries whose frame has ended is given a 64-line buffer. Read literally, the placement continues in that buffer, so the next frame's first 61 lines are placed in a buffer that the drain closed at the frame end and are neither counted nor covered.
      - medium
      - None in the RTL: a grant to a claim whose frame has ended leaves the ring without a buffer. The specification and the interface now say so.
-     - backlog (ring 24, limit 16: a 3-line frame, then a 64-line buffer, then a 40-line frame with no descriptor, which is closed at the limit)
+     - backlog_reset_limit (ring 24, limit 16: a 3-line frame, then a 64-line buffer, then a 40-line frame with no descriptor, which is closed at the limit once the limit wait has run out)
    * - U6
      - With 100-line buffers, limit 128 and the drain stopped, a 100-line frame and the first line of the next arrive before any descriptor, so the claim is given up with 101 entries counted. Two descriptors then arrive, and the second frame is closed at the limit near its line 28 although the second buffer takes it. The interface's definition of uncovered lines said that such entries stop counting.
      - medium
      - None in the RTL: giving descriptors to the oldest counted frame would need a claim for each frame of a ring. The count errs towards discarding, which keeps the other rings running. The interface's definition of uncovered lines now says that a descriptor arriving for a ring without a claim takes no counted entry.
-     - backlog (ring 27, limit 24, 8-line buffers: an 8-line frame and the first line of the next before any descriptor, then two descriptors; the second frame is closed at the limit after 16 more lines, as the reference model gives)
+     - backlog_reset_limit (ring 27, limit 24, 8-line buffers: an 8-line frame and the first line of the next before any descriptor, then two descriptors; the second frame holds the link after 16 more lines, as the reference model gives, with both descriptors cached behind the stopped drain, and its next packet waits at the port until descriptors follow the drain's release)
    * - U7
      - The specification named the list manager's line counts as the input of the line limit, which compares the uncovered count. One cached 256-line buffer, a 200-line frame, limit 128 and the fabric stalled: with the line count the frame is cut at line 128.
      - medium
@@ -141,14 +141,14 @@ Each row is a fault found by working a concrete case through the design before i
      - The Frames section put a line at the frame's line index modulo the buffer size, which fails for buffers of different sizes: with buffers of 3 and 5 lines, line 3 of an 8-line frame would go to place 3 of the second buffer.
      - medium
      - None in the RTL, whose drain places each line at the next line of the buffer in use. The sentence is replaced.
-     - backlog (ring 28, frames across buffers of 3 and 5 lines and of 5 and 3 lines, host addresses checked)
+     - backlog_reset_limit (ring 28, frames across buffers of 3 and 5 lines and of 5 and 3 lines, host addresses checked)
    * - U9
      - A descriptor over the credit, which is written nowhere, could still be given to an open claim if the grant followed the fill handshake, so a claim would be covered by a buffer that does not exist.
      - low
      - None in the RTL: the grant follows the cache write (``fill_accept``). The specification and the interface say that only a descriptor written into the cache is given to a claim.
-     - backlog (ring 25, both cached descriptors claimed and a claim open: a descriptor over the credit is discarded and the ring is closed at its limit of 8 as counted without it)
+     - backlog_reset_limit (ring 25, both cached descriptors claimed and a claim open: a descriptor over the credit is discarded and the ring holds the link at its limit of 8 as counted without it, its next packet waiting at the port until descriptors follow the drain's release)
    * - U10
      - Two fills of one ring in consecutive cycles: if the second grant read the count and flags from before the first, a claim of 100 entries and two 64-line buffers could end at 36, or below zero.
      - medium
      - None in the RTL: each grant is registered a cycle after its fill, so the second reads the state that the first leaves. The specification states it.
-     - backlog (ring 26, limit 40: a 28-line claim, two 16-line buffers sent back to back, then 48 more lines; discarded exactly where the model puts the limit)
+     - backlog_reset_limit (ring 26, limit 40: a 28-line claim, two 16-line buffers sent back to back, then 48 more lines; the link is held exactly where the model puts the limit, and one more packet waits at the port)

@@ -298,8 +298,6 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
      - see Port budgets and partner clocks
    * - planned size (``layout``)
      - 109,351 cells in run 16's final netlist, under the planned 110,000; the RTL since then has 112,378 cells at its stitched database, before the later stages' repairs
-   * - frames at the reset line limit (``line_limit_frames``)
-     - one ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit with the fabric at full speed, as the limit's rule requires; ``make backlog_reset_limit`` fails
 
 Software rules
 --------------

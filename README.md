@@ -27,7 +27,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs (19 items) pass, with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock; the two cases of review row T1 failed on the frozen RTL (the limit run at ring 3, and the backlog run at limit 128, which stays a listed miss) | `signoff --only lock,design,bench,coverage,mutants -j 4` on d185d2d in a CI rehearsal |
+| Function | every bench run passes | 12 of 12 runs (19 items) pass with the limit hold, among them `backlog_reset_limit`, one ring of 1,500 back-to-back 13-byte frames at the reset limit of 128 with every frame written and no discard, which fails on 6a6f2c1 at its first wrong host byte (1,997.6 ns); before the hold, 12 of 12 runs passed with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock, and the limit run at ring 3 of review row T1 failed on the frozen RTL | `signoff --only lock,design,bench -j 2` on 93919b2; `signoff --only lock,design,bench,coverage,mutants -j 4` on d185d2d in a CI rehearsal |
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits; the W channel moves one beat per clk_host cycle after each host stall (`wrun 64`) | 54cf9f3 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught; survivors in Open items | d185d2d |
 | Coverage | 90% of lines and branches | 99.4% of lines (1,655 of 1,665), 99.0% of branches (696 of 703), nothing excluded | d185d2d, and in CI |
@@ -87,7 +87,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make rate_pulse`, `scan_shift` | the clk_core pulse check through a rate switch, and the scan shift simulation (`NETLIST` names a gate netlist) |
 | `make bumps` | the supply feed points under the bumps, from the final database |
 | `make xcheck` | the four-state reset check in Icarus |
-| `make backlog_reset_limit` | the backlog run's frames at the reset limit of 128 on the sign-off bench, built alone with the sign-off command's Verilator flags; it fails, as `signoff/pending` lists (`line_limit_frames`) |
+| `python3 scripts/bench_case.py CASE` | one case of `tests/cases/` on the sign-off bench, built alone with the sign-off command's Verilator flags |
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | the layout picture above, from the placed database |
 
@@ -111,6 +111,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim (three flops a ring) and its need in host lines (ten flops a ring) raise the synthesized count from 87,070 (run 16) to 93,405 at 54cf9f3, under the 100,000 ceiling, and its stitched database already holds 113,289 cells, so the planned size is missed (`layout` in `signoff/pending`).
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
-- One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
+- Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
+- The twelve bench runs take 47 s together at `-j 2` beside other work (the limit run 11.3 s of it, 5.3 s alone), over the 40 s that sign-off advises for gatesim and mutants, because every hold that a case waits out costs 4,196 ns of simulated time.
 - Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
 - CI took 1,763 s (29 min 23 s) on a clean clone of 6d2aa28 with an empty HOME and nothing else on the machine, against its 20-minute aim: synthesis to placement 1,272 s, then `signoff run --early` 376 s. Placement and the early run set its length.
