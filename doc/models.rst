@@ -6,7 +6,7 @@ Two Murphi models check the ring protocol of Murrelet-RSE ahead of its RTL. ``mo
 Message model
 -------------
 
-The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF packet, a whole frame, an SOF inside an open frame (the case of a lost EOF), a continuation outside a frame, and packets with too few or too many beats. Its descriptors name buffers of one or two lines, and it can be disabled, re-enabled, or run out of buffers for good. Ring 1 carries whole one-line frames into one-line buffers and loads the shared resources. Each packet carries one line of payload, and frames are at most two lines long. An SOF packet of ring 0 outside a frame may store its line as two entries, a piece that the open-line store evicted and the rest of the line, so a claim can hold a line written in pieces.
+The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF packet, a whole frame, an SOF inside an open frame (the case of a lost EOF), a continuation outside a frame, and packets with too few or too many beats. Its descriptors name buffers of one or two lines, and it can be disabled, re-enabled, or its manager can stop answering for good. Ring 1 carries whole one-line frames into one-line buffers, one posted at a time, and loads the shared resources. Each packet carries one line of payload, and frames are at most two lines long. With ``SPLIT_FIRST_LINE`` true an SOF packet of ring 0 outside a frame may store its line as two entries, a piece that the open-line store evicted and the rest of the line, so a claim can hold a line written in pieces.
 
 .. list-table::
    :header-rows: 1
@@ -14,13 +14,15 @@ The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF p
    * - Item
      - Size in the model
    * - frame buffer
-     - 5 entries, reserve 2
+     - 7 entries, reserve 2
    * - line limit
      - 1 entry
+   * - limit hold
+     - one, for either ring
    * - credits and cached descriptors
      - 2 per ring
    * - host buffers
-     - 2 per ring
+     - 2 for ring 0, 1 for ring 1
    * - AXI writes and completions in flight
      - 2, in one in-order queue
    * - completion link
@@ -30,19 +32,22 @@ The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF p
 
 A completion waits in the AXI queue behind every write issued before it, which stands for the rule that a buffer completes only after its B responses. Any message that its receiver does not expect stops the run: a descriptor beyond the credits, a descriptor for a disabled ring, a completion out of order, a credit above two, or a write to a buffer that the engine does not own.
 
+A header at its ring's limit is discarded only when the ring is starved. Otherwise the packet is accepted and raises the limit hold, which closes the link until the held ring's count falls below the limit, the ring is enabled or disabled, or the wait runs out. The model has no clock, so the wait is abstracted. A manager that has not stopped is taken to answer within the wait, so the wait runs out only for a ring whose manager has stopped (rule ``manager stops``, which can fire at any point after the enable), while that ring has fewer than two cached descriptors and no descriptor on the link, and the model lets it run out in the step in which these first hold. The ring is then starved until a descriptor is written into its cache, or it is enabled or disabled. The hold falls in the step that takes the count below the limit, a cycle before the engine's registered compare. The rest of a packet with too many beats waits at the port behind a hold that its own header raised. ``TAKEN_BEHIND_HOLD`` sets how many packets whose beats the port had taken before the hold rose still pass.
+
 The model checks the following:
 
 * ownership: a host buffer is written only between its descriptor and its completion, and never after a disable has returned it,
 * data: a frame starts at the first line of a fresh buffer, and each line lands next in its frame's own buffer or at the start of the ring's next buffer,
 * order: completions of a ring arrive in descriptor order, with the byte count written and the frame end bit set for every error status,
 * credits: the ring manager never holds more than two for a ring,
-* deadlock (a liveness property): from every reachable state, a state can be reached in which the link accepts packets and every ring that still has buffers has drained.
+* no loss: a packet of a ring whose manager has not stopped is never discarded at the limit, and the hold names an enabled ring,
+* deadlock (a liveness property): from every reachable state, a state can be reached in which no hold is raised, the link accepts packets and every ring whose manager has not stopped has drained. A ring whose manager has stopped therefore cannot keep the link or the frame buffer from the other ring.
 
 The line limit takes one of several forms, chosen by five constants. With ``LIMIT_UNCOVERED`` true it applies to the uncovered lines. ``COUNT_AT_STORE`` true, the committed setting, keeps the count as the engine does. Each entry is marked when it is stored: placed, when the ring has no counted entry and the drain can place it in the ring's buffers as they stand; in the claim, when it opens the claim or joins it while the claim's frame is open; and waiting otherwise, which also turns the claim's entries to waiting. A descriptor that fills is given to the claim, whose entries that its buffer takes become placed. ``GRANT_TO_CLAIM`` false gives it to none, the rule before review row T1. ``NEED_IN_LINES`` true judges the claim by the host lines that its entries touch, so the two pieces of a line take one line of the buffer, and false takes one line for each entry, the rule before review row U2. With ``COUNT_AT_STORE`` false the count is formed afresh at each check: ``COVER_BY_PLACEMENT`` true counts as covered only the entries that the drain can place in the ring's buffers as they stand, so a frame end gives up the rest of its buffer and an end marker without a buffer in use takes a whole descriptor, and ``COVER_BY_PLACEMENT`` false takes the entries held less the free lines of the buffer in use and of the cached descriptors, floored at zero. With ``LIMIT_UNCOVERED`` false the limit applies to every entry held, and ``LIMIT_WITH_BUFFER`` true then restricts it to rings without buffers.
 
 Three invariants check the count kept at store against a placement of every held entry afresh: the count is never below the entries that the placement leaves without a buffer, it equals them while no entry is waiting, and counted entries are always the newest that a ring holds. The engine relies on the last one to tell from its count alone whether an entry that leaves was counted.
 
-Partial lines other than the split first line, packets longer than one line, host write errors and resets are not modelled. Ring 0 has two host buffers, so it holds at most four free host lines. With three, the runs of the uncovered-lines limit did not finish in 300 s, as the table of runs shows.
+Partial lines other than the split first line, packets longer than one line, host write errors and resets are not modelled. Ring 0 has two host buffers, so it holds at most four free host lines. With three, the runs of the uncovered-lines limit did not finish in 300 s, as the table of runs shows. With the limit hold the model was cut down further to stay near five minutes: the split first line, the packets taken behind the hold (``TAKEN_BEHIND_HOLD`` 0, so a header of the other ring at its limit during a hold is not reached) and ring 1's second host buffer are left out. The split first line was checked by the model before the hold, whose run is in the table of runs.
 
 Pipeline model
 --------------
@@ -67,6 +72,7 @@ Each of these rules was needed to write a model that passes, and the specificati
 9. Nothing past A1 waits, so the queue must hold the lines of every operation that can still reach A6 after the last cycle with room. With ``tl_ready`` registered behind that room these are eight operations, and the queue with its output register needs 3 + 16 = 19 places. With 18 places, or with room up to 4 lines, the model finds an overflow.
 10. A configuration access may take A1 only ahead of a beat that has not yet waited. Otherwise two accesses two cycles apart hold one beat at A1 twice.
 11. A claim must be judged by the host lines that its entries touch. Taken as one line for each entry, a claim with a line written in pieces is found too big for a buffer that takes it whole, and its entries stay counted.
+12. With the line limit discarding every header at the limit, a ring whose manager answers loses frames (the model fails after 14 states). With the limit hold, a ring whose manager has stopped keeps the packet accepted at its limit, with its truncation marker and, for a packet with too many beats, its length marker, besides what rule 2 counts. The frame buffer must hold these entries of every ring that can stop, beyond the reserve: at 5 and 6 entries ring 0 fills the frame buffer past the reserve and the link stays closed to ring 1, and at 7 entries the model passes.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -91,23 +97,29 @@ Counterexamples and testbench cases
      - none: configuration accesses come from APB and reach the pipeline several clk_core cycles apart, so two of them two cycles apart cannot be produced at the ports
    * - ``LIMIT_WITH_BUFFER`` true (the limit only for rings without buffers), 3 entries
      - ring 0 holds its limit but still has one cached descriptor, so its next packet is accepted; an earlier error end then takes that descriptor for a zero-byte completion; ring 0 gets no more buffers and its two entries leave less than the reserve free, so the link stays stalled for ring 1
-     - ring 5 with one cached descriptor and no more to come receives one frame until the frame buffer reaches the reserve, then ring 0 sends whole frames; ring 5's packets past its limit are discarded and counted, ring 0's frames complete, and a watchdog fails if ``tl_ready`` stays low for 10,000 cycles
+     - ring 5 with one cached descriptor and no more to come receives one frame until the frame buffer reaches the reserve, then ring 0 sends whole frames; ring 5's packets past its limit are discarded and counted once the limit wait has run out, ring 0's frames complete, and a watchdog fails if ``tl_ready`` stays low for 10,000 cycles
    * - limit for every packet, 4 entries
      - ring 0 has no buffer and holds nothing; an SOF packet with too many beats arrives inside its open frame and adds a truncation marker, a line and a length marker, which leave one entry free
      - ring 5 without descriptors, inside a frame and one line under its limit, receives an SOF packet with too many beats; then ring 0 sends whole frames; ring 0's frames complete and ring 5 holds no more than the rule 2 figure
 
    * - ``COVER_BY_PLACEMENT`` false (free host lines as cover)
      - ring 0 holds one whole frame and has no buffer. A descriptor of two lines arrives and is the ring's last. With the cover of two lines the ring accepts an SOF packet and then a second SOF packet, which adds a truncation marker and its line. The whole frame takes the descriptor and gives up its second line. A third SOF packet is then discarded and adds a limit marker, and the ring holds four entries without a buffer, which leave one entry free
-     - ring 5 with limit 1 and no descriptor receives a one-line whole frame. One descriptor of 2 lines follows, and no more come. With ``axi_awready`` held low, ring 5 receives three one-line SOF packets. Then ``axi_awready`` rises and ring 0 sends whole frames. Expect, with the placement count, every SOF packet of ring 5 discarded at the limit, and ring 0's frames complete, with a watchdog that fails if ``tl_ready`` stays low for 10,000 cycles. A count of free host lines accepts the second packet. The drain must be held (the write FIFO full), since with ``axi_awready`` alone held low the frame leaves through the 64-beat write FIFO before the SOF packets arrive
+     - ring 5 with limit 1 and no descriptor receives a one-line whole frame. One descriptor of 2 lines follows, and no more come. With ``axi_awready`` held low, ring 5 receives three one-line SOF packets. Then ``axi_awready`` rises and ring 0 sends whole frames. Expect, with the placement count, the second SOF packet of ring 5 to hold the link at the limit and the third to be discarded after the limit wait, and ring 0's frames complete, with a watchdog that fails if ``tl_ready`` stays low for 10,000 cycles. A count of free host lines accepts the second packet. The drain must be held (the write FIFO full), since with ``axi_awready`` alone held low the frame leaves through the 64-beat write FIFO before the SOF packets arrive
    * - ``DROP_MARKERS_ON_DISABLE`` false (the disable drops lines but keeps end markers)
      - ring 0 has an error end waiting for a descriptor when it is disabled; descriptors for the ring are no longer sent, so the marker and the disable behind it never complete and the ring never becomes idle
      - ring 5 without descriptors, whose open frame filled its last buffer, receives an SOF packet and is then disabled before a descriptor arrives; expect no status 1 completion, RING_STATUS.idle within 10,000 cycles, and a clean start after the ring is enabled again
    * - ``GRANT_TO_CLAIM`` false (a descriptor that arrives is given to no counted entry)
      - ring 0 is enabled and posts a one-line descriptor, which waits on the descriptor link; an SOF packet arrives first and its line is counted; the descriptor fills and the line stays counted although the buffer takes it
-     - the limit run's ring 3, limit 64, with ``axi_awready`` low and the drain stopped behind ring 0's frame: a 256-byte SOF packet, its one 64 KB descriptor filled 12 cycles after the first line, then 40 continuation packets; expect no discard with more than 64 lines held, and every byte written once ``axi_awready`` rises. Ring 7, limit 5, 64-byte buffers, sends a frame longer than its two late descriptors under the same stall; expect one discard after three more one-line packets. Every spare ring, limit 1, 4-line buffers, gets its first descriptor after its first line and its second one later; expect no discard through seven lines. On the RTL before the grant ring 3 was closed at the limit after 17 packets and ring 7 after one
+     - the limit run's ring 3, limit 64, with ``axi_awready`` low and the drain stopped behind ring 0's frame: a 256-byte SOF packet, its one 64 KB descriptor filled 12 cycles after the first line, then 40 continuation packets; expect no discard with more than 64 lines held, and every byte written once ``axi_awready`` rises. Ring 7, limit 5, 64-byte buffers, sends a frame longer than its two late descriptors under the same stall; the fourth one-line packet holds the link until the descriptors that follow, and nothing is discarded. Every spare ring, limit 1, 4-line buffers, gets its first descriptor after its first line and its second one later; expect no discard through seven lines. On the RTL before the grant ring 3 was closed at the limit after 17 packets and ring 7 after one
    * - ``NEED_IN_LINES`` false (a claim needs a line for each entry)
      - ring 0's SOF packet stores its line as an evicted piece and the rest of the line, both counted in the claim; a one-line descriptor fills, and by entries the claim needs two lines, so the buffer is given the piece alone and the rest of the line stays counted although the buffer takes it
-     - the backlog run's rings 21, 22 and 23, with ``OPEN_LINES`` 2, send 20-byte packets in turn with the drain stopped, so ring 21's lines are written in about four pieces each; ring 21, limit 32, gets one 16-line descriptor after 16 of its 48 packets; expect its 15-line frame written whole with no discard. On the RTL before the need, ring 21's frame was closed at the limit with 800 of its 960 bytes
+     - the backlog_reset_limit run's rings 21, 22 and 23, with ``OPEN_LINES`` 2, send 20-byte packets in turn with the drain stopped, so ring 21's lines are written in about four pieces each; ring 21, limit 32, gets one 16-line descriptor after 16 of its 48 packets; expect its 15-line frame written whole with no discard. On the RTL before the need, ring 21's frame was closed at the limit with 800 of its 960 bytes
+   * - ``LIMIT_HOLD`` false (every header at the limit discarded)
+     - ring 0 is enabled and receives an SOF packet before its first descriptor; its next packet finds the count at the limit and is discarded although the manager answers
+     - backlog_reset_limit: ring 2 at the reset limit of 128, each descriptor 4 cycles after its credit, B responses within 8 host cycles, 1,500 back-to-back 13-byte whole frames; expect every frame at the start of its own buffer, in order, and no discard. On 6a6f2c1 the first wrong host byte comes at 1,997.6 ns. The credits run's ring 12, limit 4, gets each descriptor 3,000 cycles after its credit; expect no discard and a beat waiting at least 2,500 cycles at the port
+   * - frame buffer of 5 or 6 entries with the limit hold
+     - ring 0 reaches its limit, its manager stops, and an SOF packet inside the frame (or a packet with too many beats) is accepted at the limit and raises the hold; the wait runs out, the ring keeps the packet's line and markers, and the free entries stay below the reserve, so ring 1 never sends again
+     - the limit run's ring 16, limit 8, no descriptor: the packet at the limit holds the link for 4,032 to 4,160 cycles, then ring 0's eight frames complete and ring 16's next packets are discarded without a hold (no beat waits over 200 cycles); one descriptor then clears the starved flag, and the next packet at the limit is accepted and holds the link until more descriptors come
    * - ``IDLE_AFTER_LINK`` false (idle after the B responses alone)
      - ring 0 has one cached descriptor and is disabled; its zero-byte status 5 completion waits on the completion link while idle rises, and the ring is enabled again with that buffer still outstanding
      - ring 5 with one cached descriptor is disabled while ``cl_ready`` is held low; RING_STATUS.idle must stay 0 until the status 5 completion has been transferred
@@ -115,7 +127,7 @@ Counterexamples and testbench cases
 Runs
 ----
 
-Times are for four threads, except those of the pipeline model, which are for two, and those of the count kept at store and of the split first line, which are for three. With the committed rules, ``make model`` passes both models. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
+Times are for four threads, except those of the pipeline model and of the limit hold, which are for two, and those of the count kept at store and of the split first line, which are for three. The runs of the limit hold shared the machine with other work (load average 4 to 10), with the cuts stated above. With the committed rules the message model passes, in 363 s on two threads, over the 300 s limit of ``make model``, which runs on four. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +138,27 @@ Times are for four threads, except those of the pipeline model, which are for tw
      - Time
      - Result
    * - messages
-     - as committed (``NEED_IN_LINES`` true, split first line)
+     - as committed (limit hold, 7 entries)
+     - 2,935,851
+     - 363 s
+     - no error
+   * - messages
+     - ``LIMIT_HOLD`` false
+     - 14
+     - below 1 s
+     - packet of a ring whose manager answers discarded at the limit
+   * - messages
+     - limit hold, 6 entries
+     - 2,439,675
+     - 226 s
+     - liveness violated
+   * - messages
+     - limit hold, 5 entries
+     - 1,735,508
+     - 145 s
+     - liveness violated
+   * - messages
+     - before the limit hold (``NEED_IN_LINES`` true, split first line, 5 entries, two buffers for ring 1)
      - 3,301,132
      - 222 s
      - no error

@@ -3,7 +3,7 @@ const
   CREDITS: 2;
   BUFFERS: 2;
   FRAME_LINES: 2;
-  LINES: 5;
+  LINES: 7;
   LIMIT: 1;
   AXI_DEPTH: 2;
   LINK_DEPTH: 1;
@@ -38,6 +38,25 @@ const
   -- a grant judges the claim by the host lines that its entries touch;
   -- false takes one line for each entry, as before the claim's need
   NEED_IN_LINES: true;
+
+  -- a header at its limit is discarded only when its ring is starved, and
+  -- is otherwise taken and raises the limit hold; false discards it
+  LIMIT_HOLD: true;
+
+  -- the hold's wait runs out, which starves the held ring; false keeps
+  -- the hold until the count falls
+  LIMIT_WAIT_ENDS: true;
+
+  -- packets whose beats the port had taken before the hold rose, left
+  -- out to keep the run near five minutes
+  TAKEN_BEHIND_HOLD: 0;
+
+  -- an SOF packet of ring 0 may store its line in two pieces, left out
+  -- with the limit hold for the same reason
+  SPLIT_FIRST_LINE: false;
+
+  -- host buffers that ring 1's manager keeps posted at once
+  RING_1_BUFFERS: 1;
 
 type
   ring_t: 0..RINGS-1;
@@ -93,6 +112,7 @@ type
     enabled: boolean;
     inside: boolean;
     seq: seq_t;
+    starved: boolean;
   end;
 
   drain_t: record
@@ -123,7 +143,7 @@ type
     buffer: array[tag_t] of buffer_t;
     open: boolean;
     next: seq_t;
-    starved: boolean;
+    stopped: boolean;
   end;
 
 var
@@ -138,6 +158,9 @@ var
   fill: fill_t;
   tail_count: 0..1;
   tail_ring: ring_t;
+  hold: boolean;
+  held: ring_t;
+  taken: 0..TAKEN_BEHIND_HOLD;
 
 -- occupancy
 
@@ -154,6 +177,19 @@ end;
 function link_open(): boolean;
 begin
   return LINES - used_lines() >= RESERVE;
+end;
+
+-- the hold lowers tl_ready, and the beats taken before it still pass
+function link_ready(): boolean;
+begin
+  return link_open() & (!hold | taken > 0);
+end;
+
+procedure drop_hold();
+begin
+  hold := false;
+  undefine held;
+  taken := 0;
 end;
 
 function has_buffer(r: ring_t): boolean;
@@ -276,6 +312,33 @@ begin
     return uncovered_lines(r) >= LIMIT;
   end;
   return drain[r].count >= LIMIT & (!LIMIT_WITH_BUFFER | !has_buffer(r));
+end;
+
+-- the hold falls in the step that takes the held ring's count below the
+-- limit, a cycle earlier than the engine's registered compare
+procedure hold_falls();
+begin
+  if hold then
+    if uncovered_lines(held) < LIMIT then
+      drop_hold();
+    end;
+  end;
+end;
+
+-- A manager that answers sends a descriptor within the wait, so the wait
+-- runs out only for a ring whose manager has stopped. It runs only while
+-- the ring has fewer than two cached descriptors, and a descriptor on its
+-- way restarts it. The model lets it run out in the step in which these
+-- first hold.
+procedure wait_runs_out();
+begin
+  if hold then
+    if LIMIT_WAIT_ENDS & manager[held].stopped & drain[held].cached < CREDITS
+       & !(fill_count = 1 & fill.ring = held) then
+      arrival[held].starved := true;
+      drop_hold();
+    end;
+  end;
 end;
 
 -- frame buffer lists
@@ -485,11 +548,17 @@ begin
   if !start & !arrival[r].inside then
     return;
   end;
-  if over_limit(r) then
+  if over_limit(r) & (!LIMIT_HOLD | arrival[r].starved) then
+    assert manager[r].stopped "packet of a ring whose manager answers discarded at the limit";
     if arrival[r].inside then
       close_frame(r, LIMITED);
     end;
     return;
+  end;
+  if over_limit(r) & !hold then
+    hold := true;
+    held := r;
+    taken := TAKEN_BEHIND_HOLD;
   end;
 
   -- sof inside a frame
@@ -556,7 +625,8 @@ begin
     end;
     manager[r].open := false;
     undefine manager[r].next;
-    manager[r].starved := false;
+    manager[r].stopped := false;
+    arrival[r].starved := false;
   end;
   axi_count := 0;
   undefine axi;
@@ -566,6 +636,9 @@ begin
   undefine fill;
   tail_count := 0;
   undefine tail_ring;
+  hold := false;
+  undefine held;
+  taken := 0;
 end;
 
 -- transport packets
@@ -580,21 +653,26 @@ end;
 -- it adds two entries at most, as every other packet does.
 ruleset r: ring_t; kind: kind_t; fault: error_t; split: boolean do
   rule "packet"
-    link_open() & tail_count = 0
+    link_ready() & tail_count = 0
     & (r = 0 | kind = WHOLE & fault = NONE)
     & (kind = START | kind = WHOLE | isundefined(arrival[r].seq) | arrival[r].seq < FRAME_LINES)
     & (fault = NONE | kind != START)
-    & (!split | r = 0 & kind = START & fault = NONE & !arrival[r].inside)
+    & (!split | SPLIT_FIRST_LINE & r = 0 & kind = START & fault = NONE & !arrival[r].inside)
   ==>
   begin
+    if hold then
+      taken := taken - 1;
+    end;
     accept_packet(r, kind, fault, split);
+    wait_runs_out();
   end;
 end;
 
 -- the line of a packet with too many beats fills before its last beat,
--- so the frame closes on a later beat with a zero-byte marker
+-- so the frame closes on a later beat with a zero-byte marker, which
+-- waits at the port behind a hold that its own header raised
 rule "last beat of a long packet"
-  link_open() & tail_count = 1
+  link_open() & !hold & tail_count = 1
 ==>
 var r: ring_t;
 begin
@@ -610,8 +688,8 @@ end;
 
 ruleset r: ring_t; size: size_t do
   rule "post descriptor"
-    (r = 0 | size = 1 & manager[r].pending < 2)
-    & manager[r].enabled & !manager[r].starved & manager[r].credits > 0
+    (r = 0 | size = 1 & manager[r].pending < RING_1_BUFFERS)
+    & manager[r].enabled & !manager[r].stopped & manager[r].credits > 0
     & fill_count = 0
     & exists t: tag_t do manager[r].buffer[t].state = FREE end
   ==>
@@ -652,7 +730,7 @@ end;
 -- ring has been taken on the descriptor link
 ruleset r: ring_t do
   rule "disable ring"
-    r = 0 & manager[r].enabled & !manager[r].starved
+    r = 0 & manager[r].enabled & !manager[r].stopped
     & !(fill_count = 1 & fill.ring = r)
     & used_lines() - dropped_on_disable(r) < LINES
   ==>
@@ -663,6 +741,10 @@ ruleset r: ring_t do
     arrival[r].enabled := false;
     arrival[r].inside := false;
     undefine arrival[r].seq;
+    arrival[r].starved := false;
+    if hold & held = r then
+      drop_hold();
+    end;
 
     if DROP_MARKERS_ON_DISABLE then
       clear_list(r);
@@ -690,7 +772,7 @@ ruleset r: ring_t do
   end;
 
   rule "enable ring"
-    (r = 0 | drain[r].idle) & !manager[r].enabled & drain[r].idle & !manager[r].starved
+    (r = 0 | drain[r].idle) & !manager[r].enabled & drain[r].idle & !manager[r].stopped
   ==>
   begin
     assert manager[r].pending = 0 "ring idle while the manager still waits for a buffer";
@@ -699,17 +781,21 @@ ruleset r: ring_t do
     manager[r].open := false;
     undefine manager[r].next;
     arrival[r].enabled := true;
+    arrival[r].starved := false;
     drain[r].idle := false;
   end;
 
   -- from here on the manager posts no buffer to this ring
-  rule "run out of buffers"
-    r = 0 & manager[r].enabled & !manager[r].starved
+  rule "manager stops"
+    r = 0 & manager[r].enabled & !manager[r].stopped
   ==>
   begin
-    manager[r].starved := true;
+    manager[r].stopped := true;
+    wait_runs_out();
   end;
 end;
+
+
 
 rule "receive message"
   link_count > 0
@@ -767,12 +853,15 @@ begin
     assert drain[r].cached < CREDITS "descriptor beyond the ring's credits";
     drain[r].cache[drain[r].cached] := fill.descriptor;
     drain[r].cached := drain[r].cached + 1;
+    arrival[r].starved := false;
     if COUNT_AT_STORE & GRANT_TO_CLAIM then
       grant_claim(r, fill.descriptor.size);
     end;
+    hold_falls();
   end;
   fill_count := 0;
   undefine fill;
+  wait_runs_out();
 end;
 
 -- drain
@@ -814,6 +903,8 @@ ruleset r: ring_t do
       release_buffer(r);
     end;
     pop_entry(r);
+    hold_falls();
+    wait_runs_out();
   end;
 
   rule "drain end marker"
@@ -834,6 +925,8 @@ ruleset r: ring_t do
     push_completion(r, drain[r].current.tag, drain[r].offset, e.status, true);
     release_buffer(r);
     pop_entry(r);
+    hold_falls();
+    wait_runs_out();
   end;
 
   -- the buffer in use first, then each cached descriptor with zero bytes
@@ -852,6 +945,8 @@ ruleset r: ring_t do
       release_buffer(r);
     else
       pop_entry(r);
+      hold_falls();
+      wait_runs_out();
     end;
   end;
 
@@ -933,10 +1028,13 @@ invariant "count exact without waiting entries"
     | counted_entries(r) = drain[r].count - placed_entries(r)
   end;
 
--- a ring that runs out of buffers holds its lines for good, while the
--- link and every other ring must keep moving
+invariant "hold only for an enabled ring"
+  !hold | arrival[held].enabled;
+
+-- a ring whose manager stops holds its lines for good, while the link and
+-- every other ring must keep moving
 liveness "rings drain"
-  link_open()
+  link_open() & !hold
   & forall r: ring_t do
-      manager[r].starved | drain[r].count = 0 & !ring_in_axi(r)
+      manager[r].stopped | drain[r].count = 0 & !ring_in_axi(r)
     end;
