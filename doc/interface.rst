@@ -158,13 +158,17 @@ The ring of a packet is HopID[5:0]. A packet is discarded, with all its beats co
 2. its HopID is 64 or above (DISCARD_HOPID),
 3. its ring is disabled (DISCARD_DISABLED),
 4. its PDF is not in the ring's SOF mask and the ring is outside a frame (DISCARD_OUTSIDE),
-5. its ring's uncovered lines reach its line limit (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
+5. its ring's uncovered lines reach its line limit and the ring is starved, as below (DISCARD_LIMIT). The ring's open frame, if any, is then closed with status 3.
 
 The uncovered lines of a ring are the entries it holds in the frame buffer (line pieces and zero-byte end markers, without its empty tail line) for which no buffer is yet known. Each entry is placed, when it is stored, as the drain will later place it: into the ring's buffer in use while that buffer has room and its frame goes on, and otherwise into the next cached descriptor that no earlier entry has taken. A frame's first entry always takes a fresh descriptor, and a frame end gives up the rest of its buffer. An entry that finds no such descriptor is uncovered, and so is every later entry of the ring while the ring holds an uncovered entry. An uncovered entry counts until a descriptor given to its claim takes it, as below, or the drain takes it from the frame buffer. A descriptor that arrives for a ring without a claim takes no counted entry, even one that it will hold.
 
-The uncovered entries of a ring form its claim while they wait for one descriptor: from the first uncovered entry up to the entry that ends its frame. The next descriptor that the ring accepts into its cache is given to the claim, and a descriptor discarded as over the credit is given to none. The need of a claim is the number of host lines that its entries touch, so a line written in two or more pieces (a line that the open-line store evicted while partial) is one line of the need. A claim fits a buffer of S lines when its need is at most S. If it fits, none of the ring's entries is uncovered any more. While the claim's frame goes on, later entries are placed after the claim as the drain will place them, in that buffer while it has room. A claim whose frame has ended gives up the rest of the buffer, so the ring's next frame needs another descriptor. If the claim does not fit, the buffer takes the claim's first S lines, S entries stop counting, and the rest of the claim waits for the next descriptor. Two descriptors accepted for a ring one after the other are given in that order, the second to what the first leaves of the claim. An entry that becomes uncovered behind a claim whose frame has ended gives the claim up: the ring's uncovered entries then count until the drain has taken them all, and descriptors that arrive meanwhile are given to none of them. A ring whose entries all have buffers that the engine knows of is therefore not discarded at its limit, however slowly the host accepts writes, as long as at most one of its frames waits for a descriptor, and the free-line reserve stalls the link instead. A ring without buffers is discarded once it holds its limit, so it cannot fill the frame buffer and stall the other rings.
+The uncovered entries of a ring form its claim while they wait for one descriptor: from the first uncovered entry up to the entry that ends its frame. The next descriptor that the ring accepts into its cache is given to the claim, and a descriptor discarded as over the credit is given to none. The need of a claim is the number of host lines that its entries touch, so a line written in two or more pieces (a line that the open-line store evicted while partial) is one line of the need. A claim fits a buffer of S lines when its need is at most S. If it fits, none of the ring's entries is uncovered any more. While the claim's frame goes on, later entries are placed after the claim as the drain will place them, in that buffer while it has room. A claim whose frame has ended gives up the rest of the buffer, so the ring's next frame needs another descriptor. If the claim does not fit, the buffer takes the claim's first S lines, S entries stop counting, and the rest of the claim waits for the next descriptor. Two descriptors accepted for a ring one after the other are given in that order, the second to what the first leaves of the claim. An entry that becomes uncovered behind a claim whose frame has ended gives the claim up: the ring's uncovered entries then count until the drain has taken them all, and descriptors that arrive meanwhile are given to none of them. A ring whose entries all have buffers that the engine knows of therefore does not reach its limit, however slowly the host accepts writes, as long as at most one of its frames waits for a descriptor, and the free-line reserve stalls the link instead.
 
-Note that the limit counts entries, not frames or bytes. A ring whose frames are each shorter than a line takes a descriptor for every frame, and the engine returns a credit for each only as it starts the buffer, so with back-to-back frames such a ring can hold its limit of uncovered entries while descriptors keep arriving. Its packets are then discarded. Two frames of a ring that wait for descriptors at the same time, as after a second SOF whose descriptor is also late, count until the ring's uncovered entries have left, even where descriptors have arrived for them. When a claim that does not fit has lines written in pieces, its first S lines hold more than S entries, and the entries beyond S count until the drain takes them. The count can therefore be higher than the uncovered entries, but never lower.
+A packet whose ring has reached its limit and is not starved is accepted as any other, and the engine holds the link for that ring: ``tl_ready`` falls, and at most four more beats are taken behind the packet's header. The hold ends when the ring's uncovered lines are below its limit or none, a few cycles after the fact, when the ring is enabled or disabled, or when the ring's wait runs out. The wait counts the clk_core cycles in which the ring has fewer than two cached descriptors. It starts at zero when the hold begins, restarts at zero whenever a descriptor is accepted into the ring's cache, and runs out when it reaches LIMIT_WAIT = 4,096. A hold without descriptors therefore lasts 4,097 cycles. The ring is then starved, and its packets at the limit are discarded until a descriptor is accepted into its cache or the ring is enabled or disabled. A core reset ends the hold and clears every ring's starved state. While the hold lasts, a packet of another ring at its limit, taken before ``tl_ready`` fell, is accepted unless that ring is starved, and that ring is held next, before the link takes another beat. A ring is held in turn, in the order in which its headers arrived, each with its own wait.
+
+A ring at its limit can therefore pass it by the packets already past the check, by the packet then arriving, and by the packets whose headers are among the four beats behind the one that started its hold. Together these are at most 43 entries (specification, section Limit hold). A ring whose descriptors stop holds the link for at most LIMIT_WAIT + 1 cycles after its hold begins or its last descriptor is accepted, and it then holds at most its limit plus 43 entries, so it cannot fill the frame buffer and stall the other rings.
+
+Note that the limit counts entries, not frames or bytes. A ring whose frames are each shorter than a line takes a descriptor for every frame, and the engine returns a credit for each only as it starts the buffer, so with back-to-back frames such a ring can hold its limit of uncovered entries while descriptors keep arriving. The link is then held for it, and its frames are all written, at the rate of its descriptors. Two frames of a ring that wait for descriptors at the same time, as after a second SOF whose descriptor is also late, count until the ring's uncovered entries have left, even where descriptors have arrived for them. When a claim that does not fit has lines written in pieces, its first S lines hold more than S entries, and the entries beyond S count until the drain takes them. The count can therefore be higher than the uncovered entries, but never lower.
 
 Frames
 ------
@@ -199,6 +203,8 @@ A descriptor names one host buffer. It arrives on the descriptor link.
      - reserved
 
 Each ring caches at most two descriptors. The ring manager holds credits: two for each ring when it is enabled, one spent on each descriptor sent. The engine returns a credit message as soon as the drain takes a cached descriptor into use, at the start of its buffer, not when the buffer completes. A descriptor that arrives for a ring with two cached descriptors, or for a disabled ring, is accepted, discarded and counted in DESCRIPTOR_DISCARDS, so ``dl_ready`` never waits on one ring. Descriptors of one ring are used in arrival order.
+
+While the link is held for a ring (section Packets), the ring manager must send the ring its next descriptor within LIMIT_WAIT cycles of the hold's start or of the ring's previous descriptor, counting only the cycles in which the ring has fewer than two cached descriptors. A ring manager that answers each credit message of the ring within LIMIT_WAIT cycles, less the time that the message spent on the completion link, meets this and loses no frame to the line limit. One that misses it has the ring's packets at its limit discarded until its next descriptor is accepted.
 
 Completions
 -----------
@@ -338,7 +344,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - packets of a ring outside a frame without SOF
    * - 0x054
      - DISCARD_LIMIT
-     - packets discarded at the line limit
+     - packets of a starved ring discarded at the line limit
    * - 0x058
      - LENGTH_ERRORS
      - packets whose beat count disagreed with their length
@@ -387,7 +393,7 @@ Registers are 32 bits at word addresses. Ring configuration is held in the core 
      - 0x1
      - [0] idle, [1] inside a frame, [3:2] cached descriptors, [4] buffer in use, [25:16] entries held in the frame buffer, zero-byte end markers included
 
-The line limit protects other rings only while the uncovered lines that all rings can hold add up to less than 430 (512 less 64 tails and a reserve of 18). A ring can pass its limit by one packet's lines and two end markers, and by the lines of packets already past the check, so software sets each limit at least 29 below its share. The reset value of 128 suits up to two rings that may run out of buffers at once.
+The line limit protects other rings only while the uncovered lines that all rings without descriptors can hold add up to less than 430 (512 less 64 tails and a reserve of 18). A ring can pass its limit by up to 43 entries (section Packets), so software sets each limit at least 44 below its share. The reset value of 128 suits up to two rings that may run out of buffers at once. With a limit of 0 every packet of the ring is at its limit, and the link is held at each one until the ring has no uncovered entry or its wait runs out. A write to RING_LIMIT does not change the limit of a hold already under way.
 
 Enabling and disabling a ring
 -----------------------------
@@ -421,7 +427,7 @@ Each reset input asserts asynchronously, is active low and is released synchrono
      - stops clk_core and resets the mux and the core domain, as ``core_rst_n`` does
    * - ``core_rst_n``
      - 20 ns
-     - resets the core domain: every ring disabled and idle, frames, lines, descriptors and pending completions dropped, counters cleared
+     - resets the core domain: every ring disabled and idle, frames, lines, descriptors and pending completions dropped, counters cleared, the link hold ended and no ring starved
    * - ``host_rst_n``
      - 20 ns
      - resets the host domain: AXI writes in flight are abandoned and their buffers complete with status 4; the buffer in use stays in use and completes, with status 4, when it fills or its frame ends
@@ -453,6 +459,14 @@ Ordering where requests meet
      - the entry is covered if the descriptor's buffer takes it, whichever comes first
    * - a credit and a completion ready in one cycle
      - the completion is sent first, then the credit, except that a zero-byte completion follows the credit of the descriptor that it takes
+   * - packets of several rings at their limits while the link is held
+     - each packet is accepted unless its ring is starved, and each ring is held in turn, in the order of its headers, before the link takes another beat
+   * - a descriptor for the held ring as its wait runs out
+     - a descriptor restarts the wait if it reaches the wait, two cycles after its transfer on the link, before the wait runs out; a later one finds the ring starved and clears that state
+   * - a descriptor for a starved ring and a packet of that ring at its limit
+     - a packet whose header is taken at the port after the cycle of the descriptor's transfer is accepted; one taken in that cycle or earlier may be accepted or discarded
+   * - an APB access to a ring register while the link is held inside a packet
+     - the access waits, with ``apb_pready`` low, until the hold ends and the packet's last beat has been taken
    * - an APB counter clear and a counted event in one cycle
      - the counter reads 1 afterwards
    * - an APB read of a counter while it counts
