@@ -55,8 +55,7 @@ scan_shift:
 
 .PHONY: backlog_reset_limit
 
-# the backlog run's frames at the reset limit, on the sign-off bench built alone; it fails,
-# as signoff/pending lists under line_limit_frames
+# the backlog run's frames at the reset limit, on the sign-off bench built alone
 backlog_reset_limit:
 	python3 scripts/bench_case.py backlog_reset_limit
 

@@ -40,7 +40,7 @@ Each row is a fault found by working a concrete case through the design before i
    * - R6
      - A ring without buffers fills the frame buffer to the reserve after about 120 packets and ``tl_ready`` falls for every ring. If software posts its buffer in reply to another ring's frame, the link deadlocks.
      - serious
-     - A per-ring line limit in a register. A packet of a ring at its limit is discarded and counted, and its frame is closed with status 3.
+     - A per-ring line limit in a register. A ring at its limit holds the link while it waits for descriptors. Once its wait of 4,096 cycles runs out, a packet of the ring at its limit is discarded and counted, and its frame is closed with status 3.
      - limit
    * - R7
      - One-beat packets of rings 7, 9 and 7. With a registered write-back the third packet reads the context before the first one's update and reuses its offset, overwriting 12 bytes.
@@ -90,15 +90,15 @@ Each row is a fault found by working a concrete case through the design before i
    * - T1
      - Ring 3 (limit 64, 64 KB buffers) stores its first entry a few cycles before its first descriptor arrives, so that entry and every later one count as uncovered until the ring holds nothing. The fabric then holds ``axi_awready`` low, the ring never empties, and about 0.41 us later its packets are discarded at the limit although one cached buffer has about 1,000 free lines. The same follows whenever a frame starts while both cached descriptors are claimed and a refill is on its way. It also follows with no stall at all: one ring sending back-to-back 13-byte whole frames at the reset limit of 128, with ``axi_awready`` always high and a B latency of 16 cycles, has packets discarded at the limit after about 2 us (the bench sees host bytes missing), because the drain and the descriptor refills fall behind the link and the backlog reaches the limit. The same case passes at limit 512. The reference model does not predict discards, so no bench case sends it.
      - serious
-     - The counted entries of a ring are its claim while they wait for one descriptor, and the next descriptor that fills is given to it a cycle later: if the claim's entries fit, the count drops to zero, and otherwise the buffer's lines leave it. A second frame counted behind the claim gives it up, and the count then stays until the ring's counted entries have left. This takes three flops a ring; the drain tells a counted entry from the count alone, since counted entries are always the newest, and the list entries lose their mark. Before the change (commit 21dec6a) the limit run closed ring 3 at the limit after 17 packets with 69 lines counted beside a cached 64 KB descriptor. The 13-byte frames are not a fault of the count: each takes a descriptor, the drain takes one every 5.5 cycles, two per descriptor round trip, so at limit 128 the ring holds 128 entries with two descriptors known after about 0.45 us, and the rule must discard it to keep review row R6's guarantee. The specification states this bound.
-     - limit (ring 3 with its descriptor 12 cycles after its first line under a stall, ring 7 with a frame longer than its two late 64-byte buffers, and every spare ring with a second descriptor after a late first); message model (``GRANT_TO_CLAIM`` false fails its exact-count invariant); backlog (the 13-byte frames at limit 512, more than 128 entries held and every frame written); ``make backlog_reset_limit`` (the same frames at the reset limit, expecting every frame written, which fails as listed in ``signoff/pending``)
+     - The counted entries of a ring are its claim while they wait for one descriptor, and the next descriptor that fills is given to it a cycle later: if the claim's entries fit, the count drops to zero, and otherwise the buffer's lines leave it. A second frame counted behind the claim gives it up, and the count then stays until the ring's counted entries have left. This takes three flops a ring; the drain tells a counted entry from the count alone, since counted entries are always the newest, and the list entries lose their mark. Before the change (commit 21dec6a) the limit run closed ring 3 at the limit after 17 packets with 69 lines counted beside a cached 64 KB descriptor. The 13-byte frames are not a fault of the count: each takes a descriptor, the drain takes one every 5.5 cycles, two per descriptor round trip, so at limit 128 the ring holds 128 entries with two descriptors known after about 0.45 us. Such a ring holds the link instead of being discarded, and review row R6's guarantee is kept by the wait after which a ring without descriptors is discarded (specification, section Limit hold).
+     - limit (ring 3 with its descriptor 12 cycles after its first line under a stall, ring 7 with a frame longer than its two late 64-byte buffers, and every spare ring with a second descriptor after a late first); message model (``GRANT_TO_CLAIM`` false fails its exact-count invariant); backlog (the 13-byte frames at limit 512, more than 128 entries held and every frame written); ``make backlog_reset_limit`` (the same frames at the reset limit, every frame written and none discarded)
    * - T2
      - With ``OPEN_LINES`` at 2, four rings at offset 56 send one-beat continuation packets in turn, each releasing two lines. The queue fills in about four beats and the stall holds beats already past A1, which then reach the open-line store 7 or 8 cycles after the port.
      - medium
      - Nothing past A1 is held. ``tl_ready`` is registered from ``line_room``, which is set while the queue and its output register hold at most 3 lines. Eight operations can still release two lines each after such a cycle, so the queue has 18 entries besides the output register (3 + 16 = 19). A configuration access goes ahead only of a header that has not yet waited. A beat reaches A6 six cycles after the port, or seven behind a configuration access. The reserve falls from 21 to 18.
      - pipeline model (queue bound, seven-cycle limit, forwarding); latency assertion in ``rse_arrival``; the forward run sends this case (four rings, 40 rounds of one-beat and four-beat continuations), which trips the assertion on the stalling design at 1,301 ns, as the earlier forward and review runs also do
    * - T3
-     - Three rings without buffers at the reset limit of 128 can hold 3 x (128 + 29) = 471 uncovered lines, above the 430 that leave the reserve free, so the link stalls for every ring.
+     - Three rings without buffers at the reset limit of 128 can hold 3 x (128 + 43) = 513 uncovered lines, above the 430 that leave the reserve free, so the link stalls for every ring.
      - low
      - The interface says that the reset value suits two such rings.
      - none: a rule for software

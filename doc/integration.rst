@@ -298,13 +298,13 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
      - see Port budgets and partner clocks
    * - planned size (``layout``)
      - 109,351 cells in run 16's final netlist, under the planned 110,000; the RTL since then has 112,378 cells at its stitched database, before the later stages' repairs
-   * - frames at the reset line limit (``line_limit_frames``)
-     - one ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit with the fabric at full speed, as the limit's rule requires; ``make backlog_reset_limit`` fails
+   * - bench runs ``limit`` and ``backlog`` (``bench``)
+     - their reference model still discards the first header of a ring at its limit, which the limit hold accepts
 
 Software rules
 --------------
 
-The line limits of all rings that may run out of buffers together must leave the reserve free (interface document, section Ring registers). A ring is disabled only after its last descriptor has been transferred, and a disable ends every open frame of the ring. A ring is enabled again only after RING_STATUS.idle has risen, and the ring manager then holds two new credits for it.
+The line limits of all rings that may run out of buffers together must leave the reserve free (interface document, section Ring registers). While the link is held for a ring, the ring manager sends it a descriptor within LIMIT_WAIT cycles (interface document, section Descriptors and credits), or the ring's packets at its limit are discarded. A ring is disabled only after its last descriptor has been transferred, and a disable ends every open frame of the ring. A ring is enabled again only after RING_STATUS.idle has risen, and the ring manager then holds two new credits for it.
 
 Test
 ----

@@ -81,7 +81,7 @@ own_checks() {
   step check_layout layout make check_layout
   step check_clocks clock_tree final_timing check_clocks
   step check_ports port_timing_partner final_timing check_ports
-  step backlog_reset_limit line_limit_frames make backlog_reset_limit
+  step backlog_reset_limit - make backlog_reset_limit
 }
 
 step flow - flow

@@ -12,7 +12,7 @@ Run 18 (`runs/018_trunk_rect_only.rst`, `make signoff` from an empty build on e9
 
 Since run 16 the design changed in ways that no whole run has seen to its verdict, each judged at the stage that shows it:
 
-- RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner), and the timing changes of the store and list manager above (4559dab, 1d29bb7, d185d2d).
+- RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), the limit hold, under which a ring at its line limit holds the link until its descriptors catch up and is discarded only after a wait of 4,096 cycles without one (3f147ea; the case `backlog_reset_limit`, which fails before it), register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner), and the timing changes of the store and list manager above (4559dab, 1d29bb7, d185d2d).
 - The power grid (M8 and M9 straps 2.0 um wide, M8 aligned to the bump rows, M6 at 3.6 um pitch): 2.55% on VDD and 2.19% on VSS at SS by `scripts/grid_trial.tcl` on run 16's layout and powers.
 - An own clk_core trunk (64 equal-count taps, mux cells grouped at the root, wide-wire rule): 548.9 ps and 80.6 ps at the tree stage on run 16's placement, against 555.9 ps and 103.9 ps for run 16's tree there. On run 17's global routes two taps on one path differ by 58.7 ps, so the trunk is not balanced on real wires.
 - The scan_en tree around the timing-driven placement (b06d165, b615d98): placement in 1,178 s at 12 threads in run 17 (1,588 s at 14 in run 16).
@@ -27,7 +27,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs (19 items) pass, with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock; the two cases of review row T1 failed on the frozen RTL (the limit run at ring 3, and the backlog run at limit 128, which stays a listed miss) | `signoff --only lock,design,bench,coverage,mutants -j 4` on d185d2d in a CI rehearsal |
+| Function | every bench run passes | 12 of 12 runs (19 items) pass, with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock; the two cases of review row T1 failed on the frozen RTL (the limit run at ring 3, and the backlog run at limit 128); on 3f147ea, with the limit hold, 17 of 19 items pass and the limit and backlog runs fail where the reference model still discards at the first header at the limit (listed in `signoff/pending`) | `signoff --only lock,design,bench,coverage,mutants -j 4` on d185d2d in a CI rehearsal |
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits; the W channel moves one beat per clk_host cycle after each host stall (`wrun 64`) | 54cf9f3 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught; survivors in Open items | d185d2d |
 | Coverage | 90% of lines and branches | 99.4% of lines (1,655 of 1,665), 99.0% of branches (696 of 703), nothing excluded | d185d2d, and in CI |
@@ -47,7 +47,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains, none across a domain, stitched along the tree's leaves; the six clk_core chains hold 4,420 to 4,441 flops (0.47% apart), the longest shifting in 44.4 us at the scan_clk period; all 8 shift intact on the final netlist (4,641 cycles). Run 18 (e9439ac): 4,572 to 4,595 flops in clk_core (0.50% apart), 1,168 in clk_host and 85 in pclk, all 8 intact in 4,795 cycles on its stitched netlist | run 16, `scripts/check_floorplan.py`, `scripts/scan_shift.py`; run 18 |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route without overflow, detailed route to no markers (1,009,246 um, 1,342,025 vias), and the ECO's route of the whole design to no markers again (1,013,226 um, 1,352,992 vias); sign-off's routing check finds no open net, and LVS passes. Run 18 (e9439ac): global route without overflow (1,545,773 um), detailed route stopped at 484 markers after nine passes (480 Rect Only on M4 and M5 at the trunk's double-width wires); with cd7a81b's rule the same route reached 0 markers (trial on run 18's global routes) | run 16; run 18 |
 | Static IR drop | within 3% per rail, at SS (0.63 V) like every target | 3.39% on VDD (21.4 mV, at the north-west line macro) and 2.82% on VSS on run 16's layout (`signoff run --only power,ir` with `power.corner` SS); the grid of 955db8b gives 2.55% and 2.19% on the same layout and powers (`scripts/grid_trial.tcl`, which reproduces the sign-off figures of the old grid), not yet in a whole run | run 16; 955db8b by trial |
-| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 95,924 synthesized at d185d2d (28,750 flops, 886 clock gates) with the line limit's claim, its need in host lines and the per-ring tests of 4559dab and d185d2d, 112,378 cells at its stitched database (CI rehearsal) and 117,985 at run 17's global route (118,770 at run 18's), over the planned 110,000 before any repair | run 16; run 17; run 18; d185d2d in CI |
+| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 95,924 synthesized at d185d2d (28,750 flops, 886 clock gates) with the line limit's claim, its need in host lines and the per-ring tests of 4559dab and d185d2d, 98,028 at 3f147ea (28,927 flops, 891 clock gates) with the limit hold, 112,378 cells at its stitched database (CI rehearsal) and 117,985 at run 17's global route (118,770 at run 18's), over the planned 110,000 before any repair | run 16; run 17; run 18; d185d2d in CI |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passed on run 16's final netlist in sign-off's gatesim, with no write open at its switches; the rate case of 45f4817 switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low through both switches with 17 and 9 writes open, on the RTL and on run 16's final netlist (`runs/rate_switch.rst`) | run 16; 45f4817 on the RTL |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
@@ -87,7 +87,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make rate_pulse`, `scan_shift` | the clk_core pulse check through a rate switch, and the scan shift simulation (`NETLIST` names a gate netlist) |
 | `make bumps` | the supply feed points under the bumps, from the final database |
 | `make xcheck` | the four-state reset check in Icarus |
-| `make backlog_reset_limit` | the backlog run's frames at the reset limit of 128 on the sign-off bench, built alone with the sign-off command's Verilator flags; it fails, as `signoff/pending` lists (`line_limit_frames`) |
+| `make backlog_reset_limit` | the backlog run's frames at the reset limit of 128 on the sign-off bench, built alone with the sign-off command's Verilator flags; every frame must be written with none discarded |
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | the layout picture above, from the placed database |
 
@@ -111,6 +111,6 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim (three flops a ring) and its need in host lines (ten flops a ring) raise the synthesized count from 87,070 (run 16) to 93,405 at 54cf9f3, under the 100,000 ceiling, and its stitched database already holds 113,289 cells, so the planned size is missed (`layout` in `signoff/pending`).
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
-- One ring of back-to-back 13-byte whole frames at the reset limit of 128 is discarded at the limit about 0.45 us into its traffic with the fabric at full speed: each frame takes a descriptor, and the two cached descriptors per ring come back one round trip at a time (about 5.5 cycles per frame against 2 on the link), so the ring really holds 128 entries with two descriptors known, and the limit's rule requires the discard. The case stays as `make backlog_reset_limit`, which fails, is run by `make signoff` and stands in `signoff/pending` as `line_limit_frames`; it cannot be a run of the sign-off bench, whose coverage and mutant checks need every run to pass. The bench's backlog run sends the same traffic at limit 512, where every frame is written. A ring of such frames at the link's rate needs more descriptors per ring or a shorter refill. Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
+- The limit and backlog runs of the bench fail on 3f147ea: the reference model and their cases still discard the first header of a ring at its limit, where the limit hold accepts it and holds the link, so the counts of accepted and discarded packets differ by one or two and the held packets' bytes reach host buffers that the cases leave empty (first lines BENCH FAIL 7482.311 ns: APB read of 040: 00000071, expected 00000070, and BENCH FAIL 16012.311 ns: APB read of 054: 00000000, expected 00000001). No bench case yet holds the link with several rings at their limits, lets a wait run out, or sends a descriptor to a starved ring. A ring manager that sends single small descriptors further apart than the wait can take its ring past its limit plus 43 entries (specification, section Limit hold). Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
 - CI took 1,763 s (29 min 23 s) on a clean clone of 6d2aa28 with an empty HOME and nothing else on the machine, against its 20-minute aim: synthesis to placement 1,272 s, then `signoff run --early` 376 s. Placement and the early run set its length.
