@@ -134,6 +134,7 @@ module rse_arrival #(
   logic [2:0]   a4_end_status;
   logic         a3_drop;
   logic         limit_request;
+  logic         limit_below;
   logic [5:0]   limit_ring;
   logic [9:0]   limit_value;
 
@@ -161,6 +162,7 @@ module rse_arrival #(
     .ring_idle          (ring_idle),
     .ring_starved       (ring_starved),
     .limit_request      (limit_request),
+    .limit_below        (limit_below),
     .limit_ring         (limit_ring),
     .limit_value        (limit_value),
     .a4_valid           (a4_valid),
@@ -197,6 +199,7 @@ module rse_arrival #(
     .clk                (clk),
     .rst                (rst),
     .request            (limit_request),
+    .below              (limit_below),
     .request_ring       (limit_ring),
     .request_limit      (limit_value),
     .ring_uncovered     (ring_uncovered),

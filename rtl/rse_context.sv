@@ -26,6 +26,7 @@ module rse_context (
   input  logic [63:0]  ring_starved,
 
   output logic         limit_request,
+  output logic         limit_below,
   output logic [5:0]   limit_ring,
   output logic [9:0]   limit_value,
 
@@ -229,7 +230,7 @@ module rse_context (
     a3_uncovered <= a2_uncovered;
     a3_base_limit <= base_limit;
     a3_base_stop <= base_limit && a2_starved;
-    a3_starved <= a2_starved;
+    a3_starved <= a2_starved && !(limit_below && a2_ring == a3_ring);
     a3_idle <= ring_idle[a2_ring];
   end
 
@@ -295,8 +296,9 @@ module rse_context (
   assign header_end = accept && a3_last && (eof || a3_length_error);
   assign start_offset = sof ? 6'd0 : offset;
 
-  // a header accepted at its limit asks for the limit hold
+  // a header accepted at its limit asks for the limit hold, one below it ends its starvation
   assign limit_request = accept && at_limit;
+  assign limit_below = accept && !at_limit;
   assign limit_ring = a3_ring;
   assign limit_value = state[LIMIT +: 10];
 
@@ -469,7 +471,8 @@ module rse_context (
     r4_ring <= a3_ring;
     r4_word <= write_word;
     r4_limit <= write_limit;
-    r4_stop <= write_limit && a2_starved;
+    // the flag read at A2 misses the end of starvation by the header now at A3
+    r4_stop <= write_limit && a2_starved && !limit_below;
     r4_sof <= write_sof_mask[a2_pdf];
     r4_eof <= write_eof_mask[a2_pdf];
     r5_ring <= r4_ring;

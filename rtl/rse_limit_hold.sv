@@ -3,6 +3,7 @@ module rse_limit_hold (
   input  logic         rst,
 
   input  logic         request,
+  input  logic         below,
   input  logic [5:0]   request_ring,
   input  logic [9:0]   request_limit,
 
@@ -152,12 +153,15 @@ module rse_limit_hold (
   assign limit_hold = hold_raised;
 
   // starved flags
+  // A descriptor alone does not end a ring's starvation, because each one
+  // would let the ring raise another hold and grow past its bound. The ring
+  // must first be accepted below its limit.
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_starved <= '0;
     end else begin
       for (int ring = 0; ring < 64; ring++) begin
-        if ((filled && filled_ring == 6'(ring))
+        if ((below && request_ring == 6'(ring))
             || (ring_enable_valid && ring_enable_ring == 6'(ring))
             || (ring_disable_valid && ring_disable_ring == 6'(ring))) begin
           ring_starved[ring] <= 1'b0;
