@@ -164,7 +164,7 @@ The uncovered lines of a ring are the entries it holds in the frame buffer (line
 
 The uncovered entries of a ring form its claim while they wait for one descriptor: from the first uncovered entry up to the entry that ends its frame. The next descriptor that the ring accepts into its cache is given to the claim, and a descriptor discarded as over the credit is given to none. The need of a claim is the number of host lines that its entries touch, so a line written in two or more pieces (a line that the open-line store evicted while partial) is one line of the need. A claim fits a buffer of S lines when its need is at most S. If it fits, none of the ring's entries is uncovered any more. While the claim's frame goes on, later entries are placed after the claim as the drain will place them, in that buffer while it has room. A claim whose frame has ended gives up the rest of the buffer, so the ring's next frame needs another descriptor. If the claim does not fit, the buffer takes the claim's first S lines, S entries stop counting, and the rest of the claim waits for the next descriptor. Two descriptors accepted for a ring one after the other are given in that order, the second to what the first leaves of the claim. An entry that becomes uncovered behind a claim whose frame has ended gives the claim up: the ring's uncovered entries then count until the drain has taken them all, and descriptors that arrive meanwhile are given to none of them. A ring whose entries all have buffers that the engine knows of therefore does not reach its limit, however slowly the host accepts writes, as long as at most one of its frames waits for a descriptor, and the free-line reserve stalls the link instead.
 
-A packet whose ring has reached its limit and is not starved is accepted as any other, and the engine holds the link for that ring: ``tl_ready`` falls, and at most four more beats are taken behind the packet's header. The hold ends when the ring's uncovered lines are below its limit or none, a few cycles after the fact, when the ring is enabled or disabled, or when the ring's wait runs out. The wait counts the clk_core cycles in which the ring has fewer than two cached descriptors. It starts at zero when the hold begins, restarts at zero whenever a descriptor is accepted into the ring's cache, and runs out when it reaches LIMIT_WAIT = 4,096. A hold without descriptors therefore lasts 4,097 cycles. The ring is then starved, and its packets at the limit are discarded until a descriptor is accepted into its cache or the ring is enabled or disabled. A core reset ends the hold and clears every ring's starved state. While the hold lasts, a packet of another ring at its limit, taken before ``tl_ready`` fell, is accepted unless that ring is starved, and that ring is held next, before the link takes another beat. A ring is held in turn, in the order in which its headers arrived, each with its own wait.
+A packet whose ring has reached its limit and is not starved is accepted as any other, and the engine holds the link for that ring: ``tl_ready`` falls, and at most four more beats are taken behind the packet's header. The hold ends when the ring's uncovered lines are below its limit or none, a few cycles after the fact, when the ring is enabled or disabled, or when the ring's wait runs out. The wait counts the clk_core cycles in which the ring has fewer than two cached descriptors. It starts at zero when the hold begins, restarts at zero whenever a descriptor is accepted into the ring's cache, and runs out when it reaches LIMIT_WAIT = 4,096. A hold without descriptors therefore lasts 4,097 cycles. The ring is then starved, and its packets at the limit are discarded until one of its packets is accepted below the limit, after its descriptors have brought its uncovered lines down, or the ring is enabled or disabled. A core reset ends the hold and clears every ring's starved state. While the hold lasts, a packet of another ring at its limit, taken before ``tl_ready`` fell, is accepted unless that ring is starved, and that ring is held next, before the link takes another beat. A ring is held in turn, in the order in which its headers arrived, each with its own wait.
 
 A ring at its limit can therefore pass it by the packets already past the check, by the packet then arriving, and by the packets whose headers are among the four beats behind the one that started its hold. Together these are at most 43 entries (specification, section Limit hold). A ring whose descriptors stop holds the link for at most LIMIT_WAIT + 1 cycles after its hold begins or its last descriptor is accepted, and it then holds at most its limit plus 43 entries, so it cannot fill the frame buffer and stall the other rings.
 
@@ -204,7 +204,7 @@ A descriptor names one host buffer. It arrives on the descriptor link.
 
 Each ring caches at most two descriptors. The ring manager holds credits: two for each ring when it is enabled, one spent on each descriptor sent. The engine returns a credit message as soon as the drain takes a cached descriptor into use, at the start of its buffer, not when the buffer completes. A descriptor that arrives for a ring with two cached descriptors, or for a disabled ring, is accepted, discarded and counted in DESCRIPTOR_DISCARDS, so ``dl_ready`` never waits on one ring. Descriptors of one ring are used in arrival order.
 
-While the link is held for a ring (section Packets), the ring manager must send the ring its next descriptor within LIMIT_WAIT cycles of the hold's start or of the ring's previous descriptor, counting only the cycles in which the ring has fewer than two cached descriptors. A ring manager that answers each credit message of the ring within LIMIT_WAIT cycles, less the time that the message spent on the completion link, meets this and loses no frame to the line limit. One that misses it has the ring's packets at its limit discarded until its next descriptor is accepted.
+While the link is held for a ring (section Packets), the ring manager must send the ring its next descriptor within LIMIT_WAIT cycles of the hold's start or of the ring's previous descriptor, counting only the cycles in which the ring has fewer than two cached descriptors. A ring manager that answers each credit message of the ring within LIMIT_WAIT cycles, less the time that the message spent on the completion link, meets this and loses no frame to the line limit. One that misses it has the ring's packets at its limit discarded until the ring is below its limit again. A ring at its limit whose ring manager answers holds the link at the rate at which its descriptors arrive, so every ring on the link slows to that rate.
 
 Completions
 -----------
@@ -462,11 +462,11 @@ Ordering where requests meet
    * - packets of several rings at their limits while the link is held
      - each packet is accepted unless its ring is starved, and each ring is held in turn, in the order of its headers, before the link takes another beat
    * - a descriptor for the held ring as its wait runs out
-     - a descriptor restarts the wait if it reaches the wait, two cycles after its transfer on the link, before the wait runs out; a later one finds the ring starved and clears that state
-   * - a descriptor for a starved ring and a packet of that ring at its limit
-     - a packet whose header is taken at the port after the cycle of the descriptor's transfer is accepted; one taken in that cycle or earlier may be accepted or discarded
+     - a descriptor restarts the wait if it reaches the wait, two cycles after its transfer on the link, before the wait runs out; a later one finds the ring starved
+   * - a packet of a starved ring accepted below its limit and the ring's next packet at the limit
+     - the ring is no longer starved for the next packet, which is accepted and holds the link
    * - an APB access to a ring register while the link is held inside a packet
-     - the access waits, with ``apb_pready`` low, until the hold ends and the packet's last beat has been taken
+     - the access waits, with ``apb_pready`` low, until the hold ends and the packet's last beat has been taken; a RING_LIMIT write for the held ring applies to its next hold
    * - an APB counter clear and a counted event in one cycle
      - the counter reads 1 afterwards
    * - an APB read of a counter while it counts
