@@ -12,7 +12,7 @@ Run 18 (`runs/018_trunk_rect_only.rst`, `make signoff` from an empty build on e9
 
 Since run 16 the design changed in ways that no whole run has seen to its verdict, each judged at the stage that shows it:
 
-- RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner), and the timing changes of the store and list manager above (4559dab, 1d29bb7, d185d2d).
+- RTL, after its freeze at 9c27a9b, each change with the failing case or report that called for it: the line limit's claim (review row T1; two bench cases that fail on the frozen RTL), a claim's need counted in host lines (review row U2 of a fresh review of that change, whose other nine rows were wording), the limit hold, under which a ring at its line limit holds the link until its descriptors catch up and is discarded only after a wait of 4,096 cycles without one (3f147ea; the case `backlog_reset_limit`, which fails before it), register slices on the AXI W, AW and B channels so that `axi_wready`, `axi_awready` and `axi_bvalid` load a few flops (`make check_ports` on run 16: setup -76.4, -44.2 and -38.8 ps against the partner), and the timing changes of the store and list manager above (4559dab, 1d29bb7, d185d2d).
 - The power grid (M8 and M9 straps 2.0 um wide, M8 aligned to the bump rows, M6 at 3.6 um pitch): 2.55% on VDD and 2.19% on VSS at SS by `scripts/grid_trial.tcl` on run 16's layout and powers.
 - An own clk_core trunk (64 equal-count taps, mux cells grouped at the root, wide-wire rule): 548.9 ps and 80.6 ps at the tree stage on run 16's placement, against 555.9 ps and 103.9 ps for run 16's tree there. On run 17's global routes two taps on one path differ by 58.7 ps, so the trunk is not balanced on real wires.
 - The scan_en tree around the timing-driven placement (b06d165, b615d98): placement in 1,178 s at 12 threads in run 17 (1,588 s at 14 in run 16).
@@ -47,7 +47,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains, none across a domain, stitched along the tree's leaves; the six clk_core chains hold 4,420 to 4,441 flops (0.47% apart), the longest shifting in 44.4 us at the scan_clk period; all 8 shift intact on the final netlist (4,641 cycles). Run 18 (e9439ac): 4,572 to 4,595 flops in clk_core (0.50% apart), 1,168 in clk_host and 85 in pclk, all 8 intact in 4,795 cycles on its stitched netlist | run 16, `scripts/check_floorplan.py`, `scripts/scan_shift.py`; run 18 |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals, set in the flow; global route without overflow, detailed route to no markers (1,009,246 um, 1,342,025 vias), and the ECO's route of the whole design to no markers again (1,013,226 um, 1,352,992 vias); sign-off's routing check finds no open net, and LVS passes. Run 18 (e9439ac): global route without overflow (1,545,773 um), detailed route stopped at 484 markers after nine passes (480 Rect Only on M4 and M5 at the trunk's double-width wires); with cd7a81b's rule the same route reached 0 markers (trial on run 18's global routes) | run 16; run 18 |
 | Static IR drop | within 3% per rail, at SS (0.63 V) like every target | 3.39% on VDD (21.4 mV, at the north-west line macro) and 2.82% on VSS on run 16's layout (`signoff run --only power,ir` with `power.corner` SS); the grid of 955db8b gives 2.55% and 2.19% on the same layout and powers (`scripts/grid_trial.tcl`, which reproduces the sign-off figures of the old grid), not yet in a whole run | run 16; 955db8b by trial |
-| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 95,924 synthesized at d185d2d (28,750 flops, 886 clock gates) with the line limit's claim, its need in host lines and the per-ring tests of 4559dab and d185d2d, 112,378 cells at its stitched database (CI rehearsal) and 117,985 at run 17's global route (118,770 at run 18's), over the planned 110,000 before any repair | run 16; run 17; run 18; d185d2d in CI |
+| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 87,070 synthesized and 109,351 in the final netlist (run 16); 95,924 synthesized at d185d2d (28,750 flops, 886 clock gates) with the line limit's claim, its need in host lines and the per-ring tests of 4559dab and d185d2d, 98,028 at 3f147ea (28,927 flops, 891 clock gates) with the limit hold, 112,378 cells at its stitched database (CI rehearsal) and 117,985 at run 17's global route (118,770 at run 18's), over the planned 110,000 before any repair | run 16; run 17; run 18; d185d2d in CI |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate run passed on run 16's final netlist in sign-off's gatesim, with no write open at its switches; the rate case of 45f4817 switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low through both switches with 17 and 9 writes open, on the RTL and on run 16's final netlist (`runs/rate_switch.rst`) | run 16; 45f4817 on the RTL |
 
 Every figure of a run is in `runs/runs.csv`, with a record of each run in `runs/`. Each check that still fails stands in `signoff/pending` with its figure. The block is flat, so flat timing across a hierarchy does not apply.
