@@ -635,11 +635,21 @@ def case_limit(folder):
     case.link_wait(0, 200)
     case.check_counters(skip=("FRAMES",))
 
-    case.comment("one descriptor clears ring 16's starved flag, and its next packet at the limit holds the link again")
+    case.comment("one descriptor leaves ring 16 at its limit and starved, so its next packet is discarded")
     case.post(16)
     case.emit("idle 200")
     case.packet(16, 256, PDF_START)
-    case.emit("idle 1000")
+    case.emit("idle 200")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+
+    case.comment("a packet of ring 16 accepted below its limit clears the flag, and its next packet at the limit holds the link")
+    while case.engine.rings[16].stream:
+        case.post(16)
+    case.emit("idle 200")
+    case.buffer_lines[16] = 1
+    for index in range(3):
+        case.packet(16, 256, PDF_START if index == 0 else PDF_MIDDLE)
+        case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     while case.engine.rings[16].stream:
         case.post(16)

@@ -392,7 +392,6 @@ class Engine:
             self.count("DESCRIPTOR_DISCARDS")
             return False
         ring.cached.append(descriptor)
-        ring.starved = False
         before_low, before_high = entries(ring.stream)
         ring.closed_frame = False
         self._drain(ring)
@@ -449,6 +448,8 @@ class Engine:
                                 % (ring.number, self.hold))
             self.hold = ring.number
             self.hold_limit = ring.limit
+        else:
+            ring.starved = False
 
         self.count("PACKETS")
         items = []

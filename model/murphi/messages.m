@@ -561,6 +561,12 @@ begin
     taken := TAKEN_BEHIND_HOLD;
   end;
 
+  -- a descriptor alone would let a starved ring still at its limit raise
+  -- another hold and add a packet's entries each time
+  if !over_limit(r) then
+    arrival[r].starved := false;
+  end;
+
   -- sof inside a frame
   if start & arrival[r].inside then
     close_frame(r, TRUNCATED);
@@ -853,7 +859,6 @@ begin
     assert drain[r].cached < CREDITS "descriptor beyond the ring's credits";
     drain[r].cache[drain[r].cached] := fill.descriptor;
     drain[r].cached := drain[r].cached + 1;
-    arrival[r].starved := false;
     if COUNT_AT_STORE & GRANT_TO_CLAIM then
       grant_claim(r, fill.descriptor.size);
     end;
