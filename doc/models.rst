@@ -32,7 +32,7 @@ The model has two rings. Ring 0 takes every packet kind: an SOF packet, an EOF p
 
 A completion waits in the AXI queue behind every write issued before it, which stands for the rule that a buffer completes only after its B responses. Any message that its receiver does not expect stops the run: a descriptor beyond the credits, a descriptor for a disabled ring, a completion out of order, a credit above two, or a write to a buffer that the engine does not own.
 
-A header at its ring's limit is discarded only when the ring is starved. Otherwise the packet is accepted and raises the limit hold, which closes the link until the held ring's count falls below the limit, the ring is enabled or disabled, or the wait runs out. The model has no clock, so the wait is abstracted. A manager that has not stopped is taken to answer within the wait, so the wait runs out only for a ring whose manager has stopped (rule ``manager stops``, which can fire at any point after the enable), while that ring has fewer than two cached descriptors and no descriptor on the link, and the model lets it run out in the step in which these first hold. The ring is then starved until a descriptor is written into its cache, or it is enabled or disabled. The hold falls in the step that takes the count below the limit, a cycle before the engine's registered compare. The rest of a packet with too many beats waits at the port behind a hold that its own header raised. ``TAKEN_BEHIND_HOLD`` sets how many packets whose beats the port had taken before the hold rose still pass.
+A header at its ring's limit is discarded only when the ring is starved. Otherwise the packet is accepted and raises the limit hold, which closes the link until the held ring's count falls below the limit, the ring is enabled or disabled, or the wait runs out. The model has no clock, so the wait is abstracted. A manager that has not stopped is taken to answer within the wait, so the wait runs out only for a ring whose manager has stopped (rule ``manager stops``, which can fire at any point after the enable), while that ring has fewer than two cached descriptors and no descriptor on the link, and the model lets it run out in the step in which these first hold. The ring is then starved until a header of it is accepted below its limit, or it is enabled or disabled. The hold falls in the step that takes the count below the limit, a cycle before the engine's registered compare. The rest of a packet with too many beats waits at the port behind a hold that its own header raised. ``TAKEN_BEHIND_HOLD`` sets how many packets whose beats the port had taken before the hold rose still pass.
 
 The model checks the following:
 
@@ -119,7 +119,7 @@ Counterexamples and testbench cases
      - backlog_reset_limit: ring 2 at the reset limit of 128, each descriptor 4 cycles after its credit, B responses within 8 host cycles, 1,500 back-to-back 13-byte whole frames; expect every frame at the start of its own buffer, in order, and no discard. On 6a6f2c1 the first wrong host byte comes at 1,997.6 ns. The credits run's ring 12, limit 4, gets each descriptor 3,000 cycles after its credit; expect no discard and a beat waiting at least 2,500 cycles at the port
    * - frame buffer of 5 or 6 entries with the limit hold
      - ring 0 reaches its limit, its manager stops, and an SOF packet inside the frame (or a packet with too many beats) is accepted at the limit and raises the hold; the wait runs out, the ring keeps the packet's line and markers, and the free entries stay below the reserve, so ring 1 never sends again
-     - the limit run's ring 16, limit 8, no descriptor: the packet at the limit holds the link for 4,032 to 4,160 cycles, then ring 0's eight frames complete and ring 16's next packets are discarded without a hold (no beat waits over 200 cycles); one descriptor then clears the starved flag, and the next packet at the limit is accepted and holds the link until more descriptors come
+     - the limit run's ring 16, limit 8, no descriptor: the packet at the limit holds the link for 4,032 to 4,160 cycles, then ring 0's eight frames complete and ring 16's next packets are discarded without a hold (no beat waits over 200 cycles); one descriptor that leaves the ring at its limit does not clear the starved flag, and its next packet is discarded; once descriptors cover every entry, a packet below the limit clears the flag, and the ring's next packet at the limit is accepted and holds the link until more descriptors come
    * - ``IDLE_AFTER_LINK`` false (idle after the B responses alone)
      - ring 0 has one cached descriptor and is disabled; its zero-byte status 5 completion waits on the completion link while idle rises, and the ring is enabled again with that buffer still outstanding
      - ring 5 with one cached descriptor is disabled while ``cl_ready`` is held low; RING_STATUS.idle must stay 0 until the status 5 completion has been transferred
@@ -127,7 +127,7 @@ Counterexamples and testbench cases
 Runs
 ----
 
-Times are for four threads, except those of the pipeline model and of the limit hold, which are for two, and those of the count kept at store and of the split first line, which are for three. The runs of the limit hold shared the machine with other work (load average 4 to 10), with the cuts stated above. With the committed rules the message model passes, in 363 s on two threads, over the 300 s limit of ``make model``, which runs on four. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
+Times are for four threads, except those of the pipeline model and of the limit hold, which are for two, and those of the count kept at store and of the split first line, which are for three. The runs of the limit hold shared the machine with other work (load average 4 to 10), with the cuts stated above, and the runs at 5 and 6 entries were made while a descriptor still cleared the starved flag. With the committed rules the message model passes, in 378 s on two threads, over the 300 s limit of ``make model``, which runs on four. The settings other than the committed one are run by editing the constants in a copy of the model. The rows marked with three buffers were run with three host buffers for ring 0, and the rows without ``LIMIT_UNCOVERED`` were run with it false. The rows from ``COVER_BY_PLACEMENT`` false on were run before the count kept at store was added, which is the model with ``COUNT_AT_STORE`` false. The run of ``LIMIT_WITH_BUFFER`` at 5 entries ended undecided, so its counterexample comes from the 3-entry run.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +139,8 @@ Times are for four threads, except those of the pipeline model and of the limit 
      - Result
    * - messages
      - as committed (limit hold, 7 entries)
-     - 2,935,851
-     - 363 s
+     - 2,871,258
+     - 378 s
      - no error
    * - messages
      - ``LIMIT_HOLD`` false
