@@ -72,7 +72,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=interleave",
@@ -85,7 +85,7 @@
       "+test=rate",
       "+test=registers",
       "+test=review",
-      "+test=backlog"
+      "+test=backlog_reset_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ from collections import deque
 
 from rse_model import (
     COUNTERS, COUNTER_ADDRESS, DEFAULT_LIMIT, Descriptor, Engine, FLAG_BYTES_AT_MOST,
-    FLAG_HOST_ERROR_ALLOWED, ID_VALUE, REG_ID, REG_STATUS, RING_CONTROL, RING_LIMIT, RING_MASKS,
+    FLAG_HOST_ERROR_ALLOWED, ID_VALUE, LIMIT_WAIT, REG_ID, REG_STATUS, RING_CONTROL, RING_LIMIT, RING_MASKS,
     RING_STATUS, STATUS_HOST, beat_count, make_header, ring_register,
 )
 
@@ -32,6 +32,9 @@ SPARE_RING = 62
 
 # from a header to the descriptor command behind it, in the limit case
 LATE_DESCRIPTOR_NS = 25
+
+# longer than LIMIT_WAIT clk_core cycles at Gen4, from the last beat taken
+LIMIT_WAIT_NS = LIMIT_WAIT + 100
 
 
 class Codes:
@@ -70,6 +73,7 @@ class Case:
         self.waiting = [deque() for _ in range(64)]
         self.codes = [STANDARD] * 64
         self.buffer_lines = [4] * 64
+        self.behind_hold = []
 
     # output
     def emit(self, line):
@@ -90,6 +94,25 @@ class Case:
         self.emit("wait")
         self.flush()
         self.engine.settle()
+
+    def wait_out_hold(self, behind=False):
+        """A ring that holds the link at its limit with no descriptor coming is starved after the wait.
+
+        With behind set, packets queued behind the hold could only pass once it ran out, so the link's
+        coming to rest is enough. A hold whose wait does not run stays, and the rest of the packet
+        that raised it waits at the port with it.
+        """
+        if not self.engine.hold_wait_runs():
+            return
+        # the write FIFO keeps its beats while the drain is held, so only the link can come to rest
+        if self.engine.drain_held:
+            self.emit("wait_sent 0")
+        else:
+            self.wait()
+        if self.engine.hold is not None:
+            if not behind:
+                self.emit("idle %d" % LIMIT_WAIT_NS)
+            self.engine.wait_out_hold()
 
     def finish(self, folder):
         self.emit("end")
@@ -145,6 +168,10 @@ class Case:
         """RING_STATUS lines held, which depends on how the RTL counts markers, within a range."""
         self.emit("apbfield %03x 16 10 %d %d" % (ring_register(ring, RING_STATUS), low, high))
 
+    def answer_delay(self, ring, cycles):
+        """The ring manager sends the descriptor that answers a credit this many clk_core cycles after it."""
+        self.emit("dldelay %d %d" % (ring, cycles))
+
     def check_credits(self, ring):
         self.emit("credits %d %d" % (ring, self.engine.rings[ring].taken))
 
@@ -196,8 +223,13 @@ class Case:
         while self.waiting[ring] and engine_ring.enabled and len(engine_ring.cached) < 2:
             self.engine.descriptor(self.waiting[ring].popleft())
 
-    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None):
-        """pause is (beats, cycles): tl_valid stays low for that many cycles after the first beats."""
+    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None, behind_hold=False):
+        """pause is (beats, cycles): tl_valid stays low for that many cycles after the first beats.
+
+        A packet behind_hold waits at the port until the hold falls, and the model takes it at
+        take_behind_hold.
+        """
+        assert not self.behind_hold or behind_hold, "packet sent behind a packet that waits for the hold"
         if hop is None:
             hop = ring
         if beats is None:
@@ -211,9 +243,31 @@ class Case:
         else:
             assert 0 < pause[0] < beats
             self.emit("pkt %08x %d %d %d %d" % (header, beats, seq, pause[0], pause[1]))
+        if behind_hold:
+            assert self.engine.hold is not None
+            self.behind_hold.append((ring & 63, header, beats, seq))
+            return None
         outcome = self.engine.packet(header, beats, seq)
         self.deliver(ring & 63)
         return outcome
+
+    def take_behind_hold(self):
+        """The packets enter once the hold has fallen, which the released drain and the descriptors
+        sent for the held ring's entries bring about."""
+        assert not self.engine.drain_held
+        self.engine.settle()
+        assert self.engine.hold is None, "the hold has not fallen"
+        for ring, header, beats, seq in self.behind_hold:
+            self.engine.packet(header, beats, seq)
+            self.deliver(ring)
+        self.behind_hold = []
+
+    def link_wait(self, least, most):
+        """The longest wait of a beat at the transport port since link_start, in clk_core cycles."""
+        self.emit("tlwait %d %d" % (least, most))
+
+    def link_start(self):
+        self.emit("tlstart")
 
     def gap(self, cycles):
         self.emit("gap %d" % cycles)
@@ -481,6 +535,21 @@ def case_credits(folder):
     case.wait()
     case.ring_status(10, 0x8)
     case.check_counters()
+
+    # Ring 12 reaches its limit of 4 within a few frames, and each later frame waits at the port
+    # for the next pair of descriptors, which comes well inside the limit wait.
+    case.comment("ring 12's manager answers each credit 3,000 cycles late, and no packet of the ring is discarded")
+    case.axi(100, 100, 16)
+    case.enable(12, limit=4, buffer_lines=1)
+    case.answer_delay(12, 3000)
+    case.wait()
+    case.link_start()
+    for _ in range(10):
+        case.post(12)
+        case.packet(12, 64, PDF_WHOLE)
+    case.wait()
+    case.link_wait(2500, 2 * LIMIT_WAIT)
+    case.check_counters()
     return case.finish(folder)
 
 
@@ -491,13 +560,15 @@ def case_limit(folder):
     case.enable(5, buffer_lines=4)
     case.wait()
 
-    # whole frames of ring 0 between the packets of a ring under test let its line count settle
+    # Whole frames of ring 0 between the packets of a ring under test let its line count settle, and
+    # a hold raised by the packet before them is waited out.
     def ring_zero(frames):
         for _ in range(frames):
             case.post(0)
             case.packet(0, 256, PDF_WHOLE)
+        case.wait_out_hold()
 
-    case.comment("ring 5 has no buffers; two ring 0 frames separate its packets")
+    case.comment("ring 5 has no buffers; two ring 0 frames separate its packets, and its packet at the limit holds the link")
     for _ in range(40):
         case.packet(5, 256, PDF_WHOLE)
         ring_zero(2)
@@ -505,7 +576,7 @@ def case_limit(folder):
     case.ring_status(5, 0)
     case.check_counters(skip=("FRAMES",))
     case.comment("buffers for ring 5 drain what it held")
-    for _ in range(32):
+    while case.engine.rings[5].stream:
         case.post(5)
     case.wait()
     case.check_counters()
@@ -529,15 +600,59 @@ def case_limit(folder):
     case.comment("zero-byte markers count towards the limit")
     case.enable(10, limit=9, buffer_lines=8)
     case.wait()
-    for _ in range(3):
+    # the third packet holds the link until the descriptors below, which come well inside the wait
+    for index in range(3):
         case.packet(10, 256, PDF_START)
-        ring_zero(2)
+        if index < 2:
+            ring_zero(2)
     case.wait()
-    case.ring_status(10, 0)
-    case.held_lines(10, 8, 10)
+    case.ring_status(10, 0x2)
+    case.held_lines(10, 13, 15)
     case.check_counters(skip=("FRAMES",))
-    case.post(10)
-    case.post(10)
+    while case.engine.rings[10].stream:
+        case.post(10)
+    case.wait()
+    case.check_counters()
+
+    case.comment("ring 16 gets no descriptor: at its limit it holds the link for the limit wait, then ring 0's frames pass")
+    case.enable(16, limit=8, buffer_lines=4)
+    case.wait()
+    case.link_start()
+    for index in range(3):
+        if index > 0:
+            case.emit("idle 100")
+        case.packet(16, 256, PDF_START if index == 0 else PDF_MIDDLE)
+    for _ in range(8):
+        case.post(0)
+        case.packet(0, 256, PDF_WHOLE)
+    case.wait_out_hold(behind=True)
+    case.link_wait(LIMIT_WAIT - 64, LIMIT_WAIT + 64)
+    case.comment("ring 16 is starved, so its packets at the limit are discarded without a hold")
+    case.packet(16, 256, PDF_MIDDLE)
+    case.packet(16, 256, PDF_START)
+    ring_zero(4)
+    case.wait()
+    case.link_wait(0, 200)
+    case.check_counters(skip=("FRAMES",))
+
+    case.comment("one descriptor leaves ring 16 at its limit and starved, so its next packet is discarded")
+    case.post(16)
+    case.emit("idle 200")
+    case.packet(16, 256, PDF_START)
+    case.emit("idle 200")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+
+    case.comment("a packet of ring 16 accepted below its limit clears the flag, and its next packet at the limit holds the link")
+    while case.engine.rings[16].stream:
+        case.post(16)
+    case.emit("idle 200")
+    case.buffer_lines[16] = 1
+    for index in range(3):
+        case.packet(16, 256, PDF_START if index == 0 else PDF_MIDDLE)
+        case.emit("idle 100")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    while case.engine.rings[16].stream:
+        case.post(16)
     case.wait()
     case.check_counters()
 
@@ -576,7 +691,7 @@ def case_limit(folder):
     ring_zero(2)
     case.wait()
     case.ring_status(11, 0)
-    case.held_lines(11, 43, 44)
+    case.held_lines(11, 48, 49)
     case.comment("ring 0 keeps the link while ring 11 holds its lines")
     ring_zero(40)
     case.wait()
@@ -599,11 +714,12 @@ def case_limit(folder):
     case.held_lines(8, 15, 13 - 1 + 4 + 2)
     ring_zero(30)
     case.packet(8, 100, PDF_START)
+    case.wait_out_hold()
     case.packet(8, 100, PDF_MIDDLE)
     ring_zero(2)
     case.wait()
     case.check_counters()
-    for _ in range(5):
+    while case.engine.rings[8].stream:
         case.post(8)
     case.wait()
     case.check_counters()
@@ -638,14 +754,18 @@ def case_limit(folder):
     for _ in range(3):
         case.packet(5, 64, PDF_START)
         case.emit("idle 100")
+        case.wait_out_hold()
         case.packet(14, 64, PDF_START)
         case.emit("idle 100")
+        case.wait_out_hold()
     case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    # ring 5: its whole frame, the line of its next frame and the limit marker of that frame;
-    # ring 14: its first line, the truncation marker in that buffer, the next line and its limit marker
-    case.held_lines(5, 3, 3)
-    case.held_lines(14, 4, 4)
+    # Each ring's second header is taken at the limit and its third is discarded after the wait.
+    # Ring 5 holds its whole frame, the next frame's line, the truncation marker and line of the
+    # second header and the limit marker; ring 14 its first line, the truncation marker in that
+    # buffer, the next line, the second header's truncation marker and line and the limit marker.
+    case.held_lines(5, 5, 5)
+    case.held_lines(14, 6, 6)
 
     case.comment("ring 15 continues its frame in the buffer in use, with no descriptor cached")
     for _ in range(3):
@@ -658,12 +778,14 @@ def case_limit(folder):
     for index in range(3):
         case.packet(15, 64, PDF_START if index == 0 else PDF_MIDDLE)
         case.emit("idle 100")
+        case.wait_out_hold()
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
 
     case.comment("every whole frame of ring 13 takes a fresh 4 KB buffer")
     for _ in range(2 + 64 // 4):
         case.packet(13, 256, PDF_WHOLE)
     case.emit("idle 400")
+    case.wait_out_hold()
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.packet(13, 256, PDF_WHOLE)
     case.emit("idle 100")
@@ -675,7 +797,7 @@ def case_limit(folder):
     ring_zero(40)
     case.wait()
     case.check_counters()
-    for _ in range(64 // 4):
+    while case.engine.rings[13].stream:
         case.post(13)
     case.wait()
     case.check_counters()
@@ -825,6 +947,32 @@ def settled_packets(case, ring, pdfs, length=256, settle_ns=100):
     for pdf in pdfs:
         case.packet(ring, length, pdf)
         case.emit("idle %d" % settle_ns)
+        case.wait_out_hold()
+
+
+def settled_until_hold(case, ring, most):
+    for _ in range(most):
+        settled_packets(case, ring, [PDF_MIDDLE])
+        if case.engine.hold == ring:
+            return
+    raise AssertionError("ring %d raised no limit hold" % ring)
+
+
+def packet_behind_cached_hold(case, ring, length):
+    """Both descriptors of the held ring stay cached behind the stopped drain, so the hold's wait does
+    not run, and the next packet waits at the port until descriptors follow the drain's release."""
+    assert case.engine.hold == ring
+    case.link_start()
+    case.packet(ring, length, PDF_MIDDLE, behind_hold=True)
+    case.emit("idle 300")
+    case.release_drain()
+    while case.engine.rings[ring].stream:
+        case.post(ring)
+    case.take_behind_hold()
+    while case.engine.rings[ring].stream:
+        case.post(ring)
+    case.wait()
+    case.link_wait(250, LIMIT_WAIT - 500)
 
 
 def limit_claim_rows(case):
@@ -841,7 +989,7 @@ def limit_claim_rows(case):
     settled_packets(case, 20, [PDF_START] + [PDF_MIDDLE] * 32)
     case.wait()
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.held_lines(20, 129, 129)
+    case.held_lines(20, 132, 132)
     case.disable(20)
     case.emit("poll %03x 1 1 10000" % ring_register(20, RING_STATUS))
     case.emit("freecheck")
@@ -902,9 +1050,7 @@ def limit_claim_rows(case):
     settled_packets(case, 25, [PDF_MIDDLE] * 8, length=64)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.apb_read(COUNTER_ADDRESS["DESCRIPTOR_DISCARDS"], case.engine.counters["DESCRIPTOR_DISCARDS"])
-    case.release_drain()
-    for _ in range(11):
-        case.post(25)
+    packet_behind_cached_hold(case, 25, 64)
     case.wait()
     case.check_counters()
 
@@ -918,9 +1064,7 @@ def limit_claim_rows(case):
     case.emit("idle 200")
     settled_packets(case, 26, [PDF_MIDDLE] * 12)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.release_drain()
-    for _ in range(4):
-        case.post(26)
+    packet_behind_cached_hold(case, 26, 256)
     case.wait()
     case.check_counters()
 
@@ -933,12 +1077,9 @@ def limit_claim_rows(case):
     case.post(27)
     case.post(27)
     case.emit("idle 200")
-    settled_packets(case, 27, [PDF_MIDDLE] * 6)
+    settled_until_hold(case, 27, 6)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
-    case.release_drain()
-    for _ in range(4):
-        case.post(27)
-    case.wait()
+    packet_behind_cached_hold(case, 27, 256)
     case.check_counters()
 
     # Ring 45's second frame gives the claim up, and its later entries must not revive it, or the
@@ -995,39 +1136,35 @@ def limit_claim_rows(case):
     case.check_counters()
 
 
-def thirteen_byte_frames(case):
+def thirteen_byte_frames(case, frames=1000):
     case.comment("one ring of back-to-back 13-byte whole frames, which outruns its descriptors")
-    for _ in range(1000):
+    for _ in range(frames):
         case.post(2)
         case.packet(2, 13, PDF_WHOLE)
 
 
-def case_backlog(folder):
-    case = Case("backlog", 12, 100000)
-    case.axi(100, 100, 16)
-    # Each frame takes a descriptor, and the drain takes one of them every 5.5 cycles, so the ring's
-    # entries without a known buffer pass 128 and the reset limit would discard its packets, as its
-    # rule requires. At 512 the link stalls at the reserve instead and no packet is lost.
-    case.enable(2, limit=512, buffer_lines=1)
+def case_backlog_reset_limit(folder):
+    case = Case("backlog_reset_limit", 12, 200000)
+    case.comment("ring 2 at the reset limit, each descriptor 4 cycles after its credit, B within 8 host cycles")
+    case.axi(100, 100, 8)
+    case.answer_delay(2, 4)
+    case.enable(2, buffer_lines=1)
     case.wait()
+    thirteen_byte_frames(case, 1500)
+    case.wait()
+    case.check_counters()
+
+    # At limit 512 the ring's entries pass 128 and the link stalls at the reserve instead.
+    case.comment("the same frames at limit 512")
+    case.axi(100, 100, 16)
+    case.answer_delay(2, 0)
+    case.set_limit(2, 512)
     thirteen_byte_frames(case)
     case.emit("idle 800")
     case.held_lines(2, 129, 512)
     case.wait()
     case.check_counters()
     limit_claim_rows(case)
-    return case.finish(folder)
-
-
-def case_backlog_reset_limit(folder):
-    """The backlog run's frames at the reset limit, where the RTL discards them (signoff/pending)."""
-    case = Case("backlog_reset_limit", 12, 100000)
-    case.axi(100, 100, 16)
-    case.enable(2, buffer_lines=1)
-    case.wait()
-    thirteen_byte_frames(case)
-    case.wait()
-    case.check_counters()
     return case.finish(folder)
 
 
@@ -1711,8 +1848,7 @@ def case_review(folder):
 
 CASES = [
     case_workload, case_interleave, case_errors, case_credits, case_limit, case_forward,
-    case_resets, case_reset_lengths, case_rate, case_registers, case_review, case_backlog,
-    case_backlog_reset_limit,
+    case_resets, case_reset_lengths, case_rate, case_registers, case_review, case_backlog_reset_limit,
 ]
 
 
