@@ -295,7 +295,7 @@ A write's W beats may be presented before, with or after its AW. W beats follow 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Ring configuration is held in the core domain, so an access waits, with ``apb_pready`` low, until the core domain answers. Global registers and counters answer without further wait. Accesses to the ring registers pass the arrival pipeline between two packets, so while the transport link is held inside a packet at the free-line reserve they wait until the host has accepted enough writes for that packet to end.
+Registers are 32 bits at word addresses. Ring configuration is held in the core domain, so an access waits, with ``apb_pready`` low, until the core domain answers. Global registers and counters answer without further wait. Accesses to the ring registers pass the arrival pipeline between two packets, so while the transport link is held inside a packet at the free-line reserve they wait until the host has accepted enough writes for that packet to end, and while it is held by the limit hold they wait until the hold ends (section Packets).
 
 An access while the core domain is in reset, or until its tables are initialized after reset, ends with ``apb_pslverr`` high and read data 0. Initialization ends two clk_core cycles before ``tl_ready`` first rises after reset, and the refusal is decided when the request reaches the core domain, so an access whose setup phase begins after ``tl_ready`` has risen is never refused for initialization. An access in flight when the core domain's reset asserts ends with the core domain's answer if the bridge has already seen that answer, and otherwise with ``apb_pslverr`` high and read data 0. An access to an unmapped address reads 0 and ends with ``apb_pslverr`` high. Writes to read-only registers are ignored and end without ``apb_pslverr``.
 
