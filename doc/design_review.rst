@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan, T1 to T3 from the review of the later changes to the line limit, the stall and the open-line store, U1 to U10 from the review of the line-limit claim).
+Each row is a fault found by working a concrete case through the design before its RTL, with its severity, the change it led to and the test or run that covers it (rows R1 to R9 from the review of the first plan, S1 to S6 from a second review of the plan, T1 to T3 from the review of the later changes to the line limit, the stall and the open-line store, U1 to U10 from the review of the line-limit claim, L1 to L6 from the review of the limit hold).
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,33 @@ Each row is a fault found by working a concrete case through the design before i
      - medium
      - None in the RTL: each grant is registered a cycle after its fill, so the second reads the state that the first leaves. The specification states it.
      - backlog_reset_limit (ring 26, limit 40: a 28-line claim, two 16-line buffers sent back to back, then 48 more lines; the link is held exactly where the model puts the limit, and one more packet waits at the port)
+   * - L1
+     - Ring 9 at limit 128 gets back-to-back one-beat whole frames, and its ring manager sends a one-line descriptor only every 5,000 cycles. If each descriptor cleared the starved flag, the ring's next header at the limit would raise a hold and four more beats would be accepted behind it, so the ring would gain about four entries per descriptor and reach the reserve after about 68 descriptors.
+     - high
+     - A starved flag clears only when a header of the ring is accepted below its limit (or at enable, disable and core reset), so a ring raises a hold again only from below its limit and the bound of L + 43 holds.
+     - limit (ring 16: no descriptors, the hold runs out, one descriptor leaves the ring starved, a packet accepted below the limit clears the flag and the next packet at the limit holds the link again); message model
+   * - L2
+     - RING_LIMIT 0 is legal. A header at limit 0 raises a hold whose fall (a count below 0) never comes, and with two cached descriptors the wait never runs, so the link would stay held until a core reset.
+     - high
+     - The hold also falls when the held ring has no uncovered entries.
+     - none in the bench yet
+   * - L3
+     - Ring 9 at limit 128 sends one 13-byte whole frame after each 256-byte packet of ring 2, and its ring manager answers each credit 3,500 cycles later. Every hold ends within the wait, so ring 9 is never starved, and ring 2's packets pass at ring 9's descriptor rate.
+     - medium
+     - None in the RTL: the engine may hold the link while a ring's frames outpace its writes. The interface states that a ring at its limit whose manager answers slows every ring on the link to its descriptor rate.
+     - credits (ring 12: descriptors 3,000 cycles after each credit, no discard, port waits of at least 2,500 cycles)
+   * - L4
+     - Ring 6 at its limit gets 256-byte packets, and its ring manager sends its last descriptor and disables the ring. The hold keeps the link inside a packet, and ring register accesses pass A1 only between packets, so the disable waits for the whole wait, 8.2 us in Gen3. A RING_LIMIT write of the held ring does not end the hold either.
+     - medium
+     - None in the RTL: the wait bounds the delay. The interface states that ring register accesses wait for the hold and that a RING_LIMIT write of the held ring applies at its next hold.
+     - none: a rule stated for software
+   * - L5
+     - Ring q answers and raises holds at its limit, and ring r, whose descriptors have stopped, sends one-beat headers that always come right behind q's. Each is accepted under q's hold, so r is never held itself, never starved, and grows without bound.
+     - medium
+     - A ring accepted at its limit under another ring's hold is queued and held next, before the link takes another beat. Only the four beats behind the header that raised a hold can bring such rings, so the queue has four entries, and assertions check that it never overflows.
+     - assertions in ``rse_limit_hold``; message model (a stopped ring cannot keep the link or the frame buffer from the other ring)
+   * - L6
+     - The held ring's wait reaches its end in the cycle in which its descriptor is written. If the end won, the ring would be starved while holding a fresh descriptor.
+     - low
+     - The descriptor wins: the wait restarts and the ring is not starved.
+     - none in the bench yet
