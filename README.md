@@ -31,7 +31,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits; the W channel moves one beat per clk_host cycle after each host stall (`wrun 64`) | 54cf9f3 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught; survivors in Open items | d185d2d |
 | Coverage | 90% of lines and branches | 99.4% of lines (1,655 of 1,665), 99.0% of branches (696 of 703), nothing excluded | d185d2d, and in CI |
-| Protocol models | no error, under 5 minutes each | message model with the limit hold 2,871,258 states in 378 s on two threads beside other work, over the limit (the rule that discards every header at the limit loses a frame of an answering ring after 14 states, and a frame buffer of 5 or 6 entries leaves the link closed behind a stopped ring); before the hold 3,301,132 states in 222 s on three threads; pipeline model 598,145 states | rumur on two threads with the committed constants of `model/murphi/messages.m`; `make model MODEL_THREADS=3` on 2029faa |
+| Protocol models | no error, under 5 minutes each | message model with the limit hold 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s (`make model`, four threads, on d2642e4); at two threads beside other work the message model took 378 s (the rule that discards every header at the limit loses a frame of an answering ring after 14 states, and a frame buffer of 5 or 6 entries leaves the link closed behind a stopped ring); before the hold 3,301,132 states in 222 s on three threads; pipeline model 598,145 states | rumur on two threads with the committed constants of `model/murphi/messages.m`; `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles | `scripts/xcheck.sh` in CI |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
 | Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial), -146.8 ps (TNS -148.5 ns) with the stage's last repair of 1363ed9, and the same in run 18 (e9439ac) | run 16; run 17; d185d2d by trial; run 18 |
@@ -112,7 +112,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
-- The message model with the limit hold runs 378 s on two threads, over its 300 s limit, even cut down (no split first line, no packet taken behind the hold, one host buffer for ring 1); it has not been timed on the four threads of `make model`.
+- The message model with the limit hold is cut down to run within its 300 s (237 s in `make model` on d2642e4): it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
 - The twelve bench runs take 55 s together at `-j 2` beside other work on 969bfe3 (the limit run 12.3 s of it, 5.3 s alone), over the 40 s that sign-off advises for gatesim and mutants, because every hold that a case waits out costs 4,196 ns of simulated time.
 - Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
 - CI took 1,763 s (29 min 23 s) on a clean clone of 6d2aa28 with an empty HOME and nothing else on the machine, against its 20-minute aim: synthesis to placement 1,272 s, then `signoff run --early` 376 s. Placement and the early run set its length.
