@@ -23,8 +23,10 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
+# the RTL, then the flow's synthesis netlist
 xcheck:
 	scripts/xcheck.sh
+	scripts/xcheck.sh --netlist
 
 # the README's picture, from the placed database
 picture: build/flow/place/murrelet_rse.odb

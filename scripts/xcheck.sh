@@ -2,8 +2,23 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# scripts/xcheck.sh --netlist [FILE] checks a gate netlist, by default that of the flow's synthesis
+netlist_mode=0
+netlist=
+if [ "${1:-}" = "--netlist" ]; then
+  netlist_mode=1
+  netlist=${2:-}
+elif [ "$#" -gt 0 ]; then
+  echo "xcheck: FAIL unknown argument $1"
+  exit 1
+fi
+
 build=build/xcheck
 sim_timeout=900
+if [ "$netlist_mode" -eq 1 ]; then
+  build=build/xcheck_netlist
+  sim_timeout=1800
+fi
 
 fail() {
   echo "xcheck: FAIL $*"
@@ -11,7 +26,7 @@ fail() {
 }
 
 # tools and kit models
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp timeout python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -28,6 +43,7 @@ shopt -u nullglob
 
 # XCHECK_SWAP=tests/cases/FILE.sv replaces the rtl file of the module that FILE defines
 if [ -n "${XCHECK_SWAP:-}" ]; then
+  [ "$netlist_mode" -eq 0 ] || fail "XCHECK_SWAP applies to the RTL only"
   [ -f "$XCHECK_SWAP" ] || fail "no file $XCHECK_SWAP"
   module=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$XCHECK_SWAP" | head -n 1)
   [ -n "$module" ] && [ -f "rtl/$module.sv" ] || fail "$XCHECK_SWAP defines no module of rtl/"
@@ -40,14 +56,39 @@ if [ -n "${XCHECK_SWAP:-}" ]; then
 fi
 
 mkdir -p "$build"
-rm -f "$build/xcheck.vvp" "$build/compile.log" "$build/sim.log"
+rm -f "$build/xcheck.vvp" "$build/compile.log" "$build/sim.log" "$build/design_files.txt"
+
+design_files=("${rtl_files[@]}" "${cell_files[@]}")
+compile_options=()
+sim_options=()
+
+# gate netlist
+# The wrapper keeps the kit's flop, latch and clock gate primitives, without their specify
+# blocks, so every flop, latch and macro word starts unknown.
+if [ "$netlist_mode" -eq 1 ]; then
+  if [ -z "$netlist" ]; then
+    make synth || fail "synthesis failed"
+    netlist=build/flow/synth/murrelet_rse.v
+  fi
+  [ -f "$netlist" ] || fail "no netlist $netlist"
+  echo "xcheck: netlist $netlist"
+
+  python3 -c 'import sys; sys.path.insert(0, "scripts"); import netlist_sim
+print("\n".join(netlist_sim.wrap_netlist(sys.argv[1], sys.argv[2])[1]))' "$netlist" "$build" \
+    > "$build/design_files.txt" || fail "cannot wrap $netlist"
+  mapfile -t design_files < "$build/design_files.txt"
+  [ "${#design_files[@]}" -gt 0 ] || fail "no files from the wrapper"
+  compile_options=(-DXCHECK_NETLIST)
+  # the APB reads end near 600 ns, and the gates simulate at about 2 min per us
+  sim_options=(+core_cycles=1500)
+fi
 
 # compile
 # Icarus cannot take the frame buffer's concurrent assertion, so unsupported assertions are
 # skipped. The kit's specify blocks and the sensitivity of always_comb to whole vectors give
 # the two "sorry" notes accepted below; any other compiler line fails the run.
-if ! iverilog -g2012 -gsupported-assertions -s xcheck_tb -o "$build/xcheck.vvp" \
-    tests/xcheck/xcheck_tb.sv "${rtl_files[@]}" "${ram_files[@]}" "${cell_files[@]}" \
+if ! iverilog -g2012 -gsupported-assertions "${compile_options[@]}" -s xcheck_tb -o "$build/xcheck.vvp" \
+    tests/xcheck/xcheck_tb.sv "${design_files[@]}" "${ram_files[@]}" \
     > "$build/compile.log" 2>&1; then
   cat "$build/compile.log"
   fail "compile error"
@@ -63,7 +104,7 @@ fi
 
 # simulate
 status=0
-timeout "$sim_timeout" vvp -n "$build/xcheck.vvp" > "$build/sim.log" 2>&1 || status=$?
+timeout "$sim_timeout" vvp -n "$build/xcheck.vvp" "${sim_options[@]}" > "$build/sim.log" 2>&1 || status=$?
 cat "$build/sim.log"
 [ "$status" -ne 124 ] || fail "simulation timed out after $sim_timeout s"
 [ "$status" -eq 0 ] || fail "vvp exited with status $status"

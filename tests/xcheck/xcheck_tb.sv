@@ -1,5 +1,12 @@
 `timescale 1ps/1ps
 
+// the gate netlist sits one level down, in the wrapper of scripts/netlist_sim.py
+`ifdef XCHECK_NETLIST
+`define XCHECK_DESIGN dut.u_netlist
+`else
+`define XCHECK_DESIGN dut
+`endif
+
 module xcheck_tb;
 
   localparam int RESET_START  = 200;
@@ -9,6 +16,7 @@ module xcheck_tb;
   localparam int READY_CYCLES = 2000;
   localparam int APB_TIMEOUT  = 1000;
   localparam int PRINT_LIMIT  = 20;
+  localparam int ERROR_LIMIT  = 4000;
   localparam int WATCHDOG     = 100_000_000;
 
   localparam logic [11:0] ADDRESS_ID     = 12'h000;
@@ -173,16 +181,35 @@ module xcheck_tb;
   // checks
   int errors = 0;
 
-  task automatic report(input string message);
+  // An unknown output is printed at its first edge only. The run stops at the error limit,
+  // because a gate netlist that stays unknown would otherwise run on to the APB time-outs.
+  string unknown_names[$];
+
+  task automatic report(input string message, input bit print = 1'b1);
     errors++;
-    if (errors <= PRINT_LIMIT) begin
+    if (print && errors <= PRINT_LIMIT) begin
       $display("xcheck: FAIL %s at %t", message, $realtime);
+    end
+    if (errors == ERROR_LIMIT) begin
+      $display("xcheck end: %0d errors at %t, stopped", errors, $realtime);
+      $finish(0);
     end
   endtask
 
   task automatic expect_known(input string name, input logic value, input string clock_name, input int cycle);
+    bit seen;
+
     if ($isunknown(value)) begin
-      report($sformatf("%s is %b, %s cycle %0d", name, value, clock_name, cycle));
+      seen = 1'b0;
+      foreach (unknown_names[i]) begin
+        if (unknown_names[i] == name) begin
+          seen = 1'b1;
+        end
+      end
+      if (!seen) begin
+        unknown_names.push_back(name);
+      end
+      report($sformatf("%s is %b, %s cycle %0d", name, value, clock_name, cycle), !seen);
     end
   endtask
 
@@ -228,9 +255,9 @@ module xcheck_tb;
   end
 
   // domain clocks after the block's own muxes
-  wire core_clock = dut.clk_core;
-  wire host_clock = dut.clk_host_muxed;
-  wire apb_clock  = dut.pclk_muxed;
+  wire core_clock = `XCHECK_DESIGN.clk_core;
+  wire host_clock = `XCHECK_DESIGN.clk_host_muxed;
+  wire apb_clock  = `XCHECK_DESIGN.pclk_muxed;
 
   int core_cycles = 0;
   int host_cycles = 0;
@@ -328,8 +355,11 @@ module xcheck_tb;
   endtask
 
   // sequence
+  int core_cycle_limit = CORE_CYCLES;
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("core_cycles=%d", core_cycle_limit));
 
     wait (apb_released);
     apb_read(ADDRESS_ID);
@@ -349,7 +379,7 @@ module xcheck_tb;
     apb_read(ADDRESS_ID);
     apb_read(ADDRESS_STATUS);
 
-    while (core_cycles < CORE_CYCLES) begin
+    while (core_cycles < core_cycle_limit) begin
       @(posedge core_clock or posedge clk_g4);
     end
 
