@@ -61,8 +61,8 @@ module rse_write_fifo_proof #(
 
   // no write is half taken once the flush has settled, so the !in_write term of core_flush_complete is redundant
   always @(*) if (started) assert(second_owed == u_fifo.in_write);
-  always @(*) if (started && u_fifo.core_settle >= 2'd2) assert(!u_fifo.in_write);
-  always @(*) if (started && u_fifo.core_settle != 2'd0) assert(beat_ready == u_fifo.in_write);
+  always @(*) if (started && u_fifo.core_settle[1]) assert(!u_fifo.in_write);
+  always @(*) if (started && u_fifo.core_settle[0]) assert(beat_ready == u_fifo.in_write);
 
 endmodule
 

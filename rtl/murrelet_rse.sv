@@ -315,6 +315,7 @@ module murrelet_rse #(
   rse_write_fifo u_write_fifo (
     .clk             (clk_core),
     .rst             (rst),
+    .clk_rst_n       (clk_rst_n),
     .core_hold       (core_hold),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),

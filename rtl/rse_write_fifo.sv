@@ -6,6 +6,7 @@ module rse_write_fifo #(
   // core side
   input  logic         clk,
   input  logic         rst,
+  input  logic         clk_rst_n,
   output logic         core_hold,
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -87,8 +88,8 @@ module rse_write_fifo #(
   logic                     host_done_seen;
   logic                     core_done;
   logic                     core_done_next;
-  logic [1:0]               core_settle;
-  logic [1:0]               core_release;
+  logic [2:0]               core_settle;
+  logic [2:0]               core_release;
   logic                     core_keep;
   logic                     core_room;
   logic                     push;
@@ -122,8 +123,8 @@ module rse_write_fifo #(
   logic                     core_done_seen;
   logic                     host_done;
   logic                     host_done_next;
-  logic [1:0]               host_settle;
-  logic [1:0]               host_release;
+  logic [2:0]               host_settle;
+  logic [2:0]               host_release;
   logic                     host_run;
   logic                     host_active;
   logic [RESPONSE_BITS-1:0] responses_used;
@@ -133,18 +134,22 @@ module rse_write_fifo #(
   // ignores them (its done level, or its own reset), then clears them with its clock running.
   // It leaves reset three cycles after both done levels are seen, so that the cleared pointers
   // have settled in the other side's synchronizers.
+  // The settle and release waits are shift registers that fill with ones while their condition
+  // holds and clear when it falls, so that a four-state simulation resolves them from an
+  // unknown start within three cycles of a known condition (a counter plus one stays unknown).
 
   // core side: crossing control
+  // The host's levels are seen as low while clk_rst_n stops clk_core (see core_done below).
   rse_sync u_host_request_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (clk_rst_n),
     .d     (host_rst),
     .q     (host_request_seen)
   );
 
   rse_sync u_host_done_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (clk_rst_n),
     .d     (host_done),
     .q     (host_done_seen)
   );
@@ -176,27 +181,28 @@ module rse_write_fifo #(
     response_wptr_seen <= RESPONSE_BITS'(to_binary(8'(response_wptr_sync)));
   end
 
-  assign core_flush_complete = core_settle == 2'd3 && !in_write && pending == '0 && !resp_valid;
+  assign core_flush_complete = core_settle[2] && !in_write && pending == '0 && !resp_valid;
   assign core_done_next = rst ? (host_request_seen || host_done_seen) : (host_request_seen && core_flush_complete);
 
+  // clk_rst_n stops clk_core, so core_done is cleared while it is low: the host side then sees
+  // a known done level in a power-up reset before clk_core runs, and waits for it as it would for
+  // a core whose clock had not yet cleared its pointers. clk_core starts only after clk_rst_n has
+  // risen, through the clock mux's synchronizers, so the clear never ends near a clk_core edge.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      core_done <= 1'b0;
+    end else begin
+      core_done <= core_done_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    core_done <= core_done_next;
-
-    if (!rst && host_request_seen) begin
-      core_settle <= core_settle + {1'b0, core_settle != 2'd3};
-    end else begin
-      core_settle <= '0;
-    end
-
-    if (rst && core_done && host_done_seen) begin
-      core_release <= core_release + {1'b0, core_release != 2'd3};
-    end else begin
-      core_release <= '0;
-    end
+    core_settle <= {core_settle[1:0], 1'b1} & {3{!rst && host_request_seen}};
+    core_release <= {core_release[1:0], 1'b1} & {3{rst && core_done && host_done_seen}};
 
   end
 
-  assign core_hold = core_release != 2'd3;
+  assign core_hold = !core_release[2];
 
   // core side: beat push
   assign push = beat_valid && beat_ready;
@@ -279,7 +285,7 @@ module rse_write_fifo #(
   assign response_free = !resp_valid || resp_ready;
   assign response_take = response_free && response_available && !rst && !core_done;
   assign response_invent = response_free && !response_available && !rst && !core_done
-                           && core_settle == 2'd3 && pending != '0;
+                           && core_settle[2] && pending != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -349,30 +355,21 @@ module rse_write_fifo #(
   end
 
   assign host_done_next = host_rst ? (core_request_seen || core_done_seen)
-                                   : (core_request_seen && host_settle == 2'd3 && writer_idle);
+                                   : (core_request_seen && host_settle[2] && writer_idle);
 
   always_ff @(posedge host_clk) begin
     host_done <= host_done_next;
 
-    if (!host_rst && core_request_seen) begin
-      host_settle <= host_settle + {1'b0, host_settle != 2'd3};
-    end else begin
-      host_settle <= '0;
-    end
-
-    if (host_rst && host_done && core_done_seen) begin
-      host_release <= host_release + {1'b0, host_release != 2'd3};
-    end else begin
-      host_release <= '0;
-    end
+    host_settle <= {host_settle[1:0], 1'b1} & {3{!host_rst && core_request_seen}};
+    host_release <= {host_release[1:0], 1'b1} & {3{host_rst && host_done && core_done_seen}};
 
     host_run <= !host_rst && !core_request_seen && !host_done_next;
     host_active <= !host_rst && !host_done_next;
   end
 
-  assign host_hold = host_release != 2'd3;
+  assign host_hold = !host_release[2];
   assign flush = !host_run;
-  assign flush_settled = host_settle == 2'd3;
+  assign flush_settled = host_settle[2];
 
   // host side: commands and beats
   assign command_valid = host_run && command_rptr != command_wptr_seen;
