@@ -24,6 +24,7 @@ module rse_descriptors (
   output logic [1279:0] slot_size,
   output logic         fill_write,
   output logic [6:0]   fill_index,
+  output logic [5:0]   fill_ring_copy,
   output logic [9:0]   fill_size,
   output logic         event_descriptor_discard
 );
@@ -60,6 +61,17 @@ module rse_descriptors (
       fill_data <= dl_data;
     end
   end
+
+  // The limit hold in the arrival unit takes the fill's ring from a copy of its own, so the far
+  // load stays off the ring flops that address the slot state and the line lists. The copy loads
+  // in every cycle, which keeps it apart from fill_data in synthesis; it equals fill_ring in the
+  // cycle after a transfer, the only cycle in which fill_write can be high.
+  always_ff @(posedge clk) begin
+    fill_ring_copy <= dl_data[101:96];
+  end
+
+  // the copy equals the fill register's ring whenever a fill is held
+  assert property (@(posedge clk) !fill_valid || fill_ring_copy == fill_ring);
 
   // slot state
   always_ff @(posedge clk) begin

@@ -194,11 +194,10 @@ module rse_store (
     .slot_size                (slot_size),
     .fill_write               (fill_write),
     .fill_index               (fill_index),
+    .fill_ring_copy           (fill_ring),
     .fill_size                (fill_size),
     .event_descriptor_discard (event_descriptor_discard)
   );
-
-  assign fill_ring = fill_index[6:1];
 
   rse_drain u_drain (
     .clk               (clk),
