@@ -226,25 +226,30 @@ module rse_completion (
 
   assign send_credit = link_free && !send_completion && credit_choice_valid;
 
+  // The count's next value is ANDed with the reset as a whole, so that a four-state simulation
+  // of the netlist clears it under reset whatever its unknown start.
+  logic [1:0] credits_next [64];
+
+  always_comb begin
+    for (int ring = 0; ring < 64; ring++) begin
+      logic added;
+      logic sent;
+      added = credit_arrived[ring];
+      sent  = send_credit && credit_choice[ring];
+      credits_next[ring] = credits[ring];
+      if (enable_select[ring]) begin
+        credits_next[ring] = 2'd0;
+      end else if (added && !sent) begin
+        credits_next[ring] = credits[ring] + 2'd1;
+      end else if (sent && !added) begin
+        credits_next[ring] = credits[ring] - 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int ring = 0; ring < 64; ring++) begin
-        credits[ring] <= 2'd0;
-      end
-    end else begin
-      for (int ring = 0; ring < 64; ring++) begin
-        logic added;
-        logic sent;
-        added = credit_arrived[ring];
-        sent  = send_credit && credit_choice[ring];
-        if (enable_select[ring]) begin
-          credits[ring] <= 2'd0;
-        end else if (added && !sent) begin
-          credits[ring] <= credits[ring] + 2'd1;
-        end else if (sent && !added) begin
-          credits[ring] <= credits[ring] - 2'd1;
-        end
-      end
+    for (int ring = 0; ring < 64; ring++) begin
+      credits[ring] <= credits_next[ring] & {2{!rst}};
     end
   end
 
