@@ -127,13 +127,14 @@ stitch_lane() {
 
 flow_lane() {
   if ! step placement - make place FLOW_THREADS="$flow_threads"; then
-    not_run "placement failed" early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input \
-      clocks_bad_input ports_bad_input
+    not_run "placement failed" early floorplan constraints_bad_input xcheck_netlist stitch chains scan_shift \
+      scan_shift_bad_input clocks_bad_input ports_bad_input
     return
   fi
   step early - early &
   step floorplan - make check_floorplan &
   step constraints_bad_input - make check_constraints_bad &
+  step xcheck_netlist - scripts/xcheck.sh --netlist build/flow/synth/murrelet_rse.v &
   stitch_lane &
   wait
 }
@@ -145,7 +146,7 @@ wait
 
 # a step that left no verdict has failed
 for name in function xcheck xcheck_bad_input rate_pulse rate_pulse_bad_input floorplan_bad_input \
-    placement early floorplan constraints_bad_input stitch chains scan_shift scan_shift_bad_input \
+    placement early floorplan constraints_bad_input xcheck_netlist stitch chains scan_shift scan_shift_bad_input \
     clocks_bad_input ports_bad_input; do
   if ! grep -q "^[a-zA-Z]* $name " "$results"; then
     touch "$log_dir/$name.log"

@@ -69,6 +69,7 @@ final_timing() {
 
 own_checks() {
   step xcheck - scripts/xcheck.sh
+  step xcheck_netlist - scripts/xcheck.sh --netlist build/flow/synth/murrelet_rse.v
   step rate_pulse - python3 scripts/rate_pulse.py
   step rate_pulse_final - python3 scripts/rate_pulse.py --netlist build/flow/final/murrelet_rse.v \
     --build build/rate_pulse_final
