@@ -32,7 +32,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught; survivors in Open items | d185d2d |
 | Coverage | 90% of lines and branches | 99.4% of lines (1,655 of 1,665), 99.0% of branches (696 of 703), nothing excluded | d185d2d, and in CI |
 | Protocol models | no error, under 5 minutes each | message model with the limit hold 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s (`make model`, four threads, on d2642e4); at two threads beside other work the message model took 378 s (the rule that discards every header at the limit loses a frame of an answering ring after 14 states, and a frame buffer of 5 or 6 entries leaves the link closed behind a stopped ring); before the hold 3,301,132 states in 222 s on three threads; pipeline model 598,145 states | rumur on two threads with the committed constants of `model/murphi/messages.m`; `make model MODEL_THREADS=3` on 2029faa |
-| No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns, 36 s); the synthesis netlist of 1e0c169 failed (axi_bready unknown from 25.27 ns, cl_valid from 29.0 ns) | `scripts/xcheck.sh` and `scripts/xcheck.sh --netlist` on the synthesis netlist, in CI and `make signoff`; netlist figures on d9a4ab3 |
+| No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns, 36 s); the synthesis netlist of d2642e4 (the RTL of 1e0c169) failed (axi_bready unknown from 25.27 ns, cl_valid from 29.0 ns) | `scripts/xcheck.sh` and `scripts/xcheck.sh --netlist` on the synthesis netlist, in CI and `make signoff`; netlist figures on d9a4ab3 |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
 | Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial), -146.8 ps (TNS -148.5 ns) with the stage's last repair of 1363ed9, and the same in run 18 (e9439ac) | run 16; run 17; d185d2d by trial; run 18 |
 | Setup at SS, gen3 | slack 0 | met on the final layout | run 16 |
