@@ -36,6 +36,9 @@ LATE_DESCRIPTOR_NS = 25
 # longer than LIMIT_WAIT clk_core cycles at Gen4, from the last beat taken
 LIMIT_WAIT_NS = LIMIT_WAIT + 100
 
+# from a pair of headers at their limits to the descriptors of the second ring, past the first ring's wait
+QUEUED_DESCRIPTOR_NS = LIMIT_WAIT + 900
+
 
 class Codes:
     """PDF values that a ring uses for start, end, whole frame and middle."""
@@ -74,10 +77,13 @@ class Case:
         self.codes = [STANDARD] * 64
         self.buffer_lines = [4] * 64
         self.behind_hold = []
+        self.beats_behind_raise = None
 
     # output
     def emit(self, line):
         self.stimulus.append(line)
+        if not line.startswith("#"):
+            self.beats_behind_raise = None
 
     def flush(self):
         completions, segments = self.engine.take_results()
@@ -223,11 +229,13 @@ class Case:
         while self.waiting[ring] and engine_ring.enabled and len(engine_ring.cached) < 2:
             self.engine.descriptor(self.waiting[ring].popleft())
 
-    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None, behind_hold=False):
+    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None, behind_hold=False,
+               under_hold=False):
         """pause is (beats, cycles): tl_valid stays low for that many cycles after the first beats.
 
         A packet behind_hold waits at the port until the hold falls, and the model takes it at
-        take_behind_hold.
+        take_behind_hold. A packet under_hold follows the packet that raised the hold back to back,
+        with its header among the four beats that the port takes behind that packet's header.
         """
         assert not self.behind_hold or behind_hold, "packet sent behind a packet that waits for the hold"
         if hop is None:
@@ -238,6 +246,9 @@ class Case:
         seq = self.seq
         self.seq += 1
         self.packets += 1
+        behind_raise = self.beats_behind_raise
+        if under_hold:
+            assert behind_raise is not None and behind_raise < 4, "header not taken behind the hold's header"
         if pause is None:
             self.emit("pkt %08x %d %d" % (header, beats, seq))
         else:
@@ -247,7 +258,12 @@ class Case:
             assert self.engine.hold is not None
             self.behind_hold.append((ring & 63, header, beats, seq))
             return None
-        outcome = self.engine.packet(header, beats, seq)
+        held_before = self.engine.hold
+        outcome = self.engine.packet(header, beats, seq, under_hold)
+        if held_before is None and self.engine.hold == ring & 63 and pause is None:
+            self.beats_behind_raise = beats - 1
+        elif behind_raise is not None and pause is None:
+            self.beats_behind_raise = behind_raise + beats
         self.deliver(ring & 63)
         return outcome
 
@@ -656,6 +672,8 @@ def case_limit(folder):
     case.wait()
     case.check_counters()
 
+    queued_limit_rows(case)
+
     case.comment("two large buffers take the whole frame while the host stalls")
     case.enable(3, limit=64)
     for stall, packets in ((400, 32), (1200, 64)):
@@ -932,6 +950,69 @@ def case_limit(folder):
     case.wait()
     case.check_counters()
     return case.finish(folder)
+
+
+def queued_limit_rows(case):
+    """Rings 17 and 18 reach limit 1 together, and ring 18's header is taken behind ring 17's."""
+    def at_limit_pair():
+        case.link_start()
+        case.packet(17, 12, PDF_WHOLE)
+        case.packet(18, 12, PDF_WHOLE, under_hold=True)
+        assert list(case.engine.queue) == [(18, 1)]
+        case.post(0)
+        case.packet(0, 256, PDF_WHOLE)
+
+    case.comment("ring 18 at its limit is taken under ring 17's hold and held when that wait runs out")
+    case.enable(17, limit=1, buffer_lines=1)
+    case.enable(18, limit=1, buffer_lines=1)
+    case.wait()
+    case.packet(17, 12, PDF_WHOLE)
+    case.packet(18, 12, PDF_WHOLE)
+    case.wait()
+    at_limit_pair()
+    case.wait_out_hold(behind=True)
+    assert case.engine.hold == 18
+    case.wait_out_hold(behind=True)
+    case.link_wait(2 * LIMIT_WAIT - 64, 2 * LIMIT_WAIT + 64)
+
+    case.comment("both rings are starved, so their next packets are discarded without a hold")
+    case.packet(17, 12, PDF_WHOLE)
+    case.packet(18, 12, PDF_WHOLE)
+    case.post(0)
+    case.packet(0, 256, PDF_WHOLE)
+    case.wait()
+    case.link_wait(0, 200)
+    case.check_counters(skip=("FRAMES",))
+    for ring in (17, 18):
+        while case.engine.rings[ring].stream:
+            case.post(ring)
+    case.wait()
+    case.check_counters()
+
+    case.comment("ring 18's descriptors come while it is held behind ring 17, and its packets are written")
+    for ring in (17, 18):
+        case.post(ring)
+        case.packet(ring, 12, PDF_WHOLE)
+        case.wait()
+        case.packet(ring, 12, PDF_WHOLE)
+    case.wait()
+    at_limit_pair()
+    case.emit("idle %d" % QUEUED_DESCRIPTOR_NS)
+    case.engine.wait_out_hold()
+    assert case.engine.hold == 18
+    case.post(18)
+    case.post(18)
+    case.wait()
+    assert case.engine.hold is None
+    case.link_wait(QUEUED_DESCRIPTOR_NS - 20, QUEUED_DESCRIPTOR_NS + 100)
+    case.check_counters(skip=("FRAMES",))
+    while case.engine.rings[17].stream:
+        case.post(17)
+    case.wait()
+    case.check_counters()
+    case.disable(17)
+    case.disable(18)
+    case.wait()
 
 
 def fill_write_fifo(case, ring=0):

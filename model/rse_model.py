@@ -264,6 +264,7 @@ class Engine:
         self.drain_held = False
         self.hold = None
         self.hold_limit = 0
+        self.queue = deque()
 
     # results since the last call
     def take_results(self):
@@ -297,12 +298,18 @@ class Engine:
 
     # limit hold
     def _release_hold(self):
-        """The hold falls once its ring is certainly below the limit that raised it."""
-        if self.hold is None:
-            return
-        low, high = self.rings[self.hold].uncovered_lines()
-        if high < self.hold_limit:
-            self.hold = None
+        """The hold falls once its ring is certainly below the limit that raised it, or holds nothing
+        uncovered, and the oldest queued ring is then held in its place."""
+        while self.hold is not None:
+            low, high = self.rings[self.hold].uncovered_lines()
+            if high >= self.hold_limit and high > 0:
+                return
+            self._next_hold()
+
+    def _next_hold(self):
+        self.hold = None
+        if self.queue:
+            self.hold, self.hold_limit = self.queue.popleft()
 
     def hold_wait_runs(self):
         """The wait runs only while the held ring has fewer than two cached descriptors."""
@@ -322,11 +329,13 @@ class Engine:
         if low < self.hold_limit:
             raise Ambiguous("hold of ring %d may have fallen before its wait ran out" % ring.number)
         ring.starved = True
-        self.hold = None
+        self._next_hold()
+        self._release_hold()
 
     # resets
     def reset_core(self):
         self.hold = None
+        self.queue.clear()
         for ring in self.rings:
             ring.reset()
         for name in self.counters:
@@ -341,7 +350,8 @@ class Engine:
         ring.enabled = True
         ring.clear_state()
         if self.hold == number:
-            self.hold = None
+            self._next_hold()
+            self._release_hold()
         return False
 
     def disable(self, number):
@@ -349,8 +359,7 @@ class Engine:
         if not ring.enabled:
             return
         ring.starved = False
-        if self.hold == number:
-            self.hold = None
+        held = self.hold == number
         if ring.in_frame:
             ring.stream.append(_End(STATUS_DISABLED, False))
             ring.in_frame = False
@@ -367,6 +376,9 @@ class Engine:
         ring.placed_low = 0
         ring.placed_high = 0
         ring.claim = CLAIM_NONE
+        if held:
+            self._next_hold()
+        self._release_hold()
 
     def set_masks(self, number, sof_mask, eof_mask):
         ring = self.rings[number]
@@ -409,8 +421,12 @@ class Engine:
         return True
 
     # transport link
-    def packet(self, header, beats, seq):
-        """Returns the name of the counter that the packet moved."""
+    def packet(self, header, beats, seq, under_hold=False):
+        """Returns the name of the counter that the packet moved.
+
+        under_hold marks a header that the port took among the four beats behind the header that
+        raised the hold, so that it reaches A3 while the hold is raised.
+        """
         if hec(header) != header & 0xFF:
             self.count("DISCARD_HEC")
             return "DISCARD_HEC"
@@ -441,13 +457,17 @@ class Engine:
         if low >= ring.limit:
             # Behind a hold that has not fallen, a header at its limit either passed with the beats
             # already taken or waited for the hold to fall, and only the timing tells which.
-            if self.hold == ring.number:
-                raise Ambiguous("packet of ring %d at its limit behind its own hold" % ring.number)
-            if self.hold is not None:
+            if self.hold is None:
+                self.hold = ring.number
+                self.hold_limit = ring.limit
+            elif not under_hold:
+                if self.hold == ring.number:
+                    raise Ambiguous("packet of ring %d at its limit behind its own hold" % ring.number)
                 raise Ambiguous("packet of ring %d at its limit while ring %d holds the link"
                                 % (ring.number, self.hold))
-            self.hold = ring.number
-            self.hold_limit = ring.limit
+            elif self.hold != ring.number and ring.number not in (queued for queued, _ in self.queue):
+                # a ring taken at its limit under another ring's hold is held next
+                self.queue.append((ring.number, ring.limit))
         else:
             ring.starved = False
 
