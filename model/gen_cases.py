@@ -566,6 +566,21 @@ def case_credits(folder):
     case.wait()
     case.link_wait(2500, 2 * LIMIT_WAIT)
     case.check_counters()
+
+    # At limit 0 every header raises a hold, and the hold falls once the ring has nothing uncovered.
+    case.comment("ring 19 at limit 0 holds the link until each descriptor arrives, 300 cycles after its credit")
+    case.enable(19, limit=0, buffer_lines=1)
+    case.answer_delay(19, 300)
+    case.wait()
+    case.link_start()
+    for _ in range(6):
+        case.post(19)
+        case.packet(19, 64, PDF_WHOLE)
+        case.post(1)
+        case.packet(1, 256, PDF_WHOLE)
+    case.wait()
+    case.link_wait(250, LIMIT_WAIT // 2)
+    case.check_counters()
     return case.finish(folder)
 
 
