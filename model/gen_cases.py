@@ -1054,12 +1054,12 @@ def settled_until_hold(case, ring, most):
     raise AssertionError("ring %d raised no limit hold" % ring)
 
 
-def packet_behind_cached_hold(case, ring, length):
+def packet_behind_cached_hold(case, ring, length, pdf=PDF_MIDDLE):
     """Both descriptors of the held ring stay cached behind the stopped drain, so the hold's wait does
     not run, and the next packet waits at the port until descriptors follow the drain's release."""
     assert case.engine.hold == ring
     case.link_start()
-    case.packet(ring, length, PDF_MIDDLE, behind_hold=True)
+    case.packet(ring, length, pdf, behind_hold=True)
     case.emit("idle 300")
     case.release_drain()
     while case.engine.rings[ring].stream:
@@ -1216,6 +1216,37 @@ def limit_claim_rows(case):
     case.wait()
     case.clear_counters(["HOST_ERRORS", "FRAMES"])
     case.check_counters()
+
+    # Entries placed in cached buffers claim them, so the next whole frame finds none and is counted.
+    case.comment("two whole frames take ring 30's two cached buffers, the third is counted, and the fourth holds the link")
+    case.enable(30, limit=1, buffer_lines=1)
+    case.wait()
+    fill_write_fifo(case)
+    case.post(30)
+    case.post(30)
+    case.emit("idle 100")
+    case.link_start()
+    settled_packets(case, 30, [PDF_WHOLE] * 3, length=64)
+    case.link_wait(0, 50)
+    settled_packets(case, 30, [PDF_WHOLE], length=64)
+    packet_behind_cached_hold(case, 30, 64, PDF_WHOLE)
+    case.check_counters()
+
+    # A claim whose last entry completed a line and which fills its late buffer exactly leaves the
+    # frame's next line without a buffer. Two rings take it, since each claim's flags are its own.
+    for ring in (31, 32):
+        case.comment("ring %d's late one-line buffer takes a claim of one whole line, so the next line is counted" % ring)
+        case.enable(ring, limit=1, buffer_lines=1)
+        case.wait()
+        fill_write_fifo(case)
+        settled_packets(case, ring, [PDF_START], length=64)
+        case.post(ring)
+        case.emit("idle 100")
+        settled_packets(case, ring, [PDF_MIDDLE], length=64)
+        case.packet(ring, 64, PDF_MIDDLE)
+        case.emit("idle 100")
+        packet_behind_cached_hold(case, ring, 64)
+        case.check_counters()
 
     case.comment("a frame across buffers of 3 and 5 lines")
     case.enable(28, limit=8)
