@@ -161,7 +161,7 @@ Each row is a fault found by working a concrete case through the design before i
      - RING_LIMIT 0 is legal. A header at limit 0 raises a hold whose fall (a count below 0) never comes, and with two cached descriptors the wait never runs, so the link would stay held until a core reset.
      - high
      - The hold also falls when the held ring has no uncovered entries.
-     - none in the bench yet
+     - credits (ring 19 at limit 0, each descriptor 300 cycles after its credit: every packet is accepted, the link waits for each descriptor and nothing is discarded)
    * - L3
      - Ring 9 at limit 128 sends one 13-byte whole frame after each 256-byte packet of ring 2, and its ring manager answers each credit 3,500 cycles later. Every hold ends within the wait, so ring 9 is never starved, and ring 2's packets pass at ring 9's descriptor rate.
      - medium
@@ -176,7 +176,7 @@ Each row is a fault found by working a concrete case through the design before i
      - Ring q answers and raises holds at its limit, and ring r, whose descriptors have stopped, sends one-beat headers that always come right behind q's. Each is accepted under q's hold, so r is never held itself, never starved, and grows without bound.
      - medium
      - A ring accepted at its limit under another ring's hold is queued and held next, before the link takes another beat. Only the four beats behind the header that raised a hold can bring such rings, so the queue has four entries, and assertions check that it never overflows.
-     - assertions in ``rse_limit_hold``; message model (a stopped ring cannot keep the link or the frame buffer from the other ring)
+     - limit (rings 17 and 18 at limit 1, ring 18's header taken right behind ring 17's: with no descriptors ring 18 is held when ring 17's wait runs out, the port waits 8,194 cycles and both rings' next packets are discarded; with ring 18's descriptors sent after ring 17's wait, ring 18 is held until they come and its frames are written); assertions in ``rse_limit_hold``; message model (a stopped ring cannot keep the link or the frame buffer from the other ring)
    * - L6
      - The held ring's wait reaches its end in the cycle in which its descriptor is written. If the end won, the ring would be starved while holding a fresh descriptor.
      - low
