@@ -36,6 +36,9 @@ LATE_DESCRIPTOR_NS = 25
 # longer than LIMIT_WAIT clk_core cycles at Gen4, from the last beat taken
 LIMIT_WAIT_NS = LIMIT_WAIT + 100
 
+# from a pair of headers at their limits to the descriptors of the second ring, past the first ring's wait
+QUEUED_DESCRIPTOR_NS = LIMIT_WAIT + 900
+
 
 class Codes:
     """PDF values that a ring uses for start, end, whole frame and middle."""
@@ -74,10 +77,13 @@ class Case:
         self.codes = [STANDARD] * 64
         self.buffer_lines = [4] * 64
         self.behind_hold = []
+        self.beats_behind_raise = None
 
     # output
     def emit(self, line):
         self.stimulus.append(line)
+        if not line.startswith("#"):
+            self.beats_behind_raise = None
 
     def flush(self):
         completions, segments = self.engine.take_results()
@@ -223,11 +229,13 @@ class Case:
         while self.waiting[ring] and engine_ring.enabled and len(engine_ring.cached) < 2:
             self.engine.descriptor(self.waiting[ring].popleft())
 
-    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None, behind_hold=False):
+    def packet(self, ring, length, pdf, beats=None, bad_hec=False, hop=None, pause=None, behind_hold=False,
+               under_hold=False):
         """pause is (beats, cycles): tl_valid stays low for that many cycles after the first beats.
 
         A packet behind_hold waits at the port until the hold falls, and the model takes it at
-        take_behind_hold.
+        take_behind_hold. A packet under_hold follows the packet that raised the hold back to back,
+        with its header among the four beats that the port takes behind that packet's header.
         """
         assert not self.behind_hold or behind_hold, "packet sent behind a packet that waits for the hold"
         if hop is None:
@@ -238,6 +246,9 @@ class Case:
         seq = self.seq
         self.seq += 1
         self.packets += 1
+        behind_raise = self.beats_behind_raise
+        if under_hold:
+            assert behind_raise is not None and behind_raise < 4, "header not taken behind the hold's header"
         if pause is None:
             self.emit("pkt %08x %d %d" % (header, beats, seq))
         else:
@@ -247,7 +258,12 @@ class Case:
             assert self.engine.hold is not None
             self.behind_hold.append((ring & 63, header, beats, seq))
             return None
-        outcome = self.engine.packet(header, beats, seq)
+        held_before = self.engine.hold
+        outcome = self.engine.packet(header, beats, seq, under_hold)
+        if held_before is None and self.engine.hold == ring & 63 and pause is None:
+            self.beats_behind_raise = beats - 1
+        elif behind_raise is not None and pause is None:
+            self.beats_behind_raise = behind_raise + beats
         self.deliver(ring & 63)
         return outcome
 
@@ -550,6 +566,21 @@ def case_credits(folder):
     case.wait()
     case.link_wait(2500, 2 * LIMIT_WAIT)
     case.check_counters()
+
+    # At limit 0 every header raises a hold, and the hold falls once the ring has nothing uncovered.
+    case.comment("ring 19 at limit 0 holds the link until each descriptor arrives, 300 cycles after its credit")
+    case.enable(19, limit=0, buffer_lines=1)
+    case.answer_delay(19, 300)
+    case.wait()
+    case.link_start()
+    for _ in range(6):
+        case.post(19)
+        case.packet(19, 64, PDF_WHOLE)
+        case.post(1)
+        case.packet(1, 256, PDF_WHOLE)
+    case.wait()
+    case.link_wait(250, LIMIT_WAIT // 2)
+    case.check_counters()
     return case.finish(folder)
 
 
@@ -655,6 +686,8 @@ def case_limit(folder):
         case.post(16)
     case.wait()
     case.check_counters()
+
+    queued_limit_rows(case)
 
     case.comment("two large buffers take the whole frame while the host stalls")
     case.enable(3, limit=64)
@@ -934,6 +967,69 @@ def case_limit(folder):
     return case.finish(folder)
 
 
+def queued_limit_rows(case):
+    """Rings 17 and 18 reach limit 1 together, and ring 18's header is taken behind ring 17's."""
+    def at_limit_pair():
+        case.link_start()
+        case.packet(17, 12, PDF_WHOLE)
+        case.packet(18, 12, PDF_WHOLE, under_hold=True)
+        assert list(case.engine.queue) == [(18, 1)]
+        case.post(0)
+        case.packet(0, 256, PDF_WHOLE)
+
+    case.comment("ring 18 at its limit is taken under ring 17's hold and held when that wait runs out")
+    case.enable(17, limit=1, buffer_lines=1)
+    case.enable(18, limit=1, buffer_lines=1)
+    case.wait()
+    case.packet(17, 12, PDF_WHOLE)
+    case.packet(18, 12, PDF_WHOLE)
+    case.wait()
+    at_limit_pair()
+    case.wait_out_hold(behind=True)
+    assert case.engine.hold == 18
+    case.wait_out_hold(behind=True)
+    case.link_wait(2 * LIMIT_WAIT - 64, 2 * LIMIT_WAIT + 64)
+
+    case.comment("both rings are starved, so their next packets are discarded without a hold")
+    case.packet(17, 12, PDF_WHOLE)
+    case.packet(18, 12, PDF_WHOLE)
+    case.post(0)
+    case.packet(0, 256, PDF_WHOLE)
+    case.wait()
+    case.link_wait(0, 200)
+    case.check_counters(skip=("FRAMES",))
+    for ring in (17, 18):
+        while case.engine.rings[ring].stream:
+            case.post(ring)
+    case.wait()
+    case.check_counters()
+
+    case.comment("ring 18's descriptors come while it is held behind ring 17, and its packets are written")
+    for ring in (17, 18):
+        case.post(ring)
+        case.packet(ring, 12, PDF_WHOLE)
+        case.wait()
+        case.packet(ring, 12, PDF_WHOLE)
+    case.wait()
+    at_limit_pair()
+    case.emit("idle %d" % QUEUED_DESCRIPTOR_NS)
+    case.engine.wait_out_hold()
+    assert case.engine.hold == 18
+    case.post(18)
+    case.post(18)
+    case.wait()
+    assert case.engine.hold is None
+    case.link_wait(QUEUED_DESCRIPTOR_NS - 20, QUEUED_DESCRIPTOR_NS + 100)
+    case.check_counters(skip=("FRAMES",))
+    while case.engine.rings[17].stream:
+        case.post(17)
+    case.wait()
+    case.check_counters()
+    case.disable(17)
+    case.disable(18)
+    case.wait()
+
+
 def fill_write_fifo(case, ring=0):
     """Ring 0 fills the write FIFO with awready and wready low, so the drain stops behind it."""
     case.hold_drain()
@@ -958,12 +1054,12 @@ def settled_until_hold(case, ring, most):
     raise AssertionError("ring %d raised no limit hold" % ring)
 
 
-def packet_behind_cached_hold(case, ring, length):
+def packet_behind_cached_hold(case, ring, length, pdf=PDF_MIDDLE):
     """Both descriptors of the held ring stay cached behind the stopped drain, so the hold's wait does
     not run, and the next packet waits at the port until descriptors follow the drain's release."""
     assert case.engine.hold == ring
     case.link_start()
-    case.packet(ring, length, PDF_MIDDLE, behind_hold=True)
+    case.packet(ring, length, pdf, behind_hold=True)
     case.emit("idle 300")
     case.release_drain()
     while case.engine.rings[ring].stream:
@@ -1120,6 +1216,37 @@ def limit_claim_rows(case):
     case.wait()
     case.clear_counters(["HOST_ERRORS", "FRAMES"])
     case.check_counters()
+
+    # Entries placed in cached buffers claim them, so the next whole frame finds none and is counted.
+    case.comment("two whole frames take ring 30's two cached buffers, the third is counted, and the fourth holds the link")
+    case.enable(30, limit=1, buffer_lines=1)
+    case.wait()
+    fill_write_fifo(case)
+    case.post(30)
+    case.post(30)
+    case.emit("idle 100")
+    case.link_start()
+    settled_packets(case, 30, [PDF_WHOLE] * 3, length=64)
+    case.link_wait(0, 50)
+    settled_packets(case, 30, [PDF_WHOLE], length=64)
+    packet_behind_cached_hold(case, 30, 64, PDF_WHOLE)
+    case.check_counters()
+
+    # A claim whose last entry completed a line and which fills its late buffer exactly leaves the
+    # frame's next line without a buffer. Two rings take it, since each claim's flags are its own.
+    for ring in (31, 32):
+        case.comment("ring %d's late one-line buffer takes a claim of one whole line, so the next line is counted" % ring)
+        case.enable(ring, limit=1, buffer_lines=1)
+        case.wait()
+        fill_write_fifo(case)
+        settled_packets(case, ring, [PDF_START], length=64)
+        case.post(ring)
+        case.emit("idle 100")
+        settled_packets(case, ring, [PDF_MIDDLE], length=64)
+        case.packet(ring, 64, PDF_MIDDLE)
+        case.emit("idle 100")
+        packet_behind_cached_hold(case, ring, 64)
+        case.check_counters()
 
     case.comment("a frame across buffers of 3 and 5 lines")
     case.enable(28, limit=8)
