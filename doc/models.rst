@@ -268,7 +268,7 @@ The RTL keeps the count incrementally, as the committed model does, and keeps th
 Write FIFO flush proof
 ----------------------
 
-``make proof`` runs a SymbiYosys proof of ``rse_write_fifo`` on its own (``formal/write_fifo.sby``, smtbmc with z3, k-induction at depth 12, outside CI), with both clocks and both resets free and the beat macros replaced by a stub, because the data plays no part in the flush. It proves that once the flush for a host reset has settled for two core cycles (the second stage of the ``core_settle`` shift register set), no two-beat write is half taken (``in_write`` is 0). The ``!in_write`` term of ``core_flush_complete`` therefore never changes the flush, and a mutant that removes it cannot be seen at the ports. The proof assumes what the drain guarantees: the upper beat of a two-beat write is presented, without a start flag, from the cycle after the lower beat is taken. Without that assumption the property fails at step 7, and the file's second task, which removes it, passes only when that failure is found. Both tasks take a few seconds.
+``make proof`` runs a SymbiYosys proof of ``rse_write_fifo`` on its own (``formal/write_fifo.sby``, smtbmc with z3, k-induction at depth 12, outside CI), with both clocks and both resets free and the beat macros replaced by a stub, because the data plays no part in the flush. It proves that once the flush for a host reset has settled for two core cycles (the second stage of the ``core_settle`` shift register set), no two-beat write is half taken (``in_write`` is 0). The ``!in_write`` term of ``core_flush_complete`` therefore never changes the flush, and a mutant that removes it cannot be seen at the ports. The proof assumes what the drain guarantees: the upper beat of a two-beat write is presented, without a start flag, from the cycle after the lower beat is taken. It also assumes that the core side is in reset while ``clk_rst_n`` is low, which the core reset synchronizer makes so at once. Without the first assumption the property fails at step 7, and the file's second task, which removes it, passes only when that failure is found. Both tasks take a few seconds.
 
 AXI writer proof
 ----------------

@@ -3,6 +3,7 @@ module rse_write_fifo_proof #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clk_rst_n,
   input  logic         beat_valid,
   input  logic         beat_start,
   input  logic [63:0]  beat_addr,
@@ -58,6 +59,8 @@ module rse_write_fifo_proof #(
   end
 
   always @(*) if (!started) assume(rst);
+  // clk_rst_n asserts the core reset synchronizer at once, so the core is in reset while it is low
+  always @(*) assume(clk_rst_n || rst);
 
   // no write is half taken once the flush has settled, so the !in_write term of core_flush_complete is redundant
   always @(*) if (started) assert(second_owed == u_fifo.in_write);
