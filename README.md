@@ -27,10 +27,10 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs (19 items) pass with the limit hold, among them `backlog_reset_limit`, one ring of 1,500 back-to-back 13-byte frames at the reset limit of 128 with every frame written and no discard, which fails on 6a6f2c1 at its first wrong host byte (1,997.6 ns); before the hold, 12 of 12 runs passed with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock, and the limit run at ring 3 of review row T1 failed on the frozen RTL | `signoff --only lock,design,bench -j 2` on 969bfe3 (limit-hold at a614474); `signoff --only lock,design,bench,coverage,mutants -j 4` on d185d2d in a CI rehearsal |
+| Function | every bench run passes | 12 of 12 runs (19 items) pass with the limit hold, among them `backlog_reset_limit`, one ring of 1,500 back-to-back 13-byte frames at the reset limit of 128 with every frame written and no discard, which fails on 6a6f2c1 at its first wrong host byte (1,997.6 ns); before the hold, 12 of 12 runs passed with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock, and the limit run at ring 3 of review row T1 failed on the frozen RTL | `signoff --only lock,design,bench,coverage,mutants -j 8` on 17bbc5f (19 of 19 items, the runs 42 s in all); `signoff --only lock,design,bench -j 2` on 969bfe3 |
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits; the W channel moves one beat per clk_host cycle after each host stall (`wrun 64`) | 54cf9f3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught; survivors in Open items | d185d2d |
-| Coverage | 90% of lines and branches | 99.4% of lines (1,655 of 1,665), 99.0% of branches (696 of 703), nothing excluded | d185d2d, and in CI |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%) and 15 of 20 (75%) caught, one more of each proved equivalent by the command; survivors in Open items (d185d2d, before the line limit's claim changes and the limit hold: 28 of 30 and 18 of 20) | 17bbc5f |
+| Coverage | 90% of lines and branches | 99.4% of lines (1,707 of 1,717), 99.0% of branches (718 of 725), nothing excluded; the limit hold's queue is covered by the limit run | 17bbc5f, and in CI |
 | Protocol models | no error, under 5 minutes each | message model with the limit hold 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s (`make model`, four threads, on d2642e4); at two threads beside other work the message model took 378 s (the rule that discards every header at the limit loses a frame of an answering ring after 14 states, and a frame buffer of 5 or 6 entries leaves the link closed behind a stopped ring); before the hold 3,301,132 states in 222 s on three threads; pipeline model 598,145 states | rumur on two threads with the committed constants of `model/murphi/messages.m`; `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns, 36 s); the synthesis netlist of d2642e4 (the RTL of 1e0c169) failed (axi_bready unknown from 25.27 ns, cl_valid from 29.0 ns) | `scripts/xcheck.sh` and `scripts/xcheck.sh --netlist` on the synthesis netlist, in CI and `make signoff`; netlist figures on d9a4ab3 |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
