@@ -250,7 +250,7 @@ All four resets are active low, assert asynchronously and are released inside th
      - 40 ns
      - the APB bridge; register contents are kept
 
-The block holds its core domain in reset beyond the input until the flush handshake has ended. ``tl_ready`` and ``dl_ready`` then rise at most 300 clk_core cycles later, and an APB access to the core domain before that ends with ``apb_pslverr``. Every ``*_valid`` and ``*_ready`` output and ``apb_pready`` is low from the moment its domain's reset asserts. The effect of each reset on frames, descriptors and completions in flight is in the interface document, section Resets.
+The block holds its core domain in reset beyond the input until the flush handshake has ended. ``tl_ready`` and ``dl_ready`` then rise at most 300 clk_core cycles later, and an APB access to the core domain before that ends with ``apb_pslverr``. Every ``*_valid`` and ``*_ready`` output and ``apb_pready`` is low from the moment its domain's reset asserts. In a four-state gate-level simulation of the synthesized netlist, with every flop, latch and macro word starting unknown, a power-up reset with all four resets asserted together leaves every control output known (``scripts/xcheck.sh --netlist`` on d9a4ab3), so the block can be simulated at chip level without forcing its state. The effect of each reset on frames, descriptors and completions in flight is in the interface document, section Resets.
 
 Supply
 ------
@@ -307,7 +307,7 @@ The line limits of all rings that may run out of buffers together must leave the
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. With both at 1, scan_clk clocks every domain and eight chains shift from ``scan_in`` to ``scan_out``: chains 0 to 5 in the clk_core domain, chain 6 in clk_host and chain 7 in pclk. The reset synchronizers and the clock mux's control flops are not on the chains. The longest chain holds 4,441 flops and shifts in 44.4 us at the scan_clk period.
+``test_mode`` and ``scan_en`` are 0 in functional operation. With both at 1, scan_clk clocks every domain and eight chains shift from ``scan_in`` to ``scan_out``: chains 0 to 5 in the clk_core domain, chain 6 in clk_host and chain 7 in pclk. The reset synchronizers, the clock mux's control flops and the three flops of the write crossing's flush handshake that ``clk_rst_n`` clears are not on the chains. The longest chain holds 4,441 flops and shifts in 44.4 us at the scan_clk period.
 
 Hand-off views
 --------------

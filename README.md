@@ -98,7 +98,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 ## Open items
 
 - Run 16 is the first `make signoff` seen to its end from an empty build on one commit (273ae2c). Runs 13 to 15 each fell short of that: run 13's machine was replaced before its verdict, run 14 stopped in the ECO, and run 15 began at the tree stage with its checkout moved after the route stage.
-- No whole run has reached its verdict on the changed RTL. Run 17 was stopped in detailed route (51,199 markers after the first pass, against 37,438 in run 16), and run 18 in its ninth pass (484 markers, 480 Rect Only on M4 and M5 at the trunk's double-width wires, fixed by cd7a81b's rule in a trial on its global routes), so the new grid's IR drop, the trunk's insertion and skew and the AXI slices' port timing are unmeasured on a routed layout.
+- No whole run has reached its verdict on the changed RTL. Run 17 was stopped in detailed route (51,199 markers after the first pass, against 37,438 in run 16), run 18 in its ninth pass (484 markers, 480 Rect Only on M4 and M5 at the trunk's double-width wires, fixed by cd7a81b's rule in a trial on its global routes), and run 20 after global route, when the limit hold changed the RTL. The RTL with the limit hold and the flush handshake's reset mend has been placed and globally routed by trial only (run 21), so the new grid's IR drop, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a routed layout.
 - Global route misses gen4 setup by about 300 ps on d185d2d (trial). The line limit's per-ring state and its broadcast values need 24% more global-route wire than run 16 on the fixed outline, the trunk's taps differ by up to about 60 ps on global-route wires, and the global-route stage reported after a second route without repairing the nets that it loaded (repaired since 1363ed9: -146.8 ps on the trial of d185d2d). The first two need their own changes, judged at global route, before the next whole run.
 - A repair stage with new cells on the routed database (hold cells at FF endpoints, `repair_design` on the slew misses, an incremental route of only the touched nets) was tried and is not in the flow: on run 16's database it chose 7 hold cells and 2 buffers, and its detailed route of 18 nets used far more than 14 GB, the limit it was tried under, and was stopped before it ended.
 - The ECO takes the wires off every signal net after its repairs and routes the whole design again with the route stage's script (run 14's reroute of only the touched nets ran out of memory and stopped twice on DRT-1231), then repairs gen4 setup on the new routes by threshold voltage swaps alone. Hold and slew on the new routes are not repaired again, and the 10 ps setup margin of the repairs does not hold on the new wires (-65.7 ps in run 16, -59.0 ps in run 15, both cleared by the swaps).
@@ -113,6 +113,6 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - The message model with the limit hold is cut down to run within its 300 s (237 s in `make model` on d2642e4): it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
-- The twelve bench runs take 55 s together at `-j 2` beside other work on 969bfe3 (the limit run 12.3 s of it, 5.3 s alone), over the 40 s that sign-off advises for gatesim and mutants, because every hold that a case waits out costs 4,196 ns of simulated time.
+- The bench runs take 42 s together at `-j 8` on 17bbc5f (55 s at `-j 2` beside other work on 969bfe3), over the 40 s that sign-off advises for gatesim and mutants, because every hold that a case waits out costs 4,196 ns of simulated time.
 - Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
 - CI took 1,763 s (29 min 23 s) on a clean clone of 6d2aa28 with an empty HOME and nothing else on the machine, against its 20-minute aim: synthesis to placement 1,272 s, then `signoff run --early` 376 s. Placement and the early run set its length.
