@@ -115,4 +115,4 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The message model with the limit hold is cut down to run within its 300 s (237 s in `make model` on d2642e4): it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
 - The bench runs take 42 s together at `-j 8` on 17bbc5f (55 s at `-j 2` beside other work on 969bfe3), over the 40 s that sign-off advises for gatesim and mutants, because every hold that a case waits out costs 4,196 ns of simulated time.
 - Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
-- CI took 1,763 s (29 min 23 s) on a clean clone of 6d2aa28 with an empty HOME and nothing else on the machine, against its 20-minute aim: synthesis to placement 1,272 s, then `signoff run --early` 376 s. Placement and the early run set its length.
+- CI took 2,159 s (36 min) on a clean clone of 9fd3a2a with an empty HOME, beside a layout trial of up to 12 threads (run 21): the function checks 1,045 s, synthesis to placement 1,668 s, then stitching and the chain, scan and bad-input checks to the end; 16 steps passed and the chain check was open on the planned size. CI of 6a6f2c1 on this machine passed in 1,124 s. CI of 1e0c169 took 3,049 s and failed at the chain check, on a placed utilization of 68.2% that `signoff/pending` did not list. Placement and the early run set CI's length against its 20-minute aim.
