@@ -108,7 +108,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - Slew is over 0.32 ns at 37 pins at SS on run 16's layout (worst `place12179/A`, 0.384 ns), 23 at TT and 42 at FF (test enable pins of `u_arrival.u_ingress.spare_data`, 0.342 ns), against 6 at SS in run 15. The clock port buffers and the tree stage's sink buffers pass sign-off's clocks check.
 - In gen4 and gen3 the eight chain heads' SI paths from `scan_in` keep a bound of one scan_clk period, and sign-off's constrained check passes on run 16's layout.
 - The clk_core tree misses its 380 ps insertion delay and 80 ps skew at SS (517.7 ps and 102.5 ps, run 16). The own trunk of 9621bfe brings the skew to 80.6 ps at the tree stage but the insertion only to 548.9 ps there; most of the insertion lies in the mux, the trunk and the gate levels, and it has not been through a whole run.
-- The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim (three flops a ring) and its need in host lines (ten flops a ring) raise the synthesized count from 87,070 (run 16) to 93,405 at 54cf9f3, under the 100,000 ceiling, and its stitched database already holds 113,289 cells, so the planned size is missed (`layout` in `signoff/pending`).
+- The final netlist of run 16 has 109,351 cells against the planned 110,000. The line limit's claim and its need in host lines, and then the limit hold, raise the synthesized count from 87,070 (run 16) to 97,616 on 9fd3a2a, under the 100,000 ceiling. Its stitched database already holds 114,134 cells at a placed utilization of 68.0%, the top of the band, so the planned size is missed and the later stages' cells will take the utilization over the band (`layout` in `signoff/pending`).
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the rtl check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers.
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
