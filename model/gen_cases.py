@@ -807,8 +807,9 @@ def case_limit(folder):
     case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
 
+    # the third packet holds the link until its wait runs out, and the fourth, of a starved ring, is discarded
     case.comment("ring 15's next frame finds no buffer, since its frame end gave up the rest of the one it had")
-    for index in range(3):
+    for index in range(4):
         case.packet(15, 64, PDF_START if index == 0 else PDF_MIDDLE)
         case.emit("idle 100")
         case.wait_out_hold()
