@@ -39,6 +39,9 @@ LIMIT_WAIT_NS = LIMIT_WAIT + 100
 # from a pair of headers at their limits to the descriptors of the second ring, past the first ring's wait
 QUEUED_DESCRIPTOR_NS = LIMIT_WAIT + 900
 
+# longest wait of a beat at the port, in clk_core cycles, where no hold may be raised
+UNHELD_WAIT = 100
+
 
 class Codes:
     """PDF values that a ring uses for start, end, whole frame and middle."""
@@ -848,9 +851,12 @@ def case_limit(folder):
     case.emit("idle 800")
     for ring in spare:
         case.post(ring)
+    case.link_start()
     for pdf in (PDF_START, PDF_MIDDLE, PDF_END):
         for ring in spare:
             case.packet(ring, 64, pdf)
+    case.emit("wait_sent 0")
+    case.link_wait(0, UNHELD_WAIT)
     case.emit("idle 400")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.release_drain()
