@@ -863,6 +863,30 @@ def case_limit(folder):
     case.wait()
     case.check_counters()
 
+    # Ring 2's frames, each in a 64-byte buffer, leave no line of room in the placement of their
+    # entries, which fall between those of ring 4. Ring 4's frame fills its 512-byte buffer exactly,
+    # so no header of ring 4 reaches its limit of 1 and none waits at the port.
+    case.comment("ring 4 fills its buffer line by line between ring 2's short frames, with the drain stopped")
+    fill_write_fifo(case)
+    case.buffer_lines[2] = 1
+    case.buffer_lines[4] = 8
+    case.post(2)
+    case.post(2)
+    case.post(4)
+    case.emit("idle 100")
+    case.link_start()
+    for index in range(8):
+        case.packet(4, 64, PDF_START if index == 0 else PDF_END if index == 7 else PDF_MIDDLE)
+        if index in (1, 4):
+            case.packet(2, 20, PDF_WHOLE)
+        case.emit("idle 40")
+    case.emit("idle 200")
+    case.link_wait(0, UNHELD_WAIT)
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    case.wait()
+    case.check_counters()
+
     # The first line is stored about 13 cycles after the header and the descriptor arrives 3 cycles
     # after its command, so the fill comes 10 to 20 cycles after that line.
     case.comment("with awready low and the drain stopped behind ring 0, ring 3's descriptor arrives after its first line")
