@@ -964,7 +964,8 @@ def case_limit(folder):
 
     # Ring 38's claim ends on the first piece of a line that the open-line store evicts, so the
     # claim's last entry completes no line. Its late 128-byte buffer then takes exactly the frame,
-    # and the next frame exactly the second buffer, at limit 1 with the drain stopped.
+    # and the next frame exactly the second buffer, at limit 1 with the drain stopped. Ring 38 thus
+    # stays below its limit, and ring 39's frame end behind it does not wait at the port.
     case.comment("ring 38's late buffer takes a claim that ends on an evicted piece of a line")
     case.axi(0, 100, 16)
     case.post(0, 64)
@@ -985,14 +986,16 @@ def case_limit(folder):
     case.emit("idle 100")
     case.post(38)
     case.emit("idle 100")
+    case.link_start()
     case.packet(38, 64, PDF_START)
     case.emit("idle 100")
     case.packet(38, 64, PDF_END)
-    case.emit("idle 100")
+    case.packet(39, 20, PDF_END)
+    case.emit("idle 300")
+    case.link_wait(0, UNHELD_WAIT)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.axi(100, 100, 16)
-    for ring in (39, 40):
-        case.packet(ring, 20, PDF_END)
+    case.packet(40, 20, PDF_END)
     case.wait()
     case.check_counters()
     return case.finish(folder)
