@@ -39,6 +39,9 @@ LIMIT_WAIT_NS = LIMIT_WAIT + 100
 # from a pair of headers at their limits to the descriptors of the second ring, past the first ring's wait
 QUEUED_DESCRIPTOR_NS = LIMIT_WAIT + 900
 
+# longest wait of a beat at the port, in clk_core cycles, where no hold may be raised
+UNHELD_WAIT = 100
+
 
 class Codes:
     """PDF values that a ring uses for start, end, whole frame and middle."""
@@ -807,8 +810,9 @@ def case_limit(folder):
     case.emit("idle 100")
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
 
+    # the third packet holds the link until its wait runs out, and the fourth, of a starved ring, is discarded
     case.comment("ring 15's next frame finds no buffer, since its frame end gave up the rest of the one it had")
-    for index in range(3):
+    for index in range(4):
         case.packet(15, 64, PDF_START if index == 0 else PDF_MIDDLE)
         case.emit("idle 100")
         case.wait_out_hold()
@@ -847,10 +851,37 @@ def case_limit(folder):
     case.emit("idle 800")
     for ring in spare:
         case.post(ring)
+    case.link_start()
     for pdf in (PDF_START, PDF_MIDDLE, PDF_END):
         for ring in spare:
             case.packet(ring, 64, pdf)
+    case.emit("wait_sent 0")
+    case.link_wait(0, UNHELD_WAIT)
     case.emit("idle 400")
+    case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
+    case.release_drain()
+    case.wait()
+    case.check_counters()
+
+    # Ring 2's frames, each in a 64-byte buffer, leave no line of room in the placement of their
+    # entries, which fall between those of ring 4. Ring 4's frame fills its 512-byte buffer exactly,
+    # so no header of ring 4 reaches its limit of 1 and none waits at the port.
+    case.comment("ring 4 fills its buffer line by line between ring 2's short frames, with the drain stopped")
+    fill_write_fifo(case)
+    case.buffer_lines[2] = 1
+    case.buffer_lines[4] = 8
+    case.post(2)
+    case.post(2)
+    case.post(4)
+    case.emit("idle 100")
+    case.link_start()
+    for index in range(8):
+        case.packet(4, 64, PDF_START if index == 0 else PDF_END if index == 7 else PDF_MIDDLE)
+        if index in (1, 4):
+            case.packet(2, 20, PDF_WHOLE)
+        case.emit("idle 40")
+    case.emit("idle 200")
+    case.link_wait(0, UNHELD_WAIT)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.release_drain()
     case.wait()
@@ -933,7 +964,8 @@ def case_limit(folder):
 
     # Ring 38's claim ends on the first piece of a line that the open-line store evicts, so the
     # claim's last entry completes no line. Its late 128-byte buffer then takes exactly the frame,
-    # and the next frame exactly the second buffer, at limit 1 with the drain stopped.
+    # and the next frame exactly the second buffer, at limit 1 with the drain stopped. Ring 38 thus
+    # stays below its limit, and ring 39's frame end behind it does not wait at the port.
     case.comment("ring 38's late buffer takes a claim that ends on an evicted piece of a line")
     case.axi(0, 100, 16)
     case.post(0, 64)
@@ -954,14 +986,16 @@ def case_limit(folder):
     case.emit("idle 100")
     case.post(38)
     case.emit("idle 100")
+    case.link_start()
     case.packet(38, 64, PDF_START)
     case.emit("idle 100")
     case.packet(38, 64, PDF_END)
-    case.emit("idle 100")
+    case.packet(39, 20, PDF_END)
+    case.emit("idle 300")
+    case.link_wait(0, UNHELD_WAIT)
     case.apb_read(COUNTER_ADDRESS["DISCARD_LIMIT"], case.engine.counters["DISCARD_LIMIT"])
     case.axi(100, 100, 16)
-    for ring in (39, 40):
-        case.packet(ring, 20, PDF_END)
+    case.packet(40, 20, PDF_END)
     case.wait()
     case.check_counters()
     return case.finish(folder)
