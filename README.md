@@ -27,10 +27,10 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs (19 items) pass with the limit hold, among them `backlog_reset_limit`, one ring of 1,500 back-to-back 13-byte frames at the reset limit of 128 with every frame written and no discard, which fails on 6a6f2c1 at its first wrong host byte (1,997.6 ns); before the hold, 12 of 12 runs passed with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock, and the limit run at ring 3 of review row T1 failed on the frozen RTL | `signoff --only lock,design,bench,coverage,mutants -j 8` on 17bbc5f (19 of 19 items, the runs 42 s in all); `signoff --only lock,design,bench -j 2` on 969bfe3 |
+| Function | every bench run passes | 12 of 12 runs (19 items) pass with the limit hold, among them `backlog_reset_limit`, one ring of 1,500 back-to-back 13-byte frames at the reset limit of 128 with every frame written and no discard, which fails on 6a6f2c1 at its first wrong host byte (1,997.6 ns); before the hold, 12 of 12 runs passed with the latency assertion of `rse_arrival`, the line limit's assertions and the one-ring assertions of the release and grant selects on, and every output checked against the rising edge of its own clock, and the limit run at ring 3 of review row T1 failed on the frozen RTL | `signoff --only lock,design,bench,coverage,mutants -j 8` on 067c804 (19 of 19 items); `signoff --only lock,design,bench -j 2` on 969bfe3 |
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also 17.0 with 100 ns B latency and credits; the W channel moves one beat per clk_host cycle after each host stall (`wrun 64`) | 54cf9f3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%) and 15 of 20 (75%) caught, one more of each proved equivalent by the command; survivors in Open items (d185d2d, before the line limit's claim changes and the limit hold: 28 of 30 and 18 of 20) | 17bbc5f |
-| Coverage | 90% of lines and branches | 99.4% of lines (1,707 of 1,717), 99.0% of branches (718 of 725), nothing excluded; the limit hold's queue is covered by the limit run | 17bbc5f, and in CI |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%) caught, one more of each proved equivalent by the command; survivors in Open items (17bbc5f, before the limit run caught four more: 27 of 30 and 15 of 20) | 067c804 |
+| Coverage | 90% of lines and branches | 99.4% of lines (1,707 of 1,717), 99.0% of branches (718 of 725), nothing excluded; the limit hold's queue is covered by the limit run | 067c804, and in CI |
 | Protocol models | no error, under 5 minutes each | message model with the limit hold 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s (`make model`, four threads, on d2642e4); at two threads beside other work the message model took 378 s (the rule that discards every header at the limit loses a frame of an answering ring after 14 states, and a frame buffer of 5 or 6 entries leaves the link closed behind a stopped ring); before the hold 3,301,132 states in 222 s on three threads; pipeline model 598,145 states | rumur on two threads with the committed constants of `model/murphi/messages.m`; `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns, 36 s); the synthesis netlist of d2642e4 (the RTL of 1e0c169) failed (axi_bready unknown from 25.27 ns, cl_valid from 29.0 ns) | `scripts/xcheck.sh` and `scripts/xcheck.sh --netlist` on the synthesis netlist, in CI and `make signoff`; netlist figures on d9a4ab3 |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
@@ -113,6 +113,6 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The core and host reset synchronizers fork after their second stage into the internal last stage and the port copy (`port_released`). The two copies can disagree for a cycle only when the second stage is itself unresolved, so they have the protection of a two-stage synchronizer against each other. The assertion in `rse_reset_sync` checks their agreement in simulation only, and sign-off's reset check does not accept the fork, so both are listed as scheme other.
 - Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - The message model with the limit hold is cut down to run within its 300 s (237 s in `make model` on d2642e4): it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
-- The bench runs take 42 s together at `-j 8` on 17bbc5f (55 s at `-j 2` beside other work on 969bfe3), over the 40 s that sign-off advises for gatesim and mutants, because every hold that a case waits out costs 4,196 ns of simulated time.
-- Mutants that survive on d185d2d (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. The survivor of 54cf9f3 at `claim_tail` in a grant is caught there. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
+- The bench runs take close to the 40 s that sign-off advises for gatesim and mutants (42 s at `-j 8` on 17bbc5f, 38.7 s at `-j 2` on the limit run's extension in 067c804), because every hold that a case waits out costs 4,196 ns of simulated time.
+- Mutants that survive on 067c804 (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. Four survivors of 17bbc5f in the store (a grant that keeps its claim's tail, the shadow room's reset inverted, a ring's shadow cleared in every cycle, a first entry counted beside a free cached descriptor) are caught by the limit run, which now bounds the port wait to 100 cycles in its sections without a hold. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
 - CI took 2,159 s (36 min) on a clean clone of 9fd3a2a with an empty HOME, beside a layout trial of up to 12 threads (run 21): the function checks 1,045 s, synthesis to placement 1,668 s, then stitching and the chain, scan and bad-input checks to the end; 16 steps passed and the chain check was open on the planned size. CI of 6a6f2c1 on this machine passed in 1,124 s. CI of 1e0c169 took 3,049 s and failed at the chain check, on a placed utilization of 68.2% that `signoff/pending` did not list. Placement and the early run set CI's length against its 20-minute aim.
