@@ -18,3 +18,4 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 17,2026-12-28,b06d165,"make signoff from an empty build on b06d165 (RTL after the freeze, new grid, own clk_core trunk, scan_en tree): synthesis to global route, stopped in the second pass of detailed route",2,94803,117985,261.36 x 196.02,64,-231.1,-417.9,0.0,-35.2,0,"51,199 router markers after the first pass; stopped at 37,853 in the second; no ECO, final or sign-off",runs/017_store_timing_at_route.rst
 18,2026-12-28,e9439ac,"make signoff from an empty build on e9439ac (RTL of d185d2d, global-route repair of 1363ed9): synthesis to global route, stopped in the ninth pass of detailed route",2,95924,118770,261.36 x 196.02,65,-146.8,-148.5,0.0,-29.9,0,"54,266 router markers after the first pass, 484 after the ninth (480 Rect Only on M4 and M5 at the trunk's double-width wires); stopped; a trial of cd7a81b's rule on its global routes routed to 0 markers",runs/018_trunk_rect_only.rst
 20,2026-12-29,6a6f2c1,"make signoff from an empty build on 6a6f2c1 (RTL before the limit hold, trunk rule of cd7a81b): synthesis to global route, stopped at the start of detailed route when the RTL changed",2,95924,119459,261.36 x 196.02,65,-135.75,-147.8,0.0,-87.2,0,"not run (stopped at the start of detailed route); hold -87.22 ps is shift at FF, -21.85 ps gen4, -34.16 ps gen3",runs/020_shift_hold_at_route.rst
+21,2026-12-29,989e91e,"make grt FLOW_THREADS=12 from an empty build on 989e91e (limit hold with its own ring copy, flush handshake reset mend, credit count reset): synthesis to global route, stopped by the stage on 5 gcells of overflow after its hold buffers",2,97616,124417,261.36 x 196.02,65,-180.26,not reported,not reported,-96.2 before the stage's hold repair,5 gcells over by one track,"not run (no database written after global route)",runs/021_overflow_at_clock_mux.rst

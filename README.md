@@ -34,7 +34,7 @@ Every miss stands in `signoff/pending` with its figure. Each figure below names 
 | Protocol models | no error, under 5 minutes each | message model with the limit hold 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s (`make model`, four threads, on d2642e4); at two threads beside other work the message model took 378 s (the rule that discards every header at the limit loses a frame of an answering ring after 14 states, and a frame buffer of 5 or 6 entries leaves the link closed behind a stopped ring); before the hold 3,301,132 states in 222 s on three threads; pipeline model 598,145 states | rumur on two threads with the committed constants of `model/murphi/messages.m`; `make model MODEL_THREADS=3` on 2029faa |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns, 36 s); the synthesis netlist of d2642e4 (the RTL of 1e0c169) failed (axi_bready unknown from 25.27 ns, cl_valid from 29.0 ns) | `scripts/xcheck.sh` and `scripts/xcheck.sh --netlist` on the synthesis netlist, in CI and `make signoff`; netlist figures on d9a4ab3 |
 | Beat to open-line store | within 7 cycles | at most 7 cycles (6 without a configuration access), held by an assertion in `rse_arrival`; the forward run sends the case of review row T2 | `signoff --only bench` on a1ba530 |
-| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial), -146.8 ps (TNS -148.5 ns) with the stage's last repair of 1363ed9, and the same in run 18 (e9439ac) | run 16; run 17; d185d2d by trial; run 18 |
+| Setup at SS, gen4 | slack 0 at sign-off (about -50 ps at placement) | run 16: met in sign-off's timing of the final layout (+0.2 ps); -94.9 ps (TNS -27.1 ns) on the routed database before the ECO, -65.7 ps on the ECO's new routes, met after 92 threshold voltage swaps; -63.6 ps at global route; -46.0 ps at placement. Run 17 (b06d165): -51.2 ps at placement, -96.4 ps after the tree's repair, -231.1 ps (TNS -417.9 ns) at global route, then stopped. d185d2d: -35.9 ps at placement, -49.0 ps after the tree's repair, -315.8 ps (TNS -309.8 ns) at global route (trial), -146.8 ps (TNS -148.5 ns) with the stage's last repair of 1363ed9, and the same in run 18 (e9439ac). Run 21 (989e91e, the limit hold and the reset mend): -43.24 ps (TNS -0.55 ns) at placement, -84.23 ps after the tree's repair, -180.26 ps at global route after its hold buffers, worst at clock gate enables, where the stage stopped on overflow | run 16; run 17; d185d2d by trial; run 18; run 21 |
 | Setup at SS, gen3 | slack 0 | met on the final layout | run 16 |
 | Hold at FF | slack 0 | -7.1 ps in gen4, gen3 and shift at `u_store.u_drain.returning[48]` to the SI pin of `u_store.release_select[48]`, 40 endpoints in gen4 (82.2 ps in all), 33 in gen3 and in shift, on the final layout; met at SS and TT; 4,451 hold buffers in gen4 and 2,158 in shift at the tree stage, then the ECO's repairs in gen4 and shift (360 and 182 new cells) before its second route | run 16 |
 | Shift mode | slack 0 | setup met; hold -7.1 ps at FF, met at SS and TT | run 16 |
@@ -98,7 +98,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 ## Open items
 
 - Run 16 is the first `make signoff` seen to its end from an empty build on one commit (273ae2c). Runs 13 to 15 each fell short of that: run 13's machine was replaced before its verdict, run 14 stopped in the ECO, and run 15 began at the tree stage with its checkout moved after the route stage.
-- No whole run has reached its verdict on the changed RTL. Run 17 was stopped in detailed route (51,199 markers after the first pass, against 37,438 in run 16), run 18 in its ninth pass (484 markers, 480 Rect Only on M4 and M5 at the trunk's double-width wires, fixed by cd7a81b's rule in a trial on its global routes), and run 20 after global route, when the limit hold changed the RTL. The RTL with the limit hold and the flush handshake's reset mend has been placed and globally routed by trial only (run 21), so the new grid's IR drop, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a routed layout.
+- No whole run has reached its verdict on the changed RTL. Run 17 was stopped in detailed route (51,199 markers after the first pass, against 37,438 in run 16), run 18 in its ninth pass (484 markers, 480 Rect Only on M4 and M5 at the trunk's double-width wires, fixed by cd7a81b's rule in a trial on its global routes), and run 20 after global route, when the limit hold changed the RTL. The RTL with the limit hold and the flush handshake's reset mend has been through global route by trial only (run 21), which stopped on five gcells of overflow at the clock mux after its 3,693 hold buffers, with gen4 at -180.26 ps at the clock gates' enables. So the new grid's IR drop, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a routed layout.
 - Global route misses gen4 setup by about 300 ps on d185d2d (trial). The line limit's per-ring state and its broadcast values need 24% more global-route wire than run 16 on the fixed outline, the trunk's taps differ by up to about 60 ps on global-route wires, and the global-route stage reported after a second route without repairing the nets that it loaded (repaired since 1363ed9: -146.8 ps on the trial of d185d2d). The first two need their own changes, judged at global route, before the next whole run.
 - A repair stage with new cells on the routed database (hold cells at FF endpoints, `repair_design` on the slew misses, an incremental route of only the touched nets) was tried and is not in the flow: on run 16's database it chose 7 hold cells and 2 buffers, and its detailed route of 18 nets used far more than 14 GB, the limit it was tried under, and was stopped before it ended.
 - The ECO takes the wires off every signal net after its repairs and routes the whole design again with the route stage's script (run 14's reroute of only the touched nets ran out of memory and stopped twice on DRT-1231), then repairs gen4 setup on the new routes by threshold voltage swaps alone. Hold and slew on the new routes are not repaired again, and the 10 ps setup margin of the repairs does not hold on the new wires (-65.7 ps in run 16, -59.0 ps in run 15, both cleared by the swaps).
@@ -115,4 +115,4 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 - The message model with the limit hold is cut down to run within its 300 s (237 s in `make model` on d2642e4): it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
 - The bench runs take close to the 40 s that sign-off advises for gatesim and mutants (42 s at `-j 8` on 17bbc5f, 38.7 s at `-j 2` on the limit run's extension in 067c804), because every hold that a case waits out costs 4,196 ns of simulated time.
 - Mutants that survive on 067c804 (28 of 30 and 18 of 20 caught), and why no test at the ports catches them. Four survivors of 17bbc5f in the store (a grant that keeps its claim's tail, the shadow room's reset inverted, a ring's shadow cleared in every cycle, a first entry counted beside a free cached descriptor) are caught by the limit run, which now bounds the port wait to 100 cycles in its sections without a hold. The aligner's byte enable 32 of the next line stuck at 1 (`rse_aligner.sv:94`): `make proof` shows that the change reaches no flop but byte 32 of the open lines, the line queue and the line output (`formal/cone.py`), and that byte 32 of a line piece then differs only outside the piece's range, from a reset with the pipeline empty, for beats of at most 16 bytes at consecutive frame offsets (`formal/merge.sby`, abc pdr); a byte outside a piece's range gets no strobe, and the interface leaves such lanes undefined. `tables_ready` stuck at 1 in `rse_arrival`: `tl_ready` rises one cycle earlier after a core reset, in the cycle after the list manager first counts its free lines, which the interface allows (at most 300 cycles); no configuration access arrives earlier, since the register file sends one two cycles after initialization at the earliest. `!in_write` in the write crossing's flush: `make proof` (`formal/write_fifo.sby`) shows that no write is half taken once the flush has settled, given that the drain presents the upper beat of a two-beat write in the cycle after the lower one is taken. The streaming term of `head_new` in `rse_ingress`: a configuration access then goes only from an empty skid buffer, so under unbroken traffic it waits for a gap; the interface bounds neither the wait nor the packets that pass, and the forward run's `config_write_packets` rises from 69 to 201 (the rest of the stream) and passes.
-- CI took 2,159 s (36 min) on a clean clone of 9fd3a2a with an empty HOME, beside a layout trial of up to 12 threads (run 21): the function checks 1,045 s, synthesis to placement 1,668 s, then stitching and the chain, scan and bad-input checks to the end; 16 steps passed and the chain check was open on the planned size. CI of 6a6f2c1 on this machine passed in 1,124 s. CI of 1e0c169 took 3,049 s and failed at the chain check, on a placed utilization of 68.2% that `signoff/pending` did not list. Placement and the early run set CI's length against its 20-minute aim.
+- CI took 1,978 s (33 min) on a clean clone of e7f08f9 with an empty HOME, with the machine otherwise quiet but for run 21's global route (one to two threads), and 2,159 s on 9fd3a2a beside run 21's placement and tree (up to 12 threads): the function checks 1,045 s, synthesis to placement 1,668 s, then stitching and the chain, scan and bad-input checks to the end; 16 steps passed and the chain check was open on the planned size. CI of 6a6f2c1 on this machine passed in 1,124 s. CI of 1e0c169 took 3,049 s and failed at the chain check, on a placed utilization of 68.2% that `signoff/pending` did not list. Placement and the early run set CI's length against its 20-minute aim.
