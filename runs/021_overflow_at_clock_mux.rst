@@ -51,7 +51,7 @@ Every one of the five gcells lies between 115.7 and 119.7 um east and 100.3 and 
          net:net12882 net:net11013 net:_091441__part29 net:_091459__part27 net:clock_trunk_root_net
    comment: capacity:10 usage:11 overflow:1
 
-The nets there are the clk_g4 and clk_g3 root buffers, the gated clk_g4 (``u_clock_mux.g4_gated``), the trunk's root net and the open-line bank rings that run from the arrival unit to the store. A clk_g4 or clk_g3 root buffer's net passes all five gcells and the trunk's root net four of them, and the trunk's rule doubles the spacing of its nets on M4 to M7. The first route had no overflow. The 3,693 hold buffers and their legalization added the demand that the second route could not place. Run 20's route after its hold buffers had none, with 1,692 fewer synthesized cells and 54,403 um less wire in its first route.
+The nets there are the clk_g4 and clk_g3 root buffers, the gated clk_g4 (``u_clock_mux.g4_gated``), the trunk's root net and the open-line bank rings that run from the arrival unit to the store. A clk_g4 or clk_g3 root buffer's net passes all five gcells and the trunk's root net four of them, and the trunk's rule doubles the spacing of its nets on M4 to M7. A window of 7.5 um by 4.5 um around the spot holds 149 cells of the tree-stage database, among them the clock mux's two clock gates, its OR and test mux and 18 of its asynchronous-reset control flops, so the mux's own cells and the clock nets that leave them crowd one row band. The first route had no overflow. The 3,693 hold buffers and their legalization added the demand that the second route could not place. Run 20's route after its hold buffers had none, with 1,692 fewer synthesized cells and 54,403 um less wire in its first route.
 
 Setup
 -----
