@@ -53,6 +53,35 @@ Every one of the five gcells lies between 115.7 and 119.7 um east and 100.3 and 
 
 The nets there are the clk_g4 and clk_g3 root buffers, the gated clk_g4 (``u_clock_mux.g4_gated``), the trunk's root net and the open-line bank rings that run from the arrival unit to the store. A clk_g4 or clk_g3 root buffer's net passes all five gcells and the trunk's root net four of them, and the trunk's rule doubles the spacing of its nets on M4 to M7. A window of 7.5 um by 4.5 um around the spot holds 149 cells of the tree-stage database, among them the clock mux's two clock gates, its OR and test mux and 18 of its asynchronous-reset control flops, so the mux's own cells and the clock nets that leave them crowd one row band. The first route had no overflow. The 3,693 hold buffers and their legalization added the demand that the second route could not place. Run 20's route after its hold buffers had none, with 1,692 fewer synthesized cells and 54,403 um less wire in its first route.
 
+Trial with the mux group spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage places the clock mux's clk_core path and control flops as one group 6 um wide just west of the trunk's root. A trial on branch ``mux-spread`` (not merged) set the group's width to 12 um and ran the stages from the tree onwards again on run 21's placement. Tree, stitching and the checks that CI runs on the stitched database behaved as on 9fd3a2a (chains open on 114,133 cells, scan shift of 8 chains in 4,822 cycles, both bad inputs failing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Group 6 um (run 21)
+     - Group 12 um (trial)
+   * - after the tree's repair
+     - -84.23 ps, 4,152 hold buffers in gen4
+     - -83.56 ps, 4,162
+   * - first global route
+     - no overflow after 19 extra iterations, 1,592,374 um
+     - no overflow after 15, 1,577,288 um
+   * - after its setup repair
+     - -211.38 ps
+     - -166.01 ps
+   * - hold repair
+     - 3,693 buffers, met
+     - 595 buffers, stopped at -46.08 ps (``u_store.u_lists.g_bank[0]`` macro ``addr_in[2]``)
+   * - route after the hold buffers
+     - 5 gcells over by one track
+     - 4 gcells over by one track
+
+The four gcells of the trial lie in the same band (114.6 to 118.6 um east, 100.9 to 101.5 um north), and each holds the clk_g3 root buffer's net and ``u_arrival.u_open_lines.bank_ring[6]``. Spreading the mux's cells did not clear the band, so its demand comes from the nets that cross it horizontally rather than from the pins of the group alone. The trial's stage was stopped when this session ended.
+
 Setup
 -----
 
