@@ -80,7 +80,7 @@ The tree stage places the clock mux's clk_core path and control flops as one gro
      - 5 gcells over by one track
      - 4 gcells over by one track
 
-The four gcells of the trial lie in the same band (114.6 to 118.6 um east, 100.9 to 101.5 um north), and each holds the clk_g3 root buffer's net and ``u_arrival.u_open_lines.bank_ring[6]``. Spreading the mux's cells did not clear the band, so its demand comes from the nets that cross it horizontally rather than from the pins of the group alone. The trial's stage was stopped when this session ended.
+The four gcells of the trial lie in the same band (114.6 to 118.6 um east, 100.9 to 101.5 um north), and each holds the clk_g3 root buffer's net and ``u_arrival.u_open_lines.bank_ring[6]``. Spreading the mux's cells did not clear the band, so its demand comes from the nets that cross it horizontally rather than from the pins of the group alone. The trial's stage was stopped during its last repairs, before the final route.
 
 Setup
 -----
