@@ -47,7 +47,32 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $route_setup_passes -skip_last_gasp
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
+
+# The incremental route has no rip-up iterations of its own. On 989e91e it
+# left five gcells over by one track beside the clock mux after this repair,
+# where the full route before it had none. It may end congested here; the
+# router keeps the report name of its last full route, so both names are
+# read, and a missing report counts as congestion. A congested incremental
+# route is followed by a full route with its iterations, which fails the
+# stage on GRT-0116 if overflow remains.
+file delete -force $out_dir/congestion_repaired.rpt $out_dir/congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
+set incremental_overflow 1
+foreach report {congestion_repaired.rpt congestion_final.rpt} {
+  if {[file exists $out_dir/$report]} {
+    set incremental_overflow [expr {[file size $out_dir/$report] > 0}]
+    if {$incremental_overflow} {
+      file copy -force $out_dir/$report $out_dir/congestion_incremental.rpt
+      break
+    }
+  }
+}
+if {$incremental_overflow} {
+  puts "global_route: the incremental route is congested or unreported; routing every net again"
+  global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion_final.rpt
+} else {
+  puts "global_route: the incremental route has no overflow"
+}
 
 check_placement -verbose
 
