@@ -2,8 +2,9 @@
 # extracted parasitics of the new routes is repaired by threshold voltage swaps
 # alone. The kit's L, R and SL cells of one function and size have the same
 # outline and pins and differ only in their implant layers, so a swap keeps
-# every wire and nothing is routed again. SLVT cells, which the other stages
-# do not use, are allowed here, within slvt_share_max percent of the cells.
+# every wire and nothing is routed again. SLVT cells, which the repairs from
+# the tree onwards also use, are allowed here, and the share of every SLVT
+# cell in the design must stay within slvt_share_max percent of the cells.
 # Hold is reported after the swaps in gen4; the final stage times every mode.
 # This session only chooses the swaps and lists them in swaps.txt: in it the
 # repair takes the wires off the nets of every swapped cell (run 15 wrote

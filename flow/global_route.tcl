@@ -9,8 +9,10 @@ set ::clock_tree_built 1
 read_constraints constraints/gen4.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+# SLVT cells are allowed in the repairs, as in flow/repair.tcl
 set_dont_use $dont_use_cells
 unset_dont_use $hold_buffers
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
