@@ -90,9 +90,27 @@ The hold buffers of the stage were chosen on placement parasitics, with the glob
 Detailed route
 --------------
 
-Detailed route began at 00:07 UTC on 2026-12-30 at 14 threads, on the global route above. The first pass had 11,355 markers at 30% of its progress. The passes after it are added to this record as they end.
+Detailed route began at 00:07 UTC on 2026-12-30 at 14 threads, on the global route above. Pin access took about 14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 22
+     - Run 18 (e9439ac)
+   * - first
+     - 50,914 markers, 46 min
+     - 54,266, 22 min
+   * - second
+     - 7,657 markers, 59 min
+     - 9,517, 27 min
+   * - third
+     - running at this record (02:08)
+     - 7,930, 18 min
+
+The machine's memory was close to full through both passes: 43 to 45 GB of 47 GB used, and up to 3 GB of swap. Each pass took about twice as long as in run 18.
 
 What was not done
 -----------------
 
-At this record the run is in detailed route. The ECO, the final database, the views, the sign-off command and the own checks on a final layout have not run. No figure of a routed or final layout of the present RTL is known yet.
+At this record the run is in the third pass of detailed route. The ECO, the final database, the views, the sign-off command and the own checks on a final layout have not run. No figure of a routed or final layout of the present RTL is known yet.

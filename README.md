@@ -4,7 +4,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Run 22 at global route (37f6950): line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/global_route_022.png)
 
-The design is not signed off. Run 22 (`runs/022_slvt_repairs_and_full_reroute.rst`, `make signoff` on 37f6950) is the whole run of the present RTL: the line limit's claim and hold, the four-state reset mend, the AXI channel slices and the own clk_core trunk. It has passed global route, and its later stages are listed in its record. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the last `make signoff` seen to its verdict, on the RTL before those changes: `SIGNOFF FAIL` (24 passed; slack and electrical open). Its figures stand below only where no routed layout of the present RTL has measured the target, and they are marked so.
+The design is not signed off. Run 22 (`runs/022_slvt_repairs_and_full_reroute.rst`, `make signoff` on 37f6950) is the whole run of the present RTL: the line limit's claim and hold, the four-state reset mend, the AXI channel slices and the own clk_core trunk. It has passed global route and two passes of detailed route (7,657 markers after the second), and its record lists the stages that it has not reached. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the last `make signoff` seen to its verdict, on the RTL before those changes: `SIGNOFF FAIL` (24 passed; slack and electrical open). Its figures stand below only where no routed layout of the present RTL has measured the target, and they are marked so.
 
 ## Targets and results
 
