@@ -80,7 +80,7 @@
       "+test=credits",
       "+test=limit",
       "+test=forward",
-      "+test=resets",
+      "+test=resets +clock_first_ns=40 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_lengths",
       "+test=rate",
       "+test=registers",

@@ -70,8 +70,8 @@ module rse_descriptors (
     fill_ring_copy <= dl_data[101:96];
   end
 
-  // the copy equals the fill register's ring whenever a fill is held
-  assert property (@(posedge clk) !fill_valid || fill_ring_copy == fill_ring);
+  // out of reset, the copy equals the fill register's ring whenever a fill is held
+  assert property (@(posedge clk) disable iff (rst) !fill_valid || fill_ring_copy == fill_ring);
 
   // slot state
   always_ff @(posedge clk) begin

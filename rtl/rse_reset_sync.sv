@@ -34,6 +34,6 @@ module rse_reset_sync #(
   assign port_rst = !port_released;
 
   // the port copy never differs from the last stage
-  assert property (@(posedge clk) port_released == released[STAGES-1]);
+  assert property (@(posedge clk) disable iff (!rst_n) port_released == released[STAGES-1]);
 
 endmodule

@@ -461,12 +461,18 @@ module murrelet_rse_tb;
     int fd;
     int seed;
     int line_number;
+    real clock_first_ns;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     void'($value$plusargs("period_ns=%f", g4_period_ns));
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
+    // +clock_first_ns=N is a power-up: the four resets fall before the first clock edge, as
+    // with reset pins held low while the supply ramps, and clk_rst_n rises N ns before the
+    // other three, so that clk_core runs while the core domain is still in reset
+    if (!$value$plusargs("clock_first_ns=%f", clock_first_ns))
+      clock_first_ns = 0.0;
     path = {"tests/cases/", test, ".txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -477,13 +483,18 @@ module murrelet_rse_tb;
     note($sformatf("case %s, clk_g4 period %0.3f ns", path, g4_period_ns));
 
     // power-on reset with a real falling edge on every reset input
-    #1.003;
+    if (clock_first_ns > 0.0)
+      #0.003;
+    else
+      #1.003;
     clk_rst_n = 1'b0;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     presetn = 1'b0;
     #100;
     clk_rst_n = 1'b1;
+    if (clock_first_ns > 0.0)
+      #(clock_first_ns);
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
     presetn = 1'b1;
