@@ -19,10 +19,12 @@ foreach lib $macro_libs {
   read_liberty -lib $lib
 }
 
-read_slang --top $design -G OPEN_LINES=$open_lines {*}$rtl_files
+read_slang --ignore-assertions --top $design -G OPEN_LINES=$open_lines {*}$rtl_files
 hierarchy -check -top $design
 
-# assertions are for simulation
+# assertions are for simulation: read_slang leaves them out, so that an edit of one
+# never changes the netlist (elaborating them and then removing them changes the
+# order of what remains, and with it abc's mapping)
 chformal -remove
 delete t:\$print
 
