@@ -110,7 +110,9 @@ Detailed route began at 00:07 UTC on 2026-12-30 at 14 threads, on the global rou
 
 The machine's memory was close to full through both passes: 43 to 45 GB of 47 GB used, and up to 3 GB of swap. Each pass took about twice as long as in run 18.
 
+The run was stopped at 02:10, in the third pass, before any database of detailed route was written. Detailed route was started again at 03:48 UTC at 12 threads (``make route``, in a checkout of 1883ba4, whose later commits changed no flow input) on the same global route. Pin access took 9 minutes, and the first pass reached 60% of its work in 28 minutes, no faster than at 14 threads. It was stopped at 04:31, in the first pass, because c7f195f changed two assertions of the RTL and 10ac412 the synthesis script, so a layout of 37f6950's netlist could no longer be signed off for the present RTL (run 23).
+
 What was not done
 -----------------
 
-At this record the run is in the third pass of detailed route. The ECO, the final database, the views, the sign-off command and the own checks on a final layout have not run. No figure of a routed or final layout of the present RTL is known yet.
+Run 22 ended in detailed route. The ECO, the final database, the views, the sign-off command and the own checks on a final layout were not run, and no figure of a routed or final layout of this RTL is known.

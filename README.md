@@ -12,12 +12,12 @@ Each figure names the run or commit that gave it. The runs are recorded in `runs
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Function | every bench run passes | 12 of 12 runs (19 items), among them `backlog_reset_limit`: one ring of 1,500 back-to-back 13-byte frames at the reset line limit of 128, every frame written and nothing discarded | `signoff --only lock,design,bench,coverage,mutants -j 8` on 067c804 |
+| Function | every bench run passes | 12 of 12 runs (19 items), among them `backlog_reset_limit`: one ring of 1,500 back-to-back 13-byte frames at the reset line limit of 128, every frame written and nothing discarded, and `resets`, which starts every flop at a random value and releases `clk_rst_n` 40 ns before the other resets | `signoff --only lock,design,bench,coverage,mutants -j 3` on c7f195f |
 | Throughput | at most 17 cycles per 256-byte packet | 17.0 (`bench_packet_cycles`), also with 100 ns B latency and credits | 54cf9f3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%); the survivors are under Open items | 067c804 |
-| Coverage | 90% of lines and branches | 99.4% of lines (1,707 of 1,717), 99.0% of branches (718 of 725), nothing excluded | 067c804, and in CI |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%) and 18 of 20 (90%); the survivors are under Open items | c7f195f |
+| Coverage | 90% of lines and branches | 99.8% of lines (1,713 of 1,717), 99.3% of branches (720 of 725), nothing excluded | c7f195f, and in CI |
 | Protocol models | no error, under 5 minutes each | message model 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s | `make model` on d2642e4 |
-| No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns) | `make xcheck` on d9a4ab3, in CI and `make signoff` |
+| No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns) | `scripts/xcheck.sh` on c7f195f, and `--netlist` on the synthesis netlist of 10ac412 (run 23); in CI and `make signoff` |
 | Beat to open-line store | within 7 cycles | at most 7 cycles, held by an assertion in `rse_arrival` | every bench run |
 | Setup at SS, gen4 | slack 0 | -33.21 ps after the tree stage's repair, -154.00 ps (TNS -74.14 ns) at the end of global route, before the ECO; run 16 (older RTL): met on its final layout | run 22 |
 | Setup at SS, gen3 | slack 0 | met at global route | run 22 |
