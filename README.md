@@ -78,7 +78,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, which run with jemalloc where it is installed (package `libjemalloc2`) and peaked at 45.6 to 49.0 GB at 14 threads (run 16, run 18 and the route trial in run 18's record). In run 22 at 12 threads the tree stage's three repairs took 1,049 s, 239 s and 317 s, and global route with its repairs 5,731 s. Run 16's detailed routes took 50 and 47 minutes at 14 threads, and its sign-off command 53 minutes at `-j 13`.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. CI of 065090e passed on this machine in 2,923 s, and a clean clone of e7f08f9 with an empty HOME ran it in 1,978 s, with the machine otherwise quiet but for a global route of one to two threads: 16 steps passed and the chain check was open on the planned size. Placement and the early run set CI's length, which misses its 20-minute aim.
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of d5591c3 with an empty HOME ran it in 2,248 s beside run 23's placement, tree and repairs (12 threads): 16 steps passed and the chain check was open on the planned size. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
 
 ## Open items
 
