@@ -265,7 +265,8 @@ def check_scan(block, settings, off_chain):
     for name, master in sorted(off_chain.items()):
         if name not in found:
             fail("off_chain", f"listed off-chain flop {name} is not in the design")
-        elif found[name] != master:
+        # the setup repairs may swap a flop's threshold voltage (_L, _R, _SL), not its function
+        elif found[name].split("_ASAP7")[0] != master.split("_ASAP7")[0]:
             fail("off_chain", f"listed off-chain flop {name} is {found[name]}, not {master}")
     if scan_flops == 0:
         fail("scan_swap", "no scan flops in the design")
