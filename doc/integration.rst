@@ -287,7 +287,7 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
    * - Item
      - State on run 16's layout
    * - setup and hold (``slack``)
-     - hold at FF -7.1 ps in gen4, gen3 and shift, 40 endpoints in gen4; setup met. The present RTL has not been timed on a final layout: at the end of global route in run 22, gen4 setup is -154.00 ps and hold -80.16 ps in shift on estimates, before the ECO
+     - hold at FF -7.1 ps in gen4, gen3 and shift, 40 endpoints in gen4; setup met. The present RTL has not been timed on a final layout: at the end of global route in run 23, gen4 setup is -188.52 ps and hold -15.88 ps in shift on estimates, before the ECO
    * - slew (``electrical``)
      - over 0.32 ns at 37 pins at SS, at most 0.384 ns
    * - IR drop (``ir``)
@@ -297,7 +297,7 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
    * - port timing with the partner (``port_timing_partner``)
      - see Port budgets and partner clocks
    * - planned size (``layout``)
-     - 109,351 cells in run 16's final netlist, under the planned 110,000; the present RTL has 123,492 cells at global route in run 22, over it
+     - 109,351 cells in run 16's final netlist, under the planned 110,000; the present RTL has 122,698 cells at global route in run 23, over it
 
 Software rules
 --------------
@@ -307,7 +307,7 @@ The line limits of all rings that may run out of buffers together must leave the
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. With both at 1, scan_clk clocks every domain and eight chains shift from ``scan_in`` to ``scan_out``: chains 0 to 5 in the clk_core domain, chain 6 in clk_host and chain 7 in pclk. The reset synchronizers, the clock mux's control flops and the three flops of the write crossing's flush handshake that ``clk_rst_n`` clears are not on the chains. The longest chain holds 4,622 flops (the stitched database that run 22 uses) and shifts in 46.2 us at the scan_clk period.
+``test_mode`` and ``scan_en`` are 0 in functional operation. With both at 1, scan_clk clocks every domain and eight chains shift from ``scan_in`` to ``scan_out``: chains 0 to 5 in the clk_core domain, chain 6 in clk_host and chain 7 in pclk. The reset synchronizers, the clock mux's control flops and the three flops of the write crossing's flush handshake that ``clk_rst_n`` clears are not on the chains. The longest chain holds 4,614 flops (run 23's stitched database) and shifts in 46.1 us at the scan_clk period.
 
 Hand-off views
 --------------

@@ -38,3 +38,57 @@ Stages
      - 194 s and 262 s
      - 1,786 and 12 hold buffers
      - 1,739 and 12
+   * - first global route
+     -
+     - no overflow (GRT-0096 total 0), 1,583,292 um
+     - no overflow, 1,588,604 um
+   * - repairs on its parasitics
+     -
+     - 518 slew buffers; setup -202.17 ps before, -124.49 ps after (826 resizes, 819 threshold voltage); 1,754 hold buffers
+     - 507 slew buffers; -241.15 ps before, -116.91 ps after; 2,725 hold buffers
+   * - full route after the hold buffers, and its repairs
+     -
+     - 214 slew buffers; setup -189.06 ps before, -65.45 ps after (1,054 resizes, 1,038 threshold voltage)
+     - 319 slew buffers; -233.64 ps before, -106.46 ps after
+   * - last route
+     -
+     - the incremental route was congested, so every net was routed again; that route ended without GRT-0116
+     - the same
+   * - stage total
+     - 5,858 s, 6.3 GB
+     - 122,698 cells (2.0% SLVT); placed utilization 69.3%
+     - 123,492 cells (1.6% SLVT); 68.8%
+
+.. figure:: global_route_023.png
+
+   Run 23 at global route: line macros along the north edge, arrival logic (blue), store (green), write crossing and AXI writer (orange), registers (purple), clock mux (red).
+
+The last full route's congestion report lists two horizontal gcell edges over capacity by one track, at 116.85 to 117.99 um east and 100.89 to 101.46 um north, beside the clock mux. Both carry ``clk_g3_buffered20001`` and ``clock_trunk_root_net``. Run 22 had three such edges in the same band.
+
+The floorplan check (``scripts/check_floorplan.py``) on this database fails planned_cells (122,698 cells against 110,000) and utilization (69.3% against 54 to 68%), which the ``layout`` row of ``signoff/pending`` lists. It also failed off_chain: the setup repair had made ``u_core_reset_sync.released[2]`` an SLVT flop, and the check compared the whole master name. c0b6eb0 compares the cell's function instead, and the check still fails off_chain when the listed function is wrong.
+
+Timing at the end of global route
+---------------------------------
+
+From the stage's report on the parasitics of the last full route. No repair follows that route, so the stage ends 123 ps behind its last repair (-65.45 ps); run 22 ended 48 ps behind (-106.46 to -154.00 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold
+   * - gen4
+     - -188.52 ps (TNS -29.15 ns), worst ``ring_disable_ring[5]`` to ``ring_uncovered[456]``, then the enable of ``_159390_`` (-169.51 ps) and ``u_store.shadow_room[18]`` (-162.08 ps)
+     - -7.04 ps
+   * - gen3
+     - met
+     - -7.07 ps
+   * - shift
+     - met
+     - -15.88 ps
+
+Detailed route
+--------------
+
+Detailed route began at 07:17 UTC at 12 threads on the global route above.
