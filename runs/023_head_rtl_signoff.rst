@@ -88,7 +88,43 @@ From the stage's report on the parasitics of the last full route. No repair foll
      - met
      - -15.88 ps
 
+Repairs after the last full route (trial)
+-----------------------------------------
+
+The worst path at the end of the stage passes ``_137060_`` (AND3x1), whose net after the last full route carries 35 fF with a 462 ps slew, and the BUFx2 behind it takes 266 ps. The stage repairs slew and setup only before that route. A trial in a session of its own (3 threads, beside detailed route) read the stage's database, routed every net again with 30 iterations, repaired on those routes as the stage does after its second route, and ended with an incremental route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - gen4 setup on global-route parasitics
+   * - full route (ended with one gcell edge over by one track, at 120.27 um east, 100.89 um north)
+     - -118.54 ps (TNS -18.57 ns), 74 slew violations
+   * - ``repair_design``: 118 buffers in 74 nets, 4 resizes
+     - -90.06 ps
+   * - ``repair_timing -setup``: 585 resizes, 566 of them threshold voltage
+     - -25.89 ps (TNS -1.45 ns), worst ``ring_lines[521]`` to the enable of ``_159438__part1``
+   * - incremental route after the repairs
+     - -25.89 ps (TNS -1.44 ns); its report lists one gcell edge over by one track in the same band
+
+The trial's full route is not the stage's (another thread count), and its own figure for it is -118.54 ps, not -188.52 ps. Repairs after the last route would take the stage's end near its last repair, but the incremental route that follows them is again congested beside the clock mux, so the stage would still end on a route without repairs unless the band is relieved. The ECO repairs slew and setup on the routed database's extracted parasitics. Run 23 keeps the stage as it is, since a change to it would route the run again.
+
 Detailed route
 --------------
 
-Detailed route began at 07:17 UTC at 12 threads on the global route above.
+Detailed route began at 07:17 UTC at 12 threads on the global route above. Pin access took 9 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 23
+     - Run 22 (14 threads)
+   * - first
+     - 51,928 markers, 51 min, up to 41 GB
+     - 50,914, 46 min
+
+What is still to come
+---------------------
+
+At this record the run is in the second pass of detailed route. The ECO, the final database, the views, the sign-off command, the own checks on a final layout and the hand-off have not run. In a later checkout of a commit that changes no flow input, with ``build/`` holding this run's stages, ``make signoff`` begins at the first stage that did not finish.
