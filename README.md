@@ -83,7 +83,7 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 ## Open items
 
 - No `make signoff` of the present RTL has reached its verdict. Run 23 passed global route and is in detailed route; its ECO, final database, views, sign-off command and own checks on a final layout are to come, and its record lists every stage that it has not reached. So the IR drop of the present grid, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a final layout.
-- Setup in gen4 misses by 188.52 ps at the end of global route (run 23). The worst paths run from `ring_disable_ring` to `ring_uncovered`, to clock gate enables and to the store's shadow room. The stage's last repair reached -65.45 ps, but its incremental route was congested and the full route that followed moved the wires with no repair after it (run 22: -106.46 ps, then -154.00 ps). Most failing endpoints after the tree stage are enables of the clock gates that the tree splits per location: the held entry's load (721 flops, behind the late take) and the frame buffer's write (521 flops). Each gate's clock pin is about 50 ps ahead of its flops, and the enables cross the die on buffer trees. SLVT cells in the repairs (37f6950) took the tree stage from -84.23 ps to -33.21 ps (run 22); run 23 gives -31.65 ps there. The ECO repairs setup on the routed parasitics and swaps threshold voltages on its new routes.
+- Setup in gen4 misses by 188.52 ps at the end of global route (run 23). The worst paths run from `ring_disable_ring` to `ring_uncovered`, to clock gate enables and to the store's shadow room. The stage's last repair reached -65.45 ps, but its incremental route was congested and the full route that followed moved the wires with no repair after it (run 22: -106.46 ps, then -154.00 ps). A trial of the same repairs after that route gave -25.89 ps on its routes, and the incremental route after them was congested again in the same band (run 23's record). Most failing endpoints after the tree stage are enables of the clock gates that the tree splits per location: the held entry's load (721 flops, behind the late take) and the frame buffer's write (521 flops). Each gate's clock pin is about 50 ps ahead of its flops, and the enables cross the die on buffer trees. SLVT cells in the repairs (37f6950) took the tree stage from -84.23 ps to -33.21 ps (run 22); run 23 gives -31.65 ps there. The ECO repairs setup on the routed parasitics and swaps threshold voltages on its new routes.
 - Global route's last full route ended without the router's overflow error, but its report lists two horizontal gcell edges over by one track beside the clock mux. Each carries clk_g3's root net and the clk_core trunk's root net (run 23; three such edges in run 22). The incremental route before it was congested too, and the flow then routed every net again.
 - Hold on global-route estimates misses by up to 15.88 ps in shift (run 23; run 22: 80.16 ps). The ECO repairs hold in gen4 and shift on extracted parasitics before its route of the whole design. Hold and slew on that new route are repaired only by `make eco_swap` (threshold voltage swaps). On run 16's routed database that left hold at FF at -1.22 ps (7 endpoints) and slew over the limit at 13 pins at SS.
 - The planned size is missed: 122,698 cells at global route against 110,000 final cells, and 69.3% placed utilization against the band's top of 68% (run 23). 7,842 of them are the hold buffers of the tree stage and global route.
