@@ -75,7 +75,7 @@ $(FLOW_DIR)/eco_modes.txt: flow-force
 $(eval $(call flow_inputs,eco_swap,$(ECO_SWAP_INPUTS)))
 $(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
 
-.PHONY: synth floorplan grid scan place stitch cts grt route eco eco_swap final views congestion check_floorplan check_floorplan_bad check_constraints_bad flow-force
+.PHONY: synth floorplan grid scan place stitch cts grt route eco eco_swap final views congestion check_floorplan check_floorplan_bad check_constraints_bad check_congestion flow-force
 flow-force:
 
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
@@ -393,3 +393,20 @@ check_constraints_bad: $(FLOW_DIR)/scan/$(DESIGN).odb
 	  || { echo "read_constraints failed for another reason"; tail -5 $(FLOW_DIR)/tests/unmatched_sdc.log; exit 1; }
 	@grep -m1 "constraints of" $(FLOW_DIR)/tests/unmatched_sdc.log
 	@echo "read_constraints failed the unmatched SDC as expected"
+
+# The global route stage's reading of a congestion report: each case of
+# tests/cases/congestion_*.rpt with the verdict that it must get, and an empty
+# report (no overflow)
+CONGESTION_CASES := two_edges:accepted_2_1 nine_edges:congested_9_1 two_tracks:congested_2_2 unparsed:unparsed_1_0
+check_congestion:
+	@mkdir -p $(FLOW_DIR)/tests
+	@: > $(FLOW_DIR)/tests/congestion_empty.rpt
+	@for case in empty:accepted_0_0 $(CONGESTION_CASES); do \
+	  name=$${case%%:*}; expected=$$(echo $${case#*:} | tr _ ' '); \
+	  report=tests/cases/congestion_$$name.rpt; \
+	  [ $$name = empty ] && report=$(FLOW_DIR)/tests/congestion_empty.rpt; \
+	  got=$$($(FLOW_ENV) OUT_DIR=$(FLOW_DIR)/tests CONGESTION_REPORT=$$report \
+	    openroad -no_init -no_splash -threads 1 -exit flow/global_route.tcl 2>&1 | sed -n 's/^verdict //p'); \
+	  if [ "$$got" != "$$expected" ]; then echo "check_congestion: $$name gave '$$got', not '$$expected'"; exit 1; fi; \
+	  echo "check_congestion: $$name: $$got"; \
+	done

@@ -108,6 +108,7 @@ small_lane() {
   step rate_pulse - python3 scripts/rate_pulse.py
   step rate_pulse_bad_input - rate_pulse_bad
   step floorplan_bad_input - make check_floorplan_bad
+  step congestion_bad_input - make check_congestion
 }
 
 # the chains are stitched along the clock tree's leaves, so the chain checks
@@ -146,7 +147,7 @@ wait
 
 # a step that left no verdict has failed
 for name in function xcheck xcheck_bad_input rate_pulse rate_pulse_bad_input floorplan_bad_input \
-    placement early floorplan constraints_bad_input xcheck_netlist stitch chains scan_shift scan_shift_bad_input \
+    congestion_bad_input placement early floorplan constraints_bad_input xcheck_netlist stitch chains scan_shift scan_shift_bad_input \
     clocks_bad_input ports_bad_input; do
   if ! grep -q "^[a-zA-Z]* $name " "$results"; then
     touch "$log_dir/$name.log"
