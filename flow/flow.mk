@@ -9,7 +9,12 @@ ROUTE_THREADS := $(FLOW_THREADS)
 # whose arenas hold less freed memory than glibc's per-thread ones
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 # modes whose timing the ECO stage repairs on the routed database, in turn;
-# shift repairs hold only, which run 12 missed by 0.09 ps after a gen4 ECO
+# shift repairs hold only, which run 12 missed by 0.09 ps after a gen4 ECO.
+# With none (ECO_MODES=), nothing is repaired with new cells, so nothing is
+# routed again: the route stage's wires go straight to the threshold voltage
+# swaps, which saves the second detailed route (about 3.5 h at 12 threads on
+# the machine of runs 23 and 24) and leaves hold and the larger setup misses
+# to those swaps.
 ECO_MODES := gen4 shift
 
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -225,6 +230,11 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	  input=$(@D)/$$mode/$(DESIGN).odb; \
 	done; \
 	mkdir -p $(@D)/route; \
+	if [ -z "$(strip $(ECO_MODES))" ]; then \
+	  echo "eco: no mode repairs, so the route stage's database and wires are kept"; \
+	  cp $$input $(@D)/route/$(DESIGN).odb && cp $(@D)/routed.spef $(@D)/route/routed.spef \
+	    || { rm -f $@; exit 1; }; \
+	else \
 	$(FLOW_ENV) OUT_DIR=$(@D)/route INPUT_DB=$$input \
 	  $(STAGE_TIME) $(@D)/route/time_grt.txt $(OPENROAD_RUN) flow/eco_route.tcl > $(@D)/route/global_route.log 2>&1 \
 	  || { tail -40 $(@D)/route/global_route.log; rm -f $@; exit 1; }; \
@@ -236,6 +246,7 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	$(FLOW_ENV) INPUT_DB=$(@D)/route/$(DESIGN).odb SPEF=$(@D)/route/routed.spef \
 	  $(OPENROAD_RUN) flow/eco_extract.tcl > $(@D)/route/extract.log 2>&1 \
 	  || { tail -40 $(@D)/route/extract.log; rm -f $@; exit 1; }; \
+	fi; \
 	mkdir -p $(@D)/vt; \
 	$(FLOW_ENV) OUT_DIR=$(@D)/vt INPUT_DB=$(@D)/route/$(DESIGN).odb SPEF=$(@D)/route/routed.spef \
 	  $(STAGE_TIME) $(@D)/vt/time.txt $(OPENROAD_RUN) flow/eco_vt.tcl > $(@D)/vt/eco_vt.log 2>&1 \

@@ -124,7 +124,7 @@ Detailed route began at 07:17 UTC at 12 threads on the global route above. Pin a
      - 51,928 markers, 51 min, up to 41 GB
      - 50,914, 46 min
 
-What is still to come
----------------------
+End of the run
+--------------
 
-At this record the run is in the second pass of detailed route. The ECO, the final database, the views, the sign-off command, the own checks on a final layout and the hand-off have not run. In a later checkout of a commit that changes no flow input, with ``build/`` holding this run's stages, ``make signoff`` begins at the first stage that did not finish.
+The run stopped in the second pass of detailed route, and its machine was then replaced by one whose ``/var/cache`` held none of the run's stages, so no routed database of this run exists. The ECO, the final database, the views, the sign-off command, the own checks on a final layout and the hand-off were not run. Run 24 (``runs/024_accepted_overflow.rst``) takes the same RTL and synthesis through the flow again.

@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command) |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire: chosen in `flow/eco_vt.tcl` and made on the routed database in `flow/eco_vt_apply.tcl`), and the final database with GDS, LEF, netlist and SPEF |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire: chosen in `flow/eco_vt.tcl` and made on the routed database in `flow/eco_vt_apply.tcl`; with `ECO_MODES=` nothing is repaired with new cells and nothing is routed again, and the swaps work on the route stage's wires), and the final database with GDS, LEF, netlist and SPEF |
 | `make views` | Liberty for each mode and corner and the SDC as read, beside the final stage's files in `build/flow/views/` |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, abstract LEF, netlist, SPEF of each corner, Liberty and SDC of each mode at SS and FF, the pin table, and a manifest with each file's checksum and origin, every view read back once by the tool that consumes it |
 | `make check_layout` | the floorplan check on the final layout, with the chains and the SLVT share |
