@@ -287,7 +287,7 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
    * - Item
      - State on run 16's layout
    * - setup and hold (``slack``)
-     - hold at FF -7.1 ps in gen4, gen3 and shift, 40 endpoints in gen4; setup met. The present RTL has not been timed on a final layout: at the end of global route in run 23, gen4 setup is -188.52 ps and hold -15.88 ps in shift on estimates, before the ECO
+     - hold at FF -7.1 ps in gen4, gen3 and shift, 40 endpoints in gen4; setup met. The present RTL has not been timed on a final layout: at the end of global route in run 24, gen4 setup is -67.46 ps and hold -63.56 ps in shift on estimates, before the ECO
    * - slew (``electrical``)
      - over 0.32 ns at 37 pins at SS, at most 0.384 ns
    * - IR drop (``ir``)
@@ -297,7 +297,7 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
    * - port timing with the partner (``port_timing_partner``)
      - see Port budgets and partner clocks
    * - planned size (``layout``)
-     - 109,351 cells in run 16's final netlist, under the planned 110,000; the present RTL has 122,698 cells at global route in run 23, over it
+     - 109,351 cells in run 16's final netlist, under the planned 110,000; the present RTL has 122,698 cells at global route in runs 23 and 24, over it
 
 Software rules
 --------------
