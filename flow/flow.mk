@@ -3,8 +3,10 @@ FLOW_DIR := build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS := 8
 # detailed routing's memory grows with its threads (31 GB at 8 in run 6, 40 GB
-# at 10 in run 9, both with glibc's allocator, before the first pass ended)
-ROUTE_THREADS := $(FLOW_THREADS)
+# at 10 in run 9, both with glibc's allocator, before the first pass ended);
+# at 12 threads run 24 reached 49.0 GB in its first pass and was killed for
+# want of memory on a 47 GB machine without swap, so the default is at most 10
+ROUTE_THREADS := $(shell echo $$(( $(FLOW_THREADS) < 10 ? $(FLOW_THREADS) : 10 )))
 # the routing stages run with jemalloc where it is installed (package libjemalloc2),
 # whose arenas hold less freed memory than glibc's per-thread ones
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))

@@ -78,4 +78,6 @@ The floorplan check on this database fails planned_cells (122,698 cells against 
 Detailed route
 --------------
 
-Detailed route began at about 14:30 UTC at 12 threads, with about 39 GB in use during pin access.
+The first detailed route began at about 14:30 UTC at 12 threads (``ROUTE_THREADS=12``). Pin access took 9 minutes. The router's memory rose and fell between about 12 and 42 GB through the first pass, which listed 28,132 violations at 80 and 90% of its workers, after 48 minutes. Near the end of the pass the process reached 49.0 GB and the kernel killed it for want of memory (the machine has 47 GB and had no swap), after 3,761 s. Run 23 had reached 41 GB at the same thread count.
+
+A 16 GB swap file was then added to the machine by hand, outside the project, and ``make signoff`` was started again at 15:56 UTC with ``ROUTE_THREADS=10`` in a checkout of 6b4154d, which changes no input of the stages through detailed route. It began at detailed route, since every earlier stage's inputs were unchanged. The flow's default for ``ROUTE_THREADS`` is now at most 10.

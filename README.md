@@ -76,7 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 24's global route |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, which run with jemalloc where it is installed (package `libjemalloc2`) and peaked at 45.6 to 49.0 GB at 14 threads (run 16, run 18 and the route trial in run 18's record). In run 24 at 12 threads synthesis took 192 s, placement 1,193 s, the tree 332 s, the tree stage's three repairs 867 s, 191 s and 275 s, and global route with its repairs 4,224 s; each stage took about twice run 18's time at the same size, on another machine. Run 23's first pass of detailed route took 51 minutes at 12 threads. Run 16's detailed routes took 50 and 47 minutes at 14 threads, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`) and peaked at 45.6 to 49.0 GB at 14 threads (run 16, run 18 and the route trial in run 18's record). At 12 threads run 24's detailed route reached 49.0 GB in its first pass and was killed for want of memory, on a 47 GB machine without swap, and was started again at 10 threads. In run 24 at 12 threads synthesis took 192 s, placement 1,193 s, the tree 332 s, the tree stage's three repairs 867 s, 191 s and 275 s, and global route with its repairs 4,224 s; each stage took about twice run 18's time at the same size, on another machine. Run 23's first pass of detailed route took 51 minutes at 12 threads. Run 16's detailed routes took 50 and 47 minutes at 14 threads, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
 
 CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
 
