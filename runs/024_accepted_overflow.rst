@@ -81,3 +81,22 @@ Detailed route
 The first detailed route began at about 14:30 UTC at 12 threads (``ROUTE_THREADS=12``). Pin access took 9 minutes. The router's memory rose and fell between about 12 and 42 GB through the first pass, which listed 28,132 violations at 80 and 90% of its workers, after 48 minutes. Near the end of the pass the process reached 49.0 GB and the kernel killed it for want of memory (the machine has 47 GB and had no swap), after 3,761 s. Run 23 had reached 41 GB at the same thread count.
 
 A 16 GB swap file was then added to the machine by hand, outside the project, and ``make signoff`` was started again at 15:56 UTC with ``ROUTE_THREADS=10`` in a checkout of 6b4154d, which changes no input of the stages through detailed route. It began at detailed route, since every earlier stage's inputs were unchanged. The flow's default for ``ROUTE_THREADS`` is now at most 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 24, 10 threads
+     - Run 23, 12 threads
+   * - first
+     - 50,209 markers in 57 min 54 s (pin access 9 min before it), 47.8 GB peak with up to 1 GB of swap in use; 1,280,297 um of wire, 1,654,188 vias
+     - 51,928 markers, 51 min, up to 41 GB
+
+The first pass's markers by kind: eolKeepOut 17,151 (12,787 on M2), Recheck 16,786, Short 6,585, Metal Spacing 4,574, EOL 2,889, cut spacing 2,156 and Rect Only 68, on M6 and M7 only.
+
+Ten threads instead of 12 hardly lowered the peak: 47.8 GB against 49.0 GB.
+
+What is still to come
+---------------------
+
+At this record the run is in the second pass of detailed route, and it stops there. The ECO, the final database, the views, the sign-off command, the own checks on a final layout and the hand-off have not run. ``build/`` holds every stage through global route; in a later checkout of a commit that changes no stage input, ``make signoff`` begins at detailed route.

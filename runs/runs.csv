@@ -20,5 +20,5 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 20,2026-12-29,6a6f2c1,"make signoff from an empty build on 6a6f2c1 (RTL before the limit hold, trunk rule of cd7a81b): synthesis to global route, stopped at the start of detailed route when the RTL changed",2,95924,119459,261.36 x 196.02,65,-135.75,-147.8,0.0,-87.2,0,"not run (stopped at the start of detailed route); hold -87.22 ps is shift at FF, -21.85 ps gen4, -34.16 ps gen3",runs/020_shift_hold_at_route.rst
 21,2026-12-29,989e91e,"make grt FLOW_THREADS=12 from an empty build on 989e91e (limit hold with its own ring copy, flush handshake reset mend, credit count reset): synthesis to global route, stopped by the stage on 5 gcells of overflow after its hold buffers",2,97616,124417,261.36 x 196.02,65,-180.26,not reported,not reported,-96.2 before the stage's hold repair,5 gcells over by one track,"not run (no database written after global route)",runs/021_overflow_at_clock_mux.rst
 22,2026-12-29,37f6950,"make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13 on 37f6950 (SLVT in the repairs, full route after a congested incremental route), from the tree stage's repairs with run 21's stages through stitching (same inputs): through global route and two passes of detailed route, stopped in the third",2,97616,123492,261.36 x 196.02,68.8,-154.00,-74.14,0.0,"-80.16 in shift, -54.60 in gen4 (global-route estimates)",none by the router; its report lists 3 gcell edges over by one track,"stopped in detailed route, 7,657 router markers after the second pass; no routed database",runs/022_slvt_repairs_and_full_reroute.rst
-23,2026-12-30,10ac412,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on 10ac412 from an empty build (reset-qualified assertions, synthesis without assertions): through global route, in detailed route at this record",2,97322,122698,261.36 x 196.02,69.3,-188.52,-29.15,0.0,"-15.88 in shift, -7.04 in gen4 (global-route estimates)",none by the router; its report lists 2 gcell edges over by one track,"in detailed route at this record, 51,928 router markers after the first pass",runs/023_head_rtl_signoff.rst
-24,2026-12-30,a6b3a7d,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on a6b3a7d from an empty build (global route ends on its last repair when its incremental route is over by one track on at most 8 gcell edges): through global route, in detailed route at this record",2,97322,122698,261.36 x 196.02,69.3,-67.46,-22.21,0.0,"-63.56 in shift, -28.15 in gen4 and gen3 (global-route estimates)",2 gcell edges over by one track after the last (incremental) route,"in detailed route at this record",runs/024_accepted_overflow.rst
+23,2026-12-30,10ac412,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on 10ac412 from an empty build (reset-qualified assertions, synthesis without assertions): through global route; detailed route killed for want of memory at 12 threads, then stopped in the second pass at 10",2,97322,122698,261.36 x 196.02,69.3,-188.52,-29.15,0.0,"-15.88 in shift, -7.04 in gen4 (global-route estimates)",none by the router; its report lists 2 gcell edges over by one track,"in detailed route at this record, 51,928 router markers after the first pass",runs/023_head_rtl_signoff.rst
+24,2026-12-30,a6b3a7d,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on a6b3a7d from an empty build (global route ends on its last repair when its incremental route is over by one track on at most 8 gcell edges): through global route; detailed route killed for want of memory at 12 threads, then stopped in the second pass at 10",2,97322,122698,261.36 x 196.02,69.3,-67.46,-22.21,0.0,"-63.56 in shift, -28.15 in gen4 and gen3 (global-route estimates)",2 gcell edges over by one track after the last (incremental) route,"50,209 router markers after the first pass (10 threads); no routed database",runs/024_accepted_overflow.rst

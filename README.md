@@ -4,7 +4,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Run 24 at global route (a6b3a7d): line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/global_route_024.png)
 
-The design is not signed off. Run 24 (`runs/024_accepted_overflow.rst`, `make signoff` on a6b3a7d from an empty build) is the whole run of the present RTL: the line limit's claim and hold, the four-state reset mend, the AXI channel slices, the own clk_core trunk and the reset-qualified assertions. It has passed global route and is in detailed route, and its record lists the stages that it has not reached. Runs 22 and 23 (the same logic) ended in detailed route, run 23 when its machine was replaced. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the last `make signoff` seen to its verdict, on the RTL before those changes: `SIGNOFF FAIL` (24 passed; slack and electrical open). Its figures stand below only where no routed layout of the present RTL has measured the target, and they are marked so.
+The design is not signed off. Run 24 (`runs/024_accepted_overflow.rst`, `make signoff` on a6b3a7d from an empty build) is the whole run of the present RTL: the line limit's claim and hold, the four-state reset mend, the AXI channel slices, the own clk_core trunk and the reset-qualified assertions. It has passed global route and stopped in the second pass of detailed route, and its record lists the stages that it has not reached. Runs 22 and 23 (the same logic) ended in detailed route, run 23 when its machine was replaced. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the last `make signoff` seen to its verdict, on the RTL before those changes: `SIGNOFF FAIL` (24 passed; slack and electrical open). Its figures stand below only where no routed layout of the present RTL has measured the target, and they are marked so.
 
 ## Targets and results
 
@@ -76,13 +76,13 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 24's global route |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`) and peaked at 45.6 to 49.0 GB at 14 threads (run 16, run 18 and the route trial in run 18's record). At 12 threads run 24's detailed route reached 49.0 GB in its first pass and was killed for want of memory, on a 47 GB machine without swap, and was started again at 10 threads. In run 24 at 12 threads synthesis took 192 s, placement 1,193 s, the tree 332 s, the tree stage's three repairs 867 s, 191 s and 275 s, and global route with its repairs 4,224 s; each stage took about twice run 18's time at the same size, on another machine. Run 23's first pass of detailed route took 51 minutes at 12 threads. Run 16's detailed routes took 50 and 47 minutes at 14 threads, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`) and peaked at 45.6 to 49.0 GB at 14 threads (run 16, run 18 and the route trial in run 18's record). At 12 threads run 24's detailed route reached 49.0 GB in its first pass and was killed for want of memory, on a 47 GB machine without swap, and was started again at 10 threads, whose first pass (50,209 markers, 58 minutes) peaked at 47.8 GB with swap in use. In run 24 at 12 threads synthesis took 192 s, placement 1,193 s, the tree 332 s, the tree stage's three repairs 867 s, 191 s and 275 s, and global route with its repairs 4,224 s; each stage took about twice run 18's time at the same size, on another machine. Run 23's first pass of detailed route took 51 minutes at 12 threads. Run 16's detailed routes took 50 and 47 minutes at 14 threads, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
 
 CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
 
 ## Open items
 
-- No `make signoff` of the present RTL has reached its verdict. Run 24 passed global route and is in detailed route; its ECO, final database, views, sign-off command and own checks on a final layout are to come, and its record lists every stage that it has not reached. So the IR drop of the present grid, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a final layout.
+- No `make signoff` of the present RTL has reached its verdict. Run 24 passed global route and stopped in the second pass of detailed route (50,209 markers after the first); its ECO, final database, views, sign-off command and own checks on a final layout are to come, and its record lists every stage that it has not reached. So the IR drop of the present grid, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a final layout.
 - Setup in gen4 misses by 67.46 ps (TNS -22.21 ns) at the end of global route (run 24), worst from `u_store.head_select[129]` to the enables of one split clock gate. The stage now ends on its last repair (-65.45 ps) and an incremental route with two gcell edges over by one track, where runs 22 and 23 routed every net again with no repair after it (run 23: -188.52 ps). Most failing endpoints after the tree stage are enables of the clock gates that the tree splits per location: the held entry's load (721 flops, behind the late take) and the frame buffer's write (521 flops). Each gate's clock pin is about 50 ps ahead of its flops, and the enables cross the die on buffer trees. SLVT cells in the repairs (37f6950) took the tree stage from -84.23 ps to -33.21 ps (run 22); runs 23 and 24 give -31.65 ps there. The ECO repairs setup on the routed parasitics and swaps threshold voltages on its new routes.
 - Global route ends with two horizontal gcell edges over capacity by one track beside the clock mux, left to the detailed router (run 24). Each carries clk_g3's root net, the clk_core trunk's root net and six signal nets. Full routes in runs 22 and 23 left three and two such edges in the same band.
 - Hold on global-route estimates misses by up to 63.56 ps in shift, at FF from `u_apb_bridge.hold_write_data[18]` to the D pin of `request_write_data[18]`, and by 28.15 ps in gen4 and gen3 (run 24; run 23, on its last full route: 15.88 ps). The ECO repairs hold in gen4 and shift on extracted parasitics before its route of the whole design. Hold and slew on that new route are repaired only by `make eco_swap` (threshold voltage swaps). On run 16's routed database that left hold at FF at -1.22 ps (7 endpoints) and slew over the limit at 13 pins at SS.
