@@ -19,11 +19,6 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-# saved before the fillers, so that a failure after routing keeps the routes
+# the stage's database; flow/fill.tcl adds the fillers in a stage of its own,
+# so that a change to them does not route the design again
 write_db $out_dir/${design}_unfilled.odb
-
-# the repairs place RVT cells, and the filler step needs fillers for each
-# implant that the rows hold
-filler_placement [concat $filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
-global_connect
-write_db $out_dir/$design.odb

@@ -57,8 +57,9 @@ REPAIR_SHIFT_INPUTS := $(FLOW_DIR)/cts/gen4/$(DESIGN).odb flow/repair.tcl $(FLOW
 CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON) $(MODE_SDC)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
+FILL_INPUTS := $(FLOW_DIR)/route/$(DESIGN)_unfilled.odb flow/fill.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py \
-  flow/eco_route.tcl flow/detail_route.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
+  flow/eco_route.tcl flow/detail_route.tcl flow/fill.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
 ECO_SWAP_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb $(FLOW_DIR)/eco/route/routed.spef flow/eco_swap.tcl \
   flow/eco_swap_scene.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC)
 FINAL_INPUTS := $(FLOW_DIR)/eco_swap/$(DESIGN).odb flow/final.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
@@ -75,6 +76,7 @@ $(eval $(call flow_inputs,repair_shift,$(REPAIR_SHIFT_INPUTS)))
 $(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
 $(eval $(call flow_inputs,grt,$(GRT_INPUTS)))
 $(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
+$(eval $(call flow_inputs,fill,$(FILL_INPUTS)))
 $(eval $(call flow_inputs,eco,$(ECO_INPUTS)))
 $(FLOW_DIR)/eco_modes.txt: flow-force
 	@mkdir -p $(@D)
@@ -198,12 +200,19 @@ $(FLOW_DIR)/grt/$(DESIGN).odb: $(FLOW_DIR)/grt.inputs $(FLOW_DIR)/lib/copied
 	$(call flow_reports,$(@D),global_routing) || { rm -f $@; exit 1; }
 	@grep -A12 "Final congestion report" $(@D)/global_route.log | tail -12; cat $(@D)/time.txt
 
-$(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
+$(FLOW_DIR)/route/$(DESIGN)_unfilled.odb: $(FLOW_DIR)/route.inputs $(FLOW_DIR)/lib/copied
 	@mkdir -p $(@D)
 	$(FLOW_ENV) FLOW_THREADS=$(ROUTE_THREADS) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/grt/$(DESIGN).odb \
 	  $(STAGE_TIME) $(@D)/time.txt $(OPENROAD_RUN_ROUTE) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 \
 	  || { tail -40 $(@D)/detail_route.log; rm -f $@; exit 1; }
 	@grep "Total number of violations\|violations" $(@D)/detail_route.log | tail -3; cat $(@D)/time.txt
+
+# the fillers, a stage of their own, so that a change to them keeps the routes
+$(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/fill.inputs $(FLOW_DIR)/lib/copied
+	$(FLOW_ENV) OUT_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/route/$(DESIGN)_unfilled.odb \
+	  $(STAGE_TIME) $(@D)/time_fill.txt $(OPENROAD_RUN) flow/fill.tcl > $(@D)/fill.log 2>&1 \
+	  || { tail -40 $(@D)/fill.log; rm -f $@; exit 1; }
+	@cat $(@D)/time_fill.txt
 
 # the ECO: each mode of ECO_MODES in turn repairs the timing of the database
 # before it, on the routed database's parasitics less the nets that an earlier
@@ -245,6 +254,9 @@ $(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/lib/copied
 	  $(STAGE_TIME) $(@D)/route/time.txt $(OPENROAD_RUN_ROUTE) flow/detail_route.tcl > $(@D)/route/detail_route.log 2>&1 \
 	  || { tail -40 $(@D)/route/detail_route.log; rm -f $@; exit 1; }; \
 	grep "Number of violations" $(@D)/route/detail_route.log | tail -3; cat $(@D)/route/time.txt; \
+	$(FLOW_ENV) OUT_DIR=$(@D)/route INPUT_DB=$(@D)/route/$(DESIGN)_unfilled.odb \
+	  $(OPENROAD_RUN) flow/fill.tcl > $(@D)/route/fill.log 2>&1 \
+	  || { tail -40 $(@D)/route/fill.log; rm -f $@; exit 1; }; \
 	$(FLOW_ENV) INPUT_DB=$(@D)/route/$(DESIGN).odb SPEF=$(@D)/route/routed.spef \
 	  $(OPENROAD_RUN) flow/eco_extract.tcl > $(@D)/route/extract.log 2>&1 \
 	  || { tail -40 $(@D)/route/extract.log; rm -f $@; exit 1; }; \
