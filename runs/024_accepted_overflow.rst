@@ -96,7 +96,7 @@ The first pass's markers by kind: eolKeepOut 17,151 (12,787 on M2), Recheck 16,7
 
 Ten threads instead of 12 hardly lowered the peak: 47.8 GB against 49.0 GB.
 
-What is still to come
----------------------
+End of the run
+--------------
 
-At this record the run is in the second pass of detailed route, and it stops there. The ECO, the final database, the views, the sign-off command, the own checks on a final layout and the hand-off have not run. ``build/`` holds every stage through global route; in a later checkout of a commit that changes no stage input, ``make signoff`` begins at detailed route.
+The run stopped in the second pass of detailed route, and its machine was then replaced by one whose ``/var/cache`` held none of the run's stages, so no routed database of this run exists. The ECO, the final database, the views, the sign-off command, the own checks on a final layout and the hand-off were not run. Run 25 (``runs/025_swap_eco_signoff.rst``) takes the same inputs through the flow again.
