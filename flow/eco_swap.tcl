@@ -59,13 +59,20 @@ foreach mode {gen4 gen3 shift} {
 proc receive {scene} {
   global channel log
   set replies {}
+  set pieces ""
   while {1} {
     if {[gets $channel($scene) line] < 0} {
       error "eco swap: the session of $scene ended; see scene_$scene.log"
     }
     if {$line eq "@@end"} break
-    if {[string match "@@ *" $line]} {
-      set reply [string range $line 3 end]
+    if {[string match "@+*" $line]} {
+      append pieces [string range $line 2 end]
+    } elseif {$line eq "@@."} {
+      set reply $pieces
+      set pieces ""
+      if {![string is list $reply]} {
+        error "eco swap: $scene: a reply is not a list: [string range $reply 0 200]"
+      }
       if {[lindex $reply 0] eq "error"} {
         error "eco swap: $scene: [lindex $reply 1]"
       }

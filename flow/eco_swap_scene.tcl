@@ -2,6 +2,10 @@
 # sign-off's timing uses, so that both read the same slacks and slews. It
 # answers one command a line on its standard input (report, slack, trial,
 # check, swap, quit), each reply in lines that start with @@ and end with @@end.
+# A reply goes out in pieces of at most 1,000 characters, each on a line that
+# starts with @+, and a line @@. ends it: OpenROAD's standard output garbles
+# longer lines (a check reply of 6,579 characters on run 25's routed database
+# came out with 36 characters lost and a brace unmatched).
 # Times are in ps.
 source flow/settings.tcl
 source flow/common.tcl
@@ -68,7 +72,11 @@ proc ps_of_seconds {seconds} {
 }
 
 proc reply {args} {
-  puts "@@ [join $args]"
+  set line [join $args]
+  for {set i 0} {$i < [string length $line]} {incr i 1000} {
+    puts "@+[string range $line $i [expr {$i + 999}]]"
+  }
+  puts "@@."
 }
 
 # an endpoint by name: an instance pin or an output port
