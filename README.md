@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make signoff` | everything from a clean checkout: the flow to GDS and the views, `signoff run --record`, the feed points under the bumps compared with `signoff/bumps.toml`, and the project's own checks on the final layout (`scripts/signoff.sh`, whose own checks run one after another beside the sign-off command) |
 | `make bench` | sign-off of lock, design and bench alone |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route, the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire: chosen in `flow/eco_vt.tcl` and made on the routed database in `flow/eco_vt_apply.tcl`; with `ECO_MODES=` nothing is repaired with new cells and nothing is routed again, and the swaps work on the route stage's wires), and the final database with GDS, LEF, netlist and SPEF |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | the later stages: the clock trees, the chains stitched along the tree's leaves, the repairs in gen4, shift and gen3, global route with repairs, detailed route and then the fillers (`flow/fill.tcl`, a stage of its own), the ECO on the routed database (extracted parasitics, repairs in each mode of `ECO_MODES` in turn with 10 ps of setup margin, then every signal net routed again: global route in `flow/eco_route.tcl` and the route stage's detailed route, and last gen4 setup on the new routes' extracted parasitics repaired by threshold voltage swaps alone, SLVT included, which keep every wire: chosen in `flow/eco_vt.tcl` and made on the routed database in `flow/eco_vt_apply.tcl`; with `ECO_MODES=` nothing is repaired with new cells and nothing is routed again, and the swaps work on the route stage's wires), and the final database with GDS, LEF, netlist and SPEF |
 | `make views` | Liberty for each mode and corner and the SDC as read, beside the final stage's files in `build/flow/views/` |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, abstract LEF, netlist, SPEF of each corner, Liberty and SDC of each mode at SS and FF, the pin table, and a manifest with each file's checksum and origin, every view read back once by the tool that consumes it |
 | `make check_layout` | the floorplan check on the final layout, with the chains and the SLVT share |
@@ -76,7 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 24's global route |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`) and peaked at 45.6 to 49.0 GB at 14 threads (run 16, run 18 and the route trial in run 18's record). At 12 threads run 24's detailed route reached 49.0 GB in its first pass and was killed for want of memory, on a 47 GB machine without swap, and was started again at 10 threads, whose first pass (50,209 markers, 58 minutes) peaked at 47.8 GB with swap in use. In run 24 at 12 threads synthesis took 192 s, placement 1,193 s, the tree 332 s, the tree stage's three repairs 867 s, 191 s and 275 s, and global route with its repairs 4,224 s; each stage took about twice run 18's time at the same size, on another machine. Run 23's first pass of detailed route took 51 minutes at 12 threads. Run 16's detailed routes took 50 and 47 minutes at 14 threads, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`). Detailed route peaks near the machine's memory: 49.0 GB at 14 threads in run 25, with up to 2 GB of swap in use, and 47.8 GB at 10 threads in run 24; at 12 threads run 24's route was killed for want of memory on the 47 GB machine without swap. So the machine needs swap for the route (run 25 had two 16 GB swap files, added by hand, outside the project). Its first pass listed 50,209 markers at both 10 and 14 threads. In run 25 at 12 threads (14 for detailed route) synthesis took 119 s, placement 616 s, the tree 133 s, the tree stage's three repairs 351 s, 112 s and 175 s, global route with its repairs 2,564 s, detailed route 4,934 s, the ECO's swaps 923 s and 1,345 s, and the final stage 109 s; the stages through the final one took about 3 h 15 min with `ECO_MODES=`. Run 24's machine took about twice as long for each stage. Run 16's detailed routes took 50 and 47 minutes at 14 threads on a smaller design, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
 
 CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
 
