@@ -22,3 +22,4 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 22,2026-12-29,37f6950,"make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13 on 37f6950 (SLVT in the repairs, full route after a congested incremental route), from the tree stage's repairs with run 21's stages through stitching (same inputs): through global route and two passes of detailed route, stopped in the third",2,97616,123492,261.36 x 196.02,68.8,-154.00,-74.14,0.0,"-80.16 in shift, -54.60 in gen4 (global-route estimates)",none by the router; its report lists 3 gcell edges over by one track,"stopped in detailed route, 7,657 router markers after the second pass; no routed database",runs/022_slvt_repairs_and_full_reroute.rst
 23,2026-12-30,10ac412,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on 10ac412 from an empty build (reset-qualified assertions, synthesis without assertions): through global route; detailed route killed for want of memory at 12 threads, then stopped in the second pass at 10",2,97322,122698,261.36 x 196.02,69.3,-188.52,-29.15,0.0,"-15.88 in shift, -7.04 in gen4 (global-route estimates)",none by the router; its report lists 2 gcell edges over by one track,"in detailed route at this record, 51,928 router markers after the first pass",runs/023_head_rtl_signoff.rst
 24,2026-12-30,a6b3a7d,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on a6b3a7d from an empty build (global route ends on its last repair when its incremental route is over by one track on at most 8 gcell edges): through global route; detailed route killed for want of memory at 12 threads, then stopped in the second pass at 10",2,97322,122698,261.36 x 196.02,69.3,-67.46,-22.21,0.0,"-63.56 in shift, -28.15 in gen4 and gen3 (global-route estimates)",2 gcell edges over by one track after the last (incremental) route,"50,209 router markers after the first pass (10 threads); no routed database",runs/024_accepted_overflow.rst
+25,2026-12-30,f544dce,"make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13 from an empty build on the inputs of a6b3a7d, ECO_MODES= (threshold voltage swaps alone), with the fillers (cedfa73) and the swap stage's replies (5d7db03) mended during the run: synthesis to GDS, views, sign-off to its verdict, own checks and hand-off",2,97322,122698,261.36 x 196.02,69.3,-34.44,-0.64,0.0,"-30.06 at FF in shift, -5.71 at FF in gen4 and gen3 (final layout)","2 gcell edges over by one track after the last (incremental) global route, routed by the detailed router","0 router markers (50,209 after the first pass, 7 passes); sign-off drc fails M6.W.3 (5) and M7.W.3 (2); SIGNOFF FAIL (21 passed; failed crossings, ir, drc, clocks; open slack, electrical)",runs/025_swap_eco_signoff.rst

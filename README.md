@@ -2,9 +2,9 @@
 
 Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host interface. It takes transport-layer packets from the router's host adapter on a 128-bit valid/ready link, reassembles the frames of 64 receive rings into 64-byte lines, and writes them into host buffers as a 256-bit AXI4 write master. Descriptors arrive on a credit-based fill link and buffer completions leave on a completion link. It is one flat ASAP7 block, `murrelet_rse`, with 20 SRAM macros, to be closed at 1.0 GHz in Gen4, 500 MHz in Gen3 and in scan shift on one layout.
 
-![Run 24 at global route (a6b3a7d): line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/global_route_024.png)
+![Run 25 final layout: line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/final_025.png)
 
-The design is not signed off. Run 24 (`runs/024_accepted_overflow.rst`, `make signoff` on a6b3a7d from an empty build) is the whole run of the present RTL: the line limit's claim and hold, the four-state reset mend, the AXI channel slices, the own clk_core trunk and the reset-qualified assertions. It has passed global route and stopped in the second pass of detailed route, and its record lists the stages that it has not reached. Runs 22 and 23 (the same logic) ended in detailed route, run 23 when its machine was replaced. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the last `make signoff` seen to its verdict, on the RTL before those changes: `SIGNOFF FAIL` (24 passed; slack and electrical open). Its figures stand below only where no routed layout of the present RTL has measured the target, and they are marked so.
+The design is not signed off. Run 25 (`runs/025_swap_eco_signoff.rst`, `make signoff` from an empty build on the inputs of a6b3a7d, with the flow mends cedfa73 and 5d7db03 made during the run) is the first whole run of the present RTL to reach its verdict: `SIGNOFF FAIL` (21 passed; failed: crossings, ir, drc, clocks; open: slack, electrical). It ran with `ECO_MODES=`, so the ECO repaired by threshold voltage swaps alone and its second detailed route did not run. The ir check fails only on its pending row, since both rails now pass. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the previous run to reach its verdict, on the RTL before the line limit's claim and hold.
 
 ## Targets and results
 
@@ -19,20 +19,20 @@ Each figure names the run or commit that gave it. The runs are recorded in `runs
 | Protocol models | no error, under 5 minutes each | message model 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s | `make model` on d2642e4 |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns) | `scripts/xcheck.sh` on c7f195f, and `--netlist` on the synthesis netlist of 10ac412 (runs 23 and 24); in CI and `make signoff` |
 | Beat to open-line store | within 7 cycles | at most 7 cycles, held by an assertion in `rse_arrival` | every bench run |
-| Setup at SS, gen4 | slack 0 | -31.65 ps after the tree stage's repair, -67.46 ps (TNS -22.21 ns) at the end of global route, before the ECO; run 16 (older RTL): met on its final layout | run 24 |
-| Setup at SS, gen3 | slack 0 | met at global route | run 24 |
-| Hold | slack 0 | at global route on estimates -28.15 ps in gen4 and gen3, -63.56 ps in shift, before the ECO's hold repair; run 16 (older RTL): -7.1 ps at FF on its final layout | run 24 |
-| Shift mode | slack 0 | setup met, hold as above | run 24 |
-| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | run 16 (older tree): clk_core 517.7 ps and 102.5 ps at SS; clk_host and pclk meet both. The own trunk gave 548.9 ps and 80.6 ps at the tree stage on run 16's placement | run 16; 9621bfe |
-| Port timing with the partner's insertion delay | slack 0 | run 16 (before the AXI slices): setup at SS misses at `axi_wready` (-76.4 ps), `axi_awready` (-44.2 ps) and `axi_bvalid` (-38.8 ps), hold at `dl_data[5]` and 59 link inputs; the slices take those inputs to 5, 4 and 4 flops on the synthesized netlist | run 16; d6728c7 |
-| SLVT share | at most 28% of cells | 2.0% of 122,678 cells at global route | run 24 |
+| Setup at SS, gen4 | slack 0 | -34.44 ps (36 endpoints, TNS -0.64 ns) on the final layout after the ECO's threshold voltage swaps, worst `u_store.fill_index[4]` to the enables of one split clock gate; -67.46 ps at global route | run 25 |
+| Setup at SS, gen3 | slack 0 | met on the final layout | run 25 |
+| Hold | slack 0 | met at SS; at FF -5.71 ps in gen4 and gen3 (3 endpoints) and -30.06 ps in shift (7 endpoints, `u_apb_bridge.hold_write_data[18]` to `request_write_data[18]`) on the final layout | run 25 |
+| Shift mode | slack 0 | setup met, hold as above | run 25 |
+| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core insertion at SS 519.9 ps in gen4 (529.4 ps in gen3), skew in shift 127.0 ps at SS and 87.5 ps at FF; clk_host and pclk meet both | run 25, `make check_clocks` |
+| Port timing with the partner's insertion delay | slack 0 | hold at FF misses at 28 of the 380 AXI outputs (worst `axi_awaddr[57]`, -9.5 ps) and setup at SS at `dl_ready`; the AXI inputs and link inputs that missed on run 16's layout pass | run 25, `make check_ports` |
+| SLVT share | at most 28% of cells | 2.3% of 122,678 standard cells on the final layout | run 25 |
 | Starting utilization | 56% at RTL freeze | 55.9% at the floorplan (run 16); the outline stays fixed as the RTL grows, and run 24 is at 69.3% placed utilization at global route, over the band of 54 to 68% | run 16; run 24 |
 | Outline | 4:3, long side west to east, fixed at RTL freeze | die 270.00 x 202.50 um (54,675 um2), core 261.36 x 196.02 um, checked against the specification's outline table | `scripts/check_floorplan.py` |
 | Pin edges | router links west, AXI east, APB, clocks and scan south | as required | `scripts/check_floorplan.py` |
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains stitched along the tree's leaves: 4,600 to 4,614 flops in clk_core (0.30% apart), 1,170 in clk_host, 85 in pclk | run 24 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals; detailed route in run 24's record | run 24 |
-| Static IR drop | within 3% per rail, at SS | run 16 (older grid): 3.39% on VDD, 2.82% on VSS; the present grid gives 2.55% and 2.19% on run 16's layout and powers (`scripts/grid_trial.tcl`) | run 16; 955db8b by trial |
-| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 97,322 synthesized, 114,031 at the stitched database and 122,698 at global route: the planned final size is missed | run 24 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals; detailed route to 0 markers, 1,276,410 um; sign-off drc fails M6.W.3 at 5 places and M7.W.3 at 2 | run 25 |
+| Static IR drop | within 3% per rail, at SS | passes on both rails (sign-off ir) | run 25 |
+| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 97,322 synthesized and 122,698 final cells, 69.3% placed utilization: the planned final size is missed | run 25 |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate case switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low on the RTL, and on run 16's final netlist (`runs/rate_switch.rst`) | 45f4817; run 16 |
 
 CI and `make signoff` count a failed own check as open only when its verdict line is in its log and the row under the step's key in `signoff/pending` lists every item in it, in brackets at the start of its text. Any other failure, among them a crash, a missing argument or an unparsed line, fails the step. The block is flat, so flat timing across a hierarchy does not apply.
@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make xcheck` | the four-state reset check in Icarus, on the RTL and then on the synthesis netlist (`scripts/xcheck.sh --netlist [FILE]` checks any gate netlist) |
 | `python3 scripts/bench_case.py CASE` | one case of `tests/cases/` on the sign-off bench, built alone with the sign-off command's Verilator flags |
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
-| `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 24's global route |
+| `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 25's final database |
 
 Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`). Detailed route peaks near the machine's memory: 49.0 GB at 14 threads in run 25, with up to 2 GB of swap in use, and 47.8 GB at 10 threads in run 24; at 12 threads run 24's route was killed for want of memory on the 47 GB machine without swap. So the machine needs swap for the route (run 25 had two 16 GB swap files, added by hand, outside the project). Its first pass listed 50,209 markers at both 10 and 14 threads. In run 25 at 12 threads (14 for detailed route) synthesis took 119 s, placement 616 s, the tree 133 s, the tree stage's three repairs 351 s, 112 s and 175 s, global route with its repairs 2,564 s, detailed route 4,934 s, the ECO's swaps 923 s and 1,345 s, and the final stage 109 s; the stages through the final one took about 3 h 15 min with `ECO_MODES=`. Run 24's machine took about twice as long for each stage. Run 16's detailed routes took 50 and 47 minutes at 14 threads on a smaller design, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
 
@@ -82,13 +82,13 @@ CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function
 
 ## Open items
 
-- No `make signoff` of the present RTL has reached its verdict. Run 24 passed global route and stopped in the second pass of detailed route (50,209 markers after the first); its ECO, final database, views, sign-off command and own checks on a final layout are to come, and its record lists every stage that it has not reached. So the IR drop of the present grid, the trunk's insertion and skew, the AXI slices' port timing and the limit hold's timing are unmeasured on a final layout.
-- Setup in gen4 misses by 67.46 ps (TNS -22.21 ns) at the end of global route (run 24), worst from `u_store.head_select[129]` to the enables of one split clock gate. The stage now ends on its last repair (-65.45 ps) and an incremental route with two gcell edges over by one track, where runs 22 and 23 routed every net again with no repair after it (run 23: -188.52 ps). Most failing endpoints after the tree stage are enables of the clock gates that the tree splits per location: the held entry's load (721 flops, behind the late take) and the frame buffer's write (521 flops). Each gate's clock pin is about 50 ps ahead of its flops, and the enables cross the die on buffer trees. SLVT cells in the repairs (37f6950) took the tree stage from -84.23 ps to -33.21 ps (run 22); runs 23 and 24 give -31.65 ps there. The ECO repairs setup on the routed parasitics and swaps threshold voltages on its new routes.
-- Global route ends with two horizontal gcell edges over capacity by one track beside the clock mux, left to the detailed router (run 24). Each carries clk_g3's root net, the clk_core trunk's root net and six signal nets. Full routes in runs 22 and 23 left three and two such edges in the same band.
-- Hold on global-route estimates misses by up to 63.56 ps in shift, at FF from `u_apb_bridge.hold_write_data[18]` to the D pin of `request_write_data[18]`, and by 28.15 ps in gen4 and gen3 (run 24; run 23, on its last full route: 15.88 ps). The ECO repairs hold in gen4 and shift on extracted parasitics before its route of the whole design. Hold and slew on that new route are repaired only by `make eco_swap` (threshold voltage swaps). On run 16's routed database that left hold at FF at -1.22 ps (7 endpoints) and slew over the limit at 13 pins at SS.
-- The planned size is missed: 122,698 cells at global route against 110,000 final cells, and 69.3% placed utilization against the band's top of 68% (run 24). 7,842 of them are the hold buffers of the tree stage and global route.
-- The clk_core tree missed its 380 ps insertion and 80 ps skew at SS on run 16's layout (517.7 ps, 102.5 ps). The own trunk gave 548.9 ps and 80.6 ps at the tree stage. Most of the insertion lies in the mux, the trunk and the gate levels.
-- The static IR drop at SS missed 3% on VDD on run 16's layout (3.39%). The present grid gives 2.55% on the same layout by trial, not yet in a whole run.
+- Run 25, the first whole run of the present RTL to its verdict, ran the ECO with `ECO_MODES=`: threshold voltage swaps alone, with no new cell and no second detailed route. The ECO with its modes (gen4 and shift), which repairs setup and hold with new cells and routes the design again, did not run, since it adds a detailed route of about 80 minutes to a run that takes most of a session.
+- Setup in gen4 misses by 34.44 ps (36 endpoints) on the final layout, at the enables of the clock gates that the tree splits per location, behind `u_store.fill_index` and `head_select`. Hold at FF misses by 30.06 ps in shift (`request_write_data[18]`, where no other flavour on the path gains) and by 5.71 ps in gen4 and gen3.
+- Sign-off fails crossings: 1,920 crossings from the write crossing's command registers to the AXI writer's spare registers of the AW channel slice have no `[[crossing]]` entry, one entry no longer matches, and the flush handshake's `core_done` stage feeds more than one flop. Neither a listing with a reason nor a design change has been made.
+- Sign-off fails drc on M6.W.3 (5 places) and M7.W.3 (2 places), and clocks on clock slew at TT at 38 pins in the clock mux (188.3 ps against 60 ps).
+- The clk_core tree misses its 380 ps insertion (519.9 ps at SS) and 80 ps skew (127.0 ps at SS and 87.5 ps at FF in shift), and slew is over its limit at 75 pins at SS, the worst behind `scan_en_tree_42` (run 25).
+- Global route ends with two horizontal gcell edges over capacity by one track beside the clock mux, left to the detailed router, which routed them to 0 markers (run 25).
+- The planned size is missed: 122,698 final cells against 110,000, and 69.3% placed utilization against the band's top of 68% (run 25). 7,842 of them are the hold buffers of the tree stage and global route.
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the reset check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers. These synchronizers fork after their second stage into the internal last stage and the port copy. An assertion in `rse_reset_sync` checks in simulation that the two agree.
 - Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - The message model with the limit hold is cut down to run within its 300 s: it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
