@@ -13,6 +13,7 @@ set mode $::env(MODE)
 read_corner_liberty
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   read_sdc constraints/shift.sdc
@@ -65,6 +66,72 @@ slack_summary before
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Clock sources. cts.tcl buffers clk_g4, clk_g3 and scan_clk at their pins,
+# and the buffers of clk_g4 and clk_g3 drove the clock mux's registers and
+# gate, about 120 um away, over one net each. The global router keeps a clock
+# net on the clock layers only when it clocks no register directly, so those
+# nets ran on M2 and M3 (run 25: 98 um of M3 from clk_g4), and the mux's
+# registers saw 188.3 ps of slew at TT against 60 ps. A buffer beside the
+# loads leaves the long wire with no register on it, so that it is routed on
+# the clock layers, and the loads get a short net of their own. A source
+# whose loads lie within source_reach of its pin buffer, or that has had its
+# load buffer from an earlier mode, is left as it is.
+set source_reach 30.0
+foreach port {clk_g4 clk_g3 scan_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  if {[llength [$port_net getITerms]] != 1} {
+    error "$port reaches [llength [$port_net getITerms]] pins, not its pin buffer alone"
+  }
+  set pin_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set source_net [[$pin_buffer findITerm Y] getNet]
+  set loads 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set buffered 0
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm getInst] eq $pin_buffer} continue
+    if {[string match "${port}_load_buffer*" [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr loads
+  }
+  if {$loads == 0} {
+    error "$port: [$source_net getName] has no load"
+  }
+  set box [$pin_buffer getBBox]
+  set load_x [expr {$sum_x / $loads / $dbu}]
+  set load_y [expr {$sum_y / $loads / $dbu}]
+  set reach [expr {abs($load_x - ([$box xMin] + [$box xMax]) / 2.0 / $dbu)
+                   + abs($load_y - ([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
+  if {$buffered || $reach <= $source_reach} {
+    puts [format "eco clock source %s: %d loads %.1f um from the pin buffer, kept" $port $loads $reach]
+    continue
+  }
+  insert_buffer -net [$source_net getName] -buffer_cell $clock_root_buffer \
+    -buffer_name ${port}_load_buffer -net_name ${port}_trunk \
+    -location [list $load_x $load_y]
+  # the pin buffer now drives the load buffer alone, which drives the loads
+  set trunk [[$pin_buffer findITerm Y] getNet]
+  if {[llength [$trunk getITerms]] != 2} {
+    error "$port: [$trunk getName] has [llength [$trunk getITerms]] pins after the load buffer"
+  }
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm getInst] ne $pin_buffer} {
+      set load_buffer [$iterm getInst]
+    }
+  }
+  $load_buffer setPlacementStatus PLACED
+  set load_net [[$load_buffer findITerm Y] getNet]
+  $trunk setSigType CLOCK
+  $load_net setSigType CLOCK
+  puts [format "eco clock source %s: %d loads %.1f um from the pin buffer; %s at (%.1f, %.1f) on %s drives %d loads on %s" \
+    $port $loads $reach [$load_buffer getName] $load_x $load_y [$trunk getName] \
+    [expr {[llength [$load_net getITerms]] - 1}] [$load_net getName]]
 }
 
 # The test enables of the split clock gates are held by the constant on

@@ -122,8 +122,8 @@ reason = "the answer words stay stable while the answer level is high, and pclk 
 [[crossing]]
 scheme = "qualified"
 from = ["u_write_fifo.command_line", "u_write_fifo.command_two"]
-to = ["axi_awaddr", "u_axi_writer.address_two", "u_axi_writer.beats_owed"]
-reason = "a command entry is read on clk_host only when the synchronized command write pointer shows it written"
+to = ["axi_awaddr", "u_axi_writer.address_two", "u_axi_writer.spare_address", "u_axi_writer.spare_two"]
+reason = "a command entry is read on clk_host, into the AW output register or its spare entry, only when the synchronized command write pointer shows it written"
 
 [[crossing]]
 scheme = "qualified"
@@ -143,6 +143,13 @@ from = ["clk_rst_n"]
 to = ["u_clock_mux.g4_enable", "u_clock_mux.g4_token", "u_clock_mux.g3_enable", "u_clock_mux.g3_token"]
 modes = ["gen4", "gen3"]
 reason = "clk_rst_n clears the mux's enable and token flops directly to close both gates, and their release is safe because each flop keeps its reset value until the three-stage reset synchronizer of its own side releases"
+
+[[crossing]]
+scheme = "other"
+from = ["clk_rst_n"]
+to = ["u_write_fifo.core_done"]
+modes = ["gen4", "gen3"]
+reason = "clk_rst_n clears the flush acknowledgement directly, so that the host side sees a known done level in a power-up reset before clk_core runs; clk_rst_n also stops clk_core, which starts again only after the clock mux's reset synchronizers have released, so the clear never ends near a clk_core edge, and core_done is then read by clk_core logic as any other register of its clock"
 
 # the core and host synchronizers fork after their second stage into the internal reset and
 # its port copy, which a reset chain may not do, so their last stages are listed apart
