@@ -31,6 +31,30 @@ foreach net [$block getNets] {
 }
 puts "eco route: wires removed from $removed nets"
 
+# cts.tcl's rule for the trunk nets drew M6 and M7 at twice their minimum
+# width, 64 nm. The kit's deck forbids a width that is an even multiple of the
+# minimum (M6.W.3, M7.W.3: run 25 had 5 and 2 markers, all on trunk wires in
+# the windows drawn), and the layers' LEF58_WIDTHTABLE lists 32, 160, 288 nm
+# and wider. Every net is routed again here, so such widths of a rule go back
+# to the layer's minimum, and the rule keeps its wider spacing.
+set tech [[ord::get_db] getTech]
+set narrowed 0
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set width [$layer_rule getWidth]
+    set minimum [$layer getWidth]
+    if {$width > $minimum && $width % (2 * $minimum) == 0} {
+      puts "eco route: rule [$rule getName] on [$layer getName] from $width to $minimum dbu"
+      $layer_rule setWidth $minimum
+      incr narrowed
+    }
+  }
+}
+puts "eco route: $narrowed layer widths of non-default rules narrowed"
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
