@@ -76,8 +76,12 @@ foreach inst [$block getInsts] {
 # registers saw 188.3 ps of slew at TT against 60 ps. A buffer beside the
 # loads leaves the long wire with no register on it, so that it is routed on
 # the clock layers, and the loads get a short net of their own. A source
-# whose loads lie within source_reach of its pin buffer, or that has had its
-# load buffer from an earlier mode, is left as it is.
+# that clocks no register, whose loads lie within source_reach of its pin
+# buffer, or that has had its load buffer from an earlier mode, is left as it
+# is. scan_clk drives the three test muxes alone, which lie far apart, and is
+# already routed on the clock layers: run 26 gave it a load buffer, whose
+# detour raised the insertion of clk_host in shift at SS from 288.9 to
+# 389.9 ps and that of pclk from 274.0 to 362.7 ps.
 set source_reach 30.0
 foreach port {clk_g4 clk_g3 scan_clk} {
   set port_net [[$block findBTerm $port] getNet]
@@ -90,8 +94,12 @@ foreach port {clk_g4 clk_g3 scan_clk} {
   set sum_x 0.0
   set sum_y 0.0
   set buffered 0
+  set registers 0
   foreach iterm [$source_net getITerms] {
     if {[$iterm getInst] eq $pin_buffer} continue
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
     if {[string match "${port}_load_buffer*" [[$iterm getInst] getName]]} {
       set buffered 1
     }
@@ -108,8 +116,9 @@ foreach port {clk_g4 clk_g3 scan_clk} {
   set load_y [expr {$sum_y / $loads / $dbu}]
   set reach [expr {abs($load_x - ([$box xMin] + [$box xMax]) / 2.0 / $dbu)
                    + abs($load_y - ([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
-  if {$buffered || $reach <= $source_reach} {
-    puts [format "eco clock source %s: %d loads %.1f um from the pin buffer, kept" $port $loads $reach]
+  if {$buffered || $registers == 0 || $reach <= $source_reach} {
+    puts [format "eco clock source %s: %d loads, %d of them registers, %.1f um from the pin buffer, kept" \
+      $port $loads $registers $reach]
     continue
   }
   insert_buffer -net [$source_net getName] -buffer_cell $clock_root_buffer \
