@@ -219,7 +219,7 @@ The block assumes that each partner sits on the same die at the same corner and 
      - 91.4 / 158.9 = 0.575
      - 201.3
 
-On run 16's layout and SPEF, ``make check_ports`` with these figures (7073a4d) finds every output passing at FF, where the unscaled target had left outputs up to 139.5 ps short of hold (``axi_wvalid``). It misses setup at SS at ``axi_wready`` (-76.4 ps), ``axi_awready`` (-44.2 ps) and ``axi_bvalid`` (-38.8 ps), hold at SS at ``dl_data[5]`` (-17.6 ps in gen4), and hold at FF at 58 ``tl_data`` inputs and ``dl_data[97]`` (worst ``tl_data[2]``, -7.0 ps), where the block's clk_core tree is later than the partner's. This stands in ``signoff/pending`` (``port_timing_partner``). The register slices on the W, AW and B channels since then take the three AXI inputs to 5, 4 and 4 flops on the synthesized netlist. On run 25's final layout these inputs and the link inputs pass; hold at FF misses at 28 of the 380 AXI outputs (worst ``axi_awaddr[57]``, -9.5 ps) and setup at SS at ``dl_ready`` (-11.9 ps in gen4).
+On run 16's layout and SPEF, ``make check_ports`` with these figures (7073a4d) finds every output passing at FF, where the unscaled target had left outputs up to 139.5 ps short of hold (``axi_wvalid``). It misses setup at SS at ``axi_wready`` (-76.4 ps), ``axi_awready`` (-44.2 ps) and ``axi_bvalid`` (-38.8 ps), hold at SS at ``dl_data[5]`` (-17.6 ps in gen4), and hold at FF at 58 ``tl_data`` inputs and ``dl_data[97]`` (worst ``tl_data[2]``, -7.0 ps), where the block's clk_core tree is later than the partner's. This stands in ``signoff/pending`` (``port_timing_partner``). The register slices on the W, AW and B channels since then take the three AXI inputs to 5, 4 and 4 flops on the synthesized netlist. On run 25's final layout these inputs and the link inputs pass; hold at FF misses at 28 of the 380 AXI outputs (worst ``axi_awaddr[57]``, -9.5 ps) and setup at SS at ``dl_ready`` (-11.9 ps in gen4). On run 26's final layout, after the ECO's hold repair with new cells, only ``axi_awaddr[54]`` (-1.3 ps) and ``axi_awaddr[18]`` (-0.5 ps) miss hold at FF.
 
 Rate switch
 -----------
@@ -269,7 +269,7 @@ The static IR analysis feeds each net at ten points on M9, under bumps on a 50 u
    * - VSS
      - (84.32, 26.25), (183.12, 26.25), (37.52, 76.25), (136.32, 76.25), (235.12, 76.25), (84.32, 126.25), (183.12, 126.25), (37.52, 176.25), (136.32, 176.25), (235.12, 176.25)
 
-The analysis takes the power of the final netlist on the bench's workload at 1.0 GHz, with 2.5 mW for each ``fakeram_256x128`` and 1.0 mW for each other macro. On run 16's layout at SS it gives 3.39% on VDD (21.4 mV, at the north-west line macro) and 2.82% on VSS, against 3%, at 133.3 mW (``signoff run --only power,ir`` with ``power.corner`` SS); at the typical corner of run 16's own sign-off, 2.80% and 2.37%. On run 25's final layout with the present grid, sign-off's ir check passes on both rails.
+The analysis takes the power of the final netlist on the bench's workload at 1.0 GHz, with 2.5 mW for each ``fakeram_256x128`` and 1.0 mW for each other macro. On run 16's layout at SS it gives 3.39% on VDD (21.4 mV, at the north-west line macro) and 2.82% on VSS, against 3%, at 133.3 mW (``signoff run --only power,ir`` with ``power.corner`` SS); at the typical corner of run 16's own sign-off, 2.80% and 2.37%. On runs 25 and 26's final layouts with the present grid, sign-off's ir check passes on both rails.
 
 SRAM views
 ----------
@@ -287,7 +287,7 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
    * - Item
      - State on run 16's layout
    * - setup and hold (``slack``)
-     - on run 25's final layout (the present RTL): setup at SS in gen4 -34.44 ps (36 endpoints), hold at FF -5.71 ps in gen4 and gen3 and -30.06 ps in shift; gen3 and shift setup met. Run 16 (older RTL): hold at FF -7.1 ps, setup met
+     - on run 26's final layout (the present RTL, ECO with its modes and a second route): setup at SS in gen4 -143.55 ps (273 endpoints), hold at FF -14.78 ps at one endpoint in each mode; gen3 and shift setup met. Run 25 (swaps alone): setup -34.44 ps, hold at FF -30.06 ps in shift. Run 16 (older RTL): hold at FF -7.1 ps, setup met
    * - slew (``electrical``)
      - over 0.32 ns at 37 pins at SS, at most 0.384 ns
    * - IR drop (``ir``)
@@ -297,7 +297,7 @@ Run 16's sign-off verdict was ``SIGNOFF FAIL``: routing and drc failed only on p
    * - port timing with the partner (``port_timing_partner``)
      - see Port budgets and partner clocks
    * - planned size (``layout``)
-     - 122,698 cells in run 25's final layout (the present RTL), over the planned 110,000; run 16's final netlist had 109,351
+     - 123,226 cells in run 26's final layout (the present RTL), over the planned 110,000; run 16's final netlist had 109,351
 
 Software rules
 --------------

@@ -2,9 +2,9 @@
 
 Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host interface. It takes transport-layer packets from the router's host adapter on a 128-bit valid/ready link, reassembles the frames of 64 receive rings into 64-byte lines, and writes them into host buffers as a 256-bit AXI4 write master. Descriptors arrive on a credit-based fill link and buffer completions leave on a completion link. It is one flat ASAP7 block, `murrelet_rse`, with 20 SRAM macros, to be closed at 1.0 GHz in Gen4, 500 MHz in Gen3 and in scan shift on one layout.
 
-![Run 25 final layout: line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/final_025.png)
+![Run 26 final layout: line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/final_026.png)
 
-The design is not signed off. Run 25 (`runs/025_swap_eco_signoff.rst`, `make signoff` from an empty build on the inputs of a6b3a7d, with the flow mends cedfa73 and 5d7db03 made during the run) is the first whole run of the present RTL to reach its verdict: `SIGNOFF FAIL` (21 passed; failed: crossings, ir, drc, clocks; open: slack, electrical). It ran with `ECO_MODES=`, so the ECO repaired by threshold voltage swaps alone and its second detailed route did not run. The ir check fails only on its pending row, since both rails now pass. Run 16 (`runs/016_clean_signoff.rst`, 273ae2c) is the previous run to reach its verdict, on the RTL before the line limit's claim and hold.
+The design is not signed off. Run 26 (`runs/026_eco_signoff.rst`, `make signoff` on c0fc8d6, which kept run 25's stages through the fillers) ran the ECO with its modes, gen4 and shift, and routed the design a second time. Its verdict is `SIGNOFF FAIL` (24 passed; failed: clocks, on clock slew at 18 leaf registers; open: slack, electrical). crossings, drc and ir, which failed run 25, pass. Setup in gen4 is worse than run 25's (-143.55 ps against -34.44 ps), because the ECO's second global route sent nets that the repairs had not touched on detours; b58a76a keeps the route stage's guides for those nets, and no run has measured it yet. Run 25 (`runs/025_swap_eco_signoff.rst`, threshold voltage swaps alone) is the run before it, and run 16 (`runs/016_clean_signoff.rst`, 273ae2c) the last on the RTL before the line limit's claim and hold.
 
 ## Targets and results
 
@@ -19,20 +19,20 @@ Each figure names the run or commit that gave it. The runs are recorded in `runs
 | Protocol models | no error, under 5 minutes each | message model 2,871,258 states in 237 s, pipeline model 598,145 states in 16 s | `make model` on d2642e4 |
 | No unknown control output after reset | none | none in 8,000 clk_core cycles on the RTL, and none in 3,000 on the synthesis netlist with every flop, latch and macro word starting unknown (0 errors to 1,523.5 ns) | `scripts/xcheck.sh` on c7f195f, and `--netlist` on the synthesis netlist of 10ac412 (runs 23 and 24); in CI and `make signoff` |
 | Beat to open-line store | within 7 cycles | at most 7 cycles, held by an assertion in `rse_arrival` | every bench run |
-| Setup at SS, gen4 | slack 0 | -34.44 ps (36 endpoints, TNS -0.64 ns) on the final layout after the ECO's threshold voltage swaps, worst `u_store.fill_index[4]` to the enables of one split clock gate; -67.46 ps at global route | run 25 |
-| Setup at SS, gen3 | slack 0 | met on the final layout | run 25 |
-| Hold | slack 0 | met at SS; at FF -5.71 ps in gen4 and gen3 (3 endpoints) and -30.06 ps in shift (7 endpoints, `u_apb_bridge.hold_write_data[18]` to `request_write_data[18]`) on the final layout | run 25 |
-| Shift mode | slack 0 | setup met, hold as above | run 25 |
-| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core insertion at SS 519.9 ps in gen4 (529.4 ps in gen3), skew in shift 127.0 ps at SS and 87.5 ps at FF; clk_host and pclk meet both | run 25, `make check_clocks` |
-| Port timing with the partner's insertion delay | slack 0 | hold at FF misses at 28 of the 380 AXI outputs (worst `axi_awaddr[57]`, -9.5 ps) and setup at SS at `dl_ready`; the AXI inputs and link inputs that missed on run 16's layout pass | run 25, `make check_ports` |
-| SLVT share | at most 28% of cells | 2.3% of 122,678 standard cells on the final layout | run 25 |
+| Setup at SS, gen4 | slack 0 | -143.55 ps (273 endpoints, TNS -20.37 ns) on the final layout, worst `u_store.u_lists.g_next[27].line_in` to the enables of one split clock gate, after the ECO had repaired it to -4.25 ps on the first routes; run 25, with swaps alone, -34.44 ps | run 26 |
+| Setup at SS, gen3 | slack 0 | met on the final layout | run 26 |
+| Hold | slack 0 | met at SS; -2.61 ps at TT and -14.78 ps at FF in each mode at one endpoint (`u_store.slot_size[1041]` to the scan input of `u_store.slot_size[704]`) on the final layout | run 26 |
+| Shift mode | slack 0 | setup met, hold as above | run 26 |
+| Skew 80 ps, insertion 380 ps (clk_core) and 350 ps | | clk_core insertion at SS 488.9 ps in gen4 (495.4 ps in gen3), skew 113.1 ps at SS, 76.8 ps at FF; in shift at SS clk_host 389.9 ps and pclk 362.7 ps, raised by a load buffer on `scan_clk` that a2fe08a no longer adds (run 25: 288.9 and 274.0 ps) | run 26, `make check_clocks` |
+| Port timing with the partner's insertion delay | slack 0 | hold at FF misses at `axi_awaddr[54]` (-1.3 ps) and `axi_awaddr[18]` (-0.5 ps); every other port passes, `dl_ready` and the 26 other AXI outputs that missed on run 25's layout among them | run 26, `make check_ports` |
+| SLVT share | at most 28% of cells | 2.7% of 123,206 standard cells on the final layout | run 26 |
 | Starting utilization | 56% at RTL freeze | 55.9% at the floorplan (run 16); the outline stays fixed as the RTL grows, and run 24 is at 69.3% placed utilization at global route, over the band of 54 to 68% | run 16; run 24 |
 | Outline | 4:3, long side west to east, fixed at RTL freeze | die 270.00 x 202.50 um (54,675 um2), core 261.36 x 196.02 um, checked against the specification's outline table | `scripts/check_floorplan.py` |
 | Pin edges | router links west, AXI east, APB, clocks and scan south | as required | `scripts/check_floorplan.py` |
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains stitched along the tree's leaves: 4,600 to 4,614 flops in clk_core (0.30% apart), 1,170 in clk_host, 85 in pclk | run 24 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals; detailed route to 0 markers, 1,276,410 um; sign-off drc fails M6.W.3 at 5 places and M7.W.3 at 2 | run 25 |
-| Static IR drop | within 3% per rail, at SS | passes on both rails (sign-off ir) | run 25 |
-| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 97,322 synthesized and 122,698 final cells, 69.3% placed utilization: the planned final size is missed | run 25 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals; detailed route to 0 markers, 1,285,196 um; sign-off drc passes (run 25 failed M6.W.3 and M7.W.3 on the trunk rule's 64 nm wires, which the ECO's route draws at 32 nm) | run 26 |
+| Static IR drop | within 3% per rail, at SS | passes on both rails (sign-off ir) | run 26 |
+| Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 97,322 synthesized and 123,226 final cells, 69.4% placed utilization: the planned final size is missed | run 26 |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate case switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low on the RTL, and on run 16's final netlist (`runs/rate_switch.rst`) | 45f4817; run 16 |
 
 CI and `make signoff` count a failed own check as open only when its verdict line is in its log and the row under the step's key in `signoff/pending` lists every item in it, in brackets at the start of its text. Any other failure, among them a crash, a missing argument or an unparsed line, fails the step. The block is flat, so flat timing across a hierarchy does not apply.
@@ -74,22 +74,22 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make xcheck` | the four-state reset check in Icarus, on the RTL and then on the synthesis netlist (`scripts/xcheck.sh --netlist [FILE]` checks any gate netlist) |
 | `python3 scripts/bench_case.py CASE` | one case of `tests/cases/` on the sign-off bench, built alone with the sign-off command's Verilator flags |
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
-| `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 25's final database |
+| `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 26's final database |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`). Detailed route peaks near the machine's memory: 49.0 GB at 14 threads in run 25, with up to 2 GB of swap in use, and 47.8 GB at 10 threads in run 24; at 12 threads run 24's route was killed for want of memory on the 47 GB machine without swap. So the machine needs swap for the route (run 25 had two 16 GB swap files, added by hand, outside the project). Its first pass listed 50,209 markers at both 10 and 14 threads. In run 25 at 12 threads (14 for detailed route) synthesis took 119 s, placement 616 s, the tree 133 s, the tree stage's three repairs 351 s, 112 s and 175 s, global route with its repairs 2,564 s, detailed route 4,934 s, the ECO's swaps 923 s and 1,345 s, and the final stage 109 s; the stages through the final one took about 3 h 15 min with `ECO_MODES=`. Run 24's machine took about twice as long for each stage. Run 16's detailed routes took 50 and 47 minutes at 14 threads on a smaller design, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`). Detailed route peaks near the machine's memory: 49.0 GB at 14 threads in run 25, with up to 2 GB of swap in use, and 47.8 GB at 10 threads in run 24; at 12 threads run 24's route was killed for want of memory on the 47 GB machine without swap. So the machine needs swap for the route (run 25 had two 16 GB swap files, added by hand, outside the project). Its first pass listed 50,209 markers at both 10 and 14 threads. In run 25 at 12 threads (14 for detailed route) synthesis took 119 s, placement 616 s, the tree 133 s, the tree stage's three repairs 351 s, 112 s and 175 s, global route with its repairs 2,564 s, detailed route 4,934 s, the ECO's swaps 923 s and 1,345 s, and the final stage 109 s; the stages through the final one took about 3 h 15 min with `ECO_MODES=`. Run 24's machine took about twice as long for each stage. Run 16's detailed routes took 50 and 47 minutes at 14 threads on a smaller design, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route. In run 26 the ECO's modes took 959 s (gen4) and 257 s (shift), its global route 763 s, its detailed route 4,995 s at 14 threads (49.0 GB peak), and the swaps 310 s and 817 s; the sign-off command took about 78 minutes at `-j 13`.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of c0fc8d6 ran it in 1,431 s beside run 26's ECO repair in gen4 (mostly one thread): 17 steps passed and the chain check was open. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
 
 ## Open items
 
-- Run 25, the first whole run of the present RTL to its verdict, ran the ECO with `ECO_MODES=`: threshold voltage swaps alone, with no new cell and no second detailed route. The ECO with its modes (gen4 and shift), which repairs setup and hold with new cells and routes the design again, did not run, since it adds a detailed route of about 80 minutes to a run that takes most of a session.
-- Setup in gen4 misses by 34.44 ps (36 endpoints) on the final layout, at the enables of the clock gates that the tree splits per location, behind `u_store.fill_index` and `head_select`. Hold at FF misses by 30.06 ps in shift (`request_write_data[18]`, where no other flavour on the path gains) and by 5.71 ps in gen4 and gen3.
-- Sign-off fails crossings: 1,920 crossings from the write crossing's command registers to the AXI writer's spare registers of the AW channel slice have no `[[crossing]]` entry, one entry no longer matches, and the flush handshake's `core_done` stage feeds more than one flop. Neither a listing with a reason nor a design change has been made.
-- Sign-off fails drc on M6.W.3 (5 places) and M7.W.3 (2 places), and clocks on clock slew at TT at 38 pins in the clock mux (188.3 ps against 60 ps).
-- The clk_core tree misses its 380 ps insertion (519.9 ps at SS) and 80 ps skew (127.0 ps at SS and 87.5 ps at FF in shift), and slew is over its limit at 75 pins at SS, the worst behind `scan_en_tree_42` (run 25).
-- Global route ends with two horizontal gcell edges over capacity by one track beside the clock mux, left to the detailed router, which routed them to 0 markers (run 25).
-- The planned size is missed: 122,698 final cells against 110,000, and 69.3% placed utilization against the band's top of 68% (run 25). 7,842 of them are the hold buffers of the tree stage and global route.
-- Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the reset check's random runs, so they rest on the bench alone. Four crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops that `clk_rst_n` clears directly, and the last stages of the core and host reset synchronizers. These synchronizers fork after their second stage into the internal last stage and the port copy. An assertion in `rse_reset_sync` checks in simulation that the two agree.
+- Setup in gen4 misses by 143.55 ps (273 endpoints) on run 26's final layout, at the enables of the clock gates that the tree splits per location, behind the line list's `line_in` flops. The ECO had repaired it to -4.25 ps on run 25's routes; its second global route of every net then put untouched nets on detours (`_057344_`, 27 um between its pins: 4.6 fF on the first routes, 27.5 fF on the second). b58a76a keeps the route stage's guides for every net that the ECO did not change; a global route session on run 26's ECO database restored them on 113,820 nets, and no detailed route has followed it yet.
+- Hold misses at one scan input (-14.78 ps at FF), and slew is over its limit at 257 pins at SS (run 26; run 25 had 75).
+- Sign-off fails clocks on clock slew at TT at 18 leaf registers of `u_store.slot_size` (158.6 ps against 60 ps); the clock mux's 38 pins of run 25 pass since the ECO's load buffers on `clk_g4` and `clk_g3`. The clk_core tree misses its 380 ps insertion (488.9 ps at SS) and 80 ps skew (113.1 ps at SS).
+- The ECO's load buffer on `scan_clk` raised the shift insertion of clk_host and pclk over 350 ps in run 26; a2fe08a adds the buffer only on a source that clocks a register, and no run has measured it yet.
+- The width fix of the trunk rule (M6 and M7 at their 32 nm minimum) is made in the ECO's route only; `flow/cts.tcl` still draws them at 64 nm, so a run with `ECO_MODES=` keeps the route stage's 64 nm wires.
+- AXI output hold with the partner's clock misses at two bits of `axi_awaddr` (run 26).
+- The planned size is missed: 123,226 final cells against 110,000, and 69.4% placed utilization against the band's top of 68% (run 26). 7,842 of them are the hold buffers of the tree stage and global route, and 530 the ECO's.
+- Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the reset check's random runs, so they rest on the bench alone. Five crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops and the write crossing's flush acknowledgement `core_done`, which `clk_rst_n` clears directly while it stops clk_core, and the last stages of the core and host reset synchronizers. These synchronizers fork after their second stage into the internal last stage and the port copy. An assertion in `rse_reset_sync` checks in simulation that the two agree.
 - Two frames of one ring waiting for descriptors at once, and claims with lines written in pieces across frames, still count high (review rows U2 and U6).
 - The message model with the limit hold is cut down to run within its 300 s: it has no split first line, takes no packet behind the hold and gives ring 1 one host buffer.
 - The bench runs take close to the 40 s that sign-off advises for gatesim and mutants (42 s at `-j 8` on 17bbc5f). Every hold that a case waits out costs 4,196 ns of simulated time.
