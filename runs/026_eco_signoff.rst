@@ -102,3 +102,10 @@ What is still open
 - Setup in gen4 (-143.55 ps) after the second route. b58a76a keeps the route stage's guides for the nets that the ECO did not change; the next run of the ECO stage on this layout (eco modes, global route, detailed route of about 80 minutes) measures it.
 - Clock slew at 18 leaf registers of ``u_store.slot_size``, the clk_core tree's insertion and skew, and the shift insertion of clk_host and pclk that a2fe08a mends.
 - Slew at 257 pins, hold at one scan input, AXI output hold at two bits with the partner's clock, and the planned size.
+
+After the run
+-------------
+
+- ``flow/eco.tcl`` of a2fe08a, run alone in gen4 on run 25's routed database and its extraction (12 threads, 788 s), gave ``clk_g4`` and ``clk_g3`` their load buffers and kept ``scan_clk`` (3 loads, none of them a register). Its repair ended as run 26's did, at -4.25 ps with hold met, with 317 new cells (run 26: 318).
+- ``flow/eco_route.tcl`` of b58a76a, run alone on run 26's ECO database (2 threads, 765 s), restored the route stage's guides on 113,820 signal nets. No detailed route has followed either change.
+- ``.ci/run`` on a clean clone of 4f68b27 with an empty HOME passed in 1,126 s: 17 steps passed and the chain check was open on the planned size.
