@@ -509,14 +509,10 @@ if {[llength [$core_root getITerms]] != 2} {
 puts "taps: [dict size $taps]"
 
 # Trunk wires at twice the spacing on the clock layers, so that their
-# coupling is less, and at twice the width on M6 and M7 only, so that their
-# long runs have half the resistance. Every layer from M2 to M7 takes only
-# rectangles (LEF58_RECTONLY), and in run 18 double-width wires on M4 and M5
-# met the narrow pin accesses of the trunk's loads in non-rectangular shapes:
-# after nine passes of detailed route 480 of its 484 markers were Rect Only
-# on M4 and M5, and none were left on M6 and M7.
-create_ndr -name clock_trunk -width [list M6:$max_routing_layer *2] \
-  -spacing [list $min_clock_layer:$max_routing_layer *2]
+# coupling is less, at the layers' minimum width. The kit's deck forbids a
+# width that is an even multiple of the minimum (M6.W.3, M7.W.3), and every
+# layer from M2 to M7 takes only rectangles (LEF58_RECTONLY).
+create_ndr -name clock_trunk -spacing [list $min_clock_layer:$max_routing_layer *2]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
