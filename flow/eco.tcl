@@ -143,6 +143,19 @@ foreach port {clk_g4 clk_g3 scan_clk} {
     [expr {[llength [$load_net getITerms]] - 1}] [$load_net getName]]
 }
 
+# leaf clock drivers over their slew, split at a macro or sized up
+source flow/eco_clock_leaves.tcl
+
+# The timer keeps the clock network that it found before the clock edits, and
+# repair_design buffers any net that it does not know as a clock, so the
+# constraints are read again.
+if {$mode eq "shift"} {
+  read_sdc constraints/shift.sdc
+  unset_case_analysis [get_ports scan_en]
+} else {
+  read_constraints constraints/$mode.sdc
+}
+
 # The test enables of the split clock gates are held by the constant on
 # scan_en in gen4 and gen3, under which repair_design sees no slew on them, so
 # the constant is lifted while they are buffered.

@@ -58,7 +58,7 @@ CTS_INPUTS := $(FLOW_DIR)/cts/shift/$(DESIGN).odb flow/repair.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/cts/$(DESIGN).odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) $(MODE_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/grt/$(DESIGN).odb flow/detail_route.tcl $(FLOW_COMMON)
 FILL_INPUTS := $(FLOW_DIR)/route/$(DESIGN)_unfilled.odb flow/fill.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_extract.tcl flow/spef_drop.py \
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/eco_clock_leaves.tcl flow/eco_extract.tcl flow/spef_drop.py \
   flow/eco_route.tcl flow/detail_route.tcl flow/fill.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC) $(FLOW_DIR)/eco_modes.txt
 ECO_SWAP_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb $(FLOW_DIR)/eco/route/routed.spef flow/eco_swap.tcl \
   flow/eco_swap_scene.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(MODE_SDC)
