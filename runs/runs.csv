@@ -24,3 +24,4 @@ run,date,rtl_commit,stage,open_lines,synth_cells,placed_cells,core_um,utilizatio
 24,2026-12-30,a6b3a7d,"make signoff FLOW_THREADS=12 ROUTE_THREADS=12 SIGNOFF_JOBS=13 on a6b3a7d from an empty build (global route ends on its last repair when its incremental route is over by one track on at most 8 gcell edges): through global route; detailed route killed for want of memory at 12 threads, then stopped in the second pass at 10",2,97322,122698,261.36 x 196.02,69.3,-67.46,-22.21,0.0,"-63.56 in shift, -28.15 in gen4 and gen3 (global-route estimates)",2 gcell edges over by one track after the last (incremental) route,"50,209 router markers after the first pass (10 threads); no routed database",runs/024_accepted_overflow.rst
 25,2026-12-30,f544dce,"make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13 from an empty build on the inputs of a6b3a7d, ECO_MODES= (threshold voltage swaps alone), with the fillers (cedfa73) and the swap stage's replies (5d7db03) mended during the run: synthesis to GDS, views, sign-off to its verdict, own checks and hand-off",2,97322,122698,261.36 x 196.02,69.3,-34.44,-0.64,0.0,"-30.06 at FF in shift, -5.71 at FF in gen4 and gen3 (final layout)","2 gcell edges over by one track after the last (incremental) global route, routed by the detailed router","0 router markers (50,209 after the first pass, 7 passes); sign-off drc fails M6.W.3 (5) and M7.W.3 (2); SIGNOFF FAIL (21 passed; failed crossings, ir, drc, clocks; open slack, electrical)",runs/025_swap_eco_signoff.rst
 26,2026-12-31,c0fc8d6,"make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13 on c0fc8d6 from run 25's build, which kept every stage through the fillers: the ECO with its modes (gen4, shift), load buffers on the mux's clock sources, the trunk rule's widths at the minimum, a second global and detailed route of every net, swaps, views, sign-off to its verdict, own checks and hand-off",2,97322,123226,261.36 x 196.02,69.4,-143.55,-20.37,0.0,"-14.78 at FF, -2.61 at TT in every mode (1 endpoint, final layout)","none in the ECO's global route","0 router markers (53,867 after the first pass, 6 passes); sign-off drc passes; SIGNOFF FAIL (24 passed; failed clocks; open slack, electrical)",runs/026_eco_signoff.rst
+27,2026-12-31,b843503,"make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13 on b843503 from an empty build on a machine about twice as slow (trunk at the minimum width), with f5bbc82's ECO scripts checked out before the ECO stage: synthesis to detailed route and fillers, then the ECO's gen4 session; no verdict in the session",2,97322,122697,261.36 x 196.02,not measured,-136.64,-67.28,0.0 (global-route estimates),"-52.04 in gen4 and gen3, -57.72 in shift (global-route estimates); -41.93 on the route stage's extracted wires before the ECO","3 gcell edges over by one track after the last (incremental) global route, routed by the detailed router","0 router markers (51,357 after the first pass, 6 passes); sign-off drc not run",runs/027_clean_route.rst

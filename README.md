@@ -4,7 +4,7 @@ Murrelet-RSE is the receive frame reassembly and scatter engine of a USB4 host i
 
 ![Run 26 final layout: line macros along the north edge, arrival logic (blue) between and below them, store (green), write crossing and AXI writer (orange) by the east edge, registers (purple), clock mux (red)](runs/final_026.png)
 
-The design is not signed off. Run 26 (`runs/026_eco_signoff.rst`, `make signoff` on c0fc8d6, which kept run 25's stages through the fillers) ran the ECO with its modes, gen4 and shift, and routed the design a second time. Its verdict is `SIGNOFF FAIL` (24 passed; failed: clocks, on clock slew at 18 leaf registers; open: slack, electrical). crossings, drc and ir, which failed run 25, pass. Setup in gen4 is worse than run 25's (-143.55 ps against -34.44 ps), because the ECO's second global route sent nets that the repairs had not touched on detours; b58a76a keeps the route stage's guides for those nets, and no run has measured it yet. Run 25 (`runs/025_swap_eco_signoff.rst`, threshold voltage swaps alone) is the run before it, and run 16 (`runs/016_clean_signoff.rst`, 273ae2c) the last on the RTL before the line limit's claim and hold.
+The design is not signed off. Run 26 (`runs/026_eco_signoff.rst`, `make signoff` on c0fc8d6, which kept run 25's stages through the fillers) ran the ECO with its modes, gen4 and shift, and routed the design a second time. Its verdict is `SIGNOFF FAIL` (24 passed; failed: clocks, on clock slew at 18 leaf registers; open: slack, electrical). crossings, drc and ir, which failed run 25, pass. Setup in gen4 is worse than run 25's (-143.55 ps against -34.44 ps), because the ECO's second global route sent nets that the repairs had not touched on detours; b58a76a keeps the route stage's guides for those nets, and no run has measured it yet. Run 27 (`runs/027_clean_route.rst`, b843503 from an empty build on a machine about twice as slow) reached 0 markers in detailed route (1,275,032 um) and began its ECO stage with f5bbc82's leaf clock step; it has no verdict, so run 26 is the last layout that reached one. Run 25 (`runs/025_swap_eco_signoff.rst`, threshold voltage swaps alone) is the run before run 26, and run 16 (`runs/016_clean_signoff.rst`, 273ae2c) the last on the RTL before the line limit's claim and hold.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Each figure names the run or commit that gave it. The runs are recorded in `runs
 | Outline | 4:3, long side west to east, fixed at RTL freeze | die 270.00 x 202.50 um (54,675 um2), core 261.36 x 196.02 um, checked against the specification's outline table | `scripts/check_floorplan.py` |
 | Pin edges | router links west, AXI east, APB, clocks and scan south | as required | `scripts/check_floorplan.py` |
 | Scan chains | 8, none across a domain, the clk_core chains within 1% of each other | 8 chains stitched along the tree's leaves: 4,600 to 4,614 flops in clk_core (0.30% apart), 1,170 in clk_host, 85 in pclk | run 24 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals; detailed route to 0 markers, 1,285,196 um; sign-off drc passes (run 25 failed M6.W.3 and M7.W.3 on the trunk rule's 64 nm wires, which the ECO's route draws at 32 nm) | run 26 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals; detailed route to 0 markers, 1,285,196 um; sign-off drc passes (run 25 failed M6.W.3 and M7.W.3 on the trunk rule's 64 nm wires; the ECO's route draws them at 32 nm, and since b843503 so does the tree stage) | run 26 |
 | Static IR drop | within 3% per rail, at SS | passes on both rails (sign-off ir) | run 26 |
 | Size | about 87,000 synthesized and at most 110,000 final cells as planned (synthesized ceiling 100,000) | 97,322 synthesized and 123,226 final cells, 69.4% placed utilization: the planned final size is missed | run 26 |
 | Rate switch | no beat lost or duplicated, no clk_core pulse under 0.5 ns | the bench's rate case switches with 11, 21, 26 and 15 AXI writes open and passes on the RTL; the pulse bench gives 0.500 ns high and low on the RTL, and on run 16's final netlist (`runs/rate_switch.rst`) | 45f4817; run 16 |
@@ -76,17 +76,17 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make model`, `proof`, `proof_writer` | the Murphi protocol models; the proofs of `formal/` (outside CI): the write crossing's flush never sees a write half done, and the aligner change of a surviving mutant (byte enable 32 of the next line stuck at 1) reaches nothing but byte 32 of line pieces outside their range, each proof's planted fault or removed assumption failing; and the proof that the AXI writer with its channel slices matches, beat for beat, the writer before them |
 | `make picture` | a layout picture of the placed database (`runs/placed.png`); `scripts/layout_picture.py DATABASE PNG` draws any database, the picture above from run 26's final database |
 
-Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`). Detailed route peaks near the machine's memory: 49.0 GB at 14 threads in run 25, with up to 2 GB of swap in use, and 47.8 GB at 10 threads in run 24; at 12 threads run 24's route was killed for want of memory on the 47 GB machine without swap. So the machine needs swap for the route (run 25 had two 16 GB swap files, added by hand, outside the project). Its first pass listed 50,209 markers at both 10 and 14 threads. In run 25 at 12 threads (14 for detailed route) synthesis took 119 s, placement 616 s, the tree 133 s, the tree stage's three repairs 351 s, 112 s and 175 s, global route with its repairs 2,564 s, detailed route 4,934 s, the ECO's swaps 923 s and 1,345 s, and the final stage 109 s; the stages through the final one took about 3 h 15 min with `ECO_MODES=`. Run 24's machine took about twice as long for each stage. Run 16's detailed routes took 50 and 47 minutes at 14 threads on a smaller design, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route. In run 26 the ECO's modes took 959 s (gen4) and 257 s (shift), its global route 763 s, its detailed route 4,995 s at 14 threads (49.0 GB peak), and the swaps 310 s and 817 s; the sign-off command took about 78 minutes at `-j 13`.
+Each flow stage runs again when the content of one of its inputs changes, not its date, and the stage's hash file names its inputs as given to make, so a stage built with another `FLOW_DIR` counts as changed. `FLOW_THREADS` sets the threads of every stage and `ROUTE_THREADS` those of both detailed routes, at most 10 unless given. They run with jemalloc where it is installed (package `libjemalloc2`). Detailed route peaks near the machine's memory: 49.0 GB at 14 threads in run 25, with up to 2 GB of swap in use, and 47.8 GB at 10 threads in run 24; at 12 threads run 24's route was killed for want of memory on the 47 GB machine without swap. So the machine needs swap for the route (run 25 had two 16 GB swap files, added by hand, outside the project). Its first pass listed 50,209 markers at both 10 and 14 threads. In run 25 at 12 threads (14 for detailed route) synthesis took 119 s, placement 616 s, the tree 133 s, the tree stage's three repairs 351 s, 112 s and 175 s, global route with its repairs 2,564 s, detailed route 4,934 s, the ECO's swaps 923 s and 1,345 s, and the final stage 109 s; the stages through the final one took about 3 h 15 min with `ECO_MODES=`. Run 24's machine took about twice as long for each stage. Run 16's detailed routes took 50 and 47 minutes at 14 threads on a smaller design, and its sign-off command 53 minutes at `-j 13`. With `ECO_MODES=` the ECO adds no cell and keeps the route stage's wires, which saves the second detailed route. In run 26 the ECO's modes took 959 s (gen4) and 257 s (shift), its global route 763 s, its detailed route 4,995 s at 14 threads (49.0 GB peak), and the swaps 310 s and 817 s; the sign-off command took about 78 minutes at `-j 13`. Run 27's machine took 1.7 to 2.3 times run 25's time for each stage: placement 1,232 s, the tree stage's repairs 768 s, 168 s and 269 s, global route 4,444 s, detailed route 9,995 s at 14 threads (49.0 GB peak). On such a machine a whole `make signoff` takes about 12 hours and does not fit in one working session, so the build folder must be kept between sessions.
 
-CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of c0fc8d6 ran it in 1,431 s beside run 26's ECO repairs and its global route (mostly one thread): 17 steps passed and the chain check was open. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
+CI (`scripts/ci.sh`) runs three lanes side by side: the sign-off of the function (`signoff -j 4`), the small checks one after another, and the flow at `FLOW_THREADS=11`. When placement is done, `signoff run --early` (`-j 10`), the floorplan check, the unmatched-SDC case and the clock tree with stitching run together, and the chain check and both scan shift simulations follow the stitch. The scan shift check simulates each chain on the cone of its own `scan_out`, four at a time. Each step writes `build/ci/NAME.log`, and the summary gives each step's verdict with its start and end, and the last lines of the log of every step that failed. A clean clone of a6b3a7d with an empty HOME ran it in 2,339 s beside run 24's placement, tree and repairs (12 threads): 17 steps passed and the chain check was open on the planned size. A clean clone of c0fc8d6 ran it in 1,431 s beside run 26's ECO repairs and its global route (mostly one thread): 17 steps passed and the chain check was open. A clean clone of b843503 ran it in 2,175 s beside run 27's synthesis, placement and tree on its slower machine: 17 steps passed and the chain check was open. A clean clone of e7f08f9 ran it in 1,978 s with the machine otherwise quiet but for a global route of one to two threads. Placement and the early run set CI's length, which misses its 20-minute aim.
 
 ## Open items
 
 - Setup in gen4 misses by 143.55 ps (273 endpoints) on run 26's final layout, at the enables of the clock gates that the tree splits per location, behind the line list's `line_in` flops. The ECO had repaired it to -4.25 ps on run 25's routes; its second global route of every net then put untouched nets on detours (`_057344_`, 27 um between its pins: 4.6 fF on the first routes, 27.5 fF on the second). b58a76a keeps the route stage's guides for every net that the ECO did not change; a global route session on run 26's ECO database restored them on 113,820 nets, and no detailed route has followed it yet.
 - Hold misses at one scan input (-14.78 ps at FF), and slew is over its limit at 257 pins at SS (run 26; run 25 had 75).
-- Sign-off fails clocks on clock slew at TT at 18 leaf registers of `u_store.slot_size` (158.6 ps against 60 ps); the clock mux's 38 pins of run 25 pass since the ECO's load buffers on `clk_g4` and `clk_g3`. The clk_core tree misses its 380 ps insertion (488.9 ps at SS) and 80 ps skew (113.1 ps at SS).
+- Sign-off fails clocks on clock slew at TT at 18 leaf registers of `u_store.slot_size` (158.6 ps against 60 ps, run 26); the clock mux's 38 pins of run 25 pass since the ECO's load buffers on `clk_g4` and `clk_g3`. These registers hang on clock gate copies whose registers lie on both sides of a macro, or on ICGx1 and ICGx2 copies that drive 20 to 40 um of wire. f5bbc82 splits such a leaf driver at the macro or sizes it up in the ECO (`flow/eco_clock_leaves.tcl`); on run 27's global route it took all 37 drivers over 60 ps at SS under it, and no run has carried it through a route yet.
+- The clk_core tree misses its 380 ps insertion (488.9 ps at SS) and 80 ps skew (113.1 ps at SS) on run 26's layout. The clock mux alone takes 177 ps at SS, and the trunk, tap, builder and leaf levels below it about 320 ps on run 27's global route; wider trunk wires would gain about 26 ps (`runs/027_clean_route.rst`). Meeting the target needs fewer levels or a faster mux, a change of the tree stage.
 - The ECO's load buffer on `scan_clk` raised the shift insertion of clk_host and pclk over 350 ps in run 26; a2fe08a adds the buffer only on a source that clocks a register, and no run has measured it yet.
-- The width fix of the trunk rule (M6 and M7 at their 32 nm minimum) is made in the ECO's route only; `flow/cts.tcl` still draws them at 64 nm, so a run with `ECO_MODES=` keeps the route stage's 64 nm wires.
 - AXI output hold with the partner's clock misses at two bits of `axi_awaddr` (run 26).
 - The planned size is missed: 123,226 final cells against 110,000, and 69.4% placed utilization against the band's top of 68% (run 26). 7,842 of them are the hold buffers of the tree stage and global route, and 530 the ECO's.
 - Three constant flops that synthesis removes (bit 0 of the close status stages) are listed under `[[retimed]]`, and 8 of the 18 `queue_status` bits behind them never changed in the reset check's random runs, so they rest on the bench alone. Five crossings are listed as scheme other, which sign-off does not verify: `scan_out` in gen4 and gen3, the clock mux's control flops and the write crossing's flush acknowledgement `core_done`, which `clk_rst_n` clears directly while it stops clk_core, and the last stages of the core and host reset synchronizers. These synchronizers fork after their second stage into the internal last stage and the port copy. An assertion in `rse_reset_sync` checks in simulation that the two agree.
