@@ -1,7 +1,7 @@
 Run 27: the flow from an empty build on a slower machine, through detailed route
 ===============================================================================
 
-Run 27 is ``make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13`` in a clean checkout of b843503, started at 15:33 UTC on 2026-12-31 from an empty build folder on a new machine (15 cores, 47 GB, two 16 GB swap files added by hand, outside the project). Runs 25 and 26's build folder was not on this machine, so every stage ran again. The run did not reach its verdict in the session: this record covers the stages that finished, and the build folder holds them for the stages that follow.
+Run 27 is ``make signoff FLOW_THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=13`` in a clean checkout of b843503, started at 15:33 UTC on 2026-12-31 from an empty build folder on a new machine (15 cores, 47 GB, two 16 GB swap files added by hand, outside the project). Runs 25 and 26's build folder was not on this machine, so every stage ran again. The run did not reach its verdict in the session: this record covers the stages that finished. The run was stopped in the ECO stage, and the build folder holds every stage before it.
 
 .. figure:: routed_027.png
 
@@ -78,7 +78,7 @@ Run 26's clocks failure (slew at TT over 60 ps at 18 ``slot_size`` registers, wo
 
 The ECO stage began at 20:43 with f5bbc82's scripts. On the parasitics extracted from the route stage's wires, gen4 setup was -136.64 ps (TNS -67.28 ns) and hold -41.93 ps before any repair (run 25: -120.78 ps, TNS -54.95 ns, and -20.83 ps). The load buffers went on ``clk_g4`` and ``clk_g3`` (10 loads each, 125.7 and 125.1 um from their pin buffers), and ``scan_clk`` (no register among its 3 loads) was kept, as a2fe08a intends. The leaf step found 37 leaf drivers over 60 ps at SS on the routed wires: worst ``_159107__part2`` at 344.6 ps and ``_158960__part2`` at 216.9 ps, the two nets around the line list's macro, and ``_159121__part2`` (``slot_size[706]``) at 77.1 ps. It split 23 of them at a macro (22 clock gate copies and one leaf buffer) and sized 14 up in 15 steps, and none stayed over 60 ps on the new nets' placement estimates.
 
-After the leaf step and repair_design, the setup repair began at -107.08 ps over 2,414 endpoints. The run was stopped at ECO_STOP, before the repairs ended, so that the session's work could be recorded; the ECO stage runs again from its start in the next ``make signoff`` on this build folder.
+After the leaf step and repair_design, the setup repair began at -107.08 ps over 2,414 endpoints. The run was stopped at 21:14, 31 minutes into the gen4 session and before its setup repair ended, so that the session's work could be recorded; the ECO stage runs again from its start in the next ``make signoff`` on this build folder.
 
 Not done in this session
 ------------------------
